@@ -1,0 +1,233 @@
+Parrotlet-RBM interface
+=======================
+
+This page specifies what is seen at the ports and registers of ``rbm``. You
+can verify the block from it without reading the RTL. Sizes assume the
+default ``NUM_BANKS`` of 8 (512 pages of 256 bytes). Bit fields are listed
+from bit 0 upwards.
+
+Ports
+-----
+
+============== ===== ======= =====================================================
+Port           Dir   Width   Description
+============== ===== ======= =====================================================
+clk            in    1       core clock, 1.45 GHz
+rst_n          in    1       core reset, active low
+pclk           in    1       APB clock, 100 MHz, asynchronous to ``clk``
+presetn        in    1       APB reset, active low
+seg_tvalid     in    1       ingress beat valid
+seg_tready     out   1       ingress beat accepted when high with ``seg_tvalid``
+seg_tdata      in    512     payload, byte 0 in bits 7:0
+seg_tlast      in    1       last beat of a segment
+seg_tuser      in    64      sideband, read on the first beat of a segment only
+sts_valid      out   1       status word valid
+sts_ready      in    1       status word taken
+sts_data       out   64      status word
+dma_tvalid     out   1       host DMA beat valid
+dma_tready     in    1       host DMA beat taken
+dma_tdata      out   512     payload, byte 0 in bits 7:0
+dma_tkeep      out   64      valid bytes, always a contiguous run from byte 0
+dma_tlast      out   1       last beat of a delivery
+dma_tuser      out   48      context, tag and sequence number of byte 0
+apb_psel       in    1       APB select
+apb_penable    in    1       APB enable
+apb_pwrite     in    1       APB write
+apb_paddr      in    12      APB byte address
+apb_pwdata     in    32      APB write data
+apb_prdata     out   32      APB read data
+apb_pready     out   1       APB ready
+apb_pslverr    out   1       APB error
+scan_en        in    1       scan shift enable
+scan_in        in    16      scan chain inputs
+scan_out       out   16      scan chain outputs
+test_mode      in    1       bypasses the reset synchronizers for test
+============== ===== ======= =====================================================
+
+Every input goes straight into a flop and every output comes from a flop,
+except that ``seg_tready``, ``sts_valid``, ``dma_tvalid`` and ``apb_pready``
+are forced low by the reset of their own domain (see Resets).
+
+Segment sideband
+----------------
+
+``seg_tuser`` is sampled with the first beat of a segment, which is the
+first accepted beat after reset or after a beat with ``seg_tlast``. It is
+ignored on later beats.
+
+======= ====== ==========================================================
+Bits    Field  Description
+======= ====== ==========================================================
+6:0     ctx    reassembly context, 0 to 127
+38:7    seq    TCP sequence number of byte 0 of the segment
+52:39   len    bytes in the segment, 1 to 9216
+53      open   opens the context at ``seq`` before the segment is handled
+57:54   tag    connection tag, taken only with ``open``
+63:58   --     reserved, must be zero
+======= ====== ==========================================================
+
+A segment has exactly ceil(len/64) beats, and ``seg_tlast`` is set on the last
+of them. Beat k carries bytes 64k to 64k+63 of the segment. Bytes past ``len``
+in the last beat are ignored. A segment whose ``seg_tlast`` disagrees with
+``len`` is ended at ``seg_tlast``, counted in ``ERRORS`` and dropped with
+reason 0.
+
+Handling a segment
+------------------
+
+Each context holds an expected sequence number (``exp``), a tag and up to four
+islands. An island is a run of bytes held beyond ``exp``. Islands of one
+context never overlap and never touch. Sequence numbers compare modulo 2^32 as
+offsets from ``exp``.
+
+The block handles each segment in the order of arrival, as follows.
+
+1. With ``open`` set, the context's islands are discarded (each reported as a
+   drop with reason 3), ``exp`` becomes ``seq`` and the tag becomes ``tag``.
+   The segment is then handled as in-order.
+2. A segment for a context that was never opened since reset is dropped with
+   reason 0.
+3. Bytes before ``exp`` are trimmed. A segment with no byte left is a
+   duplicate: it is counted in ``DUPLICATES`` and nothing else happens.
+4. A segment whose first byte lies 2^20 bytes or more beyond ``exp`` is
+   dropped with reason 0.
+5. Bytes already held in an island are trimmed from both ends of the segment.
+   A segment with no byte left is a duplicate. Every island that lies wholly
+   inside the segment is discarded without a report, since the segment
+   carries its bytes.
+6. An in-order segment (its first kept byte is ``exp``) is delivered, followed
+   at once by the island that it reaches, if any. ``exp`` moves past the last
+   delivered byte and one expected-sequence report is queued.
+7. An out-of-order segment joins the island that ends where it starts, the
+   island that starts where it ends, or both, which then merge into one. With
+   neither, it opens a new island in a free slot. With no free slot, the
+   highest of the four islands and the segment is dropped with reason 2 (an
+   island) or 1 (the segment), and the segment takes the slot when it was
+   not the one dropped.
+
+Pages and pressure
+------------------
+
+The pool holds 512 pages of 256 bytes. A segment takes ceil(kept/256) pages,
+where kept is its length after trimming. All of them are reserved when the
+segment is handled.
+
+An in-order segment waits, with ``seg_tready`` low, until enough pages are
+free. It is never dropped. An out-of-order segment is taken only while the
+free pages that would remain are at least ``FLOOR``. Otherwise it is dropped
+with reason 1, and the highest island of its context, when that island lies
+beyond the segment and is not one that the segment would join, is discarded
+and reported with reason 2.
+
+Software must set ``FLOOR`` to at least the pages of the largest segment that
+the connection engine sends, before such segments start.
+
+Host DMA stream
+---------------
+
+Each delivery is a run of bytes of one context, in sequence order, sent as
+one burst of beats that ends with ``dma_tlast``. Every beat but the last
+carries 64 bytes. The last carries 1 to 64 bytes, from byte 0, as
+``dma_tkeep`` shows. A delivered in-order segment and the island that it
+reaches are separate deliveries.
+
+======= ====== ==============================================
+Bits    Field  Description
+======= ====== ==============================================
+6:0     ctx    context
+10:7    tag    the context's tag when the bytes were received
+42:11   seq    sequence number of byte 0 of the beat
+47:43   --     zero
+======= ====== ==============================================
+
+Deliveries of one context leave in sequence order. Deliveries of different
+contexts leave in the order in which they were decided.
+
+Status stream
+-------------
+
+======= ====== ===============================================================
+Bits    Field  Description
+======= ====== ===============================================================
+1:0     kind   1 expected sequence, 2 drop
+3:2     reason drop reason (kind 2), zero otherwise
+10:4    ctx    context
+14:11   tag    the context's tag at the time of the event
+46:15   seq    kind 1: new ``exp``; kind 2: first byte dropped
+63:47   len    kind 2: bytes dropped; kind 1: zero
+======= ====== ===============================================================
+
+Drop reasons are 0 (context not open, beyond the window, or a malformed
+segment), 1 (segment under pressure, or with no island slot), 2 (island
+discarded under pressure or for a slot) and 3 (island discarded by
+``open``).
+
+Expected-sequence reports are coalesced per context: while a report of a
+context waits, a newer ``exp`` of that context replaces it. Drop reports are
+never coalesced or lost. ``seg_tready`` is held low while the drop queue has
+fewer than five free entries for each segment in the pipeline. The order
+between a drop report and an expected-sequence report is free, and so is the
+order between contexts.
+
+APB registers
+-------------
+
+Addresses are byte offsets. Accesses to undefined addresses complete with
+``apb_pslverr`` and read zero. Counters wrap at 2^32 and are cleared by a
+core reset.
+
+======= ================ ==== =========== ==================================
+Offset  Name             Acc  Reset       Description
+======= ================ ==== =========== ==================================
+0x000   ID               RO   0x52424D01  block identity
+0x004   CTRL             RW   0x00000001  bit 0: accept segments
+0x008   FLOOR            RW   0x00000024  reserve floor in pages, bits 9:0
+0x00C   FREE_PAGES       RO   512         free pages, not counting reserved
+0x010   STATUS           RO   --          bit 0: core out of reset
+0x020   SEGMENTS         RO   0           segments accepted
+0x024   BEATS_OUT        RO   0           beats sent to host DMA
+0x028   DROPS            RO   0           drop reports queued
+0x02C   DUPLICATES       RO   0           duplicate segments
+0x030   ISLANDS          RO   0           islands opened
+0x034   BLOCKED_READS    RO   0           payload reads delayed by a write
+0x038   ERRORS           RO   0           malformed segments
+======= ================ ==== =========== ==================================
+
+``ID`` and ``STATUS`` live in the APB domain. All other registers live in the
+core domain, and an access to them crosses to ``clk`` and back, taking about
+6 ``pclk`` cycles. While the core is in reset, such an access completes with
+``apb_pslverr`` and reads zero, and a write is not performed. A write to a
+read-only register is ignored without an error.
+
+CTRL bit 0 low holds ``seg_tready`` low after the segment in progress ends.
+
+Resets
+------
+
+Both resets are asserted and released through a two-flop synchronizer in
+their own domain, so each takes effect at the second rising edge of its clock.
+From the edge at which the synchronized reset rises, the domain's handshake
+outputs are low, so no transfer completes while its logic is in reset.
+
+``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk``
+cycles. ``presetn`` must stay low for at least 4 ``pclk`` cycles and
+8 ``clk`` cycles. Both clocks must run during a reset.
+
+A core reset alone clears every context, island, page and queue, and the
+counters. Data held in the block is lost without a report. The APB side
+keeps running. An APB access to a core register that is waiting when the core
+reset arrives completes with ``apb_pslverr``, and a write in it is either
+performed before the reset or not at all.
+
+An APB reset alone ends any access in progress and leaves the core running.
+A write whose crossing has started may or may not be performed. The core
+keeps its configuration.
+
+In ``test_mode`` the synchronizers are bypassed and the resets act directly.
+
+Cut-through latency
+-------------------
+
+An in-order segment at an idle block, with ``dma_tready`` high, has its first
+beat on ``dma_*`` 10 cycles after its first beat was accepted. The limit is
+12 cycles.

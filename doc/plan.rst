@@ -1,0 +1,303 @@
+Parrotlet-RBM specification
+===========================
+
+Parrotlet-RBM is the out-of-order receive buffer manager of a 400 GbE TCP
+offload NIC. It takes payload beats of reassembly contexts from the connection
+engine, holds out-of-order bytes in a paged SRAM pool, and sends each
+context's bytes to host DMA in sequence order. The block is hardened once on
+ASAP7 at 1.45 GHz and placed twice on the chip. What is visible at its ports
+is in the interface specification (Parrotlet-RBM interface); this page covers
+the inside.
+
+Sizes
+-----
+
+================ ======= =====================================================
+Name             Value   Meaning
+================ ======= =====================================================
+NUM_BANKS        8       payload banks, 5 to 8
+PAGES_PER_BANK   64      256-byte pages in a bank
+PAGES            512     NUM_BANKS x 64, page number = bank x 64 + index
+BEAT             64      bytes in a beat, four beats in a page
+CONTEXTS         128     reassembly contexts
+ISLANDS          4       island slots in a context
+WINDOW           2^20    largest island offset from ``exp``
+MAX_LEN          9216    bytes in a segment, 36 pages
+================ ======= =====================================================
+
+A page number is 9 bits: bank in bits 8:6 and index in 5:0. Page number 511
+is a valid page at 8 banks.
+
+Units
+-----
+
+================= =============================================================
+Module            Job
+================= =============================================================
+rbm               top level, unit wiring, reset synchronizers
+rbm_front         groups the ingress, intake, tracker and status
+rbm_ingress       skid buffer on ``seg_*``, first-beat sideband register
+rbm_intake        byte range, front trim and beat realignment
+rbm_tracker       context and island tables, compare, decide, write-back,
+                  bypass, in-flight segment, link writes, drain and discard jobs
+rbm_allocator     free maps, reservation, page offers, discard chain walker
+rbm_bank          four payload macros, one link macro, write and read registers
+rbm_drain         job queue, link walker, payload reads, stitch, ``dma_*``
+rbm_status        drop queue, coalesced expected-sequence reports, ``sts_*``
+rbm_apb           APB slave, registers, counters, crossing to ``clk``
+rbm_clock_gate    ICG wrapper, test enable on ``scan_en``
+rbm_sync          two-flop synchronizer
+rbm_reset_sync    reset synchronizer with test bypass
+rbm_payload_ram   wrapper of one ``fakeram_256x128``
+rbm_link_ram      wrapper of one ``fakeram7_64x28``
+rbm_table_ram     wrapper of one ``fakeregfile_128x64``
+================= =============================================================
+
+Memories
+--------
+
+========== ==================== ===== =========================================
+Table      Macro                Count Organisation
+========== ==================== ===== =========================================
+payload    fakeram_256x128      32    4 per bank, one address, beat = 4 x 128
+link       fakeram7_64x28       8     1 per bank, one entry per page
+island     fakeregfile_128x64   4     table k holds slot k of every context
+context    fakeregfile_128x64   1     ``exp``, tag, island valid bits
+========== ==================== ===== =========================================
+
+Every macro is clocked by ``clk``. A payload macro address is
+``page_index x 4 + beat``. The payload and link macros are single-port and
+read and write at the rising edge; a read returns data after that edge. The
+register files have one read and one write port; a read and a write of one
+address at one edge return the old data.
+
+Context entry (64 bits): ``exp`` in 31:0, tag in 35:32, island valid bits in
+39:36, zero above.
+
+Island entry (64 bits): offset of the first byte from ``exp`` in 19:0, length
+in bytes in 36:20, head page in 45:37, tail page in 54:46, bytes in the tail
+page minus one in 62:55, zero in 63. The valid bit is in the context entry.
+
+Link entry (28 bits): next page in 8:0, next valid in 9, bytes in the page
+minus one in 17:10, zero above. The bytes of a page always start at byte 0 of
+the page.
+
+A 128-bit context-valid register in flops is cleared by reset and set by an
+``open``. Table contents of a context with the bit clear are never used.
+
+Pipeline
+--------
+
+Cycle 0 is the handshake of a segment's first beat on ``seg_*``. Every beat
+moves one stage a cycle. Only the first beat of a segment does table work.
+
+===== ========= ===============================================================
+Cycle Stage     Work
+===== ========= ===============================================================
+0     ingress   beat and sideband registered
+1     lookup    byte range and trims against the window; tables read at ctx
+2     table     table outputs registered in the tracker
+3     compare   bypass applied; segment compared with ``exp`` and each island
+4     decide    action, trims and pages chosen; pages reserved; head and last
+                page taken from the allocator's offers; result registered
+5     write     tables written; link of the joined island's tail written; jobs
+                pushed; beat and page address at the head of the write spine
+6     bank      bank write register drives the payload macros; spine carries
+                the beat to the drain
+7     capture   drain takes the beat off the spine
+8, 9  stitch    residual merge and byte alignment
+10    output    ``dma_*`` register, handshake in cycle 10
+===== ========= ===============================================================
+
+The latency is therefore 10 cycles, two under the limit of 12.
+
+A segment is read at cycle 1 and its result written at cycle 5. A later
+segment of the same context reads the table at cycle 1 of its own, before or
+at that write, so its compare stage takes the context from a bypass. The
+bypass holds the write-back register and the two write-backs before it, each
+with its context number, and the newest match wins over the table output. A
+segment of the same context in the very next cycle is held one cycle by
+``seg_tready``, so that the bypass always has the earlier result in time.
+
+When the decide stage cannot proceed (pages, job room, discard room or drop
+queue room), it holds, and the stages before it hold with it. No table write
+happens while it holds, so held operands stay current. Stages after decide
+keep moving.
+
+Pages of a segment
+------------------
+
+A segment of n pages uses pages P1 to Pn. At decide it takes Pn (its last
+page) and, when n is 2 or more, P1 from the allocator's two offers. Pages P2
+to Pn-1 are taken during streaming, at the write stage of beats 4, 8 and so
+on. A streaming grant never meets a decide grant, because the last page's
+beats, which follow the streaming grants, keep the next segment at least four
+stages behind.
+
+So the head and the tail of every segment are known at decide, and the
+island entry written at cycle 5 is complete. A following segment of the same
+context reads that entry through the bypass.
+
+Each page's link entry is written when its last beat is written: P(k) gets
+``{P(k+1), valid, 255}``; Pn gets ``{0, not valid, bytes-1}``. When a later
+segment S joins an island at its end, the island's tail page T is relinked to
+``{head of S, valid, bytes in T - 1}``. If T is the last page of the segment
+still streaming, the relink is held in the in-flight register and written
+with T's own link entry at its last beat. When S fills the hole between two
+islands, or between ``exp`` and an island, S's last page links to the head of
+the island after it.
+
+The allocator keeps a 512-bit link-written bit per page, cleared when the page
+is taken and set when its link entry is written. Walkers never read a page's
+payload or follow its link before its bit is set, and wait at a link whose
+next valid bit is clear while bytes remain.
+
+Allocator
+---------
+
+Each bank has a 64-bit free map and a precomputed lowest free index. Two
+offers, in two different banks, are registered each cycle, so a grant is a
+selection. Banks are chosen by these rules, in order: a bank with a free
+page; not in the drain's busy set; the most free pages. The counters are
+``free`` (pages in the free maps) and ``reserved`` (pages reserved but not yet
+taken).
+
+======================= =======================================================
+Check at decide         Rule
+======================= =======================================================
+in-order segment        proceeds when ``free - reserved >= n``, else holds
+out-of-order segment    proceeds when ``free - reserved - n >= FLOOR``, else
+                        drops under pressure
+======================= =======================================================
+
+Pages return to the free maps from the drain, one a cycle after it has read a
+page's last beat, and from the discard walker, one a cycle. Discard jobs
+(head page, bytes) queue in the allocator, 16 deep, and the decide stage holds
+while fewer than four entries are free.
+
+Drain
+-----
+
+The drain holds a job queue of 32 entries, pushed at most two a cycle by the
+write stage. A job is an in-order segment or an island. It has the context,
+tag, sequence number of its first byte, length in bytes and head page. The
+decide stage holds while fewer than two entries are free.
+
+The link walker sits at the spine centre beside the link macros and follows a
+job's pages through a page FIFO, at most two cycles a hop. Payload beats are
+read from a bank three cycles before they are needed: address register, macro
+read, bank read register, then the bank select. A read meets a write in the
+same bank only when the allocator's steering failed, and then waits one cycle.
+Such waits are counted in ``BLOCKED_READS``.
+
+Beats of an in-order segment are tagged on the spine with their job and beat
+index. While the drain is at that job and beat, it takes the beat from the
+spine, or from a two-entry capture of the last two spine beats, and reads no
+macro. It reads the macros only for beats written at least two cycles
+earlier.
+
+An island job of one-beat pages sends one beat every two cycles, since the
+walker takes two cycles a hop. Pages of four beats leave with no idle cycle.
+
+Stitching packs each page's bytes behind the bytes already held, so every beat
+but the last of a job carries 64 bytes.
+
+Status
+------
+
+Expected-sequence reports are held in a 128-entry table of ``exp`` and tag in
+flops with a pending bit each, so a newer report replaces an older one of the
+same context. Drop reports go through a 32-entry queue, never coalesced. The
+status unit sends a waiting drop first, then the lowest pending context.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` each pass through an ``rbm_reset_sync`` of two flops
+in their own domain, which synchronizes both assertion and release. Its
+registered output resets the domain's logic synchronously and gates the
+domain's handshake outputs. The APB crossing's flops in each domain are reset
+by either reset, synchronized into that domain. In ``test_mode`` the
+synchronizers pass the reset pins straight through.
+
+The minimum lengths in the interface specification follow from this: 64
+``clk`` cycles clear the pipeline and drain stages and the two synchronizer
+stages, and 4 ``pclk`` cycles let the APB side see the core reset.
+
+Clocks and modes
+----------------
+
+========= ======= ============ ========== =====================================
+Clock     Port    func         shift      Note
+========= ======= ============ ========== =====================================
+core      clk     689.6 ps     5 ns
+APB       pclk    10 ns        5 ns       asynchronous to ``clk`` in func
+========= ======= ============ ========== =====================================
+
+Uncertainty is 20 ps for setup and 8 ps for hold. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and
+10% on the macros, whose views are typical only.
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Every flop
+but the reset synchronizers' is a scan flop. Each of the 16 chains holds one
+clock domain: chains 0 to 14 hold ``clk`` flops and chain 15 the ``pclk``
+flops. The chains are stitched by location after a first placement, so the
+RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
+
+Unit interfaces
+---------------
+
+Signals between units are named as in ``rbm``. All are in the ``clk``
+domain, and every unit resets synchronously on ``core_rst``. "Registered"
+means driven straight from a flop.
+
+Page offers (allocator to front). ``offer0_page`` and ``offer1_page`` are
+registered, valid when ``offer0_valid`` and ``offer1_valid`` are set, and lie
+in different banks. ``avail`` is the registered ``free - reserved``. In a
+cycle the front may raise ``take0`` (and ``take1`` only with ``take0``) to
+take the offers, and ``rsv_add`` to reserve pages. Each take uses up one
+reserved page, so a decide that reserves n pages and takes two in the same
+cycle raises ``rsv_add`` to n with both takes. A streaming take raises
+``take0`` alone. The allocator presents new offers in the next cycle.
+
+Discards (front to allocator). Each bit of ``discard_push`` queues a chain
+(head page, bytes) for the discard walker. The front pushes only while
+``discard_room`` is set, which means four entries are free.
+
+Write spine (front to banks and drain). ``spine_*`` is registered and valid
+for one cycle a beat. ``spine_page`` and ``spine_beat`` give the address; the
+bank whose number is ``spine_page[8:6]`` registers the beat and writes it in
+the next cycle. ``spine_job_valid`` marks a beat of an in-order job, with its
+job id and beat index in the job, which the drain may take for cut-through.
+
+Link writes (front to banks). ``lw0_*`` and ``lw1_*`` each carry one link
+entry. The bank of the page queues it, up to four deep, and writes it ahead
+of any link read. When it is written the bank pulses ``lw_done`` with the page,
+and the allocator sets the page's bit in ``link_written``. The front writes a
+page's link no earlier than the spine cycle of the page's last beat.
+
+Drain jobs (front to drain). ``job_push0`` and ``job_push1`` push up to two
+jobs in a cycle, job 0 first, only while ``job_room`` is set (two entries
+free). The first job pushed gets id ``job_next_id`` and the second the next id
+modulo 32. An in-order job's beats then appear on the spine with that id.
+
+Payload reads (drain to banks). ``prd_valid``, ``prd_page`` and ``prd_beat``
+are registered in the drain. The addressed bank presents them to its macros
+in the same cycle, unless its write register is valid, and returns the beat
+two cycles later in its read register with ``prd_rvalid``. The drain avoids
+the collision itself, since it sees the spine a cycle before the bank write.
+
+Link reads (drain and discard walker to banks). ``dlr_*`` (drain) and
+``flr_*`` (walker) request a page's link entry. The bank of the page grants in
+the same cycle when it has no link write to do, the drain before the walker,
+and returns the entry two cycles after the grant on its ``lr_rdata`` with
+``dlr_rvalid`` or ``flr_rvalid``.
+
+Page returns (drain to allocator). ``drain_free_valid`` returns one page a
+cycle after the drain has read the page's last beat. ``drain_busy`` marks the
+banks that the drain will read in the next four cycles.
+
+Idle flags. ``drain_idle`` is set when the drain holds no job, and
+``walker_idle`` when the discard queue and walker are empty.
+
+Events. Each ``ev_*`` is a one-cycle pulse, counted by the registers unit.
