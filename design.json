@@ -21,24 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.6896, "target_ns": 0.6896},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.6896,
+      "target_ns": 0.6896
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rbm_tb",
-    "files": ["model/rbm_model_pkg.sv", "tb/rbm_tb.sv"],
+    "files": [
+      "model/rbm_model_pkg.sv",
+      "tb/rbm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cutthrough",
+      "+test=islands",
+      "+test=backtoback",
+      "+test=pressure",
+      "+test=stall",
+      "+test=contexts",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_crossing",
+      "+test=random_start +seed=7"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rbm_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rbm.sdc"]},
-  "goal": {"figure": "bench_egress_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/rbm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

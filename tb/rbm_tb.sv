@@ -1,0 +1,2075 @@
+// Parrotlet-RBM testbench
+module rbm_tb;
+
+  import rbm_model_pkg::*;
+
+  // register offsets
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_FLOOR         = 12'h008;
+  localparam logic [11:0] REG_FREE_PAGES    = 12'h00C;
+  localparam logic [11:0] REG_STATUS        = 12'h010;
+  localparam logic [11:0] REG_SEGMENTS      = 12'h020;
+  localparam logic [11:0] REG_BEATS_OUT     = 12'h024;
+  localparam logic [11:0] REG_DROPS         = 12'h028;
+  localparam logic [11:0] REG_DUPLICATES    = 12'h02C;
+  localparam logic [11:0] REG_ISLANDS       = 12'h030;
+  localparam logic [11:0] REG_BLOCKED_READS = 12'h034;
+  localparam logic [11:0] REG_ERRORS        = 12'h038;
+  localparam logic [31:0] ID_VALUE          = 32'h52424D01;
+  localparam logic [31:0] CTRL_RESET        = 32'h00000001;
+  localparam logic [31:0] FLOOR_MASK        = 32'h000003FF;
+
+  // limits of the bench itself
+  localparam int APB_TIMEOUT  = 200;
+  localparam int LATENCY_SPEC = 10;
+  localparam int LATENCY_MAX  = 12;
+  localparam int ERROR_PRINTS = 40;
+  localparam int WORKLOAD_CONTEXTS = 48;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         seg_tvalid;
+  logic         seg_tready;
+  logic [511:0] seg_tdata;
+  logic         seg_tlast;
+  logic [63:0]  seg_tuser;
+  logic         sts_valid;
+  logic         sts_ready;
+  logic [63:0]  sts_data;
+  logic         dma_tvalid;
+  logic         dma_tready;
+  logic [511:0] dma_tdata;
+  logic [63:0]  dma_tkeep;
+  logic         dma_tlast;
+  logic [47:0]  dma_tuser;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         test_mode;
+
+  rbm dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .seg_tvalid  (seg_tvalid),
+    .seg_tready  (seg_tready),
+    .seg_tdata   (seg_tdata),
+    .seg_tlast   (seg_tlast),
+    .seg_tuser   (seg_tuser),
+    .sts_valid   (sts_valid),
+    .sts_ready   (sts_ready),
+    .sts_data    (sts_data),
+    .dma_tvalid  (dma_tvalid),
+    .dma_tready  (dma_tready),
+    .dma_tdata   (dma_tdata),
+    .dma_tkeep   (dma_tkeep),
+    .dma_tlast   (dma_tlast),
+    .dma_tuser   (dma_tuser),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .test_mode   (test_mode)
+  );
+
+  // run state
+  string       test_name;
+  int          seed;
+  real         clk_period_ns;
+  real         pclk_period_ns;
+  longint      cycle;
+  longint      watchdog_cycles;
+  int          error_count;
+  logic [63:0] rng;
+  rbm_model    model;
+  int          core_reset_min;
+  int          apb_reset_min;
+
+  // synchronized resets as the ports see them
+  logic [1:0]  core_sync;
+  logic [1:0]  apb_sync;
+  logic        core_in_reset;
+  logic        apb_in_reset;
+  bit          judge_core;
+  bit          judge_apb;
+  bit          core_flushed;
+  int          core_resets;
+  bit          drive_garbage;
+
+  assign core_in_reset = core_sync[1];
+  assign apb_in_reset  = apb_sync[1];
+
+  // segment driver
+  segment_t    seg_queue[$];
+  segment_t    seg_current;
+  bit          seg_active;
+  int          seg_beat;
+  int          seg_started;
+  int          seg_finished;
+  int          seg_abandoned;
+  bit          seg_hold;
+  outcome_e    seg_outcome;
+
+  // host DMA and status
+  int          dma_ready_pct;
+  int          sts_ready_pct;
+  rbm_delivery dma_current;
+  int          dma_beat;
+  int          beats_out;
+  longint      beat_cycle;
+  int          gap_max [int];
+  int          gap_beats [int];
+  longint      gap_first [int];
+  longint      gap_last [int];
+  int          sts_taken;
+  longint      last_in_cycle;
+  longint      last_out_cycle;
+  longint      last_status_cycle;
+  int          sts_kind [4];
+
+  // latency and throughput figures
+  int          latency_worst;
+  int          latency_samples;
+  int          window_from;
+  int          window_to;
+  longint      window_cycles;
+  longint      window_in;
+  longint      window_out;
+
+  // APB master and reset pins, set by the steps and driven below
+  bit          apb_busy;
+  logic        apb_next_psel;
+  logic        apb_next_penable;
+  logic        apb_next_pwrite;
+  logic [11:0] apb_next_paddr;
+  logic [31:0] apb_next_pwdata;
+  logic        rst_n_next;
+  logic        presetn_next;
+  int          apb_setups;
+
+  // traffic generator
+  bit          gen_open [CONTEXTS];
+  logic [31:0] gen_next [CONTEXTS];
+  int          hole_ctx [$];
+  logic [31:0] hole_first [$];
+  int          hole_len [$];
+  int          gen_gap_pct;
+  int          gen_max_len;
+
+  // ---------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_PRINTS)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    else if (error_count == ERROR_PRINTS + 1)
+      $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (latency_samples > 0)
+      $display("FIGURE latency_cycles %0d", latency_worst);
+    $display("%0d errors, %0d segments in, %0d cut by a reset, %0d beats out, %0d status words, %0d core resets",
+             error_count, seg_started, seg_abandoned, beats_out, sts_taken, core_resets);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Random numbers, the same in every simulator
+  // ---------------------------------------------------------------------
+
+  function automatic int unsigned urand();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[47:16];
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return low + int'(urand() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(urand() % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------
+
+  initial begin
+    clk           = 1'b0;
+    pclk          = 1'b0;
+    clk_period_ns = 0.6896;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.6896;
+    pclk_period_ns = 10.0;
+    fork
+      forever #(clk_period_ns * 0.5 * 1ns) clk = ~clk;
+      begin
+        // offset pclk so its edges fall between core edges
+        #(1.234ns);
+        forever #(pclk_period_ns * 0.5 * 1ns) pclk = ~pclk;
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    core_sync <= {core_sync[0], ~rst_n};
+
+  always @(posedge pclk)
+    apb_sync <= {apb_sync[0], ~presetn};
+
+  // The simulator does not wake logic on writes made inside class methods,
+  // so the steps set these requests and the pins change only here.
+  always @(negedge clk)
+    rst_n <= rst_n_next;
+
+  always @(negedge pclk) begin
+    presetn     <= presetn_next;
+    apb_psel    <= apb_next_psel;
+    apb_penable <= apb_next_penable;
+    apb_pwrite  <= apb_next_pwrite;
+    apb_paddr   <= apb_next_paddr;
+    apb_pwdata  <= apb_next_pwdata;
+  end
+
+  // ---------------------------------------------------------------------
+  // Core clock: segment driver, scoreboards and reset tracking
+  // ---------------------------------------------------------------------
+
+  function automatic void build_beat(segment_t seg, int beat, output logic [511:0] data,
+                                     output logic [63:0] user, output logic last);
+    int index;
+    for (int i = 0; i < 64; i += 4)
+      data[8*i +: 32] = urand();
+    for (int i = 0; i < 64; i++) begin
+      index = beat * 64 + i;
+      if (index < seg.len)
+        data[8*i +: 8] = payload_byte(seg.ctx, seg.seq + index, seg.gen);
+    end
+    if (beat == 0)
+      user = {6'd0, seg.tag, seg.open, seg.len[13:0], seg.seq, seg.ctx[6:0]};
+    else
+      user = {urand(), urand()};
+    last = (beat == seg.beats - 1);
+  endfunction
+
+  function automatic void drive_idle_segment();
+    seg_tvalid <= 1'b0;
+    seg_tdata  <= {16{urand()}};
+    seg_tuser  <= {urand(), urand()};
+    seg_tlast  <= urand() % 2;
+  endfunction
+
+  function automatic void segment_step();
+    logic [511:0] data;
+    logic [63:0]  user;
+    logic         last;
+    bit           keep;
+
+    // handshake at this edge
+    if (seg_tvalid && seg_tready && seg_active) begin
+      last_in_cycle = cycle;
+      if (seg_beat == 0 && judge_core) begin
+        seg_outcome     = model.handle(seg_current, cycle);
+        seg_started++;
+      end
+      seg_beat++;
+      if (seg_beat >= seg_current.beats) begin
+        seg_active = 1'b0;
+        seg_finished++;
+      end
+    end
+
+    // a core reset ends the segment in progress, but not one still waiting
+    if (core_in_reset && seg_active && seg_beat > 0) begin
+      seg_active = 1'b0;
+      seg_abandoned++;
+    end
+
+    keep = seg_tvalid && !seg_tready && seg_active;
+    if (!seg_active && seg_queue.size() > 0 && !seg_hold) begin
+      seg_current = seg_queue.pop_front();
+      seg_active  = 1'b1;
+      seg_beat    = 0;
+    end
+
+    // drive the next beat or a bubble
+    if (keep) begin
+    end else if (seg_active && !chance(seg_current.gap_pct)) begin
+      build_beat(seg_current, seg_beat, data, user, last);
+      seg_tvalid <= 1'b1;
+      seg_tdata  <= data;
+      seg_tuser  <= user;
+      seg_tlast  <= last;
+    end else begin
+      drive_idle_segment();
+    end
+  endfunction
+
+  function automatic logic [63:0] keep_mask(int bytes);
+    if (bytes >= 64)
+      return '1;
+    return (64'd1 << bytes) - 64'd1;
+  endfunction
+
+  function automatic string describe(rbm_delivery delivery);
+    return $sformatf("delivery %0d (%s, ctx %0d seq 0x%08h len %0d)", delivery.id,
+                     delivery.island ? "island" : "in-order", delivery.ctx, delivery.first, delivery.len);
+  endfunction
+
+  function automatic void dma_check();
+    logic [511:0] data;
+    int           bytes;
+    logic [63:0]  keep;
+    logic [47:0]  user;
+    bit           last;
+    int           bad;
+    longint       gap;
+
+    if (dma_current == null) begin
+      if (model.deliveries.size() == 0) begin
+        fail($sformatf("host DMA beat with no delivery due: ctx %0d tag %0d seq 0x%08h keep %h last %0d",
+                       dma_tuser[6:0], dma_tuser[10:7], dma_tuser[42:11], dma_tkeep, dma_tlast));
+        return;
+      end
+      dma_current = model.deliveries.pop_front();
+      dma_beat    = 0;
+      gap_first[dma_current.id] = cycle;
+      gap_max[dma_current.id]   = 0;
+      gap_beats[dma_current.id] = 0;
+      if (dma_current.measure) begin
+        int latency;
+        latency = int'(cycle - dma_current.start_cycle);
+        note($sformatf("latency %0d cycles, in-order segment of %0d beats at an idle block",
+                       latency, dma_current.beats()));
+        if (latency > latency_worst)
+          latency_worst = latency;
+        latency_samples++;
+        if (latency > LATENCY_MAX)
+          fail($sformatf("cut-through latency %0d cycles is over the limit of %0d", latency, LATENCY_MAX));
+        else if (latency != LATENCY_SPEC)
+          note($sformatf("note: latency differs from the specified %0d cycles", LATENCY_SPEC));
+      end
+    end else begin
+      gap = cycle - beat_cycle;
+      if (gap > gap_max[dma_current.id])
+        gap_max[dma_current.id] = int'(gap);
+    end
+    beat_cycle     = cycle;
+    last_out_cycle = cycle;
+    gap_last[dma_current.id] = cycle;
+    gap_beats[dma_current.id]++;
+
+    // expected beat
+    dma_current.beat(dma_beat, data, bytes);
+    keep = keep_mask(bytes);
+    last = (dma_beat == dma_current.beats() - 1);
+    user = {5'd0, dma_current.first + 32'(dma_beat * 64), dma_current.tag, dma_current.ctx[6:0]};
+
+    if (dma_tuser !== user)
+      fail($sformatf("%s beat %0d: tuser ctx %0d tag %0d seq 0x%08h top %0d, expected ctx %0d tag %0d seq 0x%08h",
+                     describe(dma_current), dma_beat, dma_tuser[6:0], dma_tuser[10:7], dma_tuser[42:11], dma_tuser[47:43],
+                     dma_current.ctx, dma_current.tag, user[42:11]));
+    if (dma_tkeep !== keep)
+      fail($sformatf("%s beat %0d: tkeep %h, expected %h", describe(dma_current), dma_beat, dma_tkeep, keep));
+    if (dma_tlast !== last)
+      fail($sformatf("%s beat %0d: tlast %0d, expected %0d", describe(dma_current), dma_beat, dma_tlast, last));
+    bad = -1;
+    for (int i = 0; i < bytes; i++)
+      if (bad < 0 && dma_tdata[8*i +: 8] !== data[8*i +: 8])
+        bad = i;
+    if (bad >= 0)
+      fail($sformatf("%s beat %0d: byte %0d (seq 0x%08h) is %02h, expected %02h", describe(dma_current), dma_beat, bad,
+                     dma_current.first + 32'(dma_beat * 64 + bad), dma_tdata[8*bad +: 8], data[8*bad +: 8]));
+
+    dma_beat++;
+    beats_out++;
+    if (last || dma_tlast) begin
+      model.delivery_done(dma_current);
+      dma_current = null;
+    end
+  endfunction
+
+  function automatic void status_check();
+    string why;
+    sts_taken++;
+    last_status_cycle = cycle;
+    sts_kind[sts_data[1:0]]++;
+    if (!model.take_status(sts_data, why))
+      fail($sformatf("status word %s not expected: %s", status_text(sts_data), why));
+  endfunction
+
+  // flush what the block held when its core reset acts
+  function automatic void core_flush();
+    model.reset();
+    dma_current = null;
+    beats_out   = 0;
+    gap_max.delete();
+    gap_beats.delete();
+    gap_first.delete();
+    gap_last.delete();
+    for (int c = 0; c < CONTEXTS; c++)
+      gen_open[c] = 1'b0;
+    hole_ctx.delete();
+    hole_first.delete();
+    hole_len.delete();
+    core_resets++;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    model.now = cycle;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      note($sformatf("state: %0d segments queued, segment offered %0d, seg_tready %0d, last beat in at %0d",
+                     seg_queue.size() + int'(seg_active), seg_tvalid, seg_tready, last_in_cycle));
+      note($sformatf("state: %0d deliveries and %0d status words due, last beat out at %0d, last status at %0d",
+                     model.deliveries.size() + int'(dma_current != null), model.status_pending(),
+                     last_out_cycle, last_status_cycle));
+      finish_run();
+    end
+
+    if (drive_garbage) begin
+      seg_tvalid <= urand() % 2;
+      seg_tdata  <= {16{urand()}};
+      seg_tuser  <= {urand(), urand()};
+      seg_tlast  <= urand() % 2;
+      dma_tready <= urand() % 2;
+      sts_ready  <= urand() % 2;
+    end else begin
+      // outputs of the block seen at this edge
+      if (judge_core && dma_tvalid && dma_tready)
+        dma_check();
+      if (judge_core && sts_valid && sts_ready)
+        status_check();
+      if (window_from > 0 && seg_started >= window_from && seg_started < window_to) begin
+        window_cycles++;
+        if (seg_tvalid && seg_tready)
+          window_in++;
+        if (dma_tvalid && dma_tready)
+          window_out++;
+      end
+      segment_step();
+
+      dma_tready <= chance(dma_ready_pct);
+      sts_ready  <= chance(sts_ready_pct);
+    end
+
+    // Judge from the first time the core reset has acted, and flush the
+    // expectations once per reset.
+    if (core_in_reset) begin
+      judge_core = 1'b1;
+      if (!core_flushed)
+        core_flush();
+      core_flushed = 1'b1;
+    end else begin
+      core_flushed = 1'b0;
+    end
+  end
+
+  always @(posedge pclk)
+    if (apb_in_reset)
+      judge_apb = 1'b1;
+
+  // ---------------------------------------------------------------------
+  // Port assertions
+  // ---------------------------------------------------------------------
+
+  // no handshake while the domain is in reset
+  a_seg_reset: assert property (@(posedge clk) disable iff (!judge_core)
+    core_in_reset |-> !(seg_tvalid && seg_tready))
+    else fail("seg_* handshake while the core is in reset");
+
+  a_sts_reset: assert property (@(posedge clk) disable iff (!judge_core)
+    core_in_reset |-> !(sts_valid && sts_ready))
+    else fail("sts_* handshake while the core is in reset");
+
+  a_dma_reset: assert property (@(posedge clk) disable iff (!judge_core)
+    core_in_reset |-> !(dma_tvalid && dma_tready))
+    else fail("dma_* handshake while the core is in reset");
+
+  a_apb_reset: assert property (@(posedge pclk) disable iff (!judge_apb)
+    apb_in_reset |-> !(apb_psel && apb_penable && apb_pready))
+    else fail("APB transfer completed while the APB side is in reset");
+
+  // host DMA holds its beat until taken
+  a_dma_hold: assert property (@(posedge clk) disable iff (!judge_core || core_in_reset)
+    (dma_tvalid && !dma_tready) |=> (dma_tvalid && $stable(dma_tdata) && $stable(dma_tkeep)
+                                     && $stable(dma_tlast) && $stable(dma_tuser)))
+    else fail("dma_* changed while valid and not ready");
+
+  // status holds its word until taken
+  a_sts_hold: assert property (@(posedge clk) disable iff (!judge_core || core_in_reset)
+    (sts_valid && !sts_ready) |=> (sts_valid && $stable(sts_data)))
+    else fail("sts_* changed while valid and not ready");
+
+  // keep is a run from byte 0, full on every beat but the last
+  a_dma_keep: assert property (@(posedge clk) disable iff (!judge_core || core_in_reset)
+    dma_tvalid |-> (dma_tkeep != 64'd0 && ((dma_tkeep + 64'd1) & dma_tkeep) == 64'd0
+                    && (dma_tlast || dma_tkeep == '1) && dma_tuser[47:43] == 5'd0))
+    else fail($sformatf("dma_tkeep %h with tlast %0d is not a run from byte 0", dma_tkeep, dma_tlast));
+
+  // control outputs are known once the reset has acted
+  a_core_known: assert property (@(posedge clk) disable iff (!judge_core)
+    !$isunknown({seg_tready, sts_valid, dma_tvalid}))
+    else fail("a core handshake output is unknown");
+
+  a_apb_known: assert property (@(posedge pclk) disable iff (!judge_apb)
+    !$isunknown(apb_pready))
+    else fail("apb_pready is unknown");
+
+  // the bench keeps the ingress and APB rules it drives
+  a_seg_hold: assert property (@(posedge clk) disable iff (!judge_core || core_in_reset || drive_garbage)
+    (seg_tvalid && !seg_tready) |=> (seg_tvalid && $stable(seg_tdata) && $stable(seg_tuser) && $stable(seg_tlast)))
+    else fail("bench: seg_* changed while valid and not ready");
+
+  a_apb_enable: assert property (@(posedge pclk) disable iff (!judge_apb || apb_in_reset || drive_garbage || !presetn)
+    (apb_psel && !apb_penable) |=> (apb_psel && apb_penable))
+    else fail("bench: APB setup phase not followed by the access phase");
+
+  a_apb_hold: assert property (@(posedge pclk) disable iff (!judge_apb || apb_in_reset || drive_garbage || !presetn)
+    (apb_psel && apb_penable && !apb_pready) |=> (apb_psel && apb_penable && $stable(apb_paddr)
+                                                  && $stable(apb_pwrite) && $stable(apb_pwdata)))
+    else fail("bench: APB request changed before pready");
+
+  // Every task with timing is a method of this class, so that the
+  // simulator compiles each once instead of at every call.
+  class bench_steps;
+
+    // ---------------------------------------------------------------------
+    // APB master
+    // ---------------------------------------------------------------------
+
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                    output logic [31:0] rdata, output bit slverr, output bit done);
+      int waited;
+      while (apb_busy)
+        @(posedge pclk);
+      apb_busy = 1'b1;
+      rdata    = '0;
+      slverr   = 1'b0;
+      done     = 1'b0;
+
+      // Requests are set after a rising edge and reach the pins on the
+      // falling edge that follows, so the block never sees one change at
+      // its own clock edge.
+      @(posedge pclk);
+      apb_next_psel    = 1'b1;
+      apb_next_penable = 1'b0;
+      apb_next_pwrite  = write;
+      apb_next_paddr   = addr;
+      apb_next_pwdata  = wdata;
+      apb_setups++;
+      @(posedge pclk);
+      apb_next_penable = 1'b1;
+
+      // access phase, ended early by the master's own reset
+      waited = 0;
+      while (!done) begin
+        @(posedge pclk);
+        if (!presetn)
+          break;
+        if (apb_pready) begin
+          rdata  = apb_prdata;
+          slverr = apb_pslverr;
+          done   = 1'b1;
+        end else begin
+          waited++;
+          if (waited > APB_TIMEOUT) begin
+            fail($sformatf("APB access to 0x%03h did not complete in %0d pclk cycles", addr, APB_TIMEOUT));
+            break;
+          end
+        end
+      end
+
+      apb_next_psel    = 1'b0;
+      apb_next_penable = 1'b0;
+      apb_next_pwrite  = urand() % 2;
+      apb_next_paddr   = urand();
+      apb_next_pwdata  = urand();
+      apb_busy = 1'b0;
+    endtask
+
+    task apb_read(input logic [11:0] addr, output logic [31:0] data, output bit slverr);
+      bit done;
+      apb_access(1'b0, addr, urand(), data, slverr, done);
+      if (!done)
+        fail($sformatf("APB read of 0x%03h ended without pready", addr));
+    endtask
+
+    task apb_write(input logic [11:0] addr, input logic [31:0] data, output bit slverr);
+      bit          done;
+      logic [31:0] unused;
+      apb_access(1'b1, addr, data, unused, slverr, done);
+      if (!done)
+        fail($sformatf("APB write of 0x%03h ended without pready", addr));
+    endtask
+
+    task read_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                     input bit slverr_expected, input string label);
+      logic [31:0] data;
+      bit          slverr;
+      apb_read(addr, data, slverr);
+      if (slverr !== slverr_expected)
+        fail($sformatf("%s: read of 0x%03h gave pslverr %0d, expected %0d", label, addr, slverr, slverr_expected));
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)", label, addr, data, value, mask));
+    endtask
+
+    task write_expect(input logic [11:0] addr, input logic [31:0] value, input bit slverr_expected,
+                      input string label);
+      bit slverr;
+      apb_write(addr, value, slverr);
+      if (slverr !== slverr_expected)
+        fail($sformatf("%s: write of 0x%03h gave pslverr %0d, expected %0d", label, addr, slverr, slverr_expected));
+      if (addr == REG_FLOOR && !slverr)
+        model.floor_pages = value[9:0];
+    endtask
+
+    task set_floor(input int pages);
+      write_expect(REG_FLOOR, pages, 1'b0, "set FLOOR");
+      read_expect(REG_FLOOR, pages, '1, 1'b0, "set FLOOR");
+    endtask
+
+    // wait until the APB side sees the core out of reset
+    task wait_core_up(input string label);
+      logic [31:0] data;
+      bit          slverr;
+      int          tries;
+      tries = 0;
+      data  = '0;
+      while (!data[0]) begin
+        apb_read(REG_STATUS, data, slverr);
+        tries++;
+        if (slverr)
+          fail($sformatf("%s: STATUS read gave pslverr", label));
+        if (tries > 40) begin
+          fail($sformatf("%s: STATUS bit 0 still clear after %0d reads", label, tries));
+          break;
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Segments and waiting
+    // ---------------------------------------------------------------------
+
+    function segment_t make_segment(int ctx, logic [31:0] seq, int len, bit open = 1'b0,
+                                    logic [3:0] tag = 4'd0, logic [7:0] gen = 8'd0);
+      segment_t seg;
+      seg.ctx     = ctx;
+      seg.seq     = seq;
+      seg.len     = len;
+      seg.open    = open;
+      seg.tag     = tag;
+      seg.gen     = gen;
+      seg.beats   = beats_for(len);
+      seg.gap_pct = 0;
+      seg.measure = 1'b0;
+      return seg;
+    endfunction
+
+    task send(input segment_t seg);
+      seg_queue.push_back(seg);
+    endtask
+
+    task wait_sent();
+      while (seg_queue.size() > 0 || seg_active)
+        @(posedge clk);
+    endtask
+
+    // send one segment, wait for it and compare the model's outcome
+    task send_expect(input segment_t seg, input outcome_e expected, input string label);
+      wait_sent();
+      send(seg);
+      wait_sent();
+      if (seg_outcome != expected)
+        fail($sformatf("%s: model outcome %s, the case expects %s", label, seg_outcome.name(), expected.name()));
+    endtask
+
+    task wait_cycles(input int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    function bit quiet();
+      return seg_queue.size() == 0 && !seg_active && dma_current == null && model.deliveries.size() == 0
+             && model.status_pending() == 0 && !dma_tvalid && !sts_valid;
+    endfunction
+
+    task wait_idle(input int limit, input string label);
+      int still;
+      int waited;
+      still  = 0;
+      waited = 0;
+      while (still < 40) begin
+        @(posedge clk);
+        waited++;
+        still = quiet() ? still + 1 : 0;
+        if (waited > limit) begin
+          fail($sformatf("%s: not idle after %0d cycles (%0d segments queued, %0d deliveries and %0d status words due)",
+                         label, limit, seg_queue.size() + int'(seg_active), model.deliveries.size()
+                         + (dma_current != null), model.status_pending()));
+          if (model.deliveries.size() > 0)
+            note($sformatf("first delivery due: ctx %0d seq 0x%08h len %0d", model.deliveries[0].ctx,
+                           model.deliveries[0].first, model.deliveries[0].len));
+          for (int c = 0; c < CONTEXTS; c++) begin
+            if (model.exp_reports[c].size() > 0)
+              note($sformatf("report due: %s", status_text(model.exp_reports[c][$])));
+            if (model.drops[c].size() > 0)
+              note($sformatf("drop due: %s", status_text(model.drops[c][0].word)));
+          end
+          break;
+        end
+      end
+    endtask
+
+    // in-order segment that opens a context at an idle block, timed
+    task idle_probe(input int ctx, input int len, input string label);
+      segment_t seg;
+      dma_ready_pct = 100;
+      sts_ready_pct = 100;
+      wait_idle(4000, label);
+      seg         = make_segment(ctx, urand(), len, 1'b1, urand() % 16, urand() % 256);
+      seg.measure = 1'b1;
+      send_expect(seg, OUT_DELIVERED, label);
+      gen_open[ctx] = 1'b1;
+      gen_next[ctx] = seg.seq + len;
+      wait_idle(4000, label);
+    endtask
+
+    // open a context without timing it
+    task open_context(input int ctx, input logic [31:0] seq, input logic [3:0] tag);
+      send_expect(make_segment(ctx, seq - 64, 64, 1'b1, tag, 8'd0), OUT_DELIVERED, $sformatf("open ctx %0d", ctx));
+      gen_open[ctx] = 1'b1;
+      gen_next[ctx] = seq;
+    endtask
+
+    // fill every hole below the islands so that their pages come back
+    task close_islands(input string label);
+      int          rounds;
+      int          first;
+      int          len;
+      segment_t    seg;
+      wait_sent();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        rounds = 0;
+        while (model.islands[c].size() > 0 && rounds < 200) begin
+          first = WINDOW;
+          foreach (model.islands[c][i])
+            if (offset_of(model.islands[c][i].first, model.expected[c]) < first)
+              first = offset_of(model.islands[c][i].first, model.expected[c]);
+          len = first > MAX_LEN ? MAX_LEN : first;
+          seg = make_segment(c, model.expected[c], len, 1'b0, 4'd0, urand() % 256);
+          send(seg);
+          wait_sent();
+          rounds++;
+        end
+        if (model.islands[c].size() > 0)
+          fail($sformatf("%s: islands of ctx %0d could not be closed", label, c));
+      end
+    endtask
+
+    task check_free_pages(input string label);
+      logic [31:0] data;
+      bit          slverr;
+      int          tries;
+      tries = 0;
+      data  = '0;
+      while (data != PAGES && tries < 20) begin
+        apb_read(REG_FREE_PAGES, data, slverr);
+        if (slverr)
+          fail($sformatf("%s: FREE_PAGES read gave pslverr", label));
+        if (data != PAGES)
+          wait_cycles(100);
+        tries++;
+      end
+      if (data != PAGES)
+        fail($sformatf("%s: FREE_PAGES is %0d at idle, expected %0d (pages lost)", label, data, PAGES));
+      else
+        note($sformatf("%s: FREE_PAGES back to %0d", label, PAGES));
+    endtask
+
+    // FREE_PAGES between the bounds that the model gives
+    task check_free_range(input int low, input int high, input string label);
+      logic [31:0] data;
+      bit          slverr;
+      apb_read(REG_FREE_PAGES, data, slverr);
+      note($sformatf("%s: FREE_PAGES %0d, expected %0d to %0d", label, data, low, high));
+      if (slverr || int'(data) < low || int'(data) > high)
+        fail($sformatf("%s: FREE_PAGES %0d (pslverr %0d) outside %0d to %0d", label, data, slverr, low, high));
+    endtask
+
+    task check_counters(input string label);
+      logic [31:0] data;
+      bit          slverr;
+      read_expect(REG_SEGMENTS, model.segments, '1, 1'b0, {label, ": SEGMENTS"});
+      read_expect(REG_BEATS_OUT, beats_out, '1, 1'b0, {label, ": BEATS_OUT"});
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, {label, ": DROPS"});
+      read_expect(REG_DUPLICATES, model.duplicates, '1, 1'b0, {label, ": DUPLICATES"});
+      read_expect(REG_ISLANDS, model.islands_opened, '1, 1'b0, {label, ": ISLANDS"});
+      read_expect(REG_ERRORS, model.errors, '1, 1'b0, {label, ": ERRORS"});
+      read_expect(REG_FLOOR, model.floor_pages, '1, 1'b0, {label, ": FLOOR"});
+      apb_read(REG_BLOCKED_READS, data, slverr);
+      if (slverr)
+        fail({label, ": BLOCKED_READS read gave pslverr"});
+      note($sformatf("%s: %0d segments, %0d beats out, %0d drops, %0d duplicates, %0d islands, %0d errors, %0d blocked reads",
+                     label, model.segments, beats_out, model.drop_count, model.duplicates, model.islands_opened,
+                     model.errors, data));
+    endtask
+
+    // close islands, drain, and check pages and counters
+    task end_checks(input string label);
+      dma_ready_pct    = 100;
+      sts_ready_pct    = 100;
+      model.hold_drain = 1'b0;
+      seg_hold         = 1'b0;
+      close_islands(label);
+      wait_idle(60000, label);
+      if (model.ambiguous > 0)
+        fail($sformatf("bench: %0d pressure decisions depended on timing", model.ambiguous));
+      check_free_pages(label);
+      check_counters(label);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------
+
+    task pulse_core_reset(input int cycles);
+      @(posedge clk);
+      rst_n_next = 1'b0;
+      repeat (cycles) @(posedge clk);
+      rst_n_next = 1'b1;
+    endtask
+
+    task pulse_apb_reset(input int cycles);
+      @(posedge pclk);
+      presetn_next = 1'b0;
+      repeat (cycles) @(posedge pclk);
+      presetn_next = 1'b1;
+    endtask
+
+    // first reset of a run, both domains
+    task start_block();
+      rst_n_next   = 1'b0;
+      presetn_next = 1'b0;
+      fork
+        pulse_core_reset(core_reset_min + 16);
+        pulse_apb_reset(apb_reset_min + 2);
+      join
+      wait (!core_in_reset && !apb_in_reset);
+      wait_cycles(8);
+      wait_core_up("start");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Traffic generator
+    // ---------------------------------------------------------------------
+
+    function int random_length();
+      if (chance(50))
+        return urange(1, 256);
+      return urange(1, gen_max_len);
+    endfunction
+
+    function segment_t random_segment(int ctx_base, int ctx_count);
+      segment_t    seg;
+      int          ctx;
+      int          len;
+      int          kind;
+      int          hole;
+      int          pick;
+      logic [31:0] first;
+      bit          later;
+
+      ctx = ctx_base + urange(0, ctx_count - 1);
+      len = random_length();
+
+      // open a context that the generator has not opened since reset
+      if (!gen_open[ctx] || chance(1)) begin
+        seg           = make_segment(ctx, urand(), len, 1'b1, urand() % 16, urand() % 256);
+        gen_open[ctx] = 1'b1;
+        gen_next[ctx] = seg.seq + len;
+        for (int i = hole_ctx.size() - 1; i >= 0; i--)
+          if (hole_ctx[i] == ctx) begin
+            hole_ctx.delete(i);
+            hole_first.delete(i);
+            hole_len.delete(i);
+          end
+        seg.gap_pct = gen_gap_pct;
+        return seg;
+      end
+
+      kind = urange(0, 99);
+      pick = -1;
+      foreach (hole_ctx[i])
+        if (pick < 0 && hole_ctx[i] == ctx)
+          pick = i;
+
+      if (kind < 60) begin
+        // next bytes
+        seg = make_segment(ctx, gen_next[ctx], len, 1'b0, 4'd0, urand() % 256);
+        gen_next[ctx] += len;
+      end else if (kind < 72) begin
+        // leave a hole
+        hole = urange(1, 1500);
+        hole_ctx.push_back(ctx);
+        hole_first.push_back(gen_next[ctx]);
+        hole_len.push_back(hole);
+        seg = make_segment(ctx, gen_next[ctx] + hole, len, 1'b0, 4'd0, urand() % 256);
+        gen_next[ctx] += hole + len;
+      end else if (kind < 86 && pick >= 0) begin
+        // fill a hole, with some overlap on either side
+        first = hole_first[pick] - urange(0, 80);
+        len   = hole_len[pick] + int'(hole_first[pick] - first) + urange(0, 80);
+        if (len > MAX_LEN)
+          len = MAX_LEN;
+        seg = make_segment(ctx, first, len, 1'b0, 4'd0, urand() % 256);
+        hole_ctx.delete(pick);
+        hole_first.delete(pick);
+        hole_len.delete(pick);
+      end else if (kind < 97) begin
+        // retransmission over bytes already sent
+        first = gen_next[ctx] - urange(1, 3000);
+        if (offset_of(first + len, gen_next[ctx]) > 0)
+          len = offset_of(gen_next[ctx], first);
+        seg = make_segment(ctx, first, len, 1'b0, 4'd0, urand() % 256);
+      end else if (kind < 98) begin
+        // beyond the window
+        seg = make_segment(ctx, model.expected[ctx] + WINDOW + urange(0, 5000), len, 1'b0, 4'd0, 8'd0);
+      end else begin
+        // a context that is never opened
+        seg = make_segment(CONTEXTS - 1 - urange(0, 3), urand(), len, 1'b0, 4'd0, 8'd0);
+      end
+
+      // Keep every pressure decision away from the floor, where its result
+      // would depend on when the drain frees pages, and send no segment
+      // that pressure would drop while it covers an island.
+      later = seg.ctx < CONTEXTS - 4 && model.opened[seg.ctx]
+              && offset_of(seg.seq, model.expected[seg.ctx]) > 0
+              && offset_of(seg.seq, model.expected[seg.ctx]) < WINDOW;
+      if (later && (model.near_floor(pages_for(seg.len) + queued_pages(), 4)
+                    || model.dropped_over_island(seg.ctx, seg.seq, seg.len))) begin
+        seg = make_segment(ctx, model.expected[ctx], len, 1'b0, 4'd0, urand() % 256);
+        if (offset_of(seg.seq + len, gen_next[ctx]) > 0)
+          gen_next[ctx] = seg.seq + len;
+      end
+      seg.gap_pct = gen_gap_pct;
+      return seg;
+    endfunction
+
+    function int queued_pages();
+      int total;
+      total = 0;
+      foreach (seg_queue[i])
+        total += pages_for(seg_queue[i].len);
+      if (seg_active)
+        total += pages_for(seg_current.len);
+      return total;
+    endfunction
+
+    // random traffic over a range of contexts, a few segments queued ahead
+    task random_traffic(input int count, input int ctx_base, input int ctx_count, input int ahead);
+      for (int i = 0; i < count; i++) begin
+        while (seg_queue.size() >= ahead)
+          @(posedge clk);
+        send(random_segment(ctx_base, ctx_count));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Runs
+    // ---------------------------------------------------------------------
+
+    // Full-rate workload. The window opens once every context is open and
+    // a further 200 segments have started, so the pipeline and the drain
+    // are busy, and closes 200 segments before the last one starts, so the
+    // tail drain is left out.
+    task run_workload();
+      int          count;
+      int          ctx;
+      int          beats;
+      int          previous_ctx;
+      int          previous_beats;
+      bit          held [WORKLOAD_CONTEXTS];
+      segment_t    held_segment [WORKLOAD_CONTEXTS];
+      segment_t    seg;
+      segment_t    stream[$];
+      logic [31:0] data;
+      bit          slverr;
+      int          reorder_pct;
+
+      count = 1800;
+      void'($value$plusargs("segments=%d", count));
+      reorder_pct = 12;
+      void'($value$plusargs("reorder_pct=%d", reorder_pct));
+      watchdog_cycles = 40000 + 20 * count;
+      start_block();
+      idle_probe(0, 64 * urange(1, 23), "workload: first segment");
+
+      // open the other contexts
+      for (int c = 1; c < WORKLOAD_CONTEXTS; c++) begin
+        seg           = make_segment(c, urand(), 64 * urange(1, 23), 1'b1, urand() % 16, 8'd0);
+        gen_next[c]   = seg.seq + seg.len;
+        held[c]       = 1'b0;
+        stream.push_back(seg);
+      end
+      held[0] = 1'b0;
+
+      // full beats, reordered by one segment within a context
+      previous_ctx   = -1;
+      previous_beats = 0;
+      while (stream.size() < count + WORKLOAD_CONTEXTS) begin
+        ctx = urange(0, WORKLOAD_CONTEXTS - 1);
+        if (ctx == previous_ctx && previous_beats == 1)
+          continue;
+        if (held[ctx]) begin
+          seg       = held_segment[ctx];
+          held[ctx] = 1'b0;
+        end else begin
+          beats = urange(1, 23);
+          seg   = make_segment(ctx, gen_next[ctx], 64 * beats, 1'b0, 4'd0, 8'd0);
+          gen_next[ctx] += seg.len;
+          if (chance(reorder_pct)) begin
+            held_segment[ctx] = seg;
+            held[ctx]         = 1'b1;
+            beats             = urange(1, 23);
+            seg               = make_segment(ctx, gen_next[ctx], 64 * beats, 1'b0, 4'd0, 8'd0);
+            gen_next[ctx] += seg.len;
+          end
+        end
+        stream.push_back(seg);
+        previous_ctx   = ctx;
+        previous_beats = seg.beats;
+      end
+      for (int c = 0; c < WORKLOAD_CONTEXTS; c++)
+        if (held[c])
+          stream.push_back(held_segment[c]);
+
+      window_from = seg_started + WORKLOAD_CONTEXTS + 200;
+      window_to   = seg_started + stream.size() - 200;
+      note($sformatf("workload: %0d segments over %0d contexts", stream.size(), WORKLOAD_CONTEXTS));
+      foreach (stream[i])
+        send(stream[i]);
+      wait_sent();
+      end_checks("workload");
+
+      apb_read(REG_BLOCKED_READS, data, slverr);
+      if (slverr)
+        fail("workload: BLOCKED_READS read gave pslverr");
+      note($sformatf("workload: %0d cycles in the window, %0d beats in, %0d beats out, %0d blocked reads",
+                     window_cycles, window_in, window_out, data));
+      if (window_cycles == 0)
+        fail("workload: the measurement window is empty");
+      else begin
+        $display("FIGURE ingress_pct %0.2f", 100.0 * real'(window_in) / real'(window_cycles));
+        $display("FIGURE egress_pct %0.2f", 100.0 * real'(window_out) / real'(window_cycles));
+      end
+    endtask
+
+    // delivery gaps, for the drain rate of island pages
+    task check_gaps(input int id, input int beats, input int max_gap, input string label);
+      if (!gap_max.exists(id)) begin
+        fail($sformatf("%s: delivery %0d was not seen", label, id));
+        return;
+      end
+      note($sformatf("%s: %0d beats in %0d cycles, at most %0d cycles between beats", label, gap_beats[id],
+                     gap_last[id] - gap_first[id] + 1, gap_max[id]));
+      if (gap_beats[id] != beats)
+        fail($sformatf("%s: %0d beats, expected %0d", label, gap_beats[id], beats));
+      if (gap_max[id] > max_gap)
+        fail($sformatf("%s: %0d cycles between beats, the specification allows %0d", label, gap_max[id], max_gap));
+    endtask
+
+    task island_drain(input int ctx, input int pieces, input int piece_len, input int max_gap,
+                      input string label);
+      logic [31:0] base;
+      int          id;
+      base = urand();
+      open_context(ctx, base, urand() % 16);
+      for (int i = 1; i <= pieces; i++)
+        send_expect(make_segment(ctx, base + i * piece_len, piece_len, 1'b0, 4'd0, 8'd7),
+                    i == 1 ? OUT_NEW_ISLAND : OUT_JOINED, label);
+      id = model.next_delivery;
+      send_expect(make_segment(ctx, base, piece_len, 1'b0, 4'd0, 8'd7), OUT_DELIVERED, label);
+      wait_idle(4000, label);
+      check_gaps(id + 1, beats_for(pieces * piece_len), max_gap, label);
+    endtask
+
+    task run_cutthrough();
+      int lengths [7] = '{64, 128, 256, 320, 1472, 40, 300};
+      watchdog_cycles = 40000;
+      start_block();
+      foreach (lengths[i])
+        idle_probe(i, lengths[i], $sformatf("cut-through, %0d bytes", lengths[i]));
+
+      // An island of one-beat pages leaves one beat every two cycles, one
+      // of four-beat pages with no idle cycle.
+      island_drain(10, 8, 64, 2, "island of one-beat pages");
+      island_drain(11, 4, 256, 1, "island of four-beat pages");
+      island_drain(12, 6, 40, 4, "island of partial one-beat pages");
+      island_drain(13, 3, 320, 4, "island of five-beat segments");
+      island_drain(14, 5, 1000, 4, "island of 1000-byte segments");
+      end_checks("cutthrough");
+    endtask
+
+    task run_islands();
+      logic [31:0] base;
+      int          ctx;
+      watchdog_cycles = 60000;
+      start_block();
+      idle_probe(1, 200, "islands: first segment");
+
+      // two islands joined by a segment that meets both
+      note("case: two islands joined by one segment");
+      ctx  = 3;
+      open_context(ctx, 1000, 4'd3);
+      send_expect(make_segment(ctx, 4000, 1000, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "spanning: [4000,5000)");
+      send_expect(make_segment(ctx, 2000, 1000, 1'b0, 4'd0, 8'd2), OUT_NEW_ISLAND, "spanning: [2000,3000)");
+      send_expect(make_segment(ctx, 3000, 1000, 1'b0, 4'd0, 8'd3), OUT_JOINED, "spanning: [3000,4000)");
+      if (model.islands[ctx].size() != 1)
+        fail("spanning: model does not hold one island");
+      send_expect(make_segment(ctx, 1000, 1000, 1'b0, 4'd0, 8'd4), OUT_DELIVERED, "spanning: [1000,2000)");
+      if (model.expected[ctx] != 5000)
+        fail("spanning: model expected sequence is not 5000");
+      wait_idle(4000, "spanning");
+
+      // hole between two islands
+      note("case: hole between two islands");
+      ctx  = 4;
+      base = urand();
+      open_context(ctx, base, 4'd4);
+      send_expect(make_segment(ctx, base + 100, 200, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "hole: island A");
+      send_expect(make_segment(ctx, base + 500, 200, 1'b0, 4'd0, 8'd2), OUT_NEW_ISLAND, "hole: island B");
+      send_expect(make_segment(ctx, base + 300, 200, 1'b0, 4'd0, 8'd3), OUT_JOINED, "hole: filled");
+      send_expect(make_segment(ctx, base, 100, 1'b0, 4'd0, 8'd4), OUT_DELIVERED, "hole: in order");
+      wait_idle(4000, "hole");
+
+      // overlap of two islands, the islands' bytes kept
+      note("case: overlap of two islands");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base + 100, 200, 1'b0, 4'd0, 8'd11), OUT_NEW_ISLAND, "overlap: island A");
+      send_expect(make_segment(ctx, base + 500, 200, 1'b0, 4'd0, 8'd12), OUT_NEW_ISLAND, "overlap: island B");
+      send_expect(make_segment(ctx, base + 250, 300, 1'b0, 4'd0, 8'd13), OUT_JOINED, "overlap: both ends trimmed");
+      send_expect(make_segment(ctx, base + 150, 400, 1'b0, 4'd0, 8'd14), OUT_DUPLICATE, "overlap: inside the island");
+      send_expect(make_segment(ctx, base - 30, 140, 1'b0, 4'd0, 8'd15), OUT_DELIVERED, "overlap: front and back trim");
+      wait_idle(4000, "overlap");
+
+      // segment covering an island, then one covering an island and joining the next
+      note("case: segment covering an island");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base + 1000, 100, 1'b0, 4'd0, 8'd21), OUT_NEW_ISLAND, "cover: island C");
+      send_expect(make_segment(ctx, base + 900, 300, 1'b0, 4'd0, 8'd22), OUT_NEW_ISLAND, "cover: segment over C");
+      send_expect(make_segment(ctx, base + 1700, 100, 1'b0, 4'd0, 8'd23), OUT_NEW_ISLAND, "cover: island D");
+      send_expect(make_segment(ctx, base + 1500, 50, 1'b0, 4'd0, 8'd24), OUT_NEW_ISLAND, "cover: island E");
+      send_expect(make_segment(ctx, base + 1400, 300, 1'b0, 4'd0, 8'd25), OUT_JOINED, "cover: over E, joins D");
+      if (model.islands[ctx].size() != 2)
+        fail("cover: model does not hold two islands");
+      send_expect(make_segment(ctx, base + 1200, 200, 1'b0, 4'd0, 8'd26), OUT_JOINED, "cover: merge");
+      send_expect(make_segment(ctx, base, 900, 1'b0, 4'd0, 8'd27), OUT_DELIVERED, "cover: in order");
+      wait_idle(4000, "cover");
+
+      // in-order segments covering an island and ending inside one
+      note("case: in-order segment covering an island");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base + 100, 100, 1'b0, 4'd0, 8'd31), OUT_NEW_ISLAND, "in-order cover: island");
+      send_expect(make_segment(ctx, base, 300, 1'b0, 4'd0, 8'd32), OUT_DELIVERED, "in-order cover: segment");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base + 100, 300, 1'b0, 4'd0, 8'd33), OUT_NEW_ISLAND, "in-order into island: island");
+      send_expect(make_segment(ctx, base, 200, 1'b0, 4'd0, 8'd34), OUT_DELIVERED, "in-order into island: segment");
+      wait_idle(4000, "in-order cover");
+
+      // duplicates and partial overlaps with the expected sequence
+      note("case: duplicates and partial overlaps");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base - 500, 500, 1'b0, 4'd0, 8'd41), OUT_DUPLICATE, "duplicate: ends at exp");
+      send_expect(make_segment(ctx, base - 70000, 64, 1'b0, 4'd0, 8'd42), OUT_DUPLICATE, "duplicate: far behind");
+      send_expect(make_segment(ctx, base - 100, 200, 1'b0, 4'd0, 8'd43), OUT_DELIVERED, "partial: 100 bytes trimmed");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base - 63, 9216, 1'b0, 4'd0, 8'd44), OUT_DELIVERED, "partial: long, realigned");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base + 100, 100, 1'b0, 4'd0, 8'd45), OUT_NEW_ISLAND, "partial: island");
+      send_expect(make_segment(ctx, base + 50, 100, 1'b0, 4'd0, 8'd46), OUT_JOINED, "partial: back trimmed into island");
+      send_expect(make_segment(ctx, base + 150, 100, 1'b0, 4'd0, 8'd47), OUT_JOINED, "partial: front trimmed");
+      send_expect(make_segment(ctx, base - 10, 70, 1'b0, 4'd0, 8'd48), OUT_DELIVERED, "partial: fills up to the island");
+      wait_idle(4000, "partial");
+
+      // four islands and no free slot
+      note("case: four islands and no free slot");
+      ctx  = 5;
+      base = urand();
+      open_context(ctx, base, 4'd5);
+      for (int i = 1; i <= 4; i++)
+        send_expect(make_segment(ctx, base + i * 1000, 100, 1'b0, 4'd0, 8'(i)), OUT_NEW_ISLAND, "slots: island");
+      send_expect(make_segment(ctx, base + 6000, 100, 1'b0, 4'd0, 8'd9), OUT_DROP_SLOT, "slots: highest segment");
+      send_expect(make_segment(ctx, base + 2500, 100, 1'b0, 4'd0, 8'd9), OUT_NEW_ISLAND, "slots: highest island dropped");
+      send_expect(make_segment(ctx, base + 1100, 100, 1'b0, 4'd0, 8'd9), OUT_JOINED, "slots: join while full");
+      wait_idle(4000, "slots");
+
+      // random overlap over a few contexts
+      note("case: random overlap");
+      gen_gap_pct = 20;
+      gen_max_len = 1500;
+      random_traffic(600, 20, 6, 4);
+      end_checks("islands");
+    endtask
+
+    task run_backtoback();
+      logic [31:0] base;
+      int          ctx;
+      watchdog_cycles = 60000;
+      start_block();
+      idle_probe(2, 320, "back-to-back: first segment");
+
+      // in-order segments followed at once by their successors
+      note("case: in-order 320 and 9000 bytes followed at once");
+      ctx  = 5;
+      base = urand();
+      open_context(ctx, base, 4'd1);
+      wait_sent();
+      send(make_segment(ctx, base, 320, 1'b0, 4'd0, 8'd1));
+      send(make_segment(ctx, base + 320, 64, 1'b0, 4'd0, 8'd2));
+      send(make_segment(ctx, base + 384, 9000, 1'b0, 4'd0, 8'd3));
+      send(make_segment(ctx, base + 9384, 64, 1'b0, 4'd0, 8'd4));
+      wait_idle(4000, "in-order back-to-back");
+
+      // island of 320 bytes, joined at once at its end
+      note("case: 320-byte island followed at once");
+      base = model.expected[ctx];
+      send(make_segment(ctx, base + 1000, 320, 1'b0, 4'd0, 8'd5));
+      send(make_segment(ctx, base + 1320, 64, 1'b0, 4'd0, 8'd6));
+      wait_sent();
+      send_expect(make_segment(ctx, base, 1000, 1'b0, 4'd0, 8'd7), OUT_DELIVERED, "320-byte island");
+      wait_idle(4000, "320-byte island");
+
+      // island of 9000 bytes, joined at once at its end
+      note("case: 9000-byte island followed at once");
+      base = model.expected[ctx];
+      send(make_segment(ctx, base + 20000, 9000, 1'b0, 4'd0, 8'd8));
+      send(make_segment(ctx, base + 29000, 64, 1'b0, 4'd0, 8'd9));
+      wait_sent();
+      send(make_segment(ctx, base, 9000, 1'b0, 4'd0, 8'd10));
+      send(make_segment(ctx, base + 9000, 9000, 1'b0, 4'd0, 8'd11));
+      send(make_segment(ctx, base + 18000, 2000, 1'b0, 4'd0, 8'd12));
+      wait_idle(6000, "9000-byte island");
+
+      // a streaming island merged with the island after it
+      note("case: streaming island merged with the next");
+      base = model.expected[ctx];
+      send_expect(make_segment(ctx, base + 1384, 116, 1'b0, 4'd0, 8'd13), OUT_NEW_ISLAND, "merge while streaming: X");
+      send(make_segment(ctx, base + 1000, 320, 1'b0, 4'd0, 8'd14));
+      send(make_segment(ctx, base + 1320, 64, 1'b0, 4'd0, 8'd15));
+      send(make_segment(ctx, base, 1000, 1'b0, 4'd0, 8'd16));
+      wait_idle(4000, "merge while streaming");
+
+      // a 9000-byte island reached by an in-order segment while it streams
+      note("case: island reached while it streams");
+      base = model.expected[ctx];
+      send(make_segment(ctx, base + 64, 9000, 1'b0, 4'd0, 8'd17));
+      send(make_segment(ctx, base, 64, 1'b0, 4'd0, 8'd18));
+      wait_idle(6000, "island reached while streaming");
+
+      // the same with host DMA stalled, so the drain follows links
+      note("case: back to back behind a host DMA stall");
+      base = model.expected[ctx];
+      dma_ready_pct = 0;
+      send(make_segment(ctx, base + 320, 9000, 1'b0, 4'd0, 8'd19));
+      send(make_segment(ctx, base, 320, 1'b0, 4'd0, 8'd20));
+      send(make_segment(ctx, base + 9320, 320, 1'b0, 4'd0, 8'd21));
+      send(make_segment(ctx, base + 9640, 64, 1'b0, 4'd0, 8'd22));
+      wait_sent();
+      wait_cycles(300);
+      dma_ready_pct = 100;
+      wait_idle(6000, "back-to-back behind a stall");
+
+      // short segments of two contexts interleaved back to back
+      note("case: two contexts interleaved");
+      base = model.expected[ctx];
+      open_context(6, 32'h1000, 4'd2);
+      for (int i = 0; i < 40; i++) begin
+        send(make_segment(ctx, base + i * 100, 100, 1'b0, 4'd0, 8'(i)));
+        send(make_segment(6, 32'h1000 + i * 64, 64, 1'b0, 4'd0, 8'(i)));
+      end
+      wait_idle(6000, "interleaved");
+      end_checks("backtoback");
+    endtask
+
+    task run_pressure();
+      logic [31:0] base;
+      logic [31:0] held;
+      int          ctx;
+      int          full;
+      watchdog_cycles = 120000;
+      start_block();
+      idle_probe(6, 9000, "pressure: first segment");
+
+      // Host DMA stalled until the pool is full. Fourteen 9000-byte segments
+      // take 504 pages; the fifteenth must wait and is never dropped.
+      note("case: host DMA stalled until the pool is full");
+      ctx  = 6;
+      base = model.expected[ctx];
+      dma_ready_pct = 0;
+      wait_cycles(20);
+      model.hold_drain = 1'b1;
+      full = seg_finished;
+      for (int i = 0; i < 15; i++)
+        send(make_segment(ctx, base + i * 9000, 9000, 1'b0, 4'd0, 8'(i)));
+      while (seg_finished < full + 14)
+        @(posedge clk);
+      wait_cycles(1500);
+      if (seg_queue.size() == 0 && !seg_active)
+        fail("full pool: the fifteenth segment was taken while the pool was full");
+      else
+        note($sformatf("full pool: fifteenth segment waits, %0d of its beats taken", seg_active ? seg_beat : 0));
+      check_free_range(PAGES - 14 * 36, PAGES - 14 * 36 + READ_AHEAD, "full pool");
+      model.hold_drain = 1'b0;
+      dma_ready_pct    = 100;
+      wait_idle(20000, "full pool released");
+
+      // islands of one context dropped under pressure while the same
+      // context keeps sending; FLOOR above the pool makes the pressure certain
+      note("case: pressure with same-context traffic");
+      ctx  = 9;
+      base = urand();
+      open_context(ctx, base, 4'd9);
+      send_expect(make_segment(ctx, base + 1000, 200, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "pressure: I1");
+      send_expect(make_segment(ctx, base + 3000, 200, 1'b0, 4'd0, 8'd2), OUT_NEW_ISLAND, "pressure: I2");
+      send_expect(make_segment(ctx, base + 5000, 200, 1'b0, 4'd0, 8'd3), OUT_NEW_ISLAND, "pressure: I3");
+      set_floor(1000);
+      send(make_segment(ctx, base + 4000, 100, 1'b0, 4'd0, 8'd4));
+      send(make_segment(ctx, base + 5200, 100, 1'b0, 4'd0, 8'd5));
+      send(make_segment(ctx, base + 1200, 100, 1'b0, 4'd0, 8'd6));
+      send(make_segment(ctx, base + 900, 100, 1'b0, 4'd0, 8'd7));
+      send(make_segment(ctx, base, 1000, 1'b0, 4'd0, 8'd8));
+      wait_idle(4000, "pressure with same-context traffic");
+      if (model.islands[ctx].size() != 0 || model.expected[ctx] != base + 1200)
+        fail("pressure: model state after the same-context case is not the one the case expects");
+      set_floor(FLOOR_RESET);
+      send_expect(make_segment(ctx, base + 1400, 100, 1'b0, 4'd0, 8'd9), OUT_NEW_ISLAND, "pressure: after release");
+      send_expect(make_segment(ctx, base + 1200, 200, 1'b0, 4'd0, 8'd10), OUT_DELIVERED, "pressure: fill");
+      wait_idle(4000, "pressure release");
+
+      // Pressure near a full pool with host DMA stalled: 492 pages in use,
+      // so a one-page island leaves 19 free, under the floor of 36.
+      note("case: pressure near a full pool");
+      ctx  = 10;
+      base = urand();
+      open_context(ctx, base, 4'd10);
+      send_expect(make_segment(ctx, base + 1000, 256, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "near full: J1");
+      send_expect(make_segment(ctx, base + 5000, 512, 1'b0, 4'd0, 8'd2), OUT_NEW_ISLAND, "near full: J2");
+      held = model.expected[6];
+      dma_ready_pct = 0;
+      wait_cycles(20);
+      model.hold_drain = 1'b1;
+      for (int i = 0; i < 13; i++)
+        send(make_segment(6, held + i * 9216, 9216, 1'b0, 4'd0, 8'(i)));
+      send(make_segment(6, held + 13 * 9216, 21 * 256, 1'b0, 4'd0, 8'd13));
+      wait_sent();
+      wait_cycles(200);
+      check_free_range(PAGES - model.used_high(), PAGES - model.used_low(), "near full");
+      send(make_segment(ctx, base + 3000, 100, 1'b0, 4'd0, 8'd3));
+      send(make_segment(ctx, base + 1256, 100, 1'b0, 4'd0, 8'd4));
+      wait_sent();
+      wait_cycles(200);
+      set_floor(4);
+      send_expect(make_segment(ctx, base + 8000, 100, 1'b0, 4'd0, 8'd5), OUT_NEW_ISLAND, "near full: low floor");
+      wait_cycles(200);
+      model.hold_drain = 1'b0;
+      dma_ready_pct    = 100;
+      set_floor(FLOOR_RESET);
+      wait_idle(20000, "near full released");
+      end_checks("pressure");
+    endtask
+
+    task run_stall();
+      int          started;
+      int          kind_one;
+      int          ctx;
+      bit          traffic_done;
+      logic [31:0] data;
+      bit          slverr;
+      watchdog_cycles = 150000;
+      start_block();
+      idle_probe(16, 1000, "stall: first segment");
+
+      // status stalled: drops must hold the ingress, reports coalesce
+      note("case: sts_ready low for a long time");
+      for (int c = 32; c < 36; c++)
+        open_context(c, urand(), c % 16);
+      wait_idle(4000, "status stall");
+      sts_ready_pct = 0;
+      started       = seg_started;
+      for (int i = 0; i < 60; i++) begin
+        send(make_segment(100 + i % 20, urand(), 64, 1'b0, 4'd0, 8'd0));
+        send(make_segment(32 + i % 4, gen_next[32 + i % 4], 128, 1'b0, 4'd0, 8'd1));
+        gen_next[32 + i % 4] += 128;
+      end
+      wait_cycles(4000);
+      note($sformatf("status stall: %0d of 120 segments taken, %0d status words due", seg_started - started,
+                     model.status_pending()));
+      if (seg_started - started >= 120)
+        fail("status stall: every segment was taken although 60 drop reports cannot be queued");
+      kind_one      = sts_kind[1];
+      sts_ready_pct = 100;
+      wait_idle(20000, "status stall released");
+      note($sformatf("status stall: %0d expected-sequence reports after release for 60 in-order segments",
+                     sts_kind[1] - kind_one));
+
+      // Long host DMA stall: in-order data fills most of the pool, then
+      // mixed traffic runs into the floor and waits.
+      note("case: long host DMA stall");
+      gen_gap_pct = 0;
+      gen_max_len = MAX_LEN;
+      for (int c = 16; c < 32; c++)
+        if (!gen_open[c])
+          open_context(c, urand(), c % 16);
+      wait_idle(4000, "long stall");
+      dma_ready_pct = 0;
+      wait_cycles(20);
+      model.hold_drain = 1'b1;
+      for (int i = 0; i < 11; i++) begin
+        ctx = 16 + i;
+        send(make_segment(ctx, model.expected[ctx], MAX_LEN, 1'b0, 4'd0, 8'(i)));
+        gen_next[ctx] = model.expected[ctx] + MAX_LEN;
+      end
+      wait_sent();
+      traffic_done = 1'b0;
+      fork
+        begin
+          random_traffic(160, 16, 16, 1);
+          traffic_done = 1'b1;
+        end
+      join_none
+      wait_cycles(6000);
+      apb_read(REG_FREE_PAGES, data, slverr);
+      if (slverr)
+        fail("long stall: FREE_PAGES read gave pslverr");
+      note($sformatf("long stall: %0d segments taken, %0d deliveries due, FREE_PAGES %0d", seg_started,
+                     model.deliveries.size(), data));
+      if (data > 96)
+        fail($sformatf("long stall: %0d pages still free, so the case did not fill the pool", data));
+      model.hold_drain = 1'b0;
+      dma_ready_pct    = 100;
+      wait (traffic_done);
+      wait_idle(40000, "long stall released");
+      apb_read(REG_BLOCKED_READS, data, slverr);
+      if (slverr)
+        fail("long stall: BLOCKED_READS read gave pslverr");
+      note($sformatf("long stall: %0d blocked reads so far", data));
+
+      // random status and host DMA back-pressure
+      note("case: random back-pressure");
+      sts_ready_pct = 30;
+      dma_ready_pct = 60;
+      gen_max_len   = 2000;
+      gen_gap_pct   = 10;
+      random_traffic(400, 16, 16, 3);
+      end_checks("stall");
+    endtask
+
+    task run_contexts();
+      logic [31:0] base;
+      int          ctx;
+      segment_t    seg;
+      watchdog_cycles = 60000;
+      start_block();
+      idle_probe(7, 700, "contexts: first segment");
+
+      // never opened
+      note("case: context never opened");
+      send_expect(make_segment(40, urand(), 300, 1'b0, 4'd0, 8'd0), OUT_DROP_CLOSED, "never opened");
+      send_expect(make_segment(41, urand(), 9216, 1'b0, 4'd0, 8'd0), OUT_DROP_CLOSED, "never opened, long");
+
+      // beyond the window, and just inside it
+      note("case: beyond the window");
+      ctx  = 42;
+      base = urand();
+      open_context(ctx, base, 4'd5);
+      send_expect(make_segment(ctx, base + WINDOW, 64, 1'b0, 4'd0, 8'd0), OUT_DROP_WINDOW, "window: at 2^20");
+      send_expect(make_segment(ctx, base + WINDOW + 12345, 500, 1'b0, 4'd0, 8'd0), OUT_DROP_WINDOW, "window: beyond");
+      send_expect(make_segment(ctx, base + WINDOW - 64, 64, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "window: last offset");
+      send_expect(make_segment(ctx, base + 2000, 300, 1'b0, 4'd0, 8'd2), OUT_NEW_ISLAND, "window: island");
+      send_expect(make_segment(ctx, base + 7000, 300, 1'b0, 4'd0, 8'd3), OUT_NEW_ISLAND, "window: island");
+
+      // reopen with islands: each island dropped with reason 3
+      note("case: reopen of a context with islands");
+      send_expect(make_segment(ctx, urand(), 500, 1'b1, 4'd9, 8'd4), OUT_DELIVERED, "reopen with three islands");
+      send_expect(make_segment(ctx, model.expected[ctx] + 100, 50, 1'b0, 4'd0, 8'd5), OUT_NEW_ISLAND, "reopen: new island");
+      send_expect(make_segment(ctx, model.expected[ctx] - 500, 600, 1'b0, 4'd0, 8'd6), OUT_DELIVERED, "reopen: retransmission reaching the island");
+      wait_idle(4000, "reopen");
+
+      // a second open of the same sequence delivers again
+      note("case: open repeated");
+      base = urand();
+      send_expect(make_segment(ctx, base, 200, 1'b1, 4'd3, 8'd7), OUT_DELIVERED, "open");
+      send_expect(make_segment(ctx, base, 200, 1'b1, 4'd4, 8'd8), OUT_DELIVERED, "open repeated");
+
+      // sequence numbers that wrap
+      note("case: sequence numbers that wrap");
+      ctx  = 43;
+      open_context(ctx, 32'hFFFF_FE00, 4'd6);
+      send_expect(make_segment(ctx, 32'h0000_0100, 300, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "wrap: island past zero");
+      send_expect(make_segment(ctx, 32'hFFFF_FE00, 600, 1'b0, 4'd0, 8'd2), OUT_DELIVERED, "wrap: in order across zero");
+      send_expect(make_segment(ctx, 32'hFFFF_FF00, 200, 1'b0, 4'd0, 8'd3), OUT_DUPLICATE, "wrap: duplicate before zero");
+      wait_idle(4000, "wrap");
+
+      // a spread of contexts opened and reopened at random
+      note("case: random opens");
+      gen_gap_pct = 30;
+      gen_max_len = 3000;
+      random_traffic(300, 48, 40, 4);
+      wait_idle(20000, "random opens");
+
+      // Malformed segments whose seg_tlast disagrees with len on the first
+      // beat, before the block can have delivered any of it.
+      note("case: malformed segments");
+      ctx  = 44;
+      base = urand();
+      open_context(ctx, base, 4'd7);
+      seg       = make_segment(ctx, base, 200, 1'b0, 4'd0, 8'd1);
+      seg.beats = 1;
+      send_expect(seg, OUT_MALFORMED, "malformed: seg_tlast early");
+      seg       = make_segment(ctx, base, 50, 1'b0, 4'd0, 8'd2);
+      seg.beats = 3;
+      send_expect(seg, OUT_MALFORMED, "malformed: seg_tlast late");
+      seg       = make_segment(ctx, base + 500, 100, 1'b0, 4'd0, 8'd3);
+      seg.beats = 4;
+      send_expect(seg, OUT_MALFORMED, "malformed: out of order");
+      send_expect(make_segment(ctx, base, 200, 1'b0, 4'd0, 8'd4), OUT_DELIVERED, "malformed: next segment");
+      wait_idle(4000, "malformed");
+      end_checks("contexts");
+    endtask
+
+    task run_apb();
+      logic [11:0] undefined [8] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+      logic [11:0] read_only [10] = '{REG_ID, REG_FREE_PAGES, REG_STATUS, REG_SEGMENTS, REG_BEATS_OUT, REG_DROPS,
+                                      REG_DUPLICATES, REG_ISLANDS, REG_BLOCKED_READS, REG_ERRORS};
+      logic [31:0] reset_value [10] = '{ID_VALUE, 512, 1, 0, 0, 0, 0, 0, 0, 0};
+      logic [31:0] previous;
+      bit          slverr;
+      logic [31:0] base;
+      int          started;
+      watchdog_cycles = 60000;
+      start_block();
+
+      // reset values
+      note("case: reset values");
+      read_expect(REG_CTRL, CTRL_RESET, '1, 1'b0, "reset value CTRL");
+      read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "reset value FLOOR");
+      foreach (read_only[i])
+        read_expect(read_only[i], reset_value[i], read_only[i] == REG_STATUS ? 32'd1 : '1, 1'b0,
+                    $sformatf("reset value 0x%03h", read_only[i]));
+      idle_probe(8, 640, "apb: first segment");
+
+      // read and write every register
+      note("case: read and write every register");
+      write_expect(REG_CTRL, 32'h0, 1'b0, "CTRL");
+      read_expect(REG_CTRL, 32'h0, '1, 1'b0, "CTRL cleared");
+      write_expect(REG_CTRL, 32'hFFFF_FFFF, 1'b0, "CTRL");
+      read_expect(REG_CTRL, 32'h1, '1, 1'b0, "CTRL set, undefined bits read zero");
+      write_expect(REG_FLOOR, 32'h155, 1'b0, "FLOOR");
+      read_expect(REG_FLOOR, 32'h155, '1, 1'b0, "FLOOR");
+      write_expect(REG_FLOOR, 32'hFFFF_FFFF, 1'b0, "FLOOR");
+      read_expect(REG_FLOOR, FLOOR_MASK, '1, 1'b0, "FLOOR bits 9:0");
+      set_floor(FLOOR_RESET);
+      foreach (read_only[i]) begin
+        apb_read(read_only[i], previous, slverr);
+        write_expect(read_only[i], ~previous, 1'b0, $sformatf("write to read-only 0x%03h", read_only[i]));
+        read_expect(read_only[i], previous, read_only[i] == REG_STATUS ? 32'd1 : '1, 1'b0,
+                    $sformatf("read-only 0x%03h unchanged", read_only[i]));
+      end
+
+      // undefined addresses
+      note("case: undefined addresses");
+      foreach (undefined[i]) begin
+        read_expect(undefined[i], 32'h0, '1, 1'b1, $sformatf("undefined 0x%03h", undefined[i]));
+        write_expect(undefined[i], urand(), 1'b1, $sformatf("undefined 0x%03h", undefined[i]));
+      end
+      read_expect(REG_CTRL, CTRL_RESET, '1, 1'b0, "CTRL after undefined writes");
+      read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "FLOOR after undefined writes");
+
+      // CTRL low stops new segments after the one in progress
+      note("case: CTRL bit 0 low");
+      base = model.expected[8];
+      wait_idle(4000, "CTRL");
+      begin
+        segment_t seg;
+        int       waited;
+        seg         = make_segment(8, base, 1472, 1'b0, 4'd0, 8'd1);
+        seg.gap_pct = 97;
+        send(seg);
+        while (!(seg_active && seg_beat > 0))
+          @(posedge clk);
+        started = seg_started;
+        write_expect(REG_CTRL, 32'h0, 1'b0, "CTRL cleared in a segment");
+        if (!seg_active)
+          fail("CTRL: the slow segment ended before the write, so the case tests nothing");
+        send(make_segment(8, base + 1472, 64, 1'b0, 4'd0, 8'd2));
+        waited = 0;
+        while (seg_active && seg_current.seq == base && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (seg_active && seg_current.seq == base)
+          fail("CTRL: the segment in progress was not completed");
+        wait_cycles(800);
+        if (seg_started != started)
+          fail("CTRL: a segment was taken with CTRL bit 0 low");
+        write_expect(REG_CTRL, 32'h1, 1'b0, "CTRL set");
+        wait_idle(4000, "CTRL set");
+        if (seg_started != started + 1)
+          fail("CTRL: the held segment was not taken after CTRL was set");
+      end
+
+      // counters over known events
+      note("case: counters");
+      base = model.expected[8];
+      send_expect(make_segment(8, base - 300, 200, 1'b0, 4'd0, 8'd3), OUT_DUPLICATE, "counters: duplicate");
+      send_expect(make_segment(8, base + 300, 200, 1'b0, 4'd0, 8'd4), OUT_NEW_ISLAND, "counters: island");
+      send_expect(make_segment(70, urand(), 200, 1'b0, 4'd0, 8'd5), OUT_DROP_CLOSED, "counters: drop");
+      wait_idle(4000, "counters");
+      check_counters("counters");
+
+      // core reset: core registers answer with an error, APB ones do not
+      note("case: accesses during a core reset");
+      fork
+        pulse_core_reset(2200);
+        begin
+          repeat (4) @(posedge pclk);
+          foreach (read_only[i])
+            if (read_only[i] != REG_ID && read_only[i] != REG_STATUS)
+              read_expect(read_only[i], 32'h0, '1, 1'b1, $sformatf("core reset: 0x%03h", read_only[i]));
+          read_expect(REG_CTRL, 32'h0, '1, 1'b1, "core reset: CTRL");
+          read_expect(REG_FLOOR, 32'h0, '1, 1'b1, "core reset: FLOOR");
+          write_expect(REG_FLOOR, 32'h77, 1'b1, "core reset: FLOOR write");
+          write_expect(REG_CTRL, 32'h0, 1'b1, "core reset: CTRL write");
+          read_expect(REG_ID, ID_VALUE, '1, 1'b0, "core reset: ID");
+          read_expect(REG_STATUS, 32'h0, 32'h1, 1'b0, "core reset: STATUS");
+        end
+      join
+      wait_core_up("after core reset");
+      read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "after core reset: FLOOR");
+      read_expect(REG_CTRL, CTRL_RESET, '1, 1'b0, "after core reset: CTRL");
+      foreach (read_only[i])
+        read_expect(read_only[i], reset_value[i], read_only[i] == REG_STATUS ? 32'd1 : '1, 1'b0,
+                    $sformatf("after core reset: 0x%03h", read_only[i]));
+      idle_probe(9, 64, "apb: after core reset");
+      end_checks("apb");
+    endtask
+
+    // traffic that keeps running while a test resets the block
+    task background_traffic(input int count, input int ctx_base, input int ctx_count);
+      gen_gap_pct = 20;
+      gen_max_len = 2500;
+      random_traffic(count, ctx_base, ctx_count, 2);
+    endtask
+
+    task run_core_reset();
+      logic [31:0] data;
+      bit          slverr;
+      bit          done;
+      watchdog_cycles = 150000;
+      start_block();
+      idle_probe(0, 1472, "core reset: first segment");
+      set_floor(50);
+
+      // a long core reset in mid-traffic, with APB accesses during it
+      note("case: core reset in mid-traffic");
+      dma_ready_pct = 70;
+      sts_ready_pct = 80;
+      fork
+        background_traffic(400, 0, 8);
+        begin
+          wait_cycles(1500);
+          note("core reset in mid-traffic");
+          fork
+            pulse_core_reset(core_reset_min + 40 * 15);
+            begin
+              repeat (4) @(posedge pclk);
+              read_expect(REG_SEGMENTS, 32'h0, '1, 1'b1, "in core reset: SEGMENTS");
+              write_expect(REG_FLOOR, 32'h77, 1'b1, "in core reset: FLOOR write");
+              read_expect(REG_ID, ID_VALUE, '1, 1'b0, "in core reset: ID");
+              read_expect(REG_STATUS, 32'h0, 32'h1, 1'b0, "in core reset: STATUS");
+            end
+          join
+          wait_core_up("after core reset");
+          read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "after core reset: FLOOR");
+          read_expect(REG_FREE_PAGES, 0, 32'h0, 1'b0, "after core reset: FREE_PAGES readable");
+        end
+      join
+      wait_idle(60000, "after the first core reset");
+      close_islands("after the first core reset");
+      wait_idle(20000, "after the first core reset");
+      check_free_pages("after the first core reset");
+      check_counters("after the first core reset");
+
+      // Minimum-length core reset in mid-traffic; one segment and one APB
+      // access wait for the first cycle after it.
+      note("case: minimum-length core reset, access in the first cycle after");
+      fork
+        background_traffic(150, 0, 8);
+        begin
+          wait_cycles(1200);
+          seg_hold = 1'b1;
+          wait (!seg_active);
+          note("minimum-length core reset");
+          fork
+            pulse_core_reset(core_reset_min);
+            begin
+              wait (core_in_reset);
+              seg_queue.push_front(make_segment(30, urand(), 320, 1'b1, 4'd3, 8'd1));
+              seg_hold = 1'b0;
+              wait (!core_in_reset);
+              apb_access(1'b0, REG_FLOOR, 32'h0, data, slverr, done);
+              if (!done)
+                fail("first APB access after the core reset did not complete");
+              else if (slverr ? data != 32'h0 : data != FLOOR_RESET)
+                fail($sformatf("first APB access after the core reset: FLOOR 0x%08h with pslverr %0d", data, slverr));
+              else
+                note($sformatf("first APB access after the core reset: pslverr %0d", slverr));
+            end
+          join
+        end
+      join
+      wait_core_up("after the minimum core reset");
+
+      // core reset alone keeps the APB side: ID reads through it
+      note("case: APB side across a core reset");
+      fork
+        pulse_core_reset(core_reset_min);
+        read_expect(REG_ID, ID_VALUE, '1, 1'b0, "ID across a core reset");
+      join
+      wait_core_up("after the third core reset");
+      end_checks("core_reset");
+    endtask
+
+    task run_apb_reset();
+      logic [31:0] data;
+      logic [31:0] segments_before;
+      bit          slverr;
+      bit          done;
+      watchdog_cycles = 120000;
+      start_block();
+      idle_probe(1, 900, "apb reset: first segment");
+      set_floor(60);
+      write_expect(REG_CTRL, 32'h1, 1'b0, "CTRL");
+
+      // APB reset in mid-traffic, ending a write that crosses to the core
+      note("case: APB reset in mid-traffic");
+      dma_ready_pct = 80;
+      fork
+        background_traffic(300, 0, 8);
+        begin
+          wait_cycles(1000);
+          apb_read(REG_SEGMENTS, segments_before, slverr);
+          fork
+            apb_access(1'b1, REG_FLOOR, 32'h70, data, slverr, done);
+            begin
+              repeat (3) @(posedge pclk);
+              note("APB reset at minimum length during a write");
+              pulse_apb_reset(apb_reset_min);
+            end
+          join
+          if (done)
+            note("the write completed before the APB reset");
+
+          // access in the first cycle after the reset ends
+          wait (!apb_in_reset);
+          apb_access(1'b0, REG_ID, 32'h0, data, slverr, done);
+          if (!done || slverr || data != ID_VALUE)
+            fail($sformatf("first APB access after the APB reset: done %0d pslverr %0d ID 0x%08h", done, slverr, data));
+          apb_read(REG_FLOOR, data, slverr);
+          if (slverr || (data != 60 && data != 32'h70))
+            fail($sformatf("after the APB reset: FLOOR 0x%08h, expected the old value or the one written", data));
+          model.floor_pages = data[9:0];
+          read_expect(REG_CTRL, 32'h1, '1, 1'b0, "after the APB reset: CTRL kept");
+          apb_read(REG_SEGMENTS, data, slverr);
+          if (slverr || data < segments_before)
+            fail($sformatf("after the APB reset: SEGMENTS %0d fell below %0d", data, segments_before));
+          set_floor(60);
+
+          // a longer APB reset while idle on the bus
+          wait_cycles(800);
+          pulse_apb_reset(apb_reset_min + 10);
+          wait (!apb_in_reset);
+          read_expect(REG_ID, ID_VALUE, '1, 1'b0, "after the second APB reset: ID");
+          read_expect(REG_FLOOR, 60, '1, 1'b0, "after the second APB reset: FLOOR kept");
+        end
+      join
+      end_checks("apb_reset");
+    endtask
+
+    // A core reset in each core cycle of an APB write or read to a core
+    // register, from its setup phase to a few cycles after it ends.
+    task run_reset_crossing();
+      logic [31:0] data;
+      bit          slverr;
+      bit          done;
+      int          span;
+      longint      begin_cycle;
+      int          stride;
+      watchdog_cycles = 400000;
+      start_block();
+      idle_probe(2, 256, "reset crossing: first segment");
+
+      // length of one crossing in core cycles
+      begin_cycle = cycle;
+      apb_write(REG_FLOOR, FLOOR_RESET, slverr);
+      span = int'(cycle - begin_cycle) + 30;
+      note($sformatf("a core register access takes %0d core cycles", span - 30));
+      stride = 1;
+      void'($value$plusargs("stride=%d", stride));
+
+      for (int offset = 0; offset < span; offset += stride) begin
+        int setups;
+        bit write;
+        write  = (offset % 2) == 0;
+        setups = apb_setups;
+        fork
+          apb_access(write, write ? REG_FLOOR : REG_SEGMENTS, 32'h100 + offset, data, slverr, done);
+          begin
+            wait (apb_setups != setups);
+            wait_cycles(offset);
+            pulse_core_reset(core_reset_min);
+          end
+        join
+        if (!done)
+          fail($sformatf("reset at cycle %0d of the access: access did not complete", offset));
+        else if (slverr && data != 32'h0)
+          fail($sformatf("reset at cycle %0d of the access: error response read 0x%08h", offset, data));
+        wait_core_up($sformatf("reset at cycle %0d", offset));
+
+        // the write is lost with the reset or done before it, never after
+        read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, $sformatf("reset at cycle %0d of a %s", offset,
+                    write ? "write: FLOOR" : "read: FLOOR"));
+        read_expect(REG_SEGMENTS, 32'h0, '1, 1'b0, $sformatf("reset at cycle %0d: SEGMENTS", offset));
+      end
+      idle_probe(3, 64, "reset crossing: block after the resets");
+      end_checks("reset_crossing");
+    endtask
+
+    task reset_both_minimum();
+      fork
+        pulse_core_reset(core_reset_min);
+        pulse_apb_reset(apb_reset_min);
+      join
+      wait (!core_in_reset && !apb_in_reset);
+    endtask
+
+    // garbage on every input with no reset, then both resets at minimum length
+    task run_random_start();
+      logic [31:0] data;
+      bit          slverr;
+      watchdog_cycles = 150000;
+      rst_n_next    = 1'b1;
+      presetn_next  = 1'b1;
+      drive_garbage = 1'b1;
+      fork
+        repeat (40) begin
+          @(posedge pclk);
+          apb_next_psel    = urand() % 2;
+          apb_next_penable = urand() % 2;
+          apb_next_pwrite  = urand() % 2;
+          apb_next_paddr   = urand();
+          apb_next_pwdata  = urand();
+        end
+      join
+      @(posedge pclk);
+      apb_next_psel    = 1'b0;
+      apb_next_penable = 1'b0;
+      note("both resets at minimum length from a random state");
+      fork
+        reset_both_minimum();
+        begin
+          // the ingress garbage stops once the reset holds the block
+          wait (core_in_reset);
+          drive_garbage = 1'b0;
+        end
+      join
+      wait_core_up("random start");
+      read_expect(REG_FREE_PAGES, PAGES, '1, 1'b0, "random start: FREE_PAGES");
+      read_expect(REG_SEGMENTS, 32'h0, '1, 1'b0, "random start: SEGMENTS");
+      idle_probe(5, 1000, "random start: first segment");
+
+      // random traffic with back-pressure on both outputs
+      note("case: random traffic after a random start");
+      dma_ready_pct = 75;
+      sts_ready_pct = 60;
+      fork
+        background_traffic(500, 0, 12);
+        repeat (30) begin
+          apb_read(REG_ID, data, slverr);
+          if (slverr || data != ID_VALUE)
+            fail($sformatf("random start: ID read 0x%08h pslverr %0d", data, slverr));
+          apb_read(REG_FREE_PAGES, data, slverr);
+          if (slverr || data > PAGES)
+            fail($sformatf("random start: FREE_PAGES read %0d pslverr %0d", data, slverr));
+        end
+      join
+
+      // both resets together at minimum length in mid-traffic
+      note("case: both resets in mid-traffic");
+      fork
+        background_traffic(300, 0, 12);
+        begin
+          wait_cycles(1000);
+          note("both resets at minimum length in mid-traffic");
+          reset_both_minimum();
+          wait_core_up("both resets");
+        end
+      join
+      end_checks("random_start");
+    endtask
+
+  endclass
+
+  bench_steps steps;
+
+  // ---------------------------------------------------------------------
+  // Start
+  // ---------------------------------------------------------------------
+
+  initial begin
+    // every bench variable starts known
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+
+    // the random start begins with both resets high, every other run low
+    rst_n          = test_name == "random_start";
+    presetn        = test_name == "random_start";
+    rst_n_next     = rst_n;
+    presetn_next   = presetn;
+    apb_next_psel    = 1'b0;
+    apb_next_penable = 1'b0;
+    apb_next_pwrite  = 1'b0;
+    apb_next_paddr   = '0;
+    apb_next_pwdata  = '0;
+    seg_tvalid     = 1'b0;
+    seg_tdata      = '0;
+    seg_tlast      = 1'b0;
+    seg_tuser      = '0;
+    sts_ready      = 1'b0;
+    dma_tready     = 1'b0;
+    apb_psel       = 1'b0;
+    apb_penable    = 1'b0;
+    apb_pwrite     = 1'b0;
+    apb_paddr      = '0;
+    apb_pwdata     = '0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    test_mode      = 1'b0;
+    core_sync      = 2'b00;
+    apb_sync       = 2'b00;
+    judge_core     = 1'b0;
+    judge_apb      = 1'b0;
+    core_flushed   = 1'b0;
+    core_resets    = 0;
+    drive_garbage  = 1'b0;
+    cycle          = 0;
+    error_count    = 0;
+    seg_active     = 1'b0;
+    seg_beat       = 0;
+    seg_started    = 0;
+    seg_finished   = 0;
+    seg_abandoned  = 0;
+    seg_hold       = 1'b0;
+    seg_outcome    = OUT_DUPLICATE;
+    seg_queue.delete();
+    dma_ready_pct  = 100;
+    sts_ready_pct  = 100;
+    dma_current    = null;
+    dma_beat       = 0;
+    beats_out      = 0;
+    beat_cycle     = 0;
+    sts_taken      = 0;
+    last_in_cycle  = 0;
+    last_out_cycle = 0;
+    last_status_cycle = 0;
+    sts_kind       = '{0, 0, 0, 0};
+    latency_worst  = -1;
+    latency_samples = 0;
+    window_from    = 0;
+    window_to      = 0;
+    window_cycles  = 0;
+    window_in      = 0;
+    window_out     = 0;
+    apb_busy       = 1'b0;
+    apb_setups     = 0;
+    gen_gap_pct    = 0;
+    gen_max_len    = 1500;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      gen_open[c] = 1'b0;
+      gen_next[c] = '0;
+    end
+    watchdog_cycles = 100000;
+    model = new();
+    steps = new();
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    if (rng == 0)
+      rng = 64'd1;
+    clk_period_ns = 0.6896;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    core_reset_min = $rtoi(40.0 / clk_period_ns) + 1;
+    if (core_reset_min < 64)
+      core_reset_min = 64;
+    apb_reset_min = $rtoi(8.0 * clk_period_ns / 10.0) + 1;
+    if (apb_reset_min < 4)
+      apb_reset_min = 4;
+    $display("rbm_tb: test %s, seed %0d, clk %0.4f ns, core reset %0d cycles, APB reset %0d cycles",
+             test_name, seed, clk_period_ns, core_reset_min, apb_reset_min);
+
+    case (test_name)
+      "workload":       steps.run_workload();
+      "cutthrough":     steps.run_cutthrough();
+      "islands":        steps.run_islands();
+      "backtoback":     steps.run_backtoback();
+      "pressure":       steps.run_pressure();
+      "stall":          steps.run_stall();
+      "contexts":       steps.run_contexts();
+      "apb":            steps.run_apb();
+      "core_reset":     steps.run_core_reset();
+      "apb_reset":      steps.run_apb_reset();
+      "reset_crossing": steps.run_reset_crossing();
+      "random_start":   steps.run_random_start();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps.wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
