@@ -1,0 +1,358 @@
+// Beat intake
+module rbm_intake
+  import rbm_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   in_valid,
+  input  logic                   in_first,
+  input  logic                   in_last,
+  input  logic [BEAT_BITS-1:0]   in_data,
+
+  input  logic                   decide_hold,
+  output logic                   advance,
+
+  input  logic                   hdr_store,
+  input  logic                   hdr_in_order,
+  input  logic [LEN_BITS-1:0]    hdr_front_trim,
+  input  logic [LEN_BITS-1:0]    hdr_kept,
+  input  logic [PAGE_BITS-1:0]   hdr_last_page,
+  input  logic                   hdr_last_streams,
+  input  logic [PAGE_BITS-1:0]   hdr_next_page,
+  input  logic                   hdr_next_valid,
+  input  logic [JOB_BITS-1:0]    hdr_job_id,
+  input  logic                   hdr_relink,
+  input  logic                   hdr_may_relink,
+  input  logic [PAGE_BITS-1:0]   hdr_relink_page,
+  input  logic [LINK_BITS-1:0]   hdr_relink_data,
+  output logic [NUM_BANKS-1:0]   link_busy,
+  output logic [NUM_BANKS-1:0]   link_pending,
+
+  input  logic                   offer0_valid,
+  input  logic [PAGE_BITS-1:0]   offer0_page,
+  output logic                   stream_take,
+
+  output logic                   spine_valid,
+  output logic [PAGE_BITS-1:0]   spine_page,
+  output logic [1:0]             spine_beat,
+  output logic [BEAT_BITS-1:0]   spine_data,
+  output logic                   spine_job_valid,
+  output logic [JOB_BITS-1:0]    spine_job_id,
+  output logic [JBEAT_BITS-1:0]  spine_job_beat,
+
+  output logic                   lw0_valid,
+  output logic [PAGE_BITS-1:0]   lw0_page,
+  output logic [LINK_BITS-1:0]   lw0_data,
+  output logic                   lw1_valid,
+  output logic [PAGE_BITS-1:0]   lw1_page,
+  output logic [LINK_BITS-1:0]   lw1_data
+);
+
+  localparam int BANK_BITS = PAGE_BITS - INDEX_BITS;
+
+  // beat stages alongside the tracker's lookup, table and compare stages
+  logic                 s1_valid;
+  logic                 s1_first;
+  logic                 s1_last;
+  logic [BEAT_BITS-1:0] s1_data;
+  logic                 s2_valid;
+  logic                 s2_first;
+  logic                 s2_last;
+  logic [BEAT_BITS-1:0] s2_data;
+  logic                 s3_valid;
+  logic                 s3_first;
+  logic                 s3_last;
+  logic [BEAT_BITS-1:0] s3_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= in_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_first <= in_first;
+      s1_last  <= in_last;
+      s1_data  <= in_data;
+      s2_first <= s1_first;
+      s2_last  <= s1_last;
+      s2_data  <= s1_data;
+      s3_first <= s2_first;
+      s3_last  <= s2_last;
+      s3_data  <= s2_data;
+    end
+  end
+
+  // segment being written
+  logic                  seg_in_order;
+  logic [5:0]            seg_rotate;
+  logic [7:0]            seg_skip;
+  logic [7:0]            seg_left;
+  logic [7:0]            seg_index;
+  logic [5:0]            seg_pages;
+  logic [PAGE_BITS-1:0]  seg_page;
+  logic [PAGE_BITS-1:0]  seg_last_page;
+  logic                  seg_last_streams;
+  logic [PAGE_BITS-1:0]  seg_next_page;
+  logic                  seg_next_valid;
+  logic [7:0]            seg_tail_bytes;
+  logic [JOB_BITS-1:0]   seg_job_id;
+  logic [BEAT_BITS-1:0]  residue;
+  logic                  flush;
+
+  // header parameters
+  logic                  header;
+  logic [5:0]            hdr_rotate;
+  logic [7:0]            hdr_skip;
+  logic [7:0]            hdr_beats;
+  logic [5:0]            hdr_pages;
+  logic [7:0]            hdr_tail_bytes;
+
+  assign header         = s3_valid & s3_first & ~flush;
+  assign hdr_rotate     = hdr_front_trim[5:0];
+  assign hdr_skip       = hdr_front_trim[13:6] + {7'd0, hdr_rotate != 6'd0};
+  assign hdr_beats      = hdr_kept[13:6] + {7'd0, hdr_kept[5:0] != 6'd0};
+  assign hdr_pages      = hdr_kept[13:8] + {5'd0, hdr_kept[7:0] != 8'd0};
+  assign hdr_tail_bytes = hdr_kept[7:0] - 8'd1;
+
+  // parameters in force in the decide stage
+  logic                  cur_in_order;
+  logic [5:0]            cur_rotate;
+  logic [7:0]            cur_skip;
+  logic [7:0]            cur_left;
+  logic [7:0]            cur_index;
+  logic [5:0]            cur_pages;
+  logic [PAGE_BITS-1:0]  cur_page;
+  logic [PAGE_BITS-1:0]  cur_last_page;
+  logic                  cur_last_streams;
+  logic [PAGE_BITS-1:0]  cur_next_page;
+  logic                  cur_next_valid;
+  logic [7:0]            cur_tail_bytes;
+  logic [JOB_BITS-1:0]   cur_job_id;
+
+  assign cur_in_order     = header ? hdr_in_order : seg_in_order;
+  assign cur_rotate       = header ? hdr_rotate : seg_rotate;
+  assign cur_skip         = header ? hdr_skip : seg_skip;
+  assign cur_left         = header ? (hdr_store ? hdr_beats : 8'd0) : seg_left;
+  assign cur_index        = header ? 8'd0 : seg_index;
+  assign cur_pages        = header ? hdr_pages : seg_pages;
+  assign cur_page         = header ? offer0_page : seg_page;
+  assign cur_last_page    = header ? hdr_last_page : seg_last_page;
+  assign cur_last_streams = header ? hdr_last_streams : seg_last_streams;
+  assign cur_next_page    = header ? hdr_next_page : seg_next_page;
+  assign cur_next_valid   = header ? hdr_next_valid : seg_next_valid;
+  assign cur_tail_bytes   = header ? hdr_tail_bytes : seg_tail_bytes;
+  assign cur_job_id       = header ? hdr_job_id : seg_job_id;
+
+  // choose the output beat and its page
+  logic                  emit;
+  logic                  page_start;
+  logic                  last_page_start;
+  logic                  new_page;
+  logic                  before_last_page_end;
+  logic [PAGE_BITS-1:0]  out_page;
+  logic [PAGE_BITS-1:0]  final_page;
+  logic                  take_hold;
+  logic                  flush_step;
+  logic                  step;
+
+  assign emit = flush | (s3_valid & (cur_skip == 8'd0) & (cur_left != 8'd0));
+
+  assign page_start           = (cur_index[1:0] == 2'd0) & (cur_index != 8'd0);
+  assign last_page_start      = page_start & (cur_index[7:2] == cur_pages - 6'd1);
+  // the last page streams too when the allocator had free pages in one bank only
+  assign new_page             = page_start & (~last_page_start | cur_last_streams);
+  assign before_last_page_end = ~cur_last_streams & (cur_pages > 6'd1) & (cur_index[1:0] == 2'd3) &
+                                (cur_index[7:2] == cur_pages - 6'd2);
+  assign out_page             = new_page ? offer0_page : (last_page_start ? cur_last_page : cur_page);
+  assign final_page           = (last_page_start & cur_last_streams) ? offer0_page : cur_last_page;
+
+  // a middle page is taken from offer 0 as its first beat leaves
+  assign take_hold   = (flush | (s3_valid & ~header)) & emit & new_page & ~offer0_valid;
+  assign advance     = ~rst & ~flush & ~decide_hold & ~take_hold;
+  assign flush_step  = ~rst & flush & ~take_hold;
+  assign step        = advance | flush_step;
+  assign stream_take = step & emit & new_page;
+
+  // realign a front-trimmed segment to byte 0
+  logic [BEAT_BITS-1:0] joined;
+  logic [BEAT_BITS-1:0] out_data;
+
+  assign joined   = BEAT_BITS'({s3_data, residue} >> {cur_rotate, 3'b000});
+  assign out_data = (cur_rotate == 6'd0) ? s3_data : joined;
+
+  // link entries
+  logic [LINK_BITS-1:0] full_link;
+  logic [LINK_BITS-1:0] last_link;
+  logic                 next_lw0_valid;
+  logic                 next_lw1_valid;
+  logic [PAGE_BITS-1:0] next_lw0_page;
+  logic [PAGE_BITS-1:0] next_lw1_page;
+
+  assign full_link      = {10'd0, 8'd255, 1'b1, new_page ? offer0_page : cur_last_page};
+  assign last_link      = {10'd0, cur_tail_bytes, cur_next_valid, cur_next_page};
+  assign next_lw0_valid = step & ((header & hdr_relink) | (emit & (new_page | before_last_page_end)));
+  assign next_lw1_valid = step & emit & (cur_left == 8'd1);
+  assign next_lw0_page  = header ? hdr_relink_page : cur_page;
+  assign next_lw1_page  = final_page;
+
+  // register the write stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spine_valid     <= 1'b0;
+      spine_job_valid <= 1'b0;
+      lw0_valid       <= 1'b0;
+      lw1_valid       <= 1'b0;
+    end else begin
+      spine_valid     <= step & emit;
+      spine_job_valid <= step & emit & cur_in_order;
+      lw0_valid       <= next_lw0_valid;
+      lw1_valid       <= next_lw1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_page     <= out_page;
+    spine_beat     <= cur_index[1:0];
+    spine_data     <= out_data;
+    spine_job_id   <= cur_job_id;
+    spine_job_beat <= cur_index;
+    lw0_page       <= next_lw0_page;
+    lw0_data       <= header ? hdr_relink_data : full_link;
+    lw1_page       <= next_lw1_page;
+    lw1_data       <= last_link;
+  end
+
+  // follow the segment across its beats
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_skip  <= '0;
+      seg_left  <= '0;
+      seg_index <= '0;
+      flush     <= 1'b0;
+    end else begin
+      if (flush_step) begin
+        flush <= 1'b0;
+      end
+      if (step & (s3_valid | flush)) begin
+        seg_skip  <= cur_skip - {7'd0, ~emit & (cur_skip != 8'd0)};
+        seg_left  <= cur_left - {7'd0, emit};
+        seg_index <= cur_index + {7'd0, emit};
+      end
+      if (advance & s3_valid & s3_last & (cur_left != {7'd0, emit})) begin
+        flush <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step & (s3_valid | flush)) begin
+      seg_page      <= out_page;
+      seg_last_page <= final_page;
+    end
+    if (advance & s3_valid) begin
+      residue <= s3_data;
+    end
+    if (advance & header) begin
+      seg_in_order     <= hdr_in_order;
+      seg_rotate       <= hdr_rotate;
+      seg_pages        <= hdr_pages;
+      seg_last_streams <= hdr_last_streams;
+      seg_next_page    <= hdr_next_page;
+      seg_next_valid   <= hdr_next_valid;
+      seg_tail_bytes   <= hdr_tail_bytes;
+      seg_job_id       <= hdr_job_id;
+    end
+  end
+
+  // Link writes waiting in each bank, assuming the bank writes one a cycle. The decide stage reads the
+  // flags from flops, so both outcomes of this cycle are registered: the beat in the decide stage moves
+  // (its writes counted whether or not the tracker keeps the segment) or it stays.
+  logic                  may_emit;
+  logic                  may_lw0;
+  logic                  may_lw1;
+  logic [2:0]            link_count      [NUM_BANKS];
+  logic [2:0]            link_count_next [NUM_BANKS];
+  logic [2:0]            count_if_moved  [NUM_BANKS];
+  logic [2:0]            count_if_held   [NUM_BANKS];
+  logic [NUM_BANKS-1:0]  busy_if_moved;
+  logic [NUM_BANKS-1:0]  busy_if_held;
+  logic [NUM_BANKS-1:0]  pending_if_moved;
+  logic [NUM_BANKS-1:0]  pending_if_held;
+  logic                  moved;
+
+  assign may_emit = flush | (s3_valid & (cur_skip == 8'd0) & ((header ? hdr_beats : seg_left) != 8'd0));
+  assign may_lw0  = (header & hdr_may_relink) | (may_emit & (new_page | before_last_page_end));
+  assign may_lw1  = may_emit & ((header ? hdr_beats : seg_left) == 8'd1);
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      link_count_next[b] = link_count[b]
+                         + {2'd0, lw0_valid & (lw0_page[PAGE_BITS-1 -: BANK_BITS] == BANK_BITS'(b))}
+                         + {2'd0, lw1_valid & (lw1_page[PAGE_BITS-1 -: BANK_BITS] == BANK_BITS'(b))}
+                         - {2'd0, link_count[b] != 3'd0};
+      count_if_held[b]   = link_count_next[b] - {2'd0, link_count_next[b] != 3'd0};
+      count_if_moved[b]  = count_if_held[b]
+                         + {2'd0, may_lw0 & (next_lw0_page[PAGE_BITS-1 -: BANK_BITS] == BANK_BITS'(b))}
+                         + {2'd0, may_lw1 & (next_lw1_page[PAGE_BITS-1 -: BANK_BITS] == BANK_BITS'(b))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved            <= 1'b0;
+      busy_if_moved    <= '0;
+      busy_if_held     <= '0;
+      pending_if_moved <= '0;
+      pending_if_held  <= '0;
+    end else begin
+      moved <= step;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        busy_if_moved[b]    <= count_if_moved[b] >= 3'd2;
+        busy_if_held[b]     <= count_if_held[b] >= 3'd2;
+        pending_if_moved[b] <= count_if_moved[b] != 3'd0;
+        pending_if_held[b]  <= count_if_held[b] != 3'd0;
+      end
+    end
+  end
+
+  assign link_busy    = moved ? busy_if_moved : busy_if_held;
+  assign link_pending = moved ? pending_if_moved : pending_if_held;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (rst) begin
+        link_count[b] <= '0;
+      end else begin
+        link_count[b] <= link_count_next[b];
+      end
+    end
+  end
+
+  // Checks start at the first reset, because the bench also runs from a random state.
+  /* verilator lint_off PROCASSINIT */
+  logic checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // the flush slot carries only the segment's last beat
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~flush | ((seg_skip == 8'd0) & (seg_left == 8'd1)));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(lw0_valid & lw1_valid & (lw0_page == lw1_page)));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(stream_take & ~offer0_valid));
+
+endmodule
