@@ -1,0 +1,236 @@
+// Payload bank
+module rbm_bank
+  import rbm_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic                 spine_valid,
+  input  logic [PAGE_BITS-1:0] spine_page,
+  input  logic [1:0]           spine_beat,
+  input  logic [BEAT_BITS-1:0] spine_data,
+
+  input  logic                 prd_valid,
+  input  logic [PAGE_BITS-1:0] prd_page,
+  input  logic [1:0]           prd_beat,
+  output logic [BEAT_BITS-1:0] prd_rdata,
+  output logic                 prd_rvalid,
+
+  input  logic                 lw0_valid,
+  input  logic [PAGE_BITS-1:0] lw0_page,
+  input  logic [LINK_BITS-1:0] lw0_data,
+  input  logic                 lw1_valid,
+  input  logic [PAGE_BITS-1:0] lw1_page,
+  input  logic [LINK_BITS-1:0] lw1_data,
+  output logic                 lw_done,
+  output logic [PAGE_BITS-1:0] lw_done_page,
+
+  input  logic                 lra_valid,
+  input  logic [PAGE_BITS-1:0] lra_page,
+  output logic                 lra_grant,
+  output logic                 lra_rvalid,
+  input  logic                 lrb_valid,
+  input  logic [PAGE_BITS-1:0] lrb_page,
+  output logic                 lrb_grant,
+  output logic                 lrb_rvalid,
+  output logic [LINK_BITS-1:0] lr_rdata
+);
+
+  localparam int LANES      = BEAT_BITS / LANE_BITS;
+  localparam int LINK_DEPTH = 4;
+
+  localparam logic [PAGE_BITS-INDEX_BITS-1:0] BANK_ID = (PAGE_BITS-INDEX_BITS)'(BANK);
+
+  // write register
+  logic                 write_load;
+  logic                 write_valid;
+  logic [7:0]           write_addr;
+  logic [BEAT_BITS-1:0] write_data;
+  logic                 write_clk;
+
+  assign write_load = spine_valid && spine_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= {spine_page[INDEX_BITS-1:0], spine_beat};
+  end
+
+  rbm_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= spine_data;
+  end
+
+  // payload read request, dropped when the write register is busy
+  logic       read_go;
+  logic [7:0] read_addr;
+
+  assign read_go   = prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && !write_valid;
+  assign read_addr = {prd_page[INDEX_BITS-1:0], prd_beat};
+
+  // payload macros
+  logic                 ram_ce;
+  logic [7:0]           ram_addr;
+  logic [BEAT_BITS-1:0] ram_rdata;
+
+  assign ram_ce   = write_valid || read_go;
+  assign ram_addr = write_valid ? write_addr : read_addr;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    rbm_payload_ram u_ram (
+      .clk   (clk),
+      .ce    (ram_ce),
+      .we    (write_valid),
+      .addr  (ram_addr),
+      .wdata (write_data[lane*LANE_BITS +: LANE_BITS]),
+      .rdata (ram_rdata[lane*LANE_BITS +: LANE_BITS])
+    );
+  end
+
+  // read register
+  logic read_pending;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      prd_rvalid   <= 1'b0;
+    end else begin
+      read_pending <= read_go;
+      prd_rvalid   <= read_pending;
+    end
+  end
+
+  rbm_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_pending),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    prd_rdata <= ram_rdata;
+  end
+
+  // link write queue
+  logic [INDEX_BITS-1:0] link_index [LINK_DEPTH];
+  logic [LINK_BITS-1:0]  link_entry [LINK_DEPTH];
+  logic [1:0]            link_head;
+  logic [1:0]            link_tail;
+  logic [2:0]            link_count;
+  logic                  link_push0;
+  logic                  link_push1;
+  logic                  link_write;
+  logic [1:0]            link_slot1;
+
+  assign link_push0 = lw0_valid && lw0_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+  assign link_push1 = lw1_valid && lw1_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+  assign link_write = link_count != 3'd0;
+  assign link_slot1 = link_tail + {1'b0, link_push0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_head  <= '0;
+      link_tail  <= '0;
+      link_count <= '0;
+    end else begin
+      link_head  <= link_head + {1'b0, link_write};
+      link_tail  <= link_tail + {1'b0, link_push0} + {1'b0, link_push1};
+      link_count <= link_count + {2'b0, link_push0} + {2'b0, link_push1} - {2'b0, link_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_push0) begin
+      link_index[link_tail] <= lw0_page[INDEX_BITS-1:0];
+      link_entry[link_tail] <= lw0_data;
+    end
+    if (link_push1) begin
+      link_index[link_slot1] <= lw1_page[INDEX_BITS-1:0];
+      link_entry[link_slot1] <= lw1_data;
+    end
+  end
+
+  // link read grants, drain first, only in a cycle without a link write
+  logic lra_here;
+  logic lrb_here;
+
+  assign lra_here  = lra_valid && lra_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+  assign lrb_here  = lrb_valid && lrb_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+  assign lra_grant = lra_here && !link_write;
+  assign lrb_grant = lrb_here && !link_write && !lra_here;
+
+  // link macro
+  logic                  link_ce;
+  logic [INDEX_BITS-1:0] link_addr;
+  logic [LINK_BITS-1:0]  link_rdata;
+
+  assign link_ce = link_write || lra_grant || lrb_grant;
+
+  always_comb begin
+    if (link_write) begin
+      link_addr = link_index[link_head];
+    end else if (lra_grant) begin
+      link_addr = lra_page[INDEX_BITS-1:0];
+    end else begin
+      link_addr = lrb_page[INDEX_BITS-1:0];
+    end
+  end
+
+  rbm_link_ram u_link_ram (
+    .clk   (clk),
+    .ce    (link_ce),
+    .we    (link_write),
+    .addr  (link_addr),
+    .wdata (link_entry[link_head]),
+    .rdata (link_rdata)
+  );
+
+  // link write done and read return
+  logic lra_pending;
+  logic lrb_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lw_done     <= 1'b0;
+      lra_pending <= 1'b0;
+      lrb_pending <= 1'b0;
+      lra_rvalid  <= 1'b0;
+      lrb_rvalid  <= 1'b0;
+    end else begin
+      lw_done     <= link_write;
+      lra_pending <= lra_grant;
+      lrb_pending <= lrb_grant;
+      lra_rvalid  <= lra_pending;
+      lrb_rvalid  <= lrb_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lw_done_page <= {BANK_ID, link_index[link_head]};
+    lr_rdata     <= link_rdata;
+  end
+
+  // checks
+  link_queue_room: assert property (@(posedge clk) disable iff (rst)
+    link_count + {2'b0, link_push0} + {2'b0, link_push1} - {2'b0, link_write} <= 3'(LINK_DEPTH));
+
+  read_write_apart: assert property (@(posedge clk) disable iff (rst)
+    !(prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && write_valid));
+
+endmodule

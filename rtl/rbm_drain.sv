@@ -1,0 +1,1428 @@
+// Drain to host DMA
+module rbm_drain
+  import rbm_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+
+  input  logic                                job_push0,
+  input  logic                                job0_island,
+  input  logic [CTX_BITS-1:0]                 job0_ctx,
+  input  logic [TAG_BITS-1:0]                 job0_tag,
+  input  logic [SEQ_BITS-1:0]                 job0_seq,
+  input  logic [ILEN_BITS-1:0]                job0_len,
+  input  logic [PAGE_BITS-1:0]                job0_head,
+  input  logic                                job_push1,
+  input  logic                                job1_island,
+  input  logic [CTX_BITS-1:0]                 job1_ctx,
+  input  logic [TAG_BITS-1:0]                 job1_tag,
+  input  logic [SEQ_BITS-1:0]                 job1_seq,
+  input  logic [ILEN_BITS-1:0]                job1_len,
+  input  logic [PAGE_BITS-1:0]                job1_head,
+  output logic                                job_room,
+  output logic [JOB_BITS-1:0]                 job_next_id,
+  output logic                                drain_idle,
+
+  input  logic                                spine_valid,
+  input  logic [PAGE_BITS-1:0]                spine_page,
+  input  logic [1:0]                          spine_beat,
+  input  logic [BEAT_BITS-1:0]                spine_data,
+  input  logic                                spine_job_valid,
+  input  logic [JOB_BITS-1:0]                 spine_job_id,
+  input  logic [JBEAT_BITS-1:0]               spine_job_beat,
+
+  output logic                                prd_valid,
+  output logic [PAGE_BITS-1:0]                prd_page,
+  output logic [1:0]                          prd_beat,
+  input  logic [NUM_BANKS*BEAT_BITS-1:0]      prd_rdata,
+  input  logic [NUM_BANKS-1:0]                prd_rvalid,
+
+  output logic                                dlr_valid,
+  output logic [PAGE_BITS-1:0]                dlr_page,
+  input  logic [NUM_BANKS-1:0]                dlr_grant,
+  input  logic [NUM_BANKS-1:0]                dlr_rvalid,
+  input  logic [NUM_BANKS*LINK_BITS-1:0]      lr_rdata,
+  input  logic [NUM_BANKS*PAGES_PER_BANK-1:0] link_written,
+
+  output logic                                drain_free_valid,
+  output logic [PAGE_BITS-1:0]                drain_free_page,
+  output logic [NUM_BANKS-1:0]                drain_busy,
+
+  output logic                                dma_tvalid,
+  input  logic                                dma_tready,
+  output logic [BEAT_BITS-1:0]                dma_tdata,
+  output logic [KEEP_BITS-1:0]                dma_tkeep,
+  output logic                                dma_tlast,
+  output logic [DUSER_BITS-1:0]               dma_tuser,
+
+  output logic                                ev_beat_out,
+  output logic                                ev_blocked_read
+);
+
+  localparam int BANK_BITS  = PAGE_BITS - INDEX_BITS;
+  localparam int PTR_BITS   = JOB_BITS + 1;
+  localparam int KIDX_BITS  = JBEAT_BITS - 2;
+  localparam int CAPTURES   = 3;
+  localparam int LOGS       = 8;
+  localparam int LOG_BITS   = $clog2(LOGS);
+  localparam int PF_DEPTH   = 4;
+  localparam int FQ_DEPTH   = 8;
+  localparam int LANES      = BEAT_BITS / 8;
+
+  typedef struct packed {
+    logic                 island;
+    logic [CTX_BITS-1:0]  ctx;
+    logic [TAG_BITS-1:0]  tag;
+    logic [SEQ_BITS-1:0]  seq;
+    logic [ILEN_BITS-1:0] len;
+    logic [PAGE_BITS-1:0] head;
+  } job_t;
+
+  // Everything the stitch stages need to place one beat.
+  typedef struct packed {
+    logic                 flush;
+    logic [5:0]           rot;
+    logic                 emit;
+    logic [6:0]           out_bytes;
+    logic                 last;
+    logic [CTX_BITS-1:0]  ctx;
+    logic [TAG_BITS-1:0]  tag;
+    logic [SEQ_BITS-1:0]  seq;
+  } stitch_t;
+
+  // A beat on its way from the read issue to the select stage.
+  typedef struct packed {
+    logic                 valid;
+    logic [PAGE_BITS-1:0] page;
+    logic [1:0]           beat;
+    logic                 page_last;
+    stitch_t              stitch;
+  } token_t;
+
+  function automatic logic [NUM_BANKS-1:0] bank_onehot(input logic [BANK_BITS-1:0] bank);
+    logic [NUM_BANKS-1:0] onehot;
+    onehot = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      onehot[b] = bank == BANK_BITS'(b);
+    end
+    return onehot;
+  endfunction
+
+  // Rotate a beat towards higher byte lanes, lane L taking lane L - amount.
+  function automatic logic [BEAT_BITS-1:0] rotate_lanes(input logic [BEAT_BITS-1:0] data,
+                                                        input logic [5:0]           amount);
+    logic [BEAT_BITS-1:0] stage;
+    stage = data;
+    for (int s = 0; s < 6; s++) begin
+      if (amount[s]) begin
+        stage = (stage << (8 << s)) | (stage >> (BEAT_BITS - (8 << s)));
+      end
+    end
+    return stage;
+  endfunction
+
+  // stall of the select, rotate and merge stages
+  logic advance;
+  logic skid_valid;
+
+  assign advance = !skid_valid;
+
+  // ------------------------------------------------------------------
+  // Job queue
+  // ------------------------------------------------------------------
+
+  job_t                job_mem [JOBS];
+  job_t                job0_in;
+  job_t                job1_in;
+  logic [PTR_BITS-1:0] job_wr;
+  logic [PTR_BITS-1:0] job_rd;
+  logic [PTR_BITS-1:0] job_count;
+  logic [PTR_BITS-1:0] job_next_count;
+  logic [JOB_BITS-1:0] job_slot0;
+  logic [JOB_BITS-1:0] job_slot1;
+  logic [JOBS-1:0]     job_written;
+  logic                job_done;
+
+  assign job0_in   = {job0_island, job0_ctx, job0_tag, job0_seq, job0_len, job0_head};
+  assign job1_in   = {job1_island, job1_ctx, job1_tag, job1_seq, job1_len, job1_head};
+  assign job_slot0 = job_wr[JOB_BITS-1:0];
+  assign job_slot1 = job_wr[JOB_BITS-1:0] + {{(JOB_BITS-1){1'b0}}, job_push0};
+  assign job_count = job_wr - job_rd;
+  assign job_next_count = job_count + PTR_BITS'(job_push0) + PTR_BITS'(job_push1) - PTR_BITS'(job_done);
+
+  always_comb begin
+    for (int e = 0; e < JOBS; e++) begin
+      job_written[e] = (job_push0 && job_slot0 == JOB_BITS'(e)) || (job_push1 && job_slot1 == JOB_BITS'(e));
+    end
+  end
+
+  // Even and odd entries each take at most one job a cycle, so one input
+  // mux per half serves all its entries, and each entry is clock gated.
+  job_t half_in [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_in[h] = (job_push0 && job_slot0[0] == 1'(h)) ? job0_in : job1_in;
+    end
+  end
+
+  for (genvar e = 0; e < JOBS; e++) begin : g_job
+    logic entry_clk;
+    job_t entry;
+
+    rbm_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (job_written[e]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= half_in[e % 2];
+    end
+
+    assign job_mem[e] = entry;
+  end
+
+  // The flag asks for four free entries, not two. A job decided while the
+  // flag was set may still be waiting to be pushed while the next one is
+  // decided, and with two more free the ids of the jobs on the spine never
+  // repeat one still in the queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_wr      <= '0;
+      job_rd      <= '0;
+      job_room    <= 1'b1;
+      job_next_id <= '0;
+    end else begin
+      job_wr      <= job_wr + PTR_BITS'(job_push0) + PTR_BITS'(job_push1);
+      job_rd      <= job_rd + PTR_BITS'(job_done);
+      job_room    <= job_next_count <= PTR_BITS'(JOBS - 4);
+      job_next_id <= job_wr[JOB_BITS-1:0] + JOB_BITS'(job_push0) + JOB_BITS'(job_push1);
+    end
+  end
+
+  // current job, loaded at the edge that finishes the one before
+  logic                 cur_valid;
+  logic                 cur_island;
+  logic [CTX_BITS-1:0]  cur_ctx;
+  logic [TAG_BITS-1:0]  cur_tag;
+  logic [ILEN_BITS-1:0] cur_len;
+  logic [JOB_BITS-1:0]  cur_id;
+  logic [PTR_BITS-1:0]  fetch_ptr;
+  logic                 fetch_stored;
+  logic                 load_cur;
+  logic                 load_valid;
+  job_t                 load_job;
+
+  assign cur_id       = job_rd[JOB_BITS-1:0];
+  assign fetch_stored = fetch_ptr != job_wr;
+  assign load_cur     = !cur_valid || job_done;
+
+  // take a job pushed this cycle straight from the ports when the queue is empty
+  always_comb begin
+    if (fetch_stored) begin
+      load_valid = 1'b1;
+      load_job   = job_mem[fetch_ptr[JOB_BITS-1:0]];
+    end else begin
+      load_valid = job_push0 || job_push1;
+      load_job   = job_push0 ? job0_in : job1_in;
+    end
+  end
+
+  // the entry after the current job, kept in a register for the read mux
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid <= 1'b0;
+      fetch_ptr <= '0;
+    end else begin
+      if (load_cur) begin
+        cur_valid <= load_valid;
+      end
+      fetch_ptr <= job_rd + PTR_BITS'(job_done) + PTR_BITS'(load_cur ? load_valid : cur_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_cur) begin
+      cur_island <= load_job.island;
+      cur_ctx    <= load_job.ctx;
+      cur_tag    <= load_job.tag;
+      cur_len    <= load_job.len;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Spine capture and progress of in-order jobs
+  // ------------------------------------------------------------------
+
+  logic            spine_in_order;
+  logic [JOBS-1:0] job_started;
+  logic [JOB_BITS-1:0]   spine_last_id;
+  logic [JBEAT_BITS-1:0] spine_last_count;
+
+  assign spine_in_order = spine_valid && spine_job_valid;
+
+  // A job's bit is set by its first spine beat and cleared when the job
+  // finishes, because a job's beats may reach the spine before its push.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_started <= '0;
+    end else begin
+      for (int e = 0; e < JOBS; e++) begin
+        if (spine_in_order && spine_job_id == JOB_BITS'(e)) begin
+          job_started[e] <= 1'b1;
+        end else if (job_done && cur_id == JOB_BITS'(e)) begin
+          job_started[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spine_last_id    <= '0;
+      spine_last_count <= '0;
+    end else if (spine_in_order) begin
+      spine_last_id    <= spine_job_id;
+      spine_last_count <= spine_job_beat + 1'b1;
+    end
+  end
+
+  // last three spine cycles
+  logic                  cap_valid [CAPTURES];
+  logic [JOB_BITS-1:0]   cap_id    [CAPTURES];
+  logic [JBEAT_BITS-1:0] cap_beat  [CAPTURES];
+  logic [PAGE_BITS-1:0]  cap_page  [CAPTURES];
+  logic [BEAT_BITS-1:0]  cap_data  [CAPTURES];
+  logic                  cap_load  [CAPTURES];
+
+  always_comb begin
+    cap_load[0] = spine_in_order;
+    for (int n = 1; n < CAPTURES; n++) begin
+      cap_load[n] = cap_valid[n-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int n = 0; n < CAPTURES; n++) begin
+        cap_valid[n] <= 1'b0;
+      end
+    end else begin
+      cap_valid[0] <= spine_in_order;
+      for (int n = 1; n < CAPTURES; n++) begin
+        cap_valid[n] <= cap_valid[n-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_id[0]   <= spine_job_id;
+    cap_beat[0] <= spine_job_beat;
+    cap_page[0] <= spine_page;
+    for (int n = 1; n < CAPTURES; n++) begin
+      cap_id[n]   <= cap_id[n-1];
+      cap_beat[n] <= cap_beat[n-1];
+      cap_page[n] <= cap_page[n-1];
+    end
+  end
+
+  for (genvar n = 0; n < CAPTURES; n++) begin : g_capture
+    logic capture_clk;
+
+    rbm_clock_gate u_capture_gate (
+      .clk     (clk),
+      .en      (cap_load[n]),
+      .test_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    logic [BEAT_BITS-1:0] entry;
+
+    if (n == 0) begin : g_first
+      always_ff @(posedge capture_clk) begin
+        entry <= spine_data;
+      end
+    end else begin : g_later
+      always_ff @(posedge capture_clk) begin
+        entry <= cap_data[n-1];
+      end
+    end
+
+    assign cap_data[n] = entry;
+  end
+
+  // recent in-order page starts, so a reader close behind the spine needs no link
+  logic                  log_valid [LOGS];
+  logic [JOB_BITS-1:0]   log_id    [LOGS];
+  logic [KIDX_BITS-1:0]  log_index [LOGS];
+  logic [PAGE_BITS-1:0]  log_page  [LOGS];
+  logic [LOG_BITS-1:0]   log_wr;
+  logic                  log_write;
+
+  assign log_write = spine_in_order && spine_job_beat[1:0] == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_wr <= '0;
+      for (int n = 0; n < LOGS; n++) begin
+        log_valid[n] <= 1'b0;
+      end
+    end else begin
+      log_wr <= log_wr + LOG_BITS'(log_write);
+      for (int n = 0; n < LOGS; n++) begin
+        if (log_write && log_wr == LOG_BITS'(n)) begin
+          log_valid[n] <= 1'b1;
+        end else if (job_done && log_id[n] == cur_id) begin
+          log_valid[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LOGS; n++) begin
+      if (log_write && log_wr == LOG_BITS'(n)) begin
+        log_id[n]    <= spine_job_id;
+        log_index[n] <= spine_job_beat[JBEAT_BITS-1:2];
+        log_page[n]  <= spine_page;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Link reads, island walker and page FIFO
+  // ------------------------------------------------------------------
+
+  // page FIFO
+  logic [PAGE_BITS-1:0] pf_page  [PF_DEPTH];
+  logic [7:0]           pf_bytes [PF_DEPTH];
+  logic                 pf_last  [PF_DEPTH];
+  logic [2:0]           pf_wr;
+  logic [2:0]           pf_rd;
+  logic [2:0]           pf_count;
+  logic                 pf_push;
+  logic [PAGE_BITS-1:0] pf_push_page;
+  logic [7:0]           pf_push_bytes;
+  logic                 pf_push_last;
+  logic                 pf_pop;
+
+  assign pf_count = pf_wr - pf_rd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pf_wr <= '0;
+      pf_rd <= '0;
+    end else begin
+      pf_wr <= pf_wr + {2'b0, pf_push};
+      pf_rd <= pf_rd + {2'b0, pf_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pf_push) begin
+      pf_page[pf_wr[1:0]]  <= pf_push_page;
+      pf_bytes[pf_wr[1:0]] <= pf_push_bytes;
+      pf_last[pf_wr[1:0]]  <= pf_push_last;
+    end
+  end
+
+  // link read in flight: valid, reader (else walker), link written, reader tag
+  typedef struct packed {
+    logic                 valid;
+    logic                 reader;
+    logic                 written;
+    logic [JOB_BITS-1:0]  job;
+    logic [KIDX_BITS-1:0] index;
+  } link_flight_t;
+
+  link_flight_t link_flight [2];
+
+  // returned entry
+  logic [LINK_BITS-1:0] link_data;
+  logic                 link_next_valid;
+  logic [PAGE_BITS-1:0] link_next;
+  logic [8:0]           link_bytes;
+
+  always_comb begin
+    link_data = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (dlr_rvalid[b]) begin
+        link_data = link_data | lr_rdata[b*LINK_BITS +: LINK_BITS];
+      end
+    end
+  end
+
+  assign link_next       = link_data[PAGE_BITS-1:0];
+  assign link_next_valid = link_data[9];
+  assign link_bytes      = {1'b0, link_data[17:10]} + 9'd1;
+
+  // reader request for the next in-order page, registered or chained
+  logic                 rreq_valid;
+  logic [PAGE_BITS-1:0] rreq_page;
+  logic [JOB_BITS-1:0]  rreq_job;
+  logic [KIDX_BITS-1:0] rreq_index;
+  logic                 reader_hop;
+  logic [KIDX_BITS-1:0] reader_hop_index;
+  logic                 reader_present;
+
+  // walker state
+  logic [PTR_BITS-1:0]  wk_ptr;
+  logic                 wk_active;
+  logic                 wk_req;
+  logic [PAGE_BITS-1:0] wk_page;
+  logic [ILEN_BITS-1:0] wk_bytes;
+  logic                 wk_island;
+  logic [ILEN_BITS-1:0] wk_len;
+  logic [PAGE_BITS-1:0] wk_head;
+  logic                 wk_has_job;
+  logic                 wk_return;
+  logic                 wk_finish;
+  logic                 wk_hop;
+  logic                 wk_retry;
+  logic                 wk_room;
+  logic                 wk_present;
+  logic [PAGE_BITS-1:0] wk_req_page;
+  logic                 link_granted;
+
+  assign wk_island  = job_mem[wk_ptr[JOB_BITS-1:0]].island;
+  assign wk_len     = job_mem[wk_ptr[JOB_BITS-1:0]].len;
+  assign wk_head    = job_mem[wk_ptr[JOB_BITS-1:0]].head;
+  assign wk_has_job = wk_ptr != job_wr;
+  assign wk_return  = link_flight[1].valid && !link_flight[1].reader;
+  assign wk_finish  = wk_return && link_flight[1].written && wk_bytes <= ILEN_BITS'(link_bytes);
+  assign wk_hop     = wk_return && link_flight[1].written && !wk_finish && link_next_valid;
+  assign wk_retry   = wk_return && !(wk_finish || wk_hop);
+
+  // push a page once its byte count and successor are known
+  assign pf_push       = wk_finish || wk_hop;
+  assign pf_push_page  = wk_page;
+  assign pf_push_last  = wk_finish;
+  assign pf_push_bytes = wk_finish ? 8'(wk_bytes - 1'b1) : link_data[17:10];
+
+  // A hop is requested in the cycle the link returns, so a page costs two
+  // cycles. The reader goes first, then the walker.
+  assign reader_present = rreq_valid || reader_hop;
+
+  assign wk_room     = {1'b0, pf_count} + {3'b0, pf_push} < 4'(PF_DEPTH);
+  assign wk_present  = !reader_present && wk_room && ((wk_active && wk_req) || wk_hop);
+  assign wk_req_page = wk_hop ? link_next : wk_page;
+
+  assign dlr_valid    = reader_present || wk_present;
+  assign dlr_page     = rreq_valid ? rreq_page : (reader_hop ? link_next : wk_req_page);
+  assign link_granted = |dlr_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_flight[0] <= '0;
+      link_flight[1] <= '0;
+    end else begin
+      link_flight[0] <= '{valid:   dlr_valid && link_granted,
+                          reader:  reader_present,
+                          written: link_written[dlr_page],
+                          job:     rreq_valid ? rreq_job : cur_id,
+                          index:   rreq_valid ? rreq_index : reader_hop_index};
+      link_flight[1] <= link_flight[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wk_ptr    <= '0;
+      wk_active <= 1'b0;
+      wk_req    <= 1'b0;
+    end else begin
+      if (!wk_active && wk_has_job) begin
+        wk_active <= wk_island;
+        wk_req    <= wk_island;
+        wk_ptr    <= wk_ptr + PTR_BITS'(!wk_island);
+      end else if (wk_finish) begin
+        wk_active <= 1'b0;
+        wk_req    <= 1'b0;
+        wk_ptr    <= wk_ptr + 1'b1;
+      end else if (wk_hop || wk_retry) begin
+        wk_req <= !(wk_present && link_granted);
+      end else if (wk_present && link_granted) begin
+        wk_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wk_active && wk_has_job) begin
+      wk_page  <= wk_head;
+      wk_bytes <= wk_len;
+    end else if (wk_hop) begin
+      wk_page  <= link_next;
+      wk_bytes <= wk_bytes - ILEN_BITS'(link_bytes);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Beat sequencer
+  // ------------------------------------------------------------------
+
+  logic [JBEAT_BITS-1:0] beat_index;
+  logic [1:0]            island_beat;
+  logic [5:0]            residue;
+  logic [SEQ_BITS-1:0]   out_seq;
+  logic                  ct_wait;
+  logic                  flush_pending;
+  stitch_t               flush_stitch;
+  logic [PAGE_BITS-1:0]  page_win  [3];
+  logic                  page_ok   [3];
+  logic [PAGE_BITS-1:0]  page_back;
+
+  logic in_order;
+  logic island;
+
+  assign in_order = cur_valid && !cur_island;
+  assign island   = cur_valid && cur_island;
+
+  // in-order beat
+  logic [LEN_BITS-1:0]   io_len_m1;
+  logic [JBEAT_BITS-1:0] io_last_beat;
+  logic                  io_is_last;
+  logic [6:0]            io_nb;
+  logic                  io_page_last;
+  logic [KIDX_BITS-1:0]  page_index;
+
+  assign io_len_m1    = LEN_BITS'(cur_len - 1'b1);
+  assign io_last_beat = io_len_m1[JBEAT_BITS+5:6];
+  assign io_is_last   = beat_index == io_last_beat;
+  assign io_nb        = io_is_last ? {1'b0, io_len_m1[5:0]} + 7'd1 : 7'd64;
+  assign io_page_last = beat_index[1:0] == 2'd3 || io_is_last;
+  assign page_index   = beat_index[JBEAT_BITS-1:2];
+
+  // island beat
+  logic [PAGE_BITS-1:0] pf_head_page;
+  logic [7:0]           pf_head_bytes;
+  logic                 pf_head_last;
+  logic                 pf_nonempty;
+  logic                 is_page_last;
+  logic                 is_is_last;
+  logic [6:0]           is_nb;
+
+  assign pf_head_page  = pf_page[pf_rd[1:0]];
+  assign pf_head_bytes = pf_bytes[pf_rd[1:0]];
+  assign pf_head_last  = pf_last[pf_rd[1:0]];
+  assign pf_nonempty   = pf_count != 3'd0;
+  assign is_page_last  = island_beat == pf_head_bytes[7:6];
+  assign is_is_last    = is_page_last && pf_head_last;
+  assign is_nb         = is_page_last ? {1'b0, pf_head_bytes[5:0]} + 7'd1 : 7'd64;
+
+  // stitch arithmetic for both kinds
+  logic       job_last;
+  logic [6:0] beat_bytes;
+  logic [6:0] total;
+  logic       emit;
+  logic       flush_need;
+  stitch_t    beat_stitch;
+
+  assign job_last   = island ? is_is_last : io_is_last;
+  assign beat_bytes = island ? is_nb : io_nb;
+  assign total      = {1'b0, residue} + beat_bytes;
+  assign emit       = total[6] || job_last;
+  assign flush_need = job_last && total[6] && total[5:0] != 6'd0;
+
+  assign beat_stitch = '{flush:     1'b0,
+                         rot:       residue,
+                         emit:      emit,
+                         out_bytes: total[6] ? 7'd64 : total,
+                         last:      job_last && !flush_need,
+                         ctx:       cur_ctx,
+                         tag:       cur_tag,
+                         seq:       out_seq};
+
+  // capture lookup and spine progress of the current beat
+  logic [CAPTURES-1:0]  cap_hit;
+  logic                 hit;
+  logic [PAGE_BITS-1:0] hit_page;
+  logic                 seen;
+
+  always_comb begin
+    hit_page = '0;
+    for (int n = 0; n < CAPTURES; n++) begin
+      cap_hit[n] = cap_valid[n] && cap_id[n] == cur_id && cap_beat[n] == beat_index;
+      if (cap_hit[n]) begin
+        hit_page = hit_page | cap_page[n];
+      end
+    end
+  end
+
+  assign hit  = |cap_hit;
+  assign seen = job_started[cur_id] && (spine_last_id != cur_id || beat_index < spine_last_count);
+
+  // page log lookups for this page and the two after it
+  logic                 log_hit  [3];
+  logic [PAGE_BITS-1:0] log_hit_page [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      log_hit[i]      = 1'b0;
+      log_hit_page[i] = '0;
+      for (int n = 0; n < LOGS; n++) begin
+        if (log_valid[n] && log_id[n] == cur_id && log_index[n] == page_index + KIDX_BITS'(i)) begin
+          log_hit[i]      = 1'b1;
+          log_hit_page[i] = log_hit_page[i] | log_page[n];
+        end
+      end
+    end
+  end
+
+  // issue pipeline and replay buffer
+  token_t d_tok  [3];
+  token_t rp_tok [3];
+  logic   rp_any;
+  logic   d_empty;
+
+  assign rp_any  = rp_tok[0].valid;
+  assign d_empty = !d_tok[0].valid && !d_tok[1].valid && !d_tok[2].valid;
+
+  // free queue room, counting page ends still in flight
+  logic [3:0] fq_count;
+  logic [1:0] pl_flight;
+  logic       fq_ok;
+
+  always_comb begin
+    pl_flight = '0;
+    for (int n = 0; n < 3; n++) begin
+      pl_flight = pl_flight + {1'b0, d_tok[n].valid && d_tok[n].page_last}
+                            + {1'b0, rp_tok[n].valid && rp_tok[n].page_last};
+    end
+  end
+
+  assign fq_ok = fq_count + {2'b0, pl_flight} < 4'(FQ_DEPTH);
+
+  // A read waits one cycle when the bank is written in the cycle it would
+  // reach the macros, which the spine shows one cycle ahead.
+  logic [BANK_BITS-1:0] write_bank;
+  logic                 io_clash;
+  logic                 is_clash;
+  logic                 rp_clash;
+
+  assign write_bank = spine_page[PAGE_BITS-1:INDEX_BITS];
+  assign io_clash   = spine_valid && write_bank == page_win[0][PAGE_BITS-1:INDEX_BITS];
+  assign is_clash   = spine_valid && write_bank == pf_head_page[PAGE_BITS-1:INDEX_BITS];
+  assign rp_clash   = spine_valid && write_bank == rp_tok[0].page[PAGE_BITS-1:INDEX_BITS];
+
+  logic base_ok;
+  logic io_cap;
+  logic io_ready;
+  logic io_macro;
+  logic is_ready;
+  logic is_macro;
+  logic rp_ready;
+  logic issue_replay;
+  logic issue_flush;
+  logic consume;
+  logic issue;
+  token_t issue_tok;
+
+  assign base_ok  = advance && !rp_any && !flush_pending;
+
+  // in-order beat from the capture, only behind an empty read pipeline
+  assign io_cap   = base_ok && in_order && d_empty && hit && (!io_page_last || fq_ok);
+
+  // Otherwise from the macros once written. While waiting for the spine
+  // the beat is kept for the capture, which covers the three cycles the
+  // reads in flight take to drain.
+  assign io_ready = base_ok && in_order && !io_cap && seen && page_ok[0] && !(ct_wait && hit)
+                    && (!io_page_last || fq_ok);
+  assign io_macro = io_ready && !io_clash;
+
+  assign is_ready = base_ok && island && pf_nonempty && (!is_page_last || fq_ok);
+  assign is_macro = is_ready && !is_clash;
+
+  assign rp_ready     = advance && rp_tok[0].valid;
+  assign issue_replay = rp_ready && (rp_tok[0].stitch.flush || !rp_clash);
+  assign issue_flush  = advance && !rp_any && flush_pending;
+
+  assign consume  = io_cap || io_macro || is_macro;
+  assign job_done = consume && job_last;
+  assign issue    = issue_replay || issue_flush || io_macro || is_macro;
+
+  always_comb begin
+    if (issue_replay) begin
+      issue_tok = rp_tok[0];
+    end else if (issue_flush) begin
+      issue_tok = '{valid: 1'b1, page: '0, beat: '0, page_last: 1'b0, stitch: flush_stitch};
+    end else if (island) begin
+      issue_tok = '{valid:     1'b1,
+                    page:      pf_head_page,
+                    beat:      island_beat,
+                    page_last: is_page_last,
+                    stitch:    beat_stitch};
+    end else begin
+      issue_tok = '{valid:     1'b1,
+                    page:      page_win[0],
+                    beat:      beat_index[1:0],
+                    page_last: io_page_last,
+                    stitch:    beat_stitch};
+    end
+  end
+
+  assign pf_pop = is_macro && is_page_last;
+
+  // In-order pages: a window of this beat's page and the two after it, and
+  // the page before. A slot is filled from the page log or from a link read
+  // of the page in front of it.
+  logic                 crossing;
+  logic [JOB_BITS-1:0]  next_id;
+  logic                 pre_ok;
+  logic [JOB_BITS-1:0]  pre_id;
+  logic [PAGE_BITS-1:0] pre_page;
+  logic                 reader_return;
+  logic [KIDX_BITS-1:0] return_slot;
+  logic                 win_ok   [3];
+  logic [PAGE_BITS-1:0] win_page [3];
+
+  assign crossing      = (io_cap || io_macro) && io_page_last;
+  assign reader_return = link_flight[1].valid && link_flight[1].reader && link_flight[1].written
+                         && link_flight[1].job == cur_id && link_next_valid;
+  assign return_slot   = link_flight[1].index + 1'b1 - page_index;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (i == 0 && io_cap) begin
+        win_ok[i]   = 1'b1;
+        win_page[i] = hit_page;
+      end else if (page_ok[i]) begin
+        win_ok[i]   = 1'b1;
+        win_page[i] = page_win[i];
+      end else if (reader_return && return_slot == KIDX_BITS'(i)) begin
+        win_ok[i]   = 1'b1;
+        win_page[i] = link_next;
+      end else begin
+        win_ok[i]   = log_hit[i];
+        win_page[i] = log_hit_page[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_index    <= '0;
+      island_beat   <= '0;
+      residue       <= '0;
+      ct_wait       <= 1'b0;
+      flush_pending <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        page_ok[i] <= 1'b0;
+      end
+    end else begin
+      if (issue_flush) begin
+        flush_pending <= 1'b0;
+      end else if (job_done) begin
+        flush_pending <= flush_need;
+      end
+
+      if (load_cur) begin
+        beat_index  <= '0;
+        island_beat <= '0;
+        residue     <= '0;
+        ct_wait     <= 1'b0;
+        page_ok[0]  <= 1'b1;
+        page_ok[1]  <= pre_ok && pre_id == next_id;
+        page_ok[2]  <= 1'b0;
+      end else begin
+        if (consume) begin
+          beat_index  <= beat_index + 1'b1;
+          island_beat <= is_page_last ? 2'd0 : island_beat + 1'b1;
+          residue     <= total[5:0];
+          ct_wait     <= 1'b0;
+        end else if (in_order && !seen) begin
+          ct_wait <= 1'b1;
+        end
+
+        if (crossing) begin
+          page_ok[0] <= win_ok[1];
+          page_ok[1] <= win_ok[2];
+          page_ok[2] <= 1'b0;
+        end else begin
+          for (int i = 0; i < 3; i++) begin
+            page_ok[i] <= win_ok[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_cur) begin
+      out_seq     <= load_job.seq;
+      page_win[0] <= load_job.head;
+      page_win[1] <= pre_page;
+    end else begin
+      if (consume && emit) begin
+        out_seq <= out_seq + 32'd64;
+      end
+
+      if (crossing) begin
+        page_back   <= win_page[0];
+        page_win[0] <= win_page[1];
+        page_win[1] <= win_page[2];
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          page_win[i] <= win_page[i];
+        end
+      end
+    end
+
+    if (job_done) begin
+      flush_stitch <= '{flush:     1'b1,
+                        rot:       '0,
+                        emit:      1'b1,
+                        out_bytes: {1'b0, total[5:0]},
+                        last:      1'b1,
+                        ctx:       cur_ctx,
+                        tag:       cur_tag,
+                        seq:       out_seq + 32'd64};
+    end
+  end
+
+  // Reader link request, made only when behind the spine, for the first
+  // slot not yet known.
+  logic                 reader_flight;
+  logic                 reader_wants;
+  logic                 want_valid;
+  logic [PAGE_BITS-1:0] want_page;
+  logic [KIDX_BITS-1:0] want_index;
+  logic [KIDX_BITS-1:0] last_page_index;
+
+  logic [JBEAT_BITS:0] left_beats;
+
+  assign last_page_index = io_last_beat[JBEAT_BITS-1:2];
+  assign left_beats      = {1'b0, io_last_beat} - {1'b0, beat_index};
+
+  // chosen from registered state, so the link-written lookup starts early
+  always_comb begin
+    want_valid = 1'b0;
+    want_page  = page_back;
+    want_index = page_index - 1'b1;
+    if (!page_ok[0]) begin
+      want_valid = 1'b1;
+    end else if (!page_ok[1]) begin
+      want_valid = page_index < last_page_index;
+      want_page  = page_win[0];
+      want_index = page_index;
+    end else if (!page_ok[2]) begin
+      want_valid = page_index + 1'b1 < last_page_index;
+      want_page  = page_win[1];
+      want_index = page_index + 1'b1;
+    end
+  end
+
+  // The next job's second page is fetched while this job finishes, so the
+  // steering hint covers a job change too.
+  logic                 pre_return;
+  logic                 pre_wants;
+  logic                 window_wants;
+
+  assign next_id    = fetch_ptr[JOB_BITS-1:0];
+  assign pre_return = link_flight[1].valid && link_flight[1].reader && link_flight[1].written
+                      && link_flight[1].job == next_id && link_flight[1].job != cur_id
+                      && link_flight[1].index == '0 && link_next_valid;
+
+  assign reader_flight = (link_flight[0].valid && link_flight[0].reader)
+                      || (link_flight[1].valid && link_flight[1].reader);
+  // The next job's first link is asked for once its first page has passed
+  // on the spine. A read that finds it not yet written is repeated.
+  logic next_first_page;
+
+  assign next_first_page = job_started[next_id]
+                           && (spine_last_id != next_id || spine_last_count > JBEAT_BITS'(4));
+
+  // The link-written check is a cycle old. A stale yes costs one link read,
+  // which the written flag taken at the grant then discards.
+  logic want_written;
+
+  always_ff @(posedge clk) begin
+    want_written <= link_written[want_page];
+  end
+
+  assign window_wants  = in_order && seen && !hit && want_valid && want_written
+                         && !(reader_return && return_slot <= KIDX_BITS'(2));
+  assign pre_wants     = cur_valid && fetch_stored && !load_job.island && load_job.len > ILEN_BITS'(256)
+                         && !pre_ok && next_first_page
+                         && (island || left_beats <= (JBEAT_BITS+1)'(8));
+  assign reader_wants  = !load_cur && !reader_flight && (window_wants || pre_wants);
+
+  // Chain the next link read off a returning one while the page after it
+  // still falls in the window. The window is taken before this cycle's
+  // page change, to keep the page change off the link request path.
+  assign reader_hop_index = link_flight[1].index + 1'b1;
+  assign reader_hop       = reader_return && !load_cur && in_order && seen && !hit
+                            && reader_hop_index < last_page_index
+                            && reader_hop_index + 1'b1 - page_index <= KIDX_BITS'(2)
+                            && reader_hop_index + 1'b1 > page_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rreq_valid <= 1'b0;
+      pre_ok     <= 1'b0;
+    end else begin
+      if (rreq_valid) begin
+        rreq_valid <= !link_granted && !load_cur;
+      end else if (reader_hop) begin
+        rreq_valid <= !link_granted;
+      end else begin
+        rreq_valid <= reader_wants;
+      end
+
+      if (load_cur) begin
+        pre_ok <= 1'b0;
+      end else if (pre_return) begin
+        pre_ok <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rreq_valid && reader_hop) begin
+      rreq_page  <= link_next;
+      rreq_job   <= cur_id;
+      rreq_index <= reader_hop_index;
+    end else if (!rreq_valid) begin
+      rreq_page  <= window_wants ? want_page : load_job.head;
+      rreq_job   <= window_wants ? cur_id : next_id;
+      rreq_index <= window_wants ? want_index : '0;
+    end
+    if (pre_return) begin
+      pre_id   <= link_flight[1].job;
+      pre_page <= link_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read pipeline: D1 drives prd_*, D3 meets the bank read register
+  // ------------------------------------------------------------------
+
+  logic [NUM_BANKS-1:0] d3_bank;
+
+  // On a stall every token in D1 to D3 has lost its read data, so the
+  // tokens go to the replay buffer ahead of the ones already there.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int n = 0; n < 3; n++) begin
+        d_tok[n]  <= '0;
+        rp_tok[n] <= '0;
+      end
+      d3_bank <= '0;
+    end else if (advance) begin
+      d_tok[0] <= issue ? issue_tok : '0;
+      d_tok[1] <= d_tok[0];
+      d_tok[2] <= d_tok[1];
+      d3_bank  <= '0;
+      if (d_tok[1].valid && !d_tok[1].stitch.flush) begin
+        d3_bank <= bank_onehot(d_tok[1].page[PAGE_BITS-1:INDEX_BITS]);
+      end
+      if (issue_replay) begin
+        rp_tok[0] <= rp_tok[1];
+        rp_tok[1] <= rp_tok[2];
+        rp_tok[2] <= '0;
+      end
+    end else begin
+      token_t packed_tok [3];
+      int     fill;
+      fill = 0;
+      for (int n = 0; n < 3; n++) begin
+        packed_tok[n] = '0;
+      end
+      for (int n = 2; n >= 0; n--) begin
+        if (d_tok[n].valid && fill < 3) begin
+          packed_tok[fill] = d_tok[n];
+          fill = fill + 1;
+        end
+      end
+      for (int n = 0; n < 3; n++) begin
+        if (rp_tok[n].valid && fill < 3) begin
+          packed_tok[fill] = rp_tok[n];
+          fill = fill + 1;
+        end
+      end
+      for (int n = 0; n < 3; n++) begin
+        d_tok[n]  <= '0;
+        rp_tok[n] <= packed_tok[n];
+      end
+      d3_bank <= '0;
+    end
+  end
+
+  assign prd_valid = d_tok[0].valid && !d_tok[0].stitch.flush;
+  assign prd_page  = d_tok[0].page;
+  assign prd_beat  = d_tok[0].beat;
+
+  // ------------------------------------------------------------------
+  // Select stage: bank read registers or capture
+  // ------------------------------------------------------------------
+
+  logic                 sel_valid;
+  stitch_t              sel_stitch;
+  logic [BEAT_BITS-1:0] sel_data;
+  logic [BEAT_BITS-1:0] sel_in;
+  logic                 sel_load;
+  logic                 sel_clk;
+  logic                 commit_free;
+  logic [PAGE_BITS-1:0] commit_page;
+
+  always_comb begin
+    sel_in = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (d3_bank[b]) begin
+        sel_in = sel_in | prd_rdata[b*BEAT_BITS +: BEAT_BITS];
+      end
+    end
+    for (int n = 0; n < CAPTURES; n++) begin
+      if (!d_tok[2].valid && cap_hit[n]) begin
+        sel_in = sel_in | cap_data[n];
+      end
+    end
+  end
+
+  assign sel_load = advance && ((d_tok[2].valid && !d_tok[2].stitch.flush) || io_cap);
+
+  rbm_clock_gate u_sel_gate (
+    .clk     (clk),
+    .en      (sel_load),
+    .test_en (scan_en),
+    .gclk    (sel_clk)
+  );
+
+  always_ff @(posedge sel_clk) begin
+    sel_data <= sel_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_valid <= 1'b0;
+    end else if (advance) begin
+      sel_valid <= d_tok[2].valid || io_cap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      sel_stitch <= d_tok[2].valid ? d_tok[2].stitch : beat_stitch;
+    end
+  end
+
+  // a page is done once its last beat is in the select register
+  assign commit_free = advance && ((d_tok[2].valid && d_tok[2].page_last) || (io_cap && io_page_last));
+  assign commit_page = d_tok[2].valid ? d_tok[2].page : hit_page;
+
+  // ------------------------------------------------------------------
+  // Rotate stage
+  // ------------------------------------------------------------------
+
+  logic                 rot_valid;
+  stitch_t              rot_stitch;
+  logic [BEAT_BITS-1:0] rot_data;
+  logic                 rot_clk;
+
+  rbm_clock_gate u_rot_gate (
+    .clk     (clk),
+    .en      (advance && sel_valid),
+    .test_en (scan_en),
+    .gclk    (rot_clk)
+  );
+
+  always_ff @(posedge rot_clk) begin
+    rot_data <= rotate_lanes(sel_data, sel_stitch.rot);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rot_valid <= 1'b0;
+    end else if (advance) begin
+      rot_valid <= sel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      rot_stitch <= sel_stitch;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Merge stage: residue in the low lanes, new bytes above
+  // ------------------------------------------------------------------
+
+  logic [BEAT_BITS-1:0]  residue_data;
+  logic [BEAT_BITS-1:0]  merged;
+  logic [KEEP_BITS-1:0]  merged_keep;
+  logic [6:0]            split;
+  logic                  mg_valid;
+  logic [BEAT_BITS-1:0]  mg_data;
+  logic [KEEP_BITS-1:0]  mg_keep;
+  logic                  mg_last;
+  logic [DUSER_BITS-1:0] mg_user;
+  logic                  mg_clk;
+  logic                  residue_clk;
+
+  assign split = rot_stitch.flush ? 7'd64 : {1'b0, rot_stitch.rot};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      merged[lane*8 +: 8] = 7'(lane) < split ? residue_data[lane*8 +: 8] : rot_data[lane*8 +: 8];
+      merged_keep[lane]   = 7'(lane) < rot_stitch.out_bytes;
+    end
+  end
+
+  rbm_clock_gate u_merge_gate (
+    .clk     (clk),
+    .en      (advance && rot_valid && rot_stitch.emit),
+    .test_en (scan_en),
+    .gclk    (mg_clk)
+  );
+
+  always_ff @(posedge mg_clk) begin
+    mg_data <= merged;
+    mg_keep <= merged_keep;
+    mg_last <= rot_stitch.last;
+    mg_user <= {5'b0, rot_stitch.seq, rot_stitch.tag, rot_stitch.ctx};
+  end
+
+  // keep the merged lanes when nothing leaves, else the carried-over bytes
+  rbm_clock_gate u_residue_gate (
+    .clk     (clk),
+    .en      (advance && rot_valid && !rot_stitch.flush),
+    .test_en (scan_en),
+    .gclk    (residue_clk)
+  );
+
+  always_ff @(posedge residue_clk) begin
+    residue_data <= rot_stitch.emit ? rot_data : merged;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mg_valid <= 1'b0;
+    end else if (advance) begin
+      mg_valid <= rot_valid && rot_stitch.emit;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output register and skid buffer
+  // ------------------------------------------------------------------
+
+  // dma_tready only steers the two load enables, so the stages behind
+  // stall on the registered skid state.
+  logic                  out_valid;
+  logic                  out_free;
+  logic                  out_load;
+  logic                  skid_load;
+  logic                  out_clk;
+  logic                  skid_clk;
+  logic [BEAT_BITS-1:0]  skid_data;
+  logic [KEEP_BITS-1:0]  skid_keep;
+  logic                  skid_last;
+  logic [DUSER_BITS-1:0] skid_user;
+
+  assign out_free  = !out_valid || dma_tready;
+  assign out_load  = out_free && (skid_valid || mg_valid);
+  assign skid_load = !skid_valid && mg_valid && !out_free;
+
+  rbm_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  rbm_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    dma_tdata <= skid_valid ? skid_data : mg_data;
+    dma_tkeep <= skid_valid ? skid_keep : mg_keep;
+    dma_tlast <= skid_valid ? skid_last : mg_last;
+    dma_tuser <= skid_valid ? skid_user : mg_user;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= mg_data;
+    skid_keep <= mg_keep;
+    skid_last <= mg_last;
+    skid_user <= mg_user;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid  <= out_load || (out_valid && !dma_tready);
+      skid_valid <= skid_load || (skid_valid && !out_free);
+    end
+  end
+
+  assign dma_tvalid = out_valid && !rst;
+
+  // ------------------------------------------------------------------
+  // Page returns, held until the page's link entry is written
+  // ------------------------------------------------------------------
+
+  logic [PAGE_BITS-1:0] fq_page [FQ_DEPTH];
+  logic [3:0]           fq_wr;
+  logic [3:0]           fq_rd;
+  logic [2:0]           fq_second;
+  logic                 fq_pop;
+  logic                 fq_popped;
+  logic                 head_ok;
+  logic                 second_ok;
+
+  assign fq_count  = fq_wr - fq_rd;
+  assign fq_second = fq_rd[2:0] + 3'd1;
+
+  // The head and the entry behind it are looked up a cycle early, so a
+  // page can go every cycle. An entry pushed in the last cycle waits one.
+  assign fq_pop = fq_count != 4'd0 && (fq_popped ? second_ok : head_ok);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fq_wr            <= '0;
+      fq_rd            <= '0;
+      fq_popped        <= 1'b0;
+      head_ok          <= 1'b0;
+      second_ok        <= 1'b0;
+      drain_free_valid <= 1'b0;
+    end else begin
+      fq_wr            <= fq_wr + {3'b0, commit_free};
+      fq_rd            <= fq_rd + {3'b0, fq_pop};
+      fq_popped        <= fq_pop;
+      head_ok          <= fq_count != 4'd0 && link_written[fq_page[fq_rd[2:0]]];
+      second_ok        <= fq_count > 4'd1 && link_written[fq_page[fq_second]];
+      drain_free_valid <= fq_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_free) begin
+      fq_page[fq_wr[2:0]] <= commit_page;
+    end
+    drain_free_page <= fq_page[fq_rd[2:0]];
+  end
+
+  // ------------------------------------------------------------------
+  // Steering hint, idle flag and events
+  // ------------------------------------------------------------------
+
+  // Steering hint: the banks of the beats the drain reads one to six
+  // beats from now. A page offered now is taken one cycle later and written
+  // in the four cycles after that, and the hint itself is one cycle old.
+  localparam int AHEAD_FROM = 1;
+  localparam int AHEAD_TO   = 6;
+
+  // Beat offsets are counted from four, so the current page's first beats,
+  // which lie behind the drain, stay positive.
+  logic [NUM_BANKS-1:0] busy_next;
+
+  always_comb begin
+    logic [JBEAT_BITS:0]  left;
+    logic [4:0]           from;
+    logic [4:0]           to;
+    logic [1:0]           slot;
+    logic [2:0]           beats;
+    busy_next = '0;
+    slot      = '0;
+    beats     = '0;
+
+    // in-order pages: this one, the next and the one after
+    left = {1'b0, io_last_beat} - {1'b0, beat_index} + (JBEAT_BITS+1)'(4);
+    if (in_order && !ct_wait) begin
+      for (int q = 0; q < 3; q++) begin
+        from = 5'(q * 4 + 4) - {3'b0, beat_index[1:0]};
+        to   = from + 5'd3;
+        if (win_ok[q] && (JBEAT_BITS+1)'(from) <= left
+            && 5'(AHEAD_FROM + 4) <= to && from <= 5'(AHEAD_TO + 4)) begin
+          busy_next = busy_next | bank_onehot(win_page[q][PAGE_BITS-1:INDEX_BITS]);
+        end
+      end
+      if (left < (JBEAT_BITS+1)'(AHEAD_TO + 4) && load_valid) begin
+        busy_next = busy_next | bank_onehot(load_job.head[PAGE_BITS-1:INDEX_BITS]);
+      end
+    end
+
+    // island pages in the page FIFO, each with its own beat count
+    from = 5'd4;
+    for (int n = 0; n < PF_DEPTH; n++) begin
+      slot  = pf_rd[1:0] + 2'(n);
+      beats = {1'b0, pf_bytes[slot][7:6]} + 3'd1 - (n == 0 ? {1'b0, island_beat} : 3'd0);
+      to    = from + {2'b0, beats} - 5'd1;
+      if (island && 3'(n) < pf_count && 5'(AHEAD_FROM + 4) <= to && from <= 5'(AHEAD_TO + 4)) begin
+        busy_next = busy_next | bank_onehot(pf_page[slot][PAGE_BITS-1:INDEX_BITS]);
+      end
+      if (island && 3'(n) < pf_count && pf_last[slot] && to < 5'(AHEAD_TO + 4) && load_valid) begin
+        busy_next = busy_next | bank_onehot(load_job.head[PAGE_BITS-1:INDEX_BITS]);
+      end
+      from = to + 5'd1;
+    end
+
+    for (int n = 0; n < 3; n++) begin
+      if (rp_tok[n].valid && !rp_tok[n].stitch.flush) begin
+        busy_next = busy_next | bank_onehot(rp_tok[n].page[PAGE_BITS-1:INDEX_BITS]);
+      end
+    end
+  end
+
+  logic blocked;
+
+  assign blocked = (rp_ready && !issue_replay) || (io_ready && !io_macro) || (is_ready && !is_macro);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_busy      <= '0;
+      drain_idle      <= 1'b1;
+      ev_beat_out     <= 1'b0;
+      ev_blocked_read <= 1'b0;
+    end else begin
+      drain_busy      <= busy_next;
+      drain_idle      <= job_next_count == '0 && !flush_pending && !rp_any && d_empty && !issue
+                         && !sel_valid && !rot_valid && !mg_valid && !out_valid && !skid_valid
+                         && fq_count == 4'd0;
+      ev_beat_out     <= dma_tvalid && dma_tready;
+      ev_blocked_read <= blocked;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  job_queue_room: assert property (@(posedge clk) disable iff (rst)
+    job_count + PTR_BITS'(job_push0) + PTR_BITS'(job_push1) <= PTR_BITS'(JOBS));
+
+  read_returned: assert property (@(posedge clk) disable iff (rst)
+    d3_bank == '0 || (prd_rvalid & d3_bank) == d3_bank);
+
+  logic link_expected;
+
+  assign link_expected = link_flight[1].valid;
+
+  link_returned: assert property (@(posedge clk) disable iff (rst)
+    link_expected == |dlr_rvalid);
+
+  page_fifo_room: assert property (@(posedge clk) disable iff (rst)
+    pf_count + {2'b0, pf_push} <= 3'(PF_DEPTH));
+
+  free_queue_room: assert property (@(posedge clk) disable iff (rst)
+    fq_count + {3'b0, commit_free} <= 4'(FQ_DEPTH));
+
+  walker_ahead: assert property (@(posedge clk) disable iff (rst)
+    PTR_BITS'(wk_ptr - job_rd) <= job_count);
+
+  spine_beat_agrees: assert property (@(posedge clk) disable iff (rst)
+    !spine_in_order || spine_beat == spine_job_beat[1:0]);
+
+endmodule
