@@ -165,7 +165,8 @@ discarded under pressure or for a slot) and 3 (island discarded by
 Expected-sequence reports are coalesced per context: while a report of a
 context waits, a newer ``exp`` of that context replaces it. Drop reports are
 never coalesced or lost. ``seg_tready`` is held low while the drop queue has
-fewer than five free entries for each segment in the pipeline. The order
+fewer than five free entries for each segment in the pipeline, and while
+16 contexts have expected-sequence reports waiting. The order
 between a drop report and an expected-sequence report is free, and so is the
 order between contexts.
 

@@ -181,7 +181,7 @@ Drain
 The drain holds a job queue of 32 entries, pushed at most two a cycle by the
 write stage. A job is an in-order segment or an island. It has the context,
 tag, sequence number of its first byte, length in bytes and head page. The
-decide stage holds while fewer than two entries are free.
+decide stage holds while fewer than four entries are free.
 
 The link walker sits at the spine centre beside the link macros and follows a
 job's pages through a page FIFO, at most two cycles a hop. Payload beats are
@@ -205,10 +205,14 @@ but the last of a job carries 64 bytes.
 Status
 ------
 
-Expected-sequence reports are held in a 128-entry table of ``exp`` and tag in
-flops with a pending bit each, so a newer report replaces an older one of the
-same context. Drop reports go through a 32-entry queue, never coalesced. The
-status unit sends a waiting drop first, then the lowest pending context.
+Expected-sequence reports wait in a coalescing queue of 16 entries, each
+holding a context, its tag and its newest ``exp``. A report for a context that
+already has an entry replaces that entry's ``exp`` and tag in place. A report
+for a context with no entry takes a free entry. The decide stage holds while
+the queue has no free entry, which happens only when ``sts_ready`` has been
+low while 16 contexts advanced. Drop reports go through a 32-entry queue and
+are never coalesced. The status unit sends a waiting drop first, then the
+oldest expected-sequence entry.
 
 Resets
 ------
@@ -277,8 +281,8 @@ and the allocator sets the page's bit in ``link_written``. The front writes a
 page's link no earlier than the spine cycle of the page's last beat.
 
 Drain jobs (front to drain). ``job_push0`` and ``job_push1`` push up to two
-jobs in a cycle, job 0 first, only while ``job_room`` is set (two entries
-free). The first job pushed gets id ``job_next_id`` and the second the next id
+jobs in a cycle, job 0 first, only while ``job_room`` is set (four entries
+free, which covers the front's one-entry push stage). The first job pushed gets id ``job_next_id`` and the second the next id
 modulo 32. An in-order job's beats then appear on the spine with that id.
 
 Payload reads (drain to banks). ``prd_valid``, ``prd_page`` and ``prd_beat``

@@ -86,20 +86,31 @@ module rbm_front
   logic                  beat_last;
   logic [BEAT_BITS-1:0]  beat_data;
   logic [CTX_BITS-1:0]   beat_ctx;
+  logic [CTX_BITS-1:0]   read_ctx;
+  logic [CTX_BITS-1:0]   match_ctx;
   logic [SEQ_BITS-1:0]   beat_seq;
   logic [LEN_BITS-1:0]   beat_len;
   logic                  beat_open;
   logic [TAG_BITS-1:0]   beat_tag;
   logic                  beat_bad;
 
+  // copies of advance for the head slices of the ingress and the register groups of the tracker
+  localparam int INGRESS_COPIES = 8;
+  localparam int TRACKER_COPIES = 29;
+  localparam int COPIES         = INGRESS_COPIES + TRACKER_COPIES;
+
   // pipeline control
   logic                  advance;
+  logic [COPIES-1:0]     advance_copy;
   logic                  header_young;
   logic                  late_bad;
   logic                  decide_hold;
   logic                  stream_take;
   logic                  accept_first;
-  logic                  drop_room;
+  logic                  drop_room_one;
+  logic                  drop_room_two;
+  logic                  exp_full;
+  logic                  exp_room;
   logic                  release_slot;
 
   // decision handed from the tracker to the intake
@@ -122,6 +133,7 @@ module rbm_front
   // reports to the status unit
   logic                  exp_valid;
   logic [CTX_BITS-1:0]   exp_ctx;
+  logic [CTX_BITS-1:0]   exp_ctx_data;
   logic [TAG_BITS-1:0]   exp_tag;
   logic [SEQ_BITS-1:0]   exp_seq;
   logic [CTX_BITS-1:0]   drop_ctx;
@@ -135,35 +147,43 @@ module rbm_front
   logic [4*SEQ_BITS-1:0] isl_drop_seq;
   logic [4*ILEN_BITS-1:0] isl_drop_len;
 
-  rbm_ingress u_ingress (
-    .clk          (clk),
-    .rst          (rst),
-    .seg_tvalid   (seg_tvalid),
-    .seg_tready   (seg_tready),
-    .seg_tdata    (seg_tdata),
-    .seg_tlast    (seg_tlast),
-    .seg_tuser    (seg_tuser),
-    .cfg_enable   (cfg_enable),
-    .drop_room    (drop_room),
-    .accept_first (accept_first),
-    .advance      (advance),
-    .header_young (header_young),
-    .late_bad     (late_bad),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_last    (beat_last),
-    .beat_data    (beat_data),
-    .beat_ctx     (beat_ctx),
-    .beat_seq     (beat_seq),
-    .beat_len     (beat_len),
-    .beat_open    (beat_open),
-    .beat_tag     (beat_tag),
-    .beat_bad     (beat_bad),
-    .ev_error     (ev_error)
+  rbm_ingress #(
+    .COPIES (INGRESS_COPIES)
+  ) u_ingress (
+    .clk           (clk),
+    .rst           (rst),
+    .seg_tvalid    (seg_tvalid),
+    .seg_tready    (seg_tready),
+    .seg_tdata     (seg_tdata),
+    .seg_tlast     (seg_tlast),
+    .seg_tuser     (seg_tuser),
+    .cfg_enable    (cfg_enable),
+    .drop_room_one (drop_room_one),
+    .drop_room_two (drop_room_two),
+    .exp_full      (exp_full),
+    .accept_first  (accept_first),
+    .advance       (advance),
+    .advance_copy  (advance_copy[0 +: INGRESS_COPIES]),
+    .header_young  (header_young),
+    .late_bad      (late_bad),
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .beat_last     (beat_last),
+    .beat_data     (beat_data),
+    .beat_ctx      (beat_ctx),
+    .read_ctx      (read_ctx),
+    .match_ctx     (match_ctx),
+    .beat_seq      (beat_seq),
+    .beat_len      (beat_len),
+    .beat_open     (beat_open),
+    .beat_tag      (beat_tag),
+    .beat_bad      (beat_bad),
+    .ev_error      (ev_error)
   );
 
   rbm_intake #(
-    .NUM_BANKS (NUM_BANKS)
+    .NUM_BANKS (NUM_BANKS),
+    .COPIES    (COPIES)
   ) u_intake (
     .clk             (clk),
     .rst             (rst),
@@ -173,6 +193,7 @@ module rbm_front
     .in_data         (beat_data),
     .decide_hold     (decide_hold),
     .advance         (advance),
+    .advance_copy    (advance_copy),
     .hdr_store       (hdr_store),
     .hdr_in_order    (hdr_in_order),
     .hdr_front_trim  (hdr_front_trim),
@@ -207,19 +228,23 @@ module rbm_front
   );
 
   rbm_tracker #(
-    .NUM_BANKS (NUM_BANKS)
+    .NUM_BANKS (NUM_BANKS),
+    .COPIES    (TRACKER_COPIES)
   ) u_tracker (
     .clk             (clk),
     .rst             (rst),
     .in_valid        (beat_valid),
     .in_first        (beat_first),
     .in_ctx          (beat_ctx),
+    .read_ctx        (read_ctx),
+    .match_ctx       (match_ctx),
     .in_seq          (beat_seq),
     .in_len          (beat_len),
     .in_open         (beat_open),
     .in_tag          (beat_tag),
     .in_bad          (beat_bad),
     .advance         (advance),
+    .advance_copy    (advance_copy[INGRESS_COPIES +: TRACKER_COPIES]),
     .late_bad        (late_bad),
     .header_young    (header_young),
     .decide_hold     (decide_hold),
@@ -270,6 +295,7 @@ module rbm_front
     .job_next_id     (job_next_id),
     .exp_valid       (exp_valid),
     .exp_ctx         (exp_ctx),
+    .exp_ctx_data    (exp_ctx_data),
     .exp_tag         (exp_tag),
     .exp_seq         (exp_seq),
     .drop_ctx        (drop_ctx),
@@ -283,6 +309,7 @@ module rbm_front
     .isl_drop_seq    (isl_drop_seq),
     .isl_drop_len    (isl_drop_len),
     .release_slot    (release_slot),
+    .exp_room        (exp_room),
     .ev_segment      (ev_segment),
     .ev_duplicate    (ev_duplicate),
     .ev_island       (ev_island)
@@ -294,11 +321,14 @@ module rbm_front
     .sts_valid       (sts_valid),
     .sts_ready       (sts_ready),
     .sts_data        (sts_data),
-    .accept_first    (accept_first),
     .release_slot    (release_slot),
-    .drop_room       (drop_room),
+    .drop_room_one   (drop_room_one),
+    .drop_room_two   (drop_room_two),
+    .exp_full        (exp_full),
+    .exp_room        (exp_room),
     .exp_valid       (exp_valid),
     .exp_ctx         (exp_ctx),
+    .exp_ctx_data    (exp_ctx_data),
     .exp_tag         (exp_tag),
     .exp_seq         (exp_seq),
     .drop_ctx        (drop_ctx),
@@ -311,6 +341,7 @@ module rbm_front
     .isl_drop_reason (isl_drop_reason),
     .isl_drop_seq    (isl_drop_seq),
     .isl_drop_len    (isl_drop_len),
+    .accept_first    (accept_first),
     .ev_drop         (ev_drop)
   );
 

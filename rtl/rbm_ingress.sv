@@ -1,7 +1,9 @@
 // Segment ingress
 module rbm_ingress
   import rbm_pkg::*;
-(
+#(
+  parameter int COPIES = 1
+) (
   input  logic                  clk,
   input  logic                  rst,
 
@@ -15,10 +17,13 @@ module rbm_ingress
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                  cfg_enable,
-  input  logic                  drop_room,
+  input  logic                  drop_room_one,
+  input  logic                  drop_room_two,
+  input  logic                  exp_full,
   output logic                  accept_first,
 
   input  logic                  advance,
+  input  logic [COPIES-1:0]     advance_copy,
   input  logic                  header_young,
   output logic                  late_bad,
   output logic                  beat_valid,
@@ -26,6 +31,8 @@ module rbm_ingress
   output logic                  beat_last,
   output logic [BEAT_BITS-1:0]  beat_data,
   output logic [CTX_BITS-1:0]   beat_ctx,
+  output logic [CTX_BITS-1:0]   read_ctx,
+  output logic [CTX_BITS-1:0]   match_ctx,
   output logic [SEQ_BITS-1:0]   beat_seq,
   output logic [LEN_BITS-1:0]   beat_len,
   output logic                  beat_open,
@@ -35,31 +42,58 @@ module rbm_ingress
   output logic                  ev_error
 );
 
-  localparam int SIDE_BITS = 58;
+  localparam int SIDE_BITS  = 58;
+  localparam int SLICE_BITS = BEAT_BITS / COPIES;
 
-  // skid buffer of port beats
-  logic [BEAT_BITS-1:0] buffer_data [2];
-  logic [SIDE_BITS-1:0] buffer_side [2];
-  logic [1:0]           buffer_last;
-  logic                 write_slot;
-  logic                 read_slot;
-  logic [1:0]           buffer_count;
-  logic [1:0]           buffer_count_next;
+  // skid buffer: the head beat and one beat behind it
+  logic                 main_valid;
+  logic [BEAT_BITS-1:0] main_data;
+  logic [SIDE_BITS-1:0] main_side;
+  logic [CTX_BITS-1:0]  main_read_ctx;
+  logic [CTX_BITS-1:0]  main_match_ctx;
+  logic                 main_last;
+  logic                 skid_valid;
+  logic [BEAT_BITS-1:0] skid_data;
+  logic [SIDE_BITS-1:0] skid_side;
+  logic                 skid_last;
   logic                 ready_q;
   logic                 accept;
   logic                 port_first;
   logic                 port_first_next;
   logic                 pop;
+  logic                 main_load;
+  logic [COPIES-1:0]    main_load_copy;
 
   assign seg_tready   = ready_q & ~rst;
   assign accept       = seg_tvalid & seg_tready;
   assign accept_first = accept & port_first;
+  assign main_load    = ~main_valid | pop;
 
+  // the skid register follows the port while it is empty
   always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_data[write_slot] <= seg_tdata;
-      buffer_side[write_slot] <= seg_tuser[SIDE_BITS-1:0];
-      buffer_last[write_slot] <= seg_tlast;
+    if (~skid_valid) begin
+      skid_data <= seg_tdata;
+      skid_side <= seg_tuser[SIDE_BITS-1:0];
+      skid_last <= seg_tlast;
+    end
+  end
+
+  // The head loads in slices, each on its own copy of advance, to keep the load on each copy low. The
+  // last slice also carries the sideband.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      if (main_load_copy[c]) begin
+        main_data[c*SLICE_BITS +: SLICE_BITS] <= skid_valid ? skid_data[c*SLICE_BITS +: SLICE_BITS]
+                                                            : seg_tdata[c*SLICE_BITS +: SLICE_BITS];
+      end
+    end
+    // The context is copied for the table read and for the compares with the stages ahead, since the
+    // read alone drives five macros and a table of 128 flags.
+    if (main_load_copy[COPIES-1]) begin
+      main_side      <= skid_valid ? skid_side : seg_tuser[SIDE_BITS-1:0];
+      main_read_ctx  <= skid_valid ? skid_side[6:0] : seg_tuser[6:0];
+      main_match_ctx <= skid_valid ? skid_side[6:0] : seg_tuser[6:0];
+      main_last      <= skid_valid ? skid_last : seg_tlast;
     end
   end
 
@@ -73,10 +107,10 @@ module rbm_ingress
   logic [7:0]           head_beats;
   logic                 head_bad;
 
-  assign head_data    = buffer_data[read_slot];
-  assign head_side    = buffer_side[read_slot];
-  assign head_last    = buffer_last[read_slot];
-  assign head_present = buffer_count != 2'd0;
+  assign head_data    = main_data;
+  assign head_side    = main_side;
+  assign head_last    = main_last;
+  assign head_present = main_valid;
   assign head_ctx     = head_side[6:0];
   assign head_len     = head_side[52:39];
   assign head_beats   = head_len[13:6] + {7'd0, head_len[5:0] != 6'd0};
@@ -110,7 +144,7 @@ module rbm_ingress
   assign padding     = pad_left != 8'd0;
 
   // hold a header that would follow a header of its own context
-  assign bubble = first & ahead_header & (ahead_ctx == head_ctx);
+  assign bubble = first & ahead_header & (ahead_ctx == main_match_ctx);
 
   // A segment whose last beat disagrees with its length is dropped while its header has not reached
   // the decide stage. Later than that it is completed with empty beats or cut at its length instead.
@@ -126,12 +160,21 @@ module rbm_ingress
   assign beat_last  = padding ? (pad_left == 8'd1) : (current_bad ? head_last : (count_last | cut_short));
   assign beat_data  = padding ? '0 : head_data;
   assign beat_ctx   = head_ctx;
+  assign read_ctx   = main_read_ctx;
+  assign match_ctx  = main_match_ctx;
   assign beat_seq   = head_side[38:7];
   assign beat_len   = head_len;
   assign beat_open  = head_side[53];
   assign beat_tag   = head_side[57:54];
   assign beat_bad   = head_bad | mismatch;
   assign pop        = send | (head_present & skip_rest & ~padding);
+
+  // the same decision on each copy of advance
+  logic send_ready;
+
+  assign send_ready     = head_present & ~padding & ~skip_rest & ~bubble;
+  assign main_load_copy = {COPIES{~main_valid | (head_present & skip_rest & ~padding)}} |
+                          (advance_copy & {COPIES{send_ready}});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,27 +226,28 @@ module rbm_ingress
     end
   end
 
-  // buffer pointers and ready
-  assign buffer_count_next = buffer_count + {1'b0, accept} - {1'b0, pop};
-  assign port_first_next   = accept ? seg_tlast : port_first;
+  // Take a first beat only with drop room for its segment and a free report entry. The room for this
+  // cycle's first beat is chosen last, so that seg_tvalid passes few gates before the ready flop.
+  logic                 skid_valid_next;
+  logic                 main_valid_next;
+  logic                 first_room;
+
+  assign skid_valid_next = skid_valid ? ~main_load : (accept & ~main_load);
+  assign main_valid_next = ~main_load | skid_valid | accept;
+  assign port_first_next = accept ? seg_tlast : port_first;
+  assign first_room      = cfg_enable & ~exp_full & (accept_first ? drop_room_two : drop_room_one);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot   <= 1'b0;
-      read_slot    <= 1'b0;
-      buffer_count <= '0;
-      port_first   <= 1'b1;
-      ready_q      <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      port_first <= 1'b1;
+      ready_q    <= 1'b0;
     end else begin
-      if (accept) begin
-        write_slot <= ~write_slot;
-      end
-      if (pop) begin
-        read_slot <= ~read_slot;
-      end
-      buffer_count <= buffer_count_next;
-      port_first   <= port_first_next;
-      ready_q      <= (buffer_count_next < 2'd2) & ~(port_first_next & (~cfg_enable | ~drop_room));
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      port_first <= port_first_next;
+      ready_q    <= ~skid_valid_next & ~(port_first_next & ~first_room);
     end
   end
 
@@ -218,7 +262,10 @@ module rbm_ingress
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst | ~checked) ~(accept & (buffer_count == 2'd2)));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(accept & skid_valid));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(padding & skip_rest));
+  assert property (@(posedge clk) disable iff (rst | ~checked) main_load_copy == {COPIES{main_load}});
+  assert property (@(posedge clk) disable iff (rst | ~checked)
+    ~main_valid | ((main_read_ctx == head_ctx) & (main_match_ctx == head_ctx)));
 
 endmodule

@@ -2,7 +2,8 @@
 module rbm_intake
   import rbm_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 8,
+  parameter int COPIES    = 1
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -14,6 +15,7 @@ module rbm_intake
 
   input  logic                   decide_hold,
   output logic                   advance,
+  output logic [COPIES-1:0]      advance_copy,
 
   input  logic                   hdr_store,
   input  logic                   hdr_in_order,
@@ -51,21 +53,45 @@ module rbm_intake
   output logic [LINK_BITS-1:0]   lw1_data
 );
 
-  localparam int BANK_BITS = PAGE_BITS - INDEX_BITS;
+  localparam int BANK_BITS   = PAGE_BITS - INDEX_BITS;
+  localparam int CHUNKS      = BEAT_BITS / 64;
+  // the beat registers load in 32-bit slices, each on its own copy of advance
+  localparam int SLICES      = BEAT_BITS / 32;
+  localparam int ALL_COPIES  = SLICES + COPIES;
+  // copies of the first-beat flag, each steering one group of about twenty selects
+  localparam int HEAD_COPIES = 5;
+
+  // Pipeline control. Each copy of advance comes from its own copy of the flush flag, so that it drives
+  // about a hundred register enables of its own.
+  logic                    flush;
+  logic [ALL_COPIES-1:0]   flush_copy;
+  logic [ALL_COPIES-1:0]   advance_all;
+  logic                    flush_set;
+  logic                    take_hold;
+  logic                    flush_step;
+  logic                    step;
+
+  assign advance      = ~rst & ~flush & ~decide_hold & ~take_hold;
+  assign advance_all  = ~flush_copy & {ALL_COPIES{~rst & ~decide_hold & ~take_hold}};
+  assign advance_copy = advance_all[SLICES +: COPIES];
+  assign flush_step   = ~rst & flush & ~take_hold;
+  assign step         = advance | flush_step;
 
   // beat stages alongside the tracker's lookup, table and compare stages
-  logic                 s1_valid;
-  logic                 s1_first;
-  logic                 s1_last;
-  logic [BEAT_BITS-1:0] s1_data;
-  logic                 s2_valid;
-  logic                 s2_first;
-  logic                 s2_last;
-  logic [BEAT_BITS-1:0] s2_data;
-  logic                 s3_valid;
-  logic                 s3_first;
-  logic                 s3_last;
-  logic [BEAT_BITS-1:0] s3_data;
+  logic                    s1_valid;
+  logic                    s1_first;
+  logic                    s1_last;
+  logic [BEAT_BITS-1:0]    s1_data;
+  logic                    s2_valid;
+  logic                    s2_first;
+  logic                    s2_last;
+  logic [BEAT_BITS-1:0]    s2_data;
+  logic                    s3_valid;
+  logic                    s3_first;
+  logic [CHUNKS-1:0]       s3_first_chunk;
+  logic [HEAD_COPIES-1:0]  s3_first_copy;
+  logic                    s3_last;
+  logic [BEAT_BITS-1:0]    s3_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,15 +107,21 @@ module rbm_intake
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s1_first <= in_first;
-      s1_last  <= in_last;
-      s1_data  <= in_data;
-      s2_first <= s1_first;
-      s2_last  <= s1_last;
-      s2_data  <= s1_data;
-      s3_first <= s2_first;
-      s3_last  <= s2_last;
-      s3_data  <= s2_data;
+      s1_first       <= in_first;
+      s1_last        <= in_last;
+      s2_first       <= s1_first;
+      s2_last        <= s1_last;
+      s3_first       <= s2_first;
+      s3_first_chunk <= {CHUNKS{s2_first}};
+      s3_first_copy  <= {HEAD_COPIES{s2_first}};
+      s3_last        <= s2_last;
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      if (advance_all[c]) begin
+        s1_data[c*32 +: 32] <= in_data[c*32 +: 32];
+        s2_data[c*32 +: 32] <= s1_data[c*32 +: 32];
+        s3_data[c*32 +: 32] <= s2_data[c*32 +: 32];
+      end
     end
   end
 
@@ -100,6 +132,7 @@ module rbm_intake
   logic [7:0]            seg_left;
   logic [7:0]            seg_index;
   logic [5:0]            seg_pages;
+  logic [5:0]            seg_last_index;
   logic [PAGE_BITS-1:0]  seg_page;
   logic [PAGE_BITS-1:0]  seg_last_page;
   logic                  seg_last_streams;
@@ -108,10 +141,10 @@ module rbm_intake
   logic [7:0]            seg_tail_bytes;
   logic [JOB_BITS-1:0]   seg_job_id;
   logic [BEAT_BITS-1:0]  residue;
-  logic                  flush;
 
   // header parameters
   logic                  header;
+  logic [HEAD_COPIES-1:0] header_copy;
   logic [5:0]            hdr_rotate;
   logic [7:0]            hdr_skip;
   logic [7:0]            hdr_beats;
@@ -119,6 +152,7 @@ module rbm_intake
   logic [7:0]            hdr_tail_bytes;
 
   assign header         = s3_valid & s3_first & ~flush;
+  assign header_copy    = {HEAD_COPIES{s3_valid & ~flush}} & s3_first_copy;
   assign hdr_rotate     = hdr_front_trim[5:0];
   assign hdr_skip       = hdr_front_trim[13:6] + {7'd0, hdr_rotate != 6'd0};
   assign hdr_beats      = hdr_kept[13:6] + {7'd0, hdr_kept[5:0] != 6'd0};
@@ -127,7 +161,6 @@ module rbm_intake
 
   // parameters in force in the decide stage
   logic                  cur_in_order;
-  logic [5:0]            cur_rotate;
   logic [7:0]            cur_skip;
   logic [7:0]            cur_left;
   logic [7:0]            cur_index;
@@ -140,19 +173,18 @@ module rbm_intake
   logic [7:0]            cur_tail_bytes;
   logic [JOB_BITS-1:0]   cur_job_id;
 
-  assign cur_in_order     = header ? hdr_in_order : seg_in_order;
-  assign cur_rotate       = header ? hdr_rotate : seg_rotate;
-  assign cur_skip         = header ? hdr_skip : seg_skip;
-  assign cur_left         = header ? (hdr_store ? hdr_beats : 8'd0) : seg_left;
-  assign cur_index        = header ? 8'd0 : seg_index;
-  assign cur_pages        = header ? hdr_pages : seg_pages;
-  assign cur_page         = header ? offer0_page : seg_page;
-  assign cur_last_page    = header ? hdr_last_page : seg_last_page;
-  assign cur_last_streams = header ? hdr_last_streams : seg_last_streams;
-  assign cur_next_page    = header ? hdr_next_page : seg_next_page;
-  assign cur_next_valid   = header ? hdr_next_valid : seg_next_valid;
-  assign cur_tail_bytes   = header ? hdr_tail_bytes : seg_tail_bytes;
-  assign cur_job_id       = header ? hdr_job_id : seg_job_id;
+  assign cur_in_order     = header_copy[1] ? hdr_in_order : seg_in_order;
+  assign cur_skip         = header_copy[1] ? hdr_skip : seg_skip;
+  assign cur_left         = header_copy[1] ? (hdr_store ? hdr_beats : 8'd0) : seg_left;
+  assign cur_index        = header_copy[1] ? 8'd0 : seg_index;
+  assign cur_pages        = header_copy[2] ? hdr_pages : seg_pages;
+  assign cur_page         = header_copy[2] ? offer0_page : seg_page;
+  assign cur_last_page    = header_copy[2] ? hdr_last_page : seg_last_page;
+  assign cur_last_streams = header_copy[2] ? hdr_last_streams : seg_last_streams;
+  assign cur_next_page    = header_copy[3] ? hdr_next_page : seg_next_page;
+  assign cur_next_valid   = header_copy[3] ? hdr_next_valid : seg_next_valid;
+  assign cur_tail_bytes   = header_copy[3] ? hdr_tail_bytes : seg_tail_bytes;
+  assign cur_job_id       = header_copy[3] ? hdr_job_id : seg_job_id;
 
   // choose the output beat and its page
   logic                  emit;
@@ -162,9 +194,6 @@ module rbm_intake
   logic                  before_last_page_end;
   logic [PAGE_BITS-1:0]  out_page;
   logic [PAGE_BITS-1:0]  final_page;
-  logic                  take_hold;
-  logic                  flush_step;
-  logic                  step;
 
   assign emit = flush | (s3_valid & (cur_skip == 8'd0) & (cur_left != 8'd0));
 
@@ -177,19 +206,35 @@ module rbm_intake
   assign out_page             = new_page ? offer0_page : (last_page_start ? cur_last_page : cur_page);
   assign final_page           = (last_page_start & cur_last_streams) ? offer0_page : cur_last_page;
 
-  // a middle page is taken from offer 0 as its first beat leaves
-  assign take_hold   = (flush | (s3_valid & ~header)) & emit & new_page & ~offer0_valid;
-  assign advance     = ~rst & ~flush & ~decide_hold & ~take_hold;
-  assign flush_step  = ~rst & flush & ~take_hold;
-  assign step        = advance | flush_step;
-  assign stream_take = step & emit & new_page;
+  // A middle page is taken from offer 0 as its first beat leaves. The header never takes one here, so
+  // the wait is found from the segment registers alone and stays off the decide stage's paths.
+  logic                  seg_emit;
+  logic                  seg_new_page;
 
-  // realign a front-trimmed segment to byte 0
+  assign seg_emit     = flush | ((seg_skip == 8'd0) & (seg_left != 8'd0));
+  assign seg_new_page = (seg_index[1:0] == 2'd0) & (seg_index != 8'd0) &
+                        ((seg_index[7:2] != seg_last_index) | seg_last_streams);
+  assign take_hold    = (flush | (s3_valid & ~s3_first)) & seg_emit & seg_new_page & ~offer0_valid;
+  assign stream_take  = step & emit & new_page;
+
+  // the segment's last beat leaves a residue that needs one more beat out
+  assign flush_set = s3_valid & s3_last & (cur_left != {7'd0, emit});
+
+  // Realign a front-trimmed segment to byte 0. A header beat with a rotation is always held back as
+  // the residue, so the shifter takes the segment's own rotation, and an emitted header beat goes out
+  // as it is. The choice of the output is made per 64-bit chunk from its own copies of the flags.
   logic [BEAT_BITS-1:0] joined;
   logic [BEAT_BITS-1:0] out_data;
+  logic [CHUNKS-1:0]    seg_straight;
 
-  assign joined   = BEAT_BITS'({s3_data, residue} >> {cur_rotate, 3'b000});
-  assign out_data = (cur_rotate == 6'd0) ? s3_data : joined;
+  assign joined = BEAT_BITS'({s3_data, residue} >> {seg_rotate, 3'b000});
+
+  always_comb begin
+    for (int c = 0; c < CHUNKS; c++) begin
+      out_data[c*64 +: 64] = ((s3_first_chunk[c] & ~flush) | seg_straight[c]) ? s3_data[c*64 +: 64]
+                                                                              : joined[c*64 +: 64];
+    end
+  end
 
   // link entries
   logic [LINK_BITS-1:0] full_link;
@@ -203,7 +248,7 @@ module rbm_intake
   assign last_link      = {10'd0, cur_tail_bytes, cur_next_valid, cur_next_page};
   assign next_lw0_valid = step & ((header & hdr_relink) | (emit & (new_page | before_last_page_end)));
   assign next_lw1_valid = step & emit & (cur_left == 8'd1);
-  assign next_lw0_page  = header ? hdr_relink_page : cur_page;
+  assign next_lw0_page  = header_copy[3] ? hdr_relink_page : cur_page;
   assign next_lw1_page  = final_page;
 
   // register the write stage
@@ -228,7 +273,7 @@ module rbm_intake
     spine_job_id   <= cur_job_id;
     spine_job_beat <= cur_index;
     lw0_page       <= next_lw0_page;
-    lw0_data       <= header ? hdr_relink_data : full_link;
+    lw0_data       <= header_copy[3] ? hdr_relink_data : full_link;
     lw1_page       <= next_lw1_page;
     lw1_data       <= last_link;
   end
@@ -236,11 +281,14 @@ module rbm_intake
   // follow the segment across its beats
   always_ff @(posedge clk) begin
     if (rst) begin
-      seg_skip  <= '0;
-      seg_left  <= '0;
-      seg_index <= '0;
-      flush     <= 1'b0;
+      seg_skip   <= '0;
+      seg_left   <= '0;
+      seg_index  <= '0;
+      flush      <= 1'b0;
+      flush_copy <= '0;
     end else begin
+      // each copy loads through its own gate, so that no net drives all of them
+      flush_copy <= (flush_copy & {ALL_COPIES{~flush_step}}) | (advance_all & {ALL_COPIES{flush_set}});
       if (flush_step) begin
         flush <= 1'b0;
       end
@@ -249,7 +297,7 @@ module rbm_intake
         seg_left  <= cur_left - {7'd0, emit};
         seg_index <= cur_index + {7'd0, emit};
       end
-      if (advance & s3_valid & s3_last & (cur_left != {7'd0, emit})) begin
+      if (advance & flush_set) begin
         flush <= 1'b1;
       end
     end
@@ -260,13 +308,17 @@ module rbm_intake
       seg_page      <= out_page;
       seg_last_page <= final_page;
     end
-    if (advance & s3_valid) begin
-      residue <= s3_data;
+    for (int c = 0; c < SLICES; c++) begin
+      if (advance_all[c] & s3_valid) begin
+        residue[c*32 +: 32] <= s3_data[c*32 +: 32];
+      end
     end
-    if (advance & header) begin
+    if (advance & header_copy[4]) begin
       seg_in_order     <= hdr_in_order;
       seg_rotate       <= hdr_rotate;
+      seg_straight     <= {CHUNKS{hdr_rotate == 6'd0}};
       seg_pages        <= hdr_pages;
+      seg_last_index   <= hdr_pages - 6'd1;
       seg_last_streams <= hdr_last_streams;
       seg_next_page    <= hdr_next_page;
       seg_next_valid   <= hdr_next_valid;
@@ -291,9 +343,9 @@ module rbm_intake
   logic [NUM_BANKS-1:0]  pending_if_held;
   logic                  moved;
 
-  assign may_emit = flush | (s3_valid & (cur_skip == 8'd0) & ((header ? hdr_beats : seg_left) != 8'd0));
-  assign may_lw0  = (header & hdr_may_relink) | (may_emit & (new_page | before_last_page_end));
-  assign may_lw1  = may_emit & ((header ? hdr_beats : seg_left) == 8'd1);
+  assign may_emit = flush | (s3_valid & (cur_skip == 8'd0) & ((header_copy[0] ? hdr_beats : seg_left) != 8'd0));
+  assign may_lw0  = (header_copy[0] & hdr_may_relink) | (may_emit & (new_page | before_last_page_end));
+  assign may_lw1  = may_emit & ((header_copy[0] ? hdr_beats : seg_left) == 8'd1);
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -354,5 +406,6 @@ module rbm_intake
   assert property (@(posedge clk) disable iff (rst | ~checked) ~flush | ((seg_skip == 8'd0) & (seg_left == 8'd1)));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(lw0_valid & lw1_valid & (lw0_page == lw1_page)));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(stream_take & ~offer0_valid));
+  assert property (@(posedge clk) disable iff (rst | ~checked) flush_copy == {ALL_COPIES{flush}});
 
 endmodule

@@ -9,12 +9,15 @@ module rbm_status
   input  logic                    sts_ready,
   output logic [STS_BITS-1:0]     sts_data,
 
-  input  logic                    accept_first,
   input  logic                    release_slot,
-  output logic                    drop_room,
+  output logic                    drop_room_one,
+  output logic                    drop_room_two,
+  output logic                    exp_full,
+  output logic                    exp_room,
 
   input  logic                    exp_valid,
   input  logic [CTX_BITS-1:0]     exp_ctx,
+  input  logic [CTX_BITS-1:0]     exp_ctx_data,
   input  logic [TAG_BITS-1:0]     exp_tag,
   input  logic [SEQ_BITS-1:0]     exp_seq,
   input  logic [CTX_BITS-1:0]     drop_ctx,
@@ -28,15 +31,19 @@ module rbm_status
   input  logic [4*SEQ_BITS-1:0]   isl_drop_seq,
   input  logic [4*ILEN_BITS-1:0]  isl_drop_len,
 
+  input  logic                    accept_first,
   output logic                    ev_drop
 );
 
-  localparam int DROP_BITS    = ILEN_BITS + SEQ_BITS + TAG_BITS + CTX_BITS + 2;
+  // A drop word holds the status word without its kind, which is always a drop.
+  localparam int DROP_BITS    = STS_BITS - 2;
   localparam int LANES        = 4;
   localparam int ROWS         = 8;
   localparam int DEPTH        = LANES * ROWS;
   localparam int SOURCES      = 5;
   localparam int ROOM_ENTRIES = 5;
+  localparam int EXP_ENTRIES  = 16;
+  localparam int QUARTER      = STS_BITS / 4;
 
   // drop reports of the segment in the write stage
   logic [SOURCES-1:0]   source_valid;
@@ -63,14 +70,11 @@ module rbm_status
   logic [DROP_BITS-1:0] queue [LANES][ROWS];
   logic [5:0]           write_pos;
   logic [5:0]           read_pos;
-  logic [5:0]           occupancy;
   logic [1:0]           lane_offset [LANES];
   logic                 lane_write  [LANES];
   logic [2:0]           lane_row    [LANES];
   logic [DROP_BITS-1:0] lane_word   [LANES];
   logic [4:0]           lane_pos    [LANES];
-
-  assign occupancy = write_pos - read_pos;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -95,105 +99,184 @@ module rbm_status
     end
   end
 
-  // expected-sequence reports, one per context
-  logic [SEQ_BITS-1:0] exp_table [CONTEXTS];
-  logic [TAG_BITS-1:0] tag_table [CONTEXTS];
-  logic [CONTEXTS-1:0] pending;
+  // expected-sequence queue, one entry per context, oldest at the head
+  logic [CTX_BITS-1:0]    entry_ctx   [EXP_ENTRIES];
+  logic [TAG_BITS-1:0]    entry_tag   [EXP_ENTRIES];
+  logic [SEQ_BITS-1:0]    entry_seq   [EXP_ENTRIES];
+  logic [EXP_ENTRIES-1:0] entry_valid;
+  logic [EXP_ENTRIES-1:0] head_slot;
+  logic [EXP_ENTRIES-1:0] tail_slot;
+  logic [4:0]             exp_count;
+  logic [4:0]             exp_count_next;
 
-  always_ff @(posedge clk) begin
-    if (exp_valid) begin
-      exp_table[exp_ctx] <= exp_seq;
-      tag_table[exp_ctx] <= exp_tag;
-    end
-  end
+  // pick the next word: a waiting drop first, then the oldest report
+  logic                 skid_valid;
+  logic                 drop_waiting;
+  logic                 exp_waiting;
+  logic                 take;
+  logic                 take_drop;
+  logic                 take_exp;
+  logic [DROP_BITS-1:0] head_word;
+  logic [CTX_BITS-1:0]  head_ctx;
+  logic [TAG_BITS-1:0]  head_tag;
+  logic [SEQ_BITS-1:0]  head_seq;
+  logic [STS_BITS-1:0]  next_word;
 
-  // find the lowest pending context, sixteen at a time
-  localparam int GROUPS = CONTEXTS / 16;
+  // Both queues keep registered flags of their own state. The drop flag is copied for the wide choice
+  // of the next word.
+  logic [3:0]           drop_next;
+  logic                 exp_next;
 
-  logic [GROUPS-1:0] group_any;
-  logic [3:0]        group_low [GROUPS];
-  logic [2:0]        group_pick;
-  logic [6:0]        pick;
+  assign drop_waiting = drop_next[0];
+  assign exp_waiting  = exp_next;
+  assign take         = ~skid_valid & (drop_waiting | exp_waiting);
+  assign take_drop    = take & drop_waiting;
+  assign take_exp     = take & ~drop_waiting;
+  assign head_word    = queue[read_pos[1:0]][read_pos[4:2]];
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = pending[g*16 +: 16] != '0;
-      group_low[g] = '0;
-      for (int b = 15; b >= 0; b--) begin
-        if (pending[g*16 + b]) begin
-          group_low[g] = 4'(b);
-        end
-      end
-    end
-    group_pick = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_pick = 3'(g);
+    head_ctx = '0;
+    head_tag = '0;
+    head_seq = '0;
+    for (int e = 0; e < EXP_ENTRIES; e++) begin
+      if (head_slot[e]) begin
+        head_ctx = head_ctx | entry_ctx[e];
+        head_tag = head_tag | entry_tag[e];
+        head_seq = head_seq | entry_seq[e];
       end
     end
   end
 
-  assign pick = {group_pick, group_low[group_pick]};
+  logic [STS_BITS-1:0]  drop_word;
+  logic [STS_BITS-1:0]  exp_word;
 
-  // output register: a waiting drop first, then the lowest pending context
-  logic                 out_valid;
-  logic                 load;
-  logic                 send_drop;
-  logic                 send_exp;
-  logic [DROP_BITS-1:0] head_word;
+  assign drop_word = {head_word, STS_DROP};
+  assign exp_word  = {17'd0, head_seq, head_tag, head_ctx, 2'b00, STS_EXPECTED};
 
-  assign load      = ~out_valid | sts_ready;
-  assign send_drop = load & (occupancy != '0);
-  assign send_exp  = load & (occupancy == '0) & (pending != '0);
-  assign head_word = queue[read_pos[1:0]][read_pos[4:2]];
-  assign sts_valid = out_valid & ~rst;
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      next_word[q*QUARTER +: QUARTER] = drop_next[q] ? drop_word[q*QUARTER +: QUARTER] : exp_word[q*QUARTER +: QUARTER];
+    end
+  end
+
+  // A report for a context that waits replaces that entry, unless the entry leaves in this cycle. The
+  // free tail entry is written with every report, because writing it costs nothing and spares the words
+  // from waiting on the search.
+  logic [EXP_ENTRIES-1:0] match;
+  logic [EXP_ENTRIES-1:0] hit;
+  logic [EXP_ENTRIES-1:0] entry_write;
+  logic                   push;
+
+  always_comb begin
+    for (int e = 0; e < EXP_ENTRIES; e++) begin
+      match[e] = entry_valid[e] & (entry_ctx[e] == exp_ctx);
+      hit[e]   = match[e] & ~(take_exp & head_slot[e]);
+    end
+  end
+
+  assign push        = exp_valid & (hit == '0);
+  assign entry_write = {EXP_ENTRIES{exp_valid}} & (match | tail_slot);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < EXP_ENTRIES; e++) begin
+      if (entry_write[e]) begin
+        entry_tag[e] <= exp_tag;
+        entry_seq[e] <= exp_seq;
+        entry_ctx[e] <= exp_ctx_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= send_drop | send_exp;
+      entry_valid <= '0;
+      head_slot   <= EXP_ENTRIES'(1);
+      tail_slot   <= EXP_ENTRIES'(1);
+      exp_count   <= '0;
+      exp_next    <= 1'b0;
+    end else begin
+      entry_valid <= (entry_valid & ~({EXP_ENTRIES{take_exp}} & head_slot)) | ({EXP_ENTRIES{push}} & tail_slot);
+      if (take_exp) begin
+        head_slot <= {head_slot[EXP_ENTRIES-2:0], head_slot[EXP_ENTRIES-1]};
+      end
+      if (push) begin
+        tail_slot <= {tail_slot[EXP_ENTRIES-2:0], tail_slot[EXP_ENTRIES-1]};
+      end
+      exp_count <= exp_count_next;
+      exp_next  <= exp_count_next != '0;
     end
   end
+
+  assign exp_count_next = exp_count + {4'd0, push} - {4'd0, take_exp};
+
+  // The decide stage counts the report already on its way, so the push always finds a free entry.
+  assign exp_room = (exp_count < 5'd15) | ((exp_count == 5'd15) & ~exp_valid);
+  assign exp_full = exp_count == 5'(EXP_ENTRIES);
+
+  // Output register and skid register, so that sts_ready only steers flops. The valid flag is kept in
+  // four copies, each steering a quarter of the output word, to keep the load on sts_ready low.
+  logic [3:0]          out_valid;
+  logic [3:0]          load;
+  logic [STS_BITS-1:0] skid_word;
+
+  assign load      = ~out_valid | {4{sts_ready}};
+  assign sts_valid = out_valid[0] & ~rst;
 
   always_ff @(posedge clk) begin
-    if (send_drop) begin
-      sts_data <= {head_word[DROP_BITS-1:2], head_word[1:0], STS_DROP};
-    end else if (send_exp) begin
-      sts_data <= {17'd0, exp_table[pick], tag_table[pick], pick, 2'b00, STS_EXPECTED};
+    if (rst) begin
+      out_valid  <= '0;
+      skid_valid <= 1'b0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (load[q]) begin
+          out_valid[q] <= skid_valid | take;
+        end
+      end
+      if (load[0]) begin
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
-  // pointers, pending bits and reservations
-  logic [2:0] reserved;
-  logic [2:0] reserved_next;
-  logic [5:0] occupancy_next;
+  // the skid register follows the next word while it is empty
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (load[q]) begin
+        sts_data[q*QUARTER +: QUARTER] <= skid_valid ? skid_word[q*QUARTER +: QUARTER] : next_word[q*QUARTER +: QUARTER];
+      end
+    end
+    if (~skid_valid) begin
+      skid_word <= next_word;
+    end
+  end
+
+  // Keep five free drop entries for every segment between ingress and decide. The credit counts the
+  // free entries that no such segment has claimed. The ingress reads both outcomes of this cycle's first
+  // beat, so no port input reaches the sums.
+  logic [6:0] credit;
+  logic [6:0] credit_base;
   logic [5:0] event_count;
 
-  assign reserved_next  = reserved + {2'd0, accept_first} - {2'd0, release_slot};
-  assign occupancy_next = occupancy + {3'd0, source_count} - {5'd0, send_drop};
-  assign drop_room      = 7'(occupancy_next) + 7'(ROOM_ENTRIES) * (7'(reserved_next) + 7'd1) <= 7'(DEPTH);
-  assign ev_drop        = event_count != '0;
+  assign credit_base   = credit - 7'(source_count) + 7'(take_drop) + (release_slot ? 7'(ROOM_ENTRIES) : 7'd0);
+  assign drop_room_one = credit_base >= 7'(ROOM_ENTRIES);
+  assign drop_room_two = credit_base >= 7'(2 * ROOM_ENTRIES);
+  assign ev_drop       = event_count != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pos   <= '0;
       read_pos    <= '0;
-      pending     <= '0;
-      reserved    <= '0;
+      drop_next   <= '0;
+      credit      <= 7'(DEPTH);
       event_count <= '0;
     end else begin
       write_pos   <= write_pos + {3'd0, source_count};
-      read_pos    <= read_pos + {5'd0, send_drop};
-      reserved    <= reserved_next;
+      read_pos    <= read_pos + {5'd0, take_drop};
+      drop_next   <= {4{(write_pos + {3'd0, source_count}) != (read_pos + {5'd0, take_drop})}};
+      credit      <= credit_base - (accept_first ? 7'(ROOM_ENTRIES) : 7'd0);
       event_count <= event_count + {3'd0, source_count} - {5'd0, ev_drop};
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (exp_valid && (exp_ctx == 7'(c))) begin
-          pending[c] <= 1'b1;
-        end else if (send_exp && (pick == 7'(c))) begin
-          pending[c] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -208,8 +291,11 @@ module rbm_status
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst | ~checked) occupancy_next <= 6'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst | ~checked) 6'(write_pos - read_pos) <= 6'(DEPTH));
   assert property (@(posedge clk) disable iff (rst | ~checked) source_count <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst | ~checked) ~(release_slot & (reserved == '0)));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~credit[6]);
+  // the tail entry is free whenever a report arrives
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(exp_valid & (exp_count == 5'(EXP_ENTRIES))));
+  assert property (@(posedge clk) disable iff (rst | ~checked) (hit & (hit - 1'b1)) == '0);
 
 endmodule

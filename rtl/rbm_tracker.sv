@@ -2,7 +2,8 @@
 module rbm_tracker
   import rbm_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 8,
+  parameter int COPIES    = 29
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -10,6 +11,8 @@ module rbm_tracker
   input  logic                     in_valid,
   input  logic                     in_first,
   input  logic [CTX_BITS-1:0]      in_ctx,
+  input  logic [CTX_BITS-1:0]      read_ctx,
+  input  logic [CTX_BITS-1:0]      match_ctx,
   input  logic [SEQ_BITS-1:0]      in_seq,
   input  logic [LEN_BITS-1:0]      in_len,
   input  logic                     in_open,
@@ -17,6 +20,7 @@ module rbm_tracker
   input  logic                     in_bad,
 
   input  logic                     advance,
+  input  logic [COPIES-1:0]        advance_copy,
   input  logic                     late_bad,
   output logic                     header_young,
   output logic                     decide_hold,
@@ -72,6 +76,7 @@ module rbm_tracker
 
   output logic                     exp_valid,
   output logic [CTX_BITS-1:0]      exp_ctx,
+  output logic [CTX_BITS-1:0]      exp_ctx_data,
   output logic [TAG_BITS-1:0]      exp_tag,
   output logic [SEQ_BITS-1:0]      exp_seq,
   output logic [CTX_BITS-1:0]      drop_ctx,
@@ -85,6 +90,7 @@ module rbm_tracker
   output logic [4*SEQ_BITS-1:0]    isl_drop_seq,
   output logic [4*ILEN_BITS-1:0]   isl_drop_len,
   output logic                     release_slot,
+  input  logic                     exp_room,
 
   output logic                     ev_segment,
   output logic                     ev_duplicate,
@@ -117,19 +123,58 @@ module rbm_tracker
     context_t              state;
   } record_t;
 
+  // The bypass picks steer a whole context state. Each pick bit is copied once for every group of
+  // twelve state bits, and the copies load in sets of eight from copies of the header flags, so that
+  // no net of the picks reaches more than about a dozen pins.
+  localparam int STATE_BITS = $bits(context_t);
+  localparam int GROUP_BITS = 12;
+  localparam int GROUPS     = (STATE_BITS + GROUP_BITS - 1) / GROUP_BITS;
+  localparam int SETS       = (GROUPS + 7) / 8;
+  // The first-cycle flag of the lookup stage steers the table words; it is copied eight times, as the
+  // words come late from the macros anyway.
+  localparam int FRESH      = 8;
+
+  // Register groups that load on their own copy of advance, each of about a hundred bits. The state
+  // words load in quarters.
+  localparam int A_S1      = 0;
+  localparam int A_PICK    = 1;
+  localparam int A_S2      = 2;
+  localparam int A_REL     = 3;
+  localparam int A_LOW     = 4;
+  localparam int A_S2STATE = 5;
+  localparam int A_S3      = 9;
+  localparam int A_ROLES   = 10;
+  localparam int A_KEPT    = 11;
+  localparam int A_BETWEEN = 12;
+  localparam int A_S3STATE = 14;
+  localparam int A_RECORD  = 18;
+  localparam int A_JOBS    = 26;
+  localparam int A_DROPS   = 27;
+  localparam int A_CHAINS  = 28;
+
+  // island fields picked by role in decide
+  localparam int F_OFF   = 0;
+  localparam int F_LEN   = 1;
+  localparam int F_END   = 2;
+  localparam int F_HEAD  = 3;
+  localparam int F_TAIL  = 4;
+  localparam int F_BYTES = 5;
+  localparam int FIELDS  = 6;
+
   logic commit;
+  logic [COPIES-1:0] commit_copy;
 
   // context and island tables
   logic [TABLE_BITS-1:0] read_word  [ISLANDS+1];
   logic [TABLE_BITS-1:0] write_word [ISLANDS+1];
   logic                  write_pending;
-  record_t [2:0]         record;
+  record_t [1:0]         record;
 
   for (genvar t = 0; t <= ISLANDS; t++) begin : g_table
     rbm_table_ram u_table (
       .clk     (clk),
-      .rd_en   (in_valid & in_first),
-      .rd_addr (in_ctx),
+      .rd_en   (1'b1),
+      .rd_addr (read_ctx),
       .rd_data (read_word[t]),
       .wr_en   (write_pending),
       .wr_addr (record[0].ctx),
@@ -176,15 +221,21 @@ module rbm_tracker
   logic [TAG_BITS-1:0]   s1_tag;
   logic                  s1_bad;
   logic                  s1_opened;
-  logic                  s1_fresh;
+  logic [FRESH-1:0]      s1_fresh;
   logic [TABLE_BITS-1:0] s1_word [ISLANDS+1];
+  logic                  s2_header;
+  logic [CTX_BITS-1:0]   s2_ctx;
+  logic                  s3_header;
+  logic [CTX_BITS-1:0]   s3_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_header <= 1'b0;
-      s1_fresh  <= 1'b0;
+      s1_fresh  <= '0;
     end else begin
-      s1_fresh <= advance & in_valid & in_first;
+      for (int g = 0; g < FRESH; g++) begin
+        s1_fresh[g] <= advance_copy[g] & in_valid & in_first;
+      end
       if (advance) begin
         s1_header <= in_valid & in_first;
       end
@@ -192,7 +243,7 @@ module rbm_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[A_S1]) begin
       s1_ctx      <= in_ctx;
       s1_seq      <= in_seq;
       s1_end      <= in_seq + SEQ_BITS'(in_len);
@@ -201,29 +252,61 @@ module rbm_tracker
       s1_open     <= in_open;
       s1_tag      <= in_tag;
       s1_bad      <= in_bad;
-      s1_opened   <= context_open[in_ctx];
+      s1_opened   <= context_open[read_ctx];
     end
   end
 
   // keep the read data of a held header, since the port reads again for the next one
-  logic [TABLE_BITS-1:0] table_word [ISLANDS+1];
-
   always_ff @(posedge clk) begin
-    if (s1_fresh) begin
+    if (s1_fresh[0]) begin
       s1_word <= read_word;
     end
   end
 
+  // Find the headers of the same context ahead, as they will stand once the beat is in the lookup
+  // stage: the decide stage, and the two write-backs that the table read missed. The newest wins.
+  logic [SETS:0]         s1_decided;
+  logic [GROUPS-1:0]     s1_from_newer;
+  logic [GROUPS-1:0]     s1_from_older;
+  logic [GROUPS-1:0]     s1_from_table;
+
+  logic [SETS-1:0]       s2_header_copy;
+  logic [SETS-1:0]       s3_header_copy;
+  logic [SETS-1:0]       written_copy;
+  logic [SETS-1:0]       newer_set;
+  logic [SETS-1:0]       older_set;
+
   always_comb begin
-    for (int t = 0; t <= ISLANDS; t++) begin
-      table_word[t] = s1_fresh ? read_word[t] : s1_word[t];
+    for (int k = 0; k < SETS; k++) begin
+      newer_set[k] = s3_header_copy[k] & (s3_ctx == match_ctx);
+      older_set[k] = written_copy[k] & (record[0].ctx == match_ctx);
     end
   end
 
-  // decode the table entries
-  context_t table_state;
+  always_ff @(posedge clk) begin
+    if (advance_copy[A_PICK]) begin
+      for (int k = 0; k < SETS; k++) begin
+        s1_decided[k] <= s2_header_copy[k] & (s2_ctx == match_ctx);
+      end
+      s1_decided[SETS] <= s2_header & (s2_ctx == match_ctx);
+      for (int g = 0; g < GROUPS; g++) begin
+        s1_from_newer[g] <= newer_set[g / 8];
+        s1_from_older[g] <= ~newer_set[g / 8] & older_set[g / 8];
+        s1_from_table[g] <= ~newer_set[g / 8] & ~older_set[g / 8];
+      end
+    end
+  end
+
+  // decode the table entries, straight from the macros in the first cycle of a header
+  logic [TABLE_BITS-1:0] table_word [ISLANDS+1];
+  context_t              table_state;
 
   always_comb begin
+    for (int t = 0; t <= ISLANDS; t++) begin
+      for (int b = 0; b < TABLE_BITS; b++) begin
+        table_word[t][b] = s1_fresh[(t * TABLE_BITS + b) % FRESH] ? read_word[t][b] : s1_word[t][b];
+      end
+    end
     table_state.opened = s1_opened;
     table_state.exp    = table_word[ISLANDS][31:0];
     table_state.tag    = table_word[ISLANDS][35:32];
@@ -238,76 +321,105 @@ module rbm_tracker
     end
   end
 
+  // pick the state that the table read missed
+  logic [STATE_BITS-1:0] older_bits;
+  context_t              older_state;
+
+  always_comb begin
+    for (int b = 0; b < STATE_BITS; b++) begin
+      older_bits[b] = (s1_from_newer[b / GROUP_BITS] & record[0].state[b]) |
+                      (s1_from_older[b / GROUP_BITS] & record[1].state[b]) |
+                      (s1_from_table[b / GROUP_BITS] & table_state[b]);
+    end
+  end
+
+  assign older_state = older_bits;
+
   // table stage
-  logic                  s2_header;
-  logic [CTX_BITS-1:0]   s2_ctx;
-  logic [SEQ_BITS-1:0]   s2_seq;
-  logic [SEQ_BITS-1:0]   s2_end;
-  logic [LEN_BITS-1:0]   s2_len;
   logic [LEN_BITS-1:0]   s2_len_less;
+  logic [SEQ_BITS-1:0]   s2_seq;
+  logic [LEN_BITS-1:0]   s2_len;
   logic                  s2_open;
   logic [TAG_BITS-1:0]   s2_tag;
   logic                  s2_bad;
   context_t              s2_state;
   logic [SEQ_BITS-1:0]   s2_rel_start;
   logic [SEQ_BITS-1:0]   s2_rel_end;
-  logic [3:0]            s2_pick;
-  logic                  s3_header;
-  logic [CTX_BITS-1:0]   s3_ctx;
-  logic [2:0]            match;
+  logic [GROUPS-1:0]     s2_newest;
+
+  // Copies of the range for the island compares: low bits once per pair of islands, and the start's
+  // sign once per island, since each reaches many compares.
+  logic [CMP_BITS-1:0]   s2_start_low [2];
+  logic [CMP_BITS-1:0]   s2_end_low   [2];
+  logic [ISLANDS-1:0]    s2_start_neg;
+  logic [SEQ_BITS-1:0]   rel_start_next;
+  logic [SEQ_BITS-1:0]   rel_end_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s2_header <= 1'b0;
+      s2_header      <= 1'b0;
+      s2_header_copy <= '0;
     end else if (advance) begin
-      s2_header <= s1_header;
+      s2_header      <= s1_header;
+      s2_header_copy <= {SETS{s1_header}};
     end
   end
 
   // the newest header can still be dropped for a bad last beat until it reaches the compare stage
   assign header_young = s1_header | s2_header;
 
-  // the records shift at the same edge, so match against their next positions
-  assign match[0] = s3_header & (s3_ctx == s1_ctx);
-  assign match[1] = record[0].valid & (record[0].ctx == s1_ctx);
-  assign match[2] = record[1].valid & (record[1].ctx == s1_ctx);
+  // Take the segment's range relative to exp here. The header in the decide stage moves its exp to
+  // its base plus its shift, which are subtracted apart so that no sum of them is on the way.
+  logic [SEQ_BITS-1:0]  decided_base;
+  logic [OFF_BITS:0]    decided_shift;
+  logic [SEQ_BITS-1:0]  less_base;
+  logic [SEQ_BITS-1:0]  less_shift;
 
-  // Take the segment's range relative to exp here, with the exp that the compare stage will use. For
-  // the newest write-back that is the exp being decided in this cycle.
-  logic [SEQ_BITS-1:0] source_exp;
-  logic [SEQ_BITS-1:0] decided_exp;
-
-  assign source_exp = match[0] ? decided_exp :
-                      match[1] ? record[0].state.exp :
-                      match[2] ? record[1].state.exp : table_state.exp;
+  assign less_base      = s1_decided[SETS] ? decided_base : older_state.exp;
+  assign less_shift     = s1_decided[SETS] ? SEQ_BITS'(decided_shift) : '0;
+  assign rel_start_next = s1_seq - less_base - less_shift;
+  assign rel_end_next   = s1_end - less_base - less_shift;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_ctx      <= s1_ctx;
-      s2_seq      <= s1_seq;
-      s2_end      <= s1_end;
-      s2_len      <= s1_len;
-      s2_len_less <= s1_len_less;
-      s2_open     <= s1_open;
-      s2_tag      <= s1_tag;
-      s2_bad      <= s1_bad | (late_bad & s1_header);
-      s2_state    <= table_state;
-      s2_rel_start <= s1_seq - source_exp;
-      s2_rel_end   <= s1_end - source_exp;
-      s2_pick[0]  <= match[0];
-      s2_pick[1]  <= ~match[0] & match[1];
-      s2_pick[2]  <= ~match[0] & ~match[1] & match[2];
-      s2_pick[3]  <= match == '0;
+    if (advance_copy[A_S2]) begin
+      s2_ctx       <= s1_ctx;
+      s2_seq       <= s1_seq;
+      s2_len       <= s1_len;
+      s2_len_less  <= s1_len_less;
+      s2_open      <= s1_open;
+      s2_tag       <= s1_tag;
+      s2_bad       <= s1_bad | (late_bad & s1_header);
+      for (int g = 0; g < GROUPS; g++) begin
+        s2_newest[g] <= s1_decided[g / 8];
+      end
+    end
+    if (advance_copy[A_REL]) begin
+      s2_rel_start <= rel_start_next;
+      s2_rel_end   <= rel_end_next;
+      s2_start_neg <= {ISLANDS{rel_start_next[SEQ_BITS-1]}};
+    end
+    if (advance_copy[A_LOW]) begin
+      s2_start_low <= '{2{rel_start_next[CMP_BITS-1:0]}};
+      s2_end_low   <= '{2{rel_end_next[CMP_BITS-1:0]}};
+    end
+    for (int b = 0; b < STATE_BITS; b++) begin
+      if (advance_copy[A_S2STATE + b * 4 / STATE_BITS]) begin
+        s2_state[b] <= older_state[b];
+      end
     end
   end
 
-  // compare stage: newest write-back first, then the table
-  context_t state;
+  // compare stage: the write-back decided just before, or the older state
+  logic [STATE_BITS-1:0] state_bits;
+  context_t              state;
 
-  assign state = ({$bits(context_t){s2_pick[0]}} & record[0].state) |
-                 ({$bits(context_t){s2_pick[1]}} & record[1].state) |
-                 ({$bits(context_t){s2_pick[2]}} & record[2].state) |
-                 ({$bits(context_t){s2_pick[3]}} & s2_state);
+  always_comb begin
+    for (int b = 0; b < STATE_BITS; b++) begin
+      state_bits[b] = s2_newest[b / GROUP_BITS] ? record[0].state[b] : s2_state[b];
+    end
+  end
+
+  assign state = state_bits;
 
   // segment against exp
   logic [SEQ_BITS-1:0]   rel_start;
@@ -324,59 +436,69 @@ module rbm_tracker
   assign end_nonpos = rel_end[SEQ_BITS-1] | (rel_end == '0);
   assign beyond     = ~start_neg & (rel_start[SEQ_BITS-2:OFF_BITS] != '0);
 
-  // Each test is the sign of one difference, less one where that spares a test for zero. Differences are
-  // 22 bits wide, which holds every one once the segment lies in the window.
-  logic [CMP_BITS-1:0]   start_low;
-  logic [CMP_BITS-1:0]   end_low;
-  logic [CMP_BITS-1:0]   off_gap   [ISLANDS];
-  logic [CMP_BITS-1:0]   start_gap [ISLANDS];
-  logic [CMP_BITS-1:0]   end_gap   [ISLANDS];
-  logic [CMP_BITS-1:0]   tail_gap  [ISLANDS];
+  // Compare as signed 22-bit numbers, which hold every offset once the segment lies in the window. The
+  // low bits of three differences are kept apart for the lengths and trims.
+  logic signed [CMP_BITS-1:0] start_low [ISLANDS];
+  logic signed [CMP_BITS-1:0] end_low   [ISLANDS];
+  logic signed [CMP_BITS-1:0] island_first [ISLANDS];
+  logic signed [CMP_BITS-1:0] island_stop  [ISLANDS];
+  logic [LEN_BITS-1:0]   off_gap   [ISLANDS];
+  logic [LEN_BITS-1:0]   start_gap [ISLANDS];
+  logic [LEN_BITS-1:0]   tail_gap  [ISLANDS];
   logic [ISLANDS-1:0]    island_valid;
   logic [ISLANDS-1:0]    off_by_start;
+  logic [ISLANDS-1:0]    start_reached;
   logic [ISLANDS-1:0]    off_by_end;
+  logic [ISLANDS-1:0]    end_inside;
   logic [ISLANDS-1:0]    start_hit;
   logic [ISLANDS-1:0]    end_hit;
   logic [ISLANDS-1:0]    covered;
 
-  assign start_low = rel_start[CMP_BITS-1:0];
-  assign end_low   = rel_end[CMP_BITS-1:0];
-
   always_comb begin
     for (int i = 0; i < ISLANDS; i++) begin
-      island_valid[i] = state.island[i].valid;
+      start_low[i]     = s2_start_low[i / 2];
+      end_low[i]       = s2_end_low[i / 2];
+      island_valid[i]  = state.island[i].valid;
+      island_first[i]  = CMP_BITS'(state.island[i].off);
+      island_stop[i]   = CMP_BITS'(state.island[i].end_off);
       // island start minus segment start, less one
-      off_gap[i]      = CMP_BITS'(state.island[i].off) - start_low - CMP_BITS'(1);
+      off_gap[i]       = state.island[i].off[LEN_BITS-1:0] - start_low[i][LEN_BITS-1:0] - LEN_BITS'(1);
       // island end minus segment start
-      start_gap[i]    = CMP_BITS'(state.island[i].end_off) - start_low;
-      // island start minus segment end, less one
-      end_gap[i]      = CMP_BITS'(state.island[i].off) - end_low - CMP_BITS'(1);
+      start_gap[i]     = state.island[i].end_off[LEN_BITS-1:0] - start_low[i][LEN_BITS-1:0];
       // segment end minus island end, less one
-      tail_gap[i]     = end_low - CMP_BITS'(state.island[i].end_off) - CMP_BITS'(1);
-      off_by_start[i] = ~start_neg & off_gap[i][CMP_BITS-1];
-      off_by_end[i]   = end_gap[i][CMP_BITS-1];
-      start_hit[i]    = island_valid[i] & off_by_start[i] & (start_neg | ~start_gap[i][CMP_BITS-1]);
-      end_hit[i]      = island_valid[i] & off_by_end[i] & tail_gap[i][CMP_BITS-1];
-      covered[i]      = island_valid[i] & ~off_by_start[i] & ~tail_gap[i][CMP_BITS-1];
+      tail_gap[i]      = end_low[i][LEN_BITS-1:0] - state.island[i].end_off[LEN_BITS-1:0] - LEN_BITS'(1);
+      off_by_start[i]  = ~s2_start_neg[i] & (island_first[i] <= start_low[i]);
+      start_reached[i] = island_stop[i] >= start_low[i];
+      off_by_end[i]    = island_first[i] <= end_low[i];
+      end_inside[i]    = end_low[i] <= island_stop[i];
+      start_hit[i]     = island_valid[i] & off_by_start[i] & (s2_start_neg[i] | start_reached[i]);
+      end_hit[i]       = island_valid[i] & off_by_end[i] & end_inside[i];
+      covered[i]       = island_valid[i] & ~off_by_start[i] & ~end_inside[i];
     end
   end
 
-  // kept length less one and front trim for each pair of roles; decide picks one
+  // kept length less one for each pair of roles; decide picks one
   logic [LEN_BITS-1:0]   end_less;
   logic [LEN_BITS-1:0]   kept_plain;
   logic [LEN_BITS-1:0]   kept_before [ISLANDS];
   logic [LEN_BITS-1:0]   kept_between [ISLANDS][ISLANDS];
   logic [LEN_BITS-1:0]   trim_plain;
+  logic [LEN_BITS-1:0]   trim_found;
 
   assign end_less   = rel_end[LEN_BITS-1:0] - LEN_BITS'(1);
   assign kept_plain = (start_neg & ~s2_open) ? end_less : s2_len_less;
   assign trim_plain = (start_neg & ~s2_open) ? (LEN_BITS'(0) - rel_start[LEN_BITS-1:0]) : '0;
 
   always_comb begin
+    trim_found = '0;
     for (int j = 0; j < ISLANDS; j++) begin
-      kept_before[j] = start_neg ? (state.island[j].off[LEN_BITS-1:0] - LEN_BITS'(1)) : off_gap[j][LEN_BITS-1:0];
+      kept_before[j] = s2_start_neg[j] ? (state.island[j].off[LEN_BITS-1:0] - LEN_BITS'(1)) : off_gap[j];
       for (int i = 0; i < ISLANDS; i++) begin
-        kept_between[i][j] = state.island[j].off[LEN_BITS-1:0] - state.island[i].end_off[LEN_BITS-1:0] - LEN_BITS'(1);
+        kept_between[i][j] = (i == j) ? '0 :
+                             (state.island[j].off[LEN_BITS-1:0] - state.island[i].end_off[LEN_BITS-1:0] - LEN_BITS'(1));
+      end
+      if (start_hit[j]) begin
+        trim_found = trim_found | start_gap[j];
       end
     end
   end
@@ -409,6 +531,20 @@ module rbm_tracker
                        (out_of_order_found & ((island_valid & ~off_by_end) != '0)) |
                        (new_island_found & (free_found == '0));
 
+  // The victim under pressure is the highest island; a lone one is its own highest.
+  logic [ISLANDS-1:0]    highest;
+
+  always_comb begin
+    for (int i = 0; i < ISLANDS; i++) begin
+      highest[i] = island_valid[i];
+      for (int j = 0; j < ISLANDS; j++) begin
+        if ((i != j) && island_valid[j] && (state.island[j].off > state.island[i].off)) begin
+          highest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
   // a bad last beat found now drops the header that moves into the decide stage
   logic                  late_drop;
 
@@ -417,7 +553,6 @@ module rbm_tracker
   // compare register
   logic                  s3_opens;
   logic [SEQ_BITS-1:0]   s3_seq;
-  logic [SEQ_BITS-1:0]   s3_end;
   logic [LEN_BITS-1:0]   s3_len;
   logic [TAG_BITS-1:0]   s3_tag;
   logic                  s3_bad;
@@ -425,7 +560,13 @@ module rbm_tracker
   logic                  s3_drop_invalid;
   logic                  s3_duplicate;
   logic                  s3_in_order;
+  logic                  s3_exp_in_order;
+  logic [ISLANDS-1:0]    s3_exp_end_hit;
+  logic [ISLANDS-1:0]    s3_shift_end_hit;
+  logic [ISLANDS-1:0]    s3_start_pick [FIELDS];
+  logic [ISLANDS-1:0]    s3_end_pick   [FIELDS];
   logic                  s3_out_of_order;
+  logic [ISLANDS-1:0]    s3_island_out_of_order;
   logic                  s3_new_island;
   logic                  s3_may_discard;
   logic                  s3_role_plain;
@@ -439,84 +580,89 @@ module rbm_tracker
   logic [ISLANDS-1:0]    s3_end_hit;
   logic [ISLANDS-1:0]    s3_covered;
   logic [ISLANDS-1:0]    s3_free_slot;
+  logic [ISLANDS-1:0]    s3_highest;
+  logic [NUM_BANKS-1:0]  s3_tail_bank [ISLANDS];
   logic [LEN_BITS-1:0]   s3_kept_plain;
   logic [LEN_BITS-1:0]   s3_kept_after   [ISLANDS];
   logic [LEN_BITS-1:0]   s3_kept_before  [ISLANDS];
   logic [LEN_BITS-1:0]   s3_kept_between [ISLANDS][ISLANDS];
-  logic [LEN_BITS-1:0]   s3_trim_plain;
-  logic [LEN_BITS-1:0]   s3_trim_after   [ISLANDS];
+  logic [LEN_BITS-1:0]   s3_trim;
   logic [OFF_BITS-1:0]   s3_rel_start;
   logic [OFF_BITS:0]     s3_rel_end;
-  logic [SEQ_BITS-1:0]   s3_island_start [ISLANDS];
-  logic [SEQ_BITS-1:0]   s3_island_end   [ISLANDS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s3_header <= 1'b0;
+      s3_header      <= 1'b0;
+      s3_header_copy <= '0;
     end else if (advance) begin
-      s3_header <= s2_header;
+      s3_header      <= s2_header;
+      s3_header_copy <= {SETS{s2_header}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      s3_ctx          <= s2_ctx;
-      s3_opens        <= s2_open;
-      s3_seq          <= s2_seq;
-      s3_end          <= s2_end;
-      s3_len          <= s2_len;
-      s3_tag          <= s2_tag;
-      s3_bad          <= s2_bad | late_drop;
-      s3_state        <= state;
-      s3_drop_invalid <= drop_invalid | late_drop;
-      s3_duplicate    <= duplicate_found & ~late_drop;
-      s3_in_order     <= in_order_found & ~late_drop;
-      s3_out_of_order <= out_of_order_found & ~late_drop;
-      s3_new_island   <= new_island_found & ~late_drop;
-      s3_may_discard  <= may_discard;
-      s3_role_plain   <= ~any_start & ~any_end;
-      s3_role_after   <= s2_open ? '0 : (start_hit & {ISLANDS{~any_end}});
-      s3_role_before  <= s2_open ? '0 : (end_hit & {ISLANDS{~any_start}});
-      s3_hi_above     <= (island_valid & ~off_by_start) != '0;
-      s3_hi_beyond    <= (island_valid & ~off_by_end) != '0;
-      s3_open_discard <= s2_open & ~s2_bad & ~late_drop & state.opened;
-      s3_start_hit    <= s2_open ? '0 : start_hit;
-      s3_end_hit      <= s2_open ? '0 : end_hit;
-      s3_covered      <= s2_open ? '0 : covered;
-      s3_free_slot    <= free_found;
-      s3_kept_plain   <= kept_plain;
-      s3_kept_before  <= kept_before;
-      s3_kept_between <= kept_between;
-      s3_trim_plain   <= trim_plain;
-      s3_rel_start    <= rel_start[OFF_BITS-1:0];
-      s3_rel_end      <= s2_open ? (OFF_BITS+1)'(s2_len) : rel_end[OFF_BITS:0];
+    for (int b = 0; b < STATE_BITS; b++) begin
+      if (advance_copy[A_S3STATE + b * 4 / STATE_BITS]) begin
+        s3_state[b] <= state[b];
+      end
+    end
+    if (advance_copy[A_S3]) begin
+      s3_ctx                 <= s2_ctx;
+      s3_opens               <= s2_open;
+      s3_seq                 <= s2_seq;
+      s3_len                 <= s2_len;
+      s3_tag                 <= s2_tag;
+      s3_bad                 <= s2_bad | late_drop;
+      s3_drop_invalid        <= drop_invalid | late_drop;
+      s3_duplicate           <= duplicate_found & ~late_drop;
+      s3_in_order            <= in_order_found & ~late_drop;
+      s3_exp_in_order        <= in_order_found & ~late_drop;
+      s3_exp_end_hit         <= s2_open ? '0 : end_hit;
+      s3_shift_end_hit       <= s2_open ? '0 : end_hit;
+      s3_start_pick          <= '{FIELDS{s2_open ? '0 : start_hit}};
+      s3_end_pick            <= '{FIELDS{s2_open ? '0 : end_hit}};
+      s3_out_of_order        <= out_of_order_found & ~late_drop;
+      s3_island_out_of_order <= {ISLANDS{out_of_order_found & ~late_drop}};
+      s3_new_island          <= new_island_found & ~late_drop;
+      s3_may_discard         <= may_discard;
+      s3_role_plain          <= ~any_start & ~any_end;
+      s3_hi_above            <= (island_valid & ~off_by_start) != '0;
+      s3_hi_beyond           <= (island_valid & ~off_by_end) != '0;
+      s3_open_discard        <= s2_open & ~s2_bad & ~late_drop & state.opened;
+      s3_start_hit           <= s2_open ? '0 : start_hit;
+      s3_end_hit             <= s2_open ? '0 : end_hit;
+      s3_covered             <= s2_open ? '0 : covered;
+      s3_free_slot           <= free_found;
+      s3_highest             <= highest;
+    end
+    if (advance_copy[A_ROLES]) begin
+      s3_role_after  <= s2_open ? '0 : (start_hit & {ISLANDS{~any_end}});
+      s3_role_before <= s2_open ? '0 : (end_hit & {ISLANDS{~any_start}});
+      s3_trim        <= any_start ? trim_found : trim_plain;
+      s3_rel_start   <= rel_start[OFF_BITS-1:0];
+      s3_rel_end     <= s2_open ? (OFF_BITS+1)'(s2_len) : rel_end[OFF_BITS:0];
       for (int i = 0; i < ISLANDS; i++) begin
         for (int j = 0; j < ISLANDS; j++) begin
           s3_role_between[i][j] <= ~s2_open & (i != j) & start_hit[i] & end_hit[j];
         end
-        s3_kept_after[i]   <= tail_gap[i][LEN_BITS-1:0];
-        s3_trim_after[i]   <= start_gap[i][LEN_BITS-1:0];
-        s3_island_start[i] <= state.exp + SEQ_BITS'(state.island[i].off);
-        s3_island_end[i]   <= state.exp + SEQ_BITS'(state.island[i].end_off);
+        s3_tail_bank[i] <= NUM_BANKS'(1) << state.island[i].tail[PAGE_BITS-1 -: BANK_BITS];
       end
     end
-  end
-
-  // Decide: take the classification from the compare register. The highest island starts after the
-  // segment whenever any island does, so only the choice of victim slot needs the search below.
-  logic [ISLANDS-1:0] highest;
-
-  always_comb begin
+    if (advance_copy[A_KEPT]) begin
+      s3_kept_plain  <= kept_plain;
+      s3_kept_before <= kept_before;
+      s3_kept_after  <= tail_gap;
+    end
     for (int i = 0; i < ISLANDS; i++) begin
-      highest[i] = s3_state.island[i].valid;
       for (int j = 0; j < ISLANDS; j++) begin
-        if ((i != j) && s3_state.island[j].valid && (s3_state.island[j].off > s3_state.island[i].off)) begin
-          highest[i] = 1'b0;
+        if ((i != j) && advance_copy[A_BETWEEN + i / 2]) begin
+          s3_kept_between[i][j] <= kept_between[i][j];
         end
       end
     end
   end
 
+  // decide: take the classification from the compare register
   logic                  joins_start;
   logic                  joins_end;
   logic                  duplicate;
@@ -533,100 +679,108 @@ module rbm_tracker
   assign out_of_order = s3_out_of_order;
   assign new_island   = s3_new_island;
   assign no_slot      = s3_free_slot == '0;
-  assign new_slot     = no_slot ? highest : (s3_free_slot & (~s3_free_slot + 4'd1));
+  assign new_slot     = no_slot ? s3_highest : (s3_free_slot & (~s3_free_slot + 4'd1));
 
-  // pick the kept length by role, and test every candidate against the free pages at once
+  // pick the kept length by role, then test it against the free pages
   logic [COUNT_BITS:0]   above_floor;
-  logic                  floor_fit;
   logic [LEN_BITS-1:0]   kept_less;
-  logic [LEN_BITS-1:0]   trim;
+  logic [5:0]            pages_less;
   logic                  in_room;
   logic                  floor_room;
   logic                  multi_page;
 
-  assign above_floor = {1'b0, avail} - {1'b0, cfg_floor};
-
   always_comb begin
-    kept_less  = s3_role_plain ? s3_kept_plain : '0;
-    in_room    = s3_role_plain & (avail > COUNT_BITS'(s3_kept_plain[13:8]));
-    floor_fit  = s3_role_plain & (above_floor > (COUNT_BITS+1)'(s3_kept_plain[13:8]));
-    multi_page = s3_role_plain & (s3_kept_plain[13:8] != '0);
-    trim       = joins_start ? '0 : s3_trim_plain;
+    kept_less = s3_role_plain ? s3_kept_plain : '0;
     for (int i = 0; i < ISLANDS; i++) begin
       if (s3_role_after[i]) begin
-        kept_less  = kept_less | s3_kept_after[i];
-        in_room    = in_room | (avail > COUNT_BITS'(s3_kept_after[i][13:8]));
-        floor_fit  = floor_fit | (above_floor > (COUNT_BITS+1)'(s3_kept_after[i][13:8]));
-        multi_page = multi_page | (s3_kept_after[i][13:8] != '0);
+        kept_less = kept_less | s3_kept_after[i];
       end
       if (s3_role_before[i]) begin
-        kept_less  = kept_less | s3_kept_before[i];
-        in_room    = in_room | (avail > COUNT_BITS'(s3_kept_before[i][13:8]));
-        floor_fit  = floor_fit | (above_floor > (COUNT_BITS+1)'(s3_kept_before[i][13:8]));
-        multi_page = multi_page | (s3_kept_before[i][13:8] != '0);
-      end
-      if (s3_start_hit[i]) begin
-        trim = trim | s3_trim_after[i];
+        kept_less = kept_less | s3_kept_before[i];
       end
       for (int j = 0; j < ISLANDS; j++) begin
-        if (s3_role_between[i][j]) begin
-          kept_less  = kept_less | s3_kept_between[i][j];
-          in_room    = in_room | (avail > COUNT_BITS'(s3_kept_between[i][j][13:8]));
-          floor_fit  = floor_fit | (above_floor > (COUNT_BITS+1)'(s3_kept_between[i][j][13:8]));
-          multi_page = multi_page | (s3_kept_between[i][j][13:8] != '0);
+        if ((i != j) && s3_role_between[i][j]) begin
+          kept_less = kept_less | s3_kept_between[i][j];
         end
       end
     end
   end
 
-  // pressure, slots and discards
+  assign pages_less  = kept_less[13:8];
+  assign multi_page  = pages_less != '0;
+  assign in_room     = avail > COUNT_BITS'(pages_less);
+  assign above_floor = {1'b0, avail} - {1'b0, cfg_floor};
+  assign floor_room  = ~above_floor[COUNT_BITS] & (above_floor > (COUNT_BITS+1)'(pages_less));
+
+  // Pressure, slots and discards. The store decision is formed once per island from its own copy of
+  // the out-of-order flag, since each copy steers that island's fields of the write-back.
   logic [5:0]            pages;
   logic [7:0]            tail_bytes;
   logic [LEN_BITS-1:0]   kept;
   logic                  offers_short;
+  logic                  short_of_pages;
   logic                  pressure;
   logic                  segment_loses;
   logic                  island_store;
+  logic [ISLANDS-1:0]    island_store_at;
   logic                  store;
   logic                  victim;
   logic [ISLANDS-1:0]    discard;
   logic [ISLANDS-1:0]    island_report;
   logic                  segment_report;
 
-  assign pages          = kept_less[13:8] + 6'd1;
-  assign tail_bytes     = kept_less[7:0];
-  assign kept           = kept_less + LEN_BITS'(1);
+  assign pages           = pages_less + 6'd1;
+  assign tail_bytes      = kept_less[7:0];
+  assign kept            = kept_less + LEN_BITS'(1);
   // the offers cannot hold the first and last pages in two banks
-  assign offers_short   = (multi_page & ~offer1_valid) | ~offer0_valid;
-  assign floor_room     = ~above_floor[COUNT_BITS] & floor_fit;
-  assign pressure       = out_of_order & (~floor_room | offers_short);
-  assign segment_loses  = new_island & no_slot & ~s3_hi_above;
-  assign island_store   = out_of_order & ~pressure & ~segment_loses;
-  assign store          = in_order | island_store;
-  assign victim         = (pressure & s3_hi_beyond) | (island_store & new_island & no_slot);
-  assign segment_report = s3_drop_invalid | pressure | segment_loses;
+  assign offers_short    = (multi_page & ~offer1_valid) | ~offer0_valid;
+  assign short_of_pages  = ~floor_room | offers_short;
+  assign pressure        = out_of_order & short_of_pages;
+  assign segment_loses   = new_island & no_slot & ~s3_hi_above;
+  assign island_store    = out_of_order & ~short_of_pages & ~segment_loses;
+  assign island_store_at = s3_island_out_of_order & {ISLANDS{~short_of_pages & ~segment_loses}};
+  assign store           = in_order | island_store;
+  assign victim          = (pressure & s3_hi_beyond) | (island_store & new_island & no_slot);
+  assign segment_report  = s3_drop_invalid | pressure | segment_loses;
 
   always_comb begin
     for (int i = 0; i < ISLANDS; i++) begin
-      island_report[i] = s3_open_discard ? s3_state.island[i].valid : (victim & highest[i]);
+      island_report[i] = s3_open_discard ? s3_state.island[i].valid : (victim & s3_highest[i]);
       discard[i]       = island_report[i] | (store & s3_covered[i]);
     end
   end
 
-  // islands at the segment's two ends
-  island_t start_island;
-  island_t end_island;
+  // islands at the segment's two ends, each field picked by its own copy of the hits
+  logic [OFF_BITS-1:0]   start_off;
+  logic [PAGE_BITS-1:0]  start_tail;
+  logic [7:0]            start_tail_bytes;
+  logic [OFF_BITS-1:0]   end_first;
+  logic [ILEN_BITS-1:0]  end_len_held;
+  logic [OFF_BITS:0]     end_stop;
+  logic [PAGE_BITS-1:0]  end_head;
+  logic [PAGE_BITS-1:0]  end_tail;
+  logic [7:0]            end_tail_bytes;
 
   always_comb begin
-    start_island = '0;
-    end_island   = '0;
+    start_off        = '0;
+    start_tail       = '0;
+    start_tail_bytes = '0;
+    end_first        = '0;
+    end_len_held     = '0;
+    end_stop         = '0;
+    end_head         = '0;
+    end_tail         = '0;
+    end_tail_bytes   = '0;
     for (int i = 0; i < ISLANDS; i++) begin
-      if (s3_start_hit[i]) begin
-        start_island = start_island | s3_state.island[i];
-      end
-      if (s3_end_hit[i]) begin
-        end_island = end_island | s3_state.island[i];
-      end
+      start_off        = start_off | (s3_state.island[i].off & {OFF_BITS{s3_start_pick[F_OFF][i]}});
+      start_tail       = start_tail | (s3_state.island[i].tail & {PAGE_BITS{s3_start_pick[F_TAIL][i]}});
+      start_tail_bytes = start_tail_bytes | (s3_state.island[i].tail_bytes & {8{s3_start_pick[F_BYTES][i]}});
+      end_first        = end_first | (s3_state.island[i].off & {OFF_BITS{s3_end_pick[F_OFF][i]}});
+      end_len_held     = end_len_held | (s3_state.island[i].len & {ILEN_BITS{s3_end_pick[F_LEN][i]}});
+      end_stop         = end_stop | (s3_state.island[i].end_off & {(OFF_BITS+1){s3_end_pick[F_END][i]}});
+      end_head         = end_head | (s3_state.island[i].head & {PAGE_BITS{s3_end_pick[F_HEAD][i]}});
+      end_tail         = end_tail | (s3_state.island[i].tail & {PAGE_BITS{s3_end_pick[F_TAIL][i]}});
+      end_tail_bytes   = end_tail_bytes | (s3_state.island[i].tail_bytes & {8{s3_end_pick[F_BYTES][i]}});
     end
   end
 
@@ -647,22 +801,35 @@ module rbm_tracker
   assign job_free     = ~job_valid0 | job_room;
   assign discard_free = (discard_valid == '0) | discard_room;
 
-  // hold when a resource is missing
+  // Hold when a resource is missing. Every term comes from a register in a few gates, since the hold
+  // fans out to every stage before decide.
   logic                  pages_ready;
   logic                  jobs_ready;
   logic                  discards_ready;
   logic                  link_ready;
-  logic [BANK_BITS-1:0]  relink_bank;
+  logic                  reports_ready;
+  logic [NUM_BANKS-1:0]  first_bank;
+  logic [ISLANDS-1:0]    tail_busy;
 
-  assign relink_bank    = start_island.tail[PAGE_BITS-1 -: BANK_BITS];
+  assign first_bank = NUM_BANKS'(1) << first_page[PAGE_BITS-1 -: BANK_BITS];
+
+  always_comb begin
+    for (int i = 0; i < ISLANDS; i++) begin
+      tail_busy[i] = ((s3_tail_bank[i] & (link_busy | (first_bank & link_pending))) != '0);
+    end
+  end
+
+  // An in-order segment waits here until enough pages are free. Islands of other contexts are never
+  // discarded to make room, so a pool that islands filled before FLOOR was raised can hold it until
+  // those islands are delivered.
   assign pages_ready    = ~in_order | (in_room & offer0_valid);
   assign jobs_ready     = ~in_order | job_free;
   assign discards_ready = ~s3_may_discard | discard_free;
-  assign link_ready     = ~(out_of_order & joins_start) |
-                          ~(link_busy[relink_bank] |
-                            ((first_page[PAGE_BITS-1 -: BANK_BITS] == relink_bank) & link_pending[relink_bank]));
-  assign decide_hold    = s3_header & ~(pages_ready & jobs_ready & discards_ready & link_ready);
+  assign link_ready     = ~out_of_order | ((s3_start_hit & tail_busy) == '0);
+  assign reports_ready  = ~in_order | exp_room;
+  assign decide_hold    = s3_header & ~(pages_ready & jobs_ready & discards_ready & link_ready & reports_ready);
   assign commit         = advance & s3_header;
+  assign commit_copy    = advance_copy & {COPIES{s3_header}};
 
   // allocator requests
   assign take0   = (commit & store) | stream_take;
@@ -675,50 +842,64 @@ module rbm_tracker
   assign jobs_leaving     = JOB_BITS'(job_valid0 & job_room) + JOB_BITS'(job_valid1 & job_room);
   assign hdr_store        = store;
   assign hdr_in_order     = in_order;
-  assign hdr_front_trim   = trim;
+  assign hdr_front_trim   = s3_trim;
   assign hdr_kept         = kept;
   assign hdr_last_page    = last_page;
   assign hdr_last_streams = offers_short;
-  assign hdr_next_page    = end_island.head;
+  assign hdr_next_page    = end_head;
   assign hdr_next_valid   = joins_end;
   assign hdr_job_id       = job_next_id + jobs_leaving;
   assign hdr_relink       = island_store & joins_start;
   assign hdr_may_relink   = out_of_order & joins_start;
-  assign hdr_relink_page  = start_island.tail;
-  assign hdr_relink_data  = {10'd0, start_island.tail_bytes, 1'b1, first_page};
+  assign hdr_relink_page  = start_tail;
+  assign hdr_relink_data  = {10'd0, start_tail_bytes, 1'b1, first_page};
 
-  // absolute position where the delivery ends when it reaches an island
-  logic [SEQ_BITS-1:0] reach_seq;
-  logic [SEQ_BITS-1:0] reach_start;
+  // new exp: an in-order segment moves it past its end, or past the island that it reaches
+  context_t             next_state;
+  logic [OFF_BITS:0]    shift;
+  logic [SEQ_BITS-1:0]  decided_exp;
+  logic [SEQ_BITS-1:0]  reach_start;
+  logic [SEQ_BITS-1:0]  island_seq [ISLANDS];
+  logic                 changed;
+
+  // The operands of the new exp and the shift of the island offsets use their own copies of the end
+  // hits, since the first feed the lookup stage and the second every island of the write-back.
+  logic [OFF_BITS:0]    reach_end;
+  logic [OFF_BITS:0]    shift_end;
 
   always_comb begin
-    reach_seq   = '0;
-    reach_start = '0;
+    reach_end = '0;
+    shift_end = '0;
     for (int i = 0; i < ISLANDS; i++) begin
-      if (s3_end_hit[i]) begin
-        reach_seq   = reach_seq | s3_island_end[i];
-        reach_start = reach_start | s3_island_start[i];
+      if (s3_exp_end_hit[i]) begin
+        reach_end = reach_end | s3_state.island[i].end_off;
+      end
+      if (s3_shift_end_hit[i]) begin
+        shift_end = shift_end | s3_state.island[i].end_off;
       end
     end
   end
 
-  // new state of the context
-  context_t             next_state;
-  logic [OFF_BITS:0]    shift;
-  logic                 changed;
+  assign shift         = (s3_shift_end_hit != '0) ? shift_end : s3_rel_end;
+  assign decided_base  = (s3_exp_in_order & s3_opens) ? s3_seq : s3_state.exp;
+  assign decided_shift = ~s3_exp_in_order ? '0 : ((s3_exp_end_hit != '0) ? reach_end : s3_rel_end);
+  assign decided_exp   = decided_base + SEQ_BITS'(decided_shift);
+  assign reach_start   = s3_state.exp + SEQ_BITS'(end_first);
 
-  assign shift = joins_end ? end_island.end_off : s3_rel_end;
+  always_comb begin
+    for (int i = 0; i < ISLANDS; i++) begin
+      island_seq[i] = s3_state.exp + SEQ_BITS'(s3_state.island[i].off);
+    end
+  end
 
   // lengths of an island that the segment joins
   logic [ILEN_BITS-1:0] start_len;
   logic [ILEN_BITS-1:0] end_len;
   logic [ILEN_BITS-1:0] merged_len;
 
-  assign start_len  = ILEN_BITS'(s3_rel_end - {1'b0, start_island.off});
-  assign end_len    = ILEN_BITS'(end_island.end_off - {1'b0, s3_rel_start});
-  assign merged_len = ILEN_BITS'(end_island.end_off - {1'b0, start_island.off});
-
-  assign decided_exp = ~in_order ? s3_state.exp : ((joins_end & ~s3_opens) ? reach_seq : s3_end);
+  assign start_len  = ILEN_BITS'(s3_rel_end - {1'b0, start_off});
+  assign end_len    = ILEN_BITS'(end_stop - {1'b0, s3_rel_start});
+  assign merged_len = ILEN_BITS'(end_stop - {1'b0, start_off});
 
   always_comb begin
     next_state        = s3_state;
@@ -735,12 +916,12 @@ module rbm_tracker
         next_state.island[i].off     = s3_state.island[i].off - shift[OFF_BITS-1:0];
         next_state.island[i].end_off = s3_state.island[i].end_off - shift;
       end
-      if (island_store) begin
+      if (island_store_at[i]) begin
         if (s3_start_hit[i]) begin
           next_state.island[i].len        = joins_end ? merged_len : start_len;
-          next_state.island[i].end_off    = joins_end ? end_island.end_off : s3_rel_end;
-          next_state.island[i].tail       = joins_end ? end_island.tail : last_page;
-          next_state.island[i].tail_bytes = joins_end ? end_island.tail_bytes : tail_bytes;
+          next_state.island[i].end_off    = joins_end ? end_stop : s3_rel_end;
+          next_state.island[i].tail       = joins_end ? end_tail : last_page;
+          next_state.island[i].tail_bytes = joins_end ? end_tail_bytes : tail_bytes;
         end else if (s3_end_hit[i]) begin
           if (joins_start) begin
             next_state.island[i].valid = 1'b0;
@@ -764,31 +945,35 @@ module rbm_tracker
 
   assign changed = (s3_opens & ~s3_bad) | store | (discard != '0);
 
-  // write-back register and the two write-backs before it
+  // write-back register and the write-back before it
   always_ff @(posedge clk) begin
     if (rst) begin
       record[0].valid <= 1'b0;
       record[1].valid <= 1'b0;
-      record[2].valid <= 1'b0;
+      written_copy    <= '0;
       write_pending   <= 1'b0;
     end else begin
       write_pending <= advance & s3_header & changed;
       if (advance) begin
         record[0].valid <= s3_header;
         record[1].valid <= record[0].valid;
-        record[2].valid <= record[1].valid;
+        written_copy    <= {SETS{s3_header}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      record[0].ctx   <= s3_ctx;
-      record[0].state <= next_state;
-      record[1].ctx   <= record[0].ctx;
-      record[1].state <= record[0].state;
-      record[2].ctx   <= record[1].ctx;
-      record[2].state <= record[1].state;
+    if (advance_copy[A_RECORD]) begin
+      record[0].ctx <= s3_ctx;
+      record[1].ctx <= record[0].ctx;
+    end
+    for (int b = 0; b < STATE_BITS; b++) begin
+      if (advance_copy[A_RECORD + b * 4 / STATE_BITS]) begin
+        record[0].state[b] <= next_state[b];
+      end
+      if (advance_copy[A_RECORD + 4 + b * 4 / STATE_BITS]) begin
+        record[1].state[b] <= record[0].state[b];
+      end
     end
   end
 
@@ -807,7 +992,7 @@ module rbm_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (commit & in_order) begin
+    if (commit_copy[A_JOBS] & in_order) begin
       job0_ctx  <= s3_ctx;
       job0_tag  <= next_state.tag;
       job0_seq  <= s3_opens ? s3_seq : s3_state.exp;
@@ -816,8 +1001,8 @@ module rbm_tracker
       job1_ctx  <= s3_ctx;
       job1_tag  <= s3_state.tag;
       job1_seq  <= reach_start;
-      job1_len  <= end_island.len;
-      job1_head <= end_island.head;
+      job1_len  <= end_len_held;
+      job1_head <= end_head;
     end
   end
 
@@ -837,8 +1022,10 @@ module rbm_tracker
     end
   end
 
+  // Load the chains of every segment that may discard, so that the pressure result steers only the valid
+  // bits. A segment that may discard waits in decide until the chains before it have left.
   always_ff @(posedge clk) begin
-    if (commit & (discard != '0)) begin
+    if (commit_copy[A_CHAINS] & s3_may_discard) begin
       for (int i = 0; i < ISLANDS; i++) begin
         discard_head[i*PAGE_BITS +: PAGE_BITS] <= s3_state.island[i].head;
         discard_len[i*ILEN_BITS +: ILEN_BITS]  <= s3_state.island[i].len;
@@ -870,8 +1057,9 @@ module rbm_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (commit_copy[A_DROPS]) begin
       exp_ctx         <= s3_ctx;
+      exp_ctx_data    <= s3_ctx;
       exp_tag         <= next_state.tag;
       exp_seq         <= next_state.exp;
       drop_ctx        <= s3_ctx;
@@ -881,7 +1069,7 @@ module rbm_tracker
       seg_drop_len    <= ILEN_BITS'(s3_len);
       isl_drop_reason <= s3_open_discard ? DROP_OPEN : DROP_ISLAND;
       for (int i = 0; i < ISLANDS; i++) begin
-        isl_drop_seq[i*SEQ_BITS +: SEQ_BITS]   <= s3_island_start[i];
+        isl_drop_seq[i*SEQ_BITS +: SEQ_BITS]   <= island_seq[i];
         isl_drop_len[i*ILEN_BITS +: ILEN_BITS] <= s3_state.island[i].len;
       end
     end
