@@ -1,0 +1,76 @@
+# Parrotlet-RBM sign-off configuration
+include = "signoff/rbm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rbm/synth/rbm.v"
+def = "build/rbm/flow/6_final.def"
+gds = "build/rbm/flow/6_final.gds"
+
+# macros with their own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# functional and scan shift modes, picked in the SDC by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/rbm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbm.sdc"]
+
+# scan ports in func, which carry no data there and take the west budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.275]
+
+# scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
+
+# raw resets into their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is asserted and released through a two-flop rbm_reset_sync in its own clock domain"
+
+# resets carried between the domains of the registers unit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage", "u_apb_reset.second_stage", "u_apb.u_core_reset_pclk.second_stage"]
+reason = "core_rst reaches pclk, apb_rst reaches clk, and the APB side's view of core_rst returns to clk, each through its own rbm_reset_sync"
+
+# APB request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_pclk", "u_apb.acknowledge_clk"]
+gated_by = ["u_core_reset.second_stage", "u_apb_reset.second_stage", "u_apb.u_apb_reset_clk.second_stage", "u_apb.u_core_reset_pclk.second_stage", "u_apb.u_core_reset_seen_clk.second_stage"]
+reason = "four-phase handshake through rbm_sync; each side's synchronizer is cleared by the crossing reset of its own domain"
+
+# command and read data held while the handshake crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_word", "u_apb.hold_write", "u_apb.hold_wdata"]
+reason = "held in pclk from the request until the acknowledge returns; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_clk"]
+reason = "loaded in clk before the acknowledge is raised and held until the next request; the APB side takes it only on the synchronized acknowledge"
