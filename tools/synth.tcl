@@ -38,8 +38,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count 4
 
-# read the design
-read_rtl -top rbm {*}$sources
+# read the design, at the bank count of the RTL unless a trial sets one
+set parameters {}
+if {[info exists ::env(RBM_NUM_BANKS)] && $::env(RBM_NUM_BANKS) ne ""} {
+  lappend parameters -parameter NUM_BANKS=$::env(RBM_NUM_BANKS)
+}
+read_rtl -top rbm {*}$parameters {*}$sources
 link_design rbm
 
 # keep the instantiated clock gates
