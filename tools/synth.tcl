@@ -55,7 +55,7 @@ if {[llength $gates] > 0} {
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # build
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/rbm.v
 
 # report
