@@ -41,7 +41,6 @@ module rbm_allocator
   localparam int PAGES      = NUM_BANKS * PAGES_PER_BANK;
   localparam int BANK_BITS  = PAGE_BITS - INDEX_BITS;
   localparam int BFREE_BITS = INDEX_BITS + 1;
-  localparam int RANK_BITS  = $clog2(NUM_BANKS);
   localparam int DQ_DEPTH   = 16;
   localparam int DQ_BITS    = 4;
 
@@ -57,241 +56,301 @@ module rbm_allocator
     return position;
   endfunction
 
-  // The lowest two set bits of a 64-bit map as {found, index} each, from
-  // groups of eight, so no step is wider than eight bits.
+  // The lowest two set bits of a 64-bit map as {found, index} each. Every
+  // group of eight is searched at once, and the groups are then picked by
+  // one-hot selects, so no step is wider than eight bits.
   function automatic logic [2*INDEX_BITS+1:0] lowest_two(input logic [PAGES_PER_BANK-1:0] map);
-    logic [7:0] group_any;
-    logic [7:0] group_two;
-    logic [7:0] later_groups;
-    logic [7:0] group_bits;
-    logic [7:0] rest_bits;
-    logic [2:0] first_group;
-    logic [2:0] next_group;
+    logic [7:0]          group_any;
+    logic [7:0]          group_two;
+    logic [2:0]          group_first  [8];
+    logic [2:0]          group_second [8];
+    logic [7:0]          first_pick;
+    logic [7:0]          next_pick;
+    logic [7:0]          later_groups;
+    logic                two_in_first;
     logic [INDEX_BITS:0] first;
     logic [INDEX_BITS:0] second;
     for (int g = 0; g < 8; g++) begin
-      group_any[g] = |map[g*8 +: 8];
-      group_two[g] = |(map[g*8 +: 8] & (map[g*8 +: 8] - 8'd1));
+      logic [7:0] bits;
+      logic [7:0] rest;
+      bits            = map[g*8 +: 8];
+      rest            = bits & (bits - 8'd1);
+      group_any[g]    = |bits;
+      group_two[g]    = |rest;
+      group_first[g]  = lowest_of_eight(bits);
+      group_second[g] = lowest_of_eight(rest);
     end
-    later_groups = group_any & (group_any - 8'd1);
-    first_group  = lowest_of_eight(group_any);
-    next_group   = lowest_of_eight(later_groups);
-    group_bits   = map[first_group*8 +: 8];
-    rest_bits    = map[next_group*8 +: 8];
-    first = {|group_any, first_group, lowest_of_eight(group_bits)};
-    if (group_two[first_group]) begin
-      second = {1'b1, first_group, lowest_of_eight(group_bits & (group_bits - 8'd1))};
-    end else begin
-      second = {|later_groups, next_group, lowest_of_eight(rest_bits)};
+    first_pick   = group_any & ~(group_any - 8'd1);
+    later_groups = group_any & ~first_pick;
+    next_pick    = later_groups & ~(later_groups - 8'd1);
+    two_in_first = |(first_pick & group_two);
+    first  = {|group_any, 6'd0};
+    second = {two_in_first || |later_groups, 6'd0};
+    for (int g = 0; g < 8; g++) begin
+      if (first_pick[g]) begin
+        first[INDEX_BITS-1:0] = first[INDEX_BITS-1:0] | {3'(g), group_first[g]};
+      end
+      if (first_pick[g] && two_in_first) begin
+        second[INDEX_BITS-1:0] = second[INDEX_BITS-1:0] | {3'(g), group_second[g]};
+      end
+      if (next_pick[g] && !two_in_first) begin
+        second[INDEX_BITS-1:0] = second[INDEX_BITS-1:0] | {3'(g), group_first[g]};
+      end
     end
     return {second, first};
   endfunction
 
-  // free maps
+  // free maps and per-bank counts
   logic [PAGES_PER_BANK-1:0] free_map  [NUM_BANKS];
   logic [BFREE_BITS-1:0]     bank_free [NUM_BANKS];
 
-  // discard walker page return
-  logic                 walk_free;
-  logic [PAGE_BITS-1:0] walk_free_page;
+  // pages returned by the discard walker, one cycle after its link read
+  logic                 walk_release;
+  logic [PAGE_BITS-1:0] walk_release_page;
 
-  // decode takes and frees per bank
-  logic [BANK_BITS-1:0]  take0_bank;
-  logic [BANK_BITS-1:0]  take1_bank;
-  logic [INDEX_BITS-1:0] take0_index;
-  logic [INDEX_BITS-1:0] take1_index;
+  // Offers are registered with their bank, index group and index slot
+  // decoded, so the map updates below start from flops.
+  logic [NUM_BANKS-1:0] offer0_bank;
+  logic [NUM_BANKS-1:0] offer1_bank;
+  logic [7:0]           offer0_group;
+  logic [7:0]           offer1_group;
+  logic [7:0]           offer0_slot;
+  logic [7:0]           offer1_slot;
 
-  assign take0_bank  = offer0_page[PAGE_BITS-1:INDEX_BITS];
-  assign take1_bank  = offer1_page[PAGE_BITS-1:INDEX_BITS];
-  assign take0_index = offer0_page[INDEX_BITS-1:0];
-  assign take1_index = offer1_page[INDEX_BITS-1:0];
-
-  logic [PAGES_PER_BANK-1:0] take_bits  [NUM_BANKS];
-  logic [PAGES_PER_BANK-1:0] free_bits  [NUM_BANKS];
-  logic [1:0]                take_count [NUM_BANKS];
-  logic [1:0]                free_count [NUM_BANKS];
+  // Decode the offers and the frees per bank. A take only gates the decoded
+  // offer into the map and link-written updates, a gate and its buffers
+  // after the late take0 and take1.
+  logic [PAGES_PER_BANK-1:0] taken_bits  [NUM_BANKS];
+  logic [PAGES_PER_BANK-1:0] freed_bits  [NUM_BANKS];
+  logic [1:0]                freed_count [NUM_BANKS];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      logic take0_here;
-      logic take1_here;
       logic drain_here;
       logic walk_here;
-      take0_here = take0 && take0_bank == BANK_BITS'(b);
-      take1_here = take1 && take1_bank == BANK_BITS'(b);
       drain_here = drain_free_valid && drain_free_page[PAGE_BITS-1:INDEX_BITS] == BANK_BITS'(b);
-      walk_here  = walk_free && walk_free_page[PAGE_BITS-1:INDEX_BITS] == BANK_BITS'(b);
-      take_bits[b] = '0;
-      free_bits[b] = '0;
-      if (take0_here) begin
-        take_bits[b][take0_index] = 1'b1;
-      end
-      if (take1_here) begin
-        take_bits[b][take1_index] = 1'b1;
-      end
+      walk_here  = walk_release && walk_release_page[PAGE_BITS-1:INDEX_BITS] == BANK_BITS'(b);
+      freed_bits[b] = '0;
       if (drain_here) begin
-        free_bits[b][drain_free_page[INDEX_BITS-1:0]] = 1'b1;
+        freed_bits[b][drain_free_page[INDEX_BITS-1:0]] = 1'b1;
       end
       if (walk_here) begin
-        free_bits[b][walk_free_page[INDEX_BITS-1:0]] = 1'b1;
+        freed_bits[b][walk_release_page[INDEX_BITS-1:0]] = 1'b1;
       end
-      take_count[b] = {1'b0, take0_here} + {1'b0, take1_here};
-      free_count[b] = {1'b0, drain_here} + {1'b0, walk_here};
+      for (int i = 0; i < PAGES_PER_BANK; i++) begin
+        logic offered0;
+        logic offered1;
+        offered0         = offer0_bank[b] && offer0_group[i / 8] && offer0_slot[i % 8];
+        offered1         = offer1_bank[b] && offer1_group[i / 8] && offer1_slot[i % 8];
+        taken_bits[b][i] = (take0 && offered0) || (take1 && offered1);
+      end
+      freed_count[b] = {1'b0, drain_here} + {1'b0, walk_here};
     end
   end
 
-  // update maps and bank counts
+  // banks taken in the last cycle, for the lows, the counts and the steering
+  logic [NUM_BANKS-1:0] took0_bank;
+  logic [NUM_BANKS-1:0] took1_bank;
+  logic [NUM_BANKS-1:0] took_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      took0_bank <= '0;
+      took1_bank <= '0;
+    end else begin
+      took0_bank <= offer0_bank & {NUM_BANKS{take0}};
+      took1_bank <= offer1_bank & {NUM_BANKS{take1}};
+    end
+  end
+
+  assign took_bank = took0_bank | took1_bank;
+
+  // Update the maps and bank counts, and register the lowest two free pages
+  // of each bank, so that the next offers start from flops. Pages taken and
+  // freed in this cycle reach the lows a cycle later. Offers lie in
+  // different banks, so a bank loses at most one page a cycle.
+  //
+  // Each low is also compared now with the pages that can rule it out in
+  // the next cycle: this cycle's offers, which may be taken, and the page
+  // that its bank will offer next. The compares are registered with the
+  // lows, so the ranking starts from flops.
+  logic [INDEX_BITS:0]       low_a      [NUM_BANKS];
+  logic [INDEX_BITS:0]       low_b      [NUM_BANKS];
+  logic [2*INDEX_BITS+1:0]   lows       [NUM_BANKS];
+  logic [NUM_BANKS-1:0]      a_offered0;
+  logic [NUM_BANKS-1:0]      a_offered1;
+  logic [NUM_BANKS-1:0]      a_next;
+  logic [NUM_BANKS-1:0]      b_offered0;
+  logic [NUM_BANKS-1:0]      b_offered1;
+  logic [NUM_BANKS-1:0]      b_next;
+  logic                      next_ok    [NUM_BANKS];
+  logic [INDEX_BITS-1:0]     next_at    [NUM_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      lows[b] = lowest_two(free_map[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (rst) begin
         free_map[b]  <= '1;
         bank_free[b] <= BFREE_BITS'(PAGES_PER_BANK);
+        low_a[b]     <= {1'b1, INDEX_BITS'(0)};
+        low_b[b]     <= {1'b1, INDEX_BITS'(1)};
       end else begin
-        free_map[b]  <= (free_map[b] & ~take_bits[b]) | free_bits[b];
-        bank_free[b] <= bank_free[b] - BFREE_BITS'(take_count[b]) + BFREE_BITS'(free_count[b]);
+        free_map[b]  <= (free_map[b] & ~taken_bits[b]) | freed_bits[b];
+        bank_free[b] <= bank_free[b] - BFREE_BITS'(took_bank[b]) + BFREE_BITS'(freed_count[b]);
+        {low_b[b], low_a[b]} <= lows[b];
       end
     end
   end
 
-  // lowest two free pages of each bank
-  logic [INDEX_BITS:0] first_free  [NUM_BANKS];
-  logic [INDEX_BITS:0] second_free [NUM_BANKS];
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      {second_free[b], first_free[b]} = lowest_two(free_map[b]);
-    end
-  end
-
-  // Rank the banks on {has a page, not busy, free pages}, ties to the lower
-  // bank, and keep the best three. The page and free-page comparisons are
-  // registered a cycle ahead and only the busy hint is taken in the cycle,
-  // to keep the ranking short. Busy banks stay eligible, so no free page is
-  // ever stranded. The takes, which come late in the cycle, only pick each
-  // bank's page.
-  logic [NUM_BANKS-1:0] count_beats [NUM_BANKS];
-  logic [NUM_BANKS-1:0] has_page;
-  logic [RANK_BITS-1:0] steer_wins  [NUM_BANKS];
-
+  // reset, since the offers that they are compared with have no reset
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (rst) begin
-        has_page[b] <= 1'b1;
+        a_offered0[b] <= 1'b0;
+        a_offered1[b] <= 1'b0;
+        a_next[b]     <= 1'b0;
+        b_offered0[b] <= 1'b0;
+        b_offered1[b] <= 1'b0;
+        b_next[b]     <= 1'b0;
       end else begin
-        has_page[b] <= first_free[b][INDEX_BITS];
+        a_offered0[b] <= offer0_bank[b] && lows[b][INDEX_BITS-1:0] == offer0_page[INDEX_BITS-1:0];
+        a_offered1[b] <= offer1_bank[b] && lows[b][INDEX_BITS-1:0] == offer1_page[INDEX_BITS-1:0];
+        a_next[b]     <= lows[b][INDEX_BITS-1:0] == next_at[b];
+        b_offered0[b] <= offer0_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer0_page[INDEX_BITS-1:0];
+        b_offered1[b] <= offer1_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer1_page[INDEX_BITS-1:0];
+        b_next[b]     <= lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
       end
-      for (int other = 0; other < NUM_BANKS; other++) begin
+    end
+  end
+
+  // The page that each bank offers next: the lower of its two lows that was
+  // neither taken in the last cycle nor is on offer now. Since neither offer
+  // is offered again in the next cycle, a take never leaves a taken page on
+  // offer, and the next offers do not wait for take0 and take1. A bank whose
+  // two lows are both ruled out, having been taken in the last cycle and
+  // offered again, offers nothing for a cycle.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic on_offer;
+      logic a_out;
+      logic b_out;
+      on_offer   = offer0_bank[b] || offer1_bank[b];
+      a_out      = (a_offered0[b] && took0_bank[b]) || (a_offered1[b] && took1_bank[b]) || (a_next[b] && on_offer);
+      b_out      = (b_offered0[b] && took0_bank[b]) || (b_offered1[b] && took1_bank[b]) || (b_next[b] && on_offer);
+      next_ok[b] = a_out ? low_b[b][INDEX_BITS] && !b_out : low_a[b][INDEX_BITS];
+      next_at[b] = a_out ? low_b[b][INDEX_BITS-1:0] : low_a[b][INDEX_BITS-1:0];
+    end
+  end
+
+  // Steering state: the banks of the takes in the last two cycles, which a
+  // drain close behind the spine reads next, and for every two banks the
+  // order of the rest of the key, registered to keep the ranking short.
+  logic [NUM_BANKS-1:0] recent;
+  logic [NUM_BANKS-1:0] near;
+  logic [NUM_BANKS-1:0] rest_wins [NUM_BANKS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent <= '0;
+    end else begin
+      recent <= took_bank;
+    end
+  end
+
+  assign near = took_bank | recent;
+
+  // The takes three cycles ago first, then the bank with more free pages,
+  // then the lower bank. Only pairs with the lower bank first are kept, the
+  // others are their complements.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int other = b + 1; other < NUM_BANKS; other++) begin
         if (rst) begin
-          count_beats[b][other] <= b < other;
+          rest_wins[b][other] <= 1'b1;
+        end else if (recent[b] != recent[other]) begin
+          rest_wins[b][other] <= recent[other];
         end else begin
-          count_beats[b][other] <= bank_free[b] > bank_free[other]
-                                   || (bank_free[b] == bank_free[other] && b < other);
+          rest_wins[b][other] <= bank_free[b] >= bank_free[other];
         end
       end
     end
   end
+
+  // Banks rank on {has a page, not busy, not near, rest}, every two of them
+  // compared once into a total order, and the best two are offered.
+  logic [NUM_BANKS-1:0] wins [NUM_BANKS];
+  logic [NUM_BANKS-1:0] best;
+  logic [NUM_BANKS-1:0] second;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      steer_wins[b] = '0;
-      for (int other = 0; other < NUM_BANKS; other++) begin
-        if (other != b) begin
-          if ((has_page[b] && !has_page[other])
-              || (has_page[b] == has_page[other]
-                  && ((!drain_busy[b] && drain_busy[other])
-                      || (drain_busy[b] == drain_busy[other] && count_beats[b][other])))) begin
-            steer_wins[b] = steer_wins[b] + 1'b1;
-          end
+      wins[b][b] = 1'b1;
+      for (int other = b + 1; other < NUM_BANKS; other++) begin
+        if (next_ok[b] != next_ok[other]) begin
+          wins[b][other] = next_ok[b];
+        end else if (drain_busy[b] != drain_busy[other]) begin
+          wins[b][other] = drain_busy[other];
+        end else if (near[b] != near[other]) begin
+          wins[b][other] = near[other];
+        end else begin
+          wins[b][other] = rest_wins[b][other];
         end
+        wins[other][b] = !wins[b][other];
       end
     end
   end
 
-  // page of each bank once this cycle's takes are removed
-  logic                  cand_ok    [NUM_BANKS];
-  logic [INDEX_BITS-1:0] cand_index [NUM_BANKS];
-
+  // the bank that wins against all, then the one that loses only to it
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      logic offered0;
-      logic offered1;
-      logic use_second;
-      offered0 = take0_bank == BANK_BITS'(b) && take0_index == first_free[b][INDEX_BITS-1:0];
-      offered1 = take1_bank == BANK_BITS'(b) && take1_index == first_free[b][INDEX_BITS-1:0];
-      use_second = (take0 && offered0) || (take1 && offered1);
-      if (use_second) begin
-        cand_ok[b]    = second_free[b][INDEX_BITS];
-        cand_index[b] = second_free[b][INDEX_BITS-1:0];
-      end else begin
-        cand_ok[b]    = first_free[b][INDEX_BITS];
-        cand_index[b] = first_free[b][INDEX_BITS-1:0];
-      end
+      best[b] = &wins[b];
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      second[b] = !best[b] && &(wins[b] | best);
     end
   end
 
-  // best three banks, then the first two that still have a page
-  localparam int PICKS = (NUM_BANKS < 3) ? NUM_BANKS : 3;
-
-  logic                  pick_ok    [PICKS];
-  logic [BANK_BITS-1:0]  pick_bank  [PICKS];
-  logic [INDEX_BITS-1:0] pick_index [PICKS];
-
-  always_comb begin
-    for (int r = 0; r < PICKS; r++) begin
-      pick_ok[r]    = 1'b0;
-      pick_bank[r]  = '0;
-      pick_index[r] = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (steer_wins[b] == RANK_BITS'(NUM_BANKS - 1 - r)) begin
-          pick_ok[r]    = cand_ok[b];
-          pick_bank[r]  = BANK_BITS'(b);
-          pick_index[r] = cand_index[b];
-        end
-      end
-    end
-  end
-
-  logic                 next_offer0_valid;
-  logic                 next_offer1_valid;
-  logic [PAGE_BITS-1:0] next_offer0_page;
-  logic [PAGE_BITS-1:0] next_offer1_page;
-
-  // The ranking is a cycle old, so up to four banks may have run out since.
-  // When none of the three has a page left, the lowest bank that has one is
-  // offered instead, so an offer is made whenever a page is free.
-  logic                  spare_ok;
-  logic [BANK_BITS-1:0]  spare_bank;
-  logic [INDEX_BITS-1:0] spare_index;
+  // pick the two pages, with their index decoded per bank ahead of the pick
+  logic                 next_valid0;
+  logic                 next_valid1;
+  logic [PAGE_BITS-1:0] next_page0;
+  logic [PAGE_BITS-1:0] next_page1;
+  logic [7:0]           next_group0;
+  logic [7:0]           next_group1;
+  logic [7:0]           next_slot0;
+  logic [7:0]           next_slot1;
 
   always_comb begin
-    spare_ok    = 1'b0;
-    spare_bank  = '0;
-    spare_index = '0;
-    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
-      if (cand_ok[b]) begin
-        spare_ok    = 1'b1;
-        spare_bank  = BANK_BITS'(b);
-        spare_index = cand_index[b];
+    next_valid0 = 1'b0;
+    next_valid1 = 1'b0;
+    next_page0  = '0;
+    next_page1  = '0;
+    next_group0 = '0;
+    next_group1 = '0;
+    next_slot0  = '0;
+    next_slot1  = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [7:0] group;
+      logic [7:0] slot;
+      group = 8'(1) << next_at[b][INDEX_BITS-1:3];
+      slot  = 8'(1) << next_at[b][2:0];
+      if (best[b]) begin
+        next_valid0 = next_valid0 | next_ok[b];
+        next_page0  = next_page0 | {BANK_BITS'(b), next_at[b]};
+        next_group0 = next_group0 | group;
+        next_slot0  = next_slot0 | slot;
       end
-    end
-  end
-
-  always_comb begin
-    next_offer0_valid = 1'b0;
-    next_offer1_valid = 1'b0;
-    next_offer0_page  = '0;
-    next_offer1_page  = '0;
-    for (int r = PICKS - 1; r >= 0; r--) begin
-      if (pick_ok[r]) begin
-        next_offer1_valid = next_offer0_valid;
-        next_offer1_page  = next_offer0_page;
-        next_offer0_valid = 1'b1;
-        next_offer0_page  = {pick_bank[r], pick_index[r]};
+      if (second[b]) begin
+        next_valid1 = next_valid1 | next_ok[b];
+        next_page1  = next_page1 | {BANK_BITS'(b), next_at[b]};
+        next_group1 = next_group1 | group;
+        next_slot1  = next_slot1 | slot;
       end
-    end
-    if (!next_offer0_valid) begin
-      next_offer0_valid = spare_ok;
-      next_offer0_page  = {spare_bank, spare_index};
     end
   end
 
@@ -300,48 +359,52 @@ module rbm_allocator
       offer0_valid <= 1'b0;
       offer1_valid <= 1'b0;
     end else begin
-      offer0_valid <= next_offer0_valid;
-      offer1_valid <= next_offer1_valid;
+      offer0_valid <= next_valid0;
+      offer1_valid <= next_valid1;
     end
   end
 
   always_ff @(posedge clk) begin
-    offer0_page <= next_offer0_page;
-    offer1_page <= next_offer1_page;
+    offer0_page  <= next_page0;
+    offer1_page  <= next_page1;
+    offer0_bank  <= best;
+    offer1_bank  <= second;
+    offer0_group <= next_group0;
+    offer1_group <= next_group1;
+    offer0_slot  <= next_slot0;
+    offer1_slot  <= next_slot1;
   end
 
-  // free and reserved counters
-  logic [COUNT_BITS-1:0] free_total;
-  logic [COUNT_BITS-1:0] reserved;
-  logic [COUNT_BITS-1:0] next_free_total;
-  logic [COUNT_BITS-1:0] next_reserved;
-  logic [1:0]            takes;
-  logic [1:0]            frees;
+  // Available pages, free less reserved. A take moves a page from both
+  // counts at once, so only frees and new reservations change it.
+  // rsv_add comes late from the decide stage, so only the low bits wait for
+  // it, and their borrow picks the high part.
+  logic [1:0]                       frees;
+  logic [COUNT_BITS-1:0]            avail_freed;
+  logic [COUNT_BITS-NPAGE_BITS-1:0] avail_high_less;
+  logic [NPAGE_BITS:0]              avail_low;
 
-  assign takes = {1'b0, take0} + {1'b0, take1};
-  assign frees = {1'b0, drain_free_valid} + {1'b0, walk_free};
-  assign next_free_total = free_total - COUNT_BITS'(takes) + COUNT_BITS'(frees);
-  assign next_reserved   = reserved + COUNT_BITS'(rsv_add) - COUNT_BITS'(takes);
+  assign frees           = {1'b0, drain_free_valid} + {1'b0, walk_release};
+  assign avail_freed     = avail + COUNT_BITS'(frees);
+  assign avail_high_less = avail_freed[COUNT_BITS-1:NPAGE_BITS] - 1'b1;
+  assign avail_low       = {1'b0, avail_freed[NPAGE_BITS-1:0]} - {1'b0, rsv_add};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_total <= COUNT_BITS'(PAGES);
-      reserved   <= '0;
-      avail      <= COUNT_BITS'(PAGES);
-      free_pages <= 10'(PAGES);
+      avail <= COUNT_BITS'(PAGES);
     end else begin
-      free_total <= next_free_total;
-      reserved   <= next_reserved;
-      avail      <= next_free_total - next_reserved;
-      free_pages <= 10'(next_free_total - next_reserved);
+      avail <= {avail_low[NPAGE_BITS] ? avail_high_less : avail_freed[COUNT_BITS-1:NPAGE_BITS],
+                avail_low[NPAGE_BITS-1:0]};
     end
   end
+
+  assign free_pages = 10'(avail);
 
   // link-written bits, a take clears and a bank's write sets
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int i = 0; i < PAGES_PER_BANK; i++) begin
-        if (rst || take_bits[b][i]) begin
+        if (rst || taken_bits[b][i]) begin
           link_written[b*PAGES_PER_BANK + i] <= 1'b0;
         end else if (lw_done[b] && lw_done_page[b*PAGE_BITS +: INDEX_BITS] == INDEX_BITS'(i)) begin
           link_written[b*PAGES_PER_BANK + i] <= 1'b1;
@@ -356,7 +419,6 @@ module rbm_allocator
   logic [DQ_BITS:0]     dq_wr;
   logic [DQ_BITS:0]     dq_rd;
   logic [DQ_BITS:0]     dq_count;
-  logic [DQ_BITS:0]     dq_next_count;
   logic [2:0]           dq_pushes;
   logic                 dq_pop;
   logic [DQ_BITS-1:0]   dq_slot [4];
@@ -372,7 +434,19 @@ module rbm_allocator
   end
 
   assign dq_count      = dq_wr - dq_rd;
-  assign dq_next_count = dq_count + (DQ_BITS+1)'(dq_pushes) - (DQ_BITS+1)'(dq_pop);
+  // The room flag is worked out for every number of pushes from the count
+  // ahead of the pushes, which come from the decide stage's registers late
+  // in the cycle, and the number of pushes then picks it.
+  logic [DQ_BITS:0] dq_kept;
+  logic [4:0]       dq_room_after;
+
+  assign dq_kept = dq_count - (DQ_BITS+1)'(dq_pop);
+
+  always_comb begin
+    for (int k = 0; k <= 4; k++) begin
+      dq_room_after[k] = dq_kept + (DQ_BITS+1)'(k) <= (DQ_BITS+1)'(DQ_DEPTH - 4);
+    end
+  end
 
   // Four consecutive slots fall in four different quarters, so each quarter
   // takes one chain a cycle through its own input mux.
@@ -416,7 +490,7 @@ module rbm_allocator
     end else begin
       dq_wr        <= dq_wr + (DQ_BITS+1)'(dq_pushes);
       dq_rd        <= dq_rd + (DQ_BITS+1)'(dq_pop);
-      discard_room <= dq_next_count <= (DQ_BITS+1)'(DQ_DEPTH - 4);
+      discard_room <= dq_room_after[dq_pushes];
     end
   end
 
@@ -430,11 +504,13 @@ module rbm_allocator
 
   walk_state_t          walk_state;
   logic [PAGE_BITS-1:0] walk_page;
-  logic [ILEN_BITS-1:0] walk_bytes;
+  logic [ILEN_BITS-1:0] walk_left;
+  logic [ILEN_BITS-1:0] walk_left_next;
+  logic [8:0]           walk_left_low;
   logic [LINK_BITS-1:0] walk_link;
-  logic [8:0]           walk_link_bytes;
   logic                 walk_returned;
   logic                 walk_done;
+  logic                 walk_free;
 
   always_comb begin
     walk_link = '0;
@@ -446,14 +522,31 @@ module rbm_allocator
   end
 
   assign walk_returned   = walk_state == WALK_RETURN && |flr_rvalid;
-  assign walk_link_bytes = {1'b0, walk_link[17:10]} + 9'd1;
-  assign walk_done       = walk_bytes <= ILEN_BITS'(walk_link_bytes);
+  assign walk_done       = walk_left[ILEN_BITS-1:8] == '0 && walk_left[7:0] <= walk_link[17:10];
+
+  // Bytes left after this page, less one. Only the low byte waits for the
+  // link, and its carry picks the high part.
+  assign walk_left_low  = {1'b0, walk_left[7:0]} + {1'b0, ~walk_link[17:10]};
+  assign walk_left_next = {walk_left_low[8] ? walk_left[ILEN_BITS-1:8] : walk_left[ILEN_BITS-1:8] - 1'b1,
+                           walk_left_low[7:0]};
 
   // A page goes back only once its next pointer is known or the chain ends,
   // so a relink still on its way is never lost.
-  assign walk_free      = walk_returned && (walk_done || walk_link[9]);
-  assign walk_free_page = walk_page;
-  assign dq_pop         = walk_state == WALK_IDLE && dq_count != '0;
+  assign walk_free = walk_returned && (walk_done || walk_link[9]);
+  assign dq_pop    = walk_state == WALK_IDLE && dq_count != '0;
+
+  // register the return, to keep the link data off the map update
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_release <= 1'b0;
+    end else begin
+      walk_release <= walk_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_release_page <= walk_page;
+  end
 
   walk_state_t walk_next;
 
@@ -497,10 +590,10 @@ module rbm_allocator
   always_ff @(posedge clk) begin
     if (dq_pop) begin
       walk_page  <= dq_head[dq_rd[DQ_BITS-1:0]];
-      walk_bytes <= dq_len[dq_rd[DQ_BITS-1:0]];
+      walk_left  <= dq_len[dq_rd[DQ_BITS-1:0]] - 1'b1;
     end else if (walk_free && !walk_done) begin
       walk_page  <= walk_link[PAGE_BITS-1:0];
-      walk_bytes <= walk_bytes - ILEN_BITS'(walk_link_bytes);
+      walk_left  <= walk_left_next;
     end
   end
 
@@ -511,53 +604,63 @@ module rbm_allocator
     if (rst) begin
       walker_idle <= 1'b1;
     end else begin
-      walker_idle <= dq_next_count == '0 && walk_next == WALK_IDLE;
+      walker_idle <= dq_kept == '0 && discard_push == '0 && walk_next == WALK_IDLE;
     end
   end
 
   // checks
-  logic take0_was_free;
-  logic take1_was_free;
-  logic drain_was_free;
-  logic walk_was_free;
-  logic drain_page_linked;
+  // Checks wait while the reset is unknown, as it is before the synchronizer
+  // settles in a four-state start.
+  logic [COUNT_BITS-1:0] free_total;
+  logic                  take0_was_free;
+  logic                  take1_was_free;
+  logic                  drain_was_free;
+  logic                  walk_was_free;
+  logic                  drain_page_linked;
 
   always_comb begin
-    take0_was_free = free_map[take0_bank][take0_index];
-    take1_was_free = free_map[take1_bank][take1_index];
-    drain_was_free = free_map[drain_free_page[PAGE_BITS-1:INDEX_BITS]][drain_free_page[INDEX_BITS-1:0]];
-    walk_was_free  = free_map[walk_free_page[PAGE_BITS-1:INDEX_BITS]][walk_free_page[INDEX_BITS-1:0]];
+    free_total = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      free_total = free_total + COUNT_BITS'(bank_free[b]) - COUNT_BITS'(took_bank[b]);
+    end
+    take0_was_free    = free_map[offer0_page[PAGE_BITS-1:INDEX_BITS]][offer0_page[INDEX_BITS-1:0]];
+    take1_was_free    = free_map[offer1_page[PAGE_BITS-1:INDEX_BITS]][offer1_page[INDEX_BITS-1:0]];
+    drain_was_free    = free_map[drain_free_page[PAGE_BITS-1:INDEX_BITS]][drain_free_page[INDEX_BITS-1:0]];
+    walk_was_free     = free_map[walk_release_page[PAGE_BITS-1:INDEX_BITS]][walk_release_page[INDEX_BITS-1:0]];
     drain_page_linked = link_written[drain_free_page];
   end
 
-  take1_with_take0: assert property (@(posedge clk) disable iff (rst)
+  take1_with_take0: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !take1 || take0);
 
-  take_offered: assert property (@(posedge clk) disable iff (rst)
+  take_offered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!take0 || offer0_valid) && (!take1 || offer1_valid));
 
-  take_is_free: assert property (@(posedge clk) disable iff (rst)
+  offers_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !offer1_valid || offer0_bank != offer1_bank);
+
+  take_is_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!take0 || take0_was_free) && (!take1 || take1_was_free));
 
-  drain_free_once: assert property (@(posedge clk) disable iff (rst)
+  drain_free_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !drain_free_valid || !drain_was_free);
 
-  drain_free_linked: assert property (@(posedge clk) disable iff (rst)
+  drain_free_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !drain_free_valid || drain_page_linked);
 
-  walk_free_once: assert property (@(posedge clk) disable iff (rst)
-    !walk_free || !walk_was_free);
+  walk_free_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !walk_release || !walk_was_free);
 
-  frees_differ: assert property (@(posedge clk) disable iff (rst)
-    !(drain_free_valid && walk_free && drain_free_page == walk_free_page));
+  frees_differ: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(drain_free_valid && walk_release && drain_free_page == walk_release_page));
 
-  free_in_range: assert property (@(posedge clk) disable iff (rst)
-    free_total <= COUNT_BITS'(PAGES) && reserved <= free_total);
+  avail_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    avail <= free_total);
 
-  takes_reserved: assert property (@(posedge clk) disable iff (rst)
-    {1'b0, reserved} + (COUNT_BITS+1)'(rsv_add) >= (COUNT_BITS+1)'(takes));
+  takes_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    {1'b0, free_total - avail} + (COUNT_BITS+1)'(rsv_add) >= (COUNT_BITS+1)'({1'b0, take0} + {1'b0, take1}));
 
-  discard_queue_room: assert property (@(posedge clk) disable iff (rst)
+  discard_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     dq_count + (DQ_BITS+1)'(dq_pushes) <= (DQ_BITS+1)'(DQ_DEPTH));
 
 endmodule

@@ -42,6 +42,10 @@ module rbm_bank
   localparam int LANES      = BEAT_BITS / LANE_BITS;
   localparam int LINK_DEPTH = 4;
 
+  // A link entry is zero above its byte count, so only the low bits are
+  // queued and read back.
+  localparam int LINK_USED  = 18;
+
   localparam logic [PAGE_BITS-INDEX_BITS-1:0] BANK_ID = (PAGE_BITS-INDEX_BITS)'(BANK);
 
   // write register
@@ -127,42 +131,49 @@ module rbm_bank
     prd_rdata <= ram_rdata;
   end
 
-  // link write queue
+  // Link write queue. The tail is kept one-hot with its successor, so the
+  // entry enables are two gates after the late bank compare.
   logic [INDEX_BITS-1:0] link_index [LINK_DEPTH];
-  logic [LINK_BITS-1:0]  link_entry [LINK_DEPTH];
+  logic [LINK_USED-1:0]  link_entry [LINK_DEPTH];
   logic [1:0]            link_head;
-  logic [1:0]            link_tail;
+  logic [LINK_DEPTH-1:0] link_tail;
+  logic [LINK_DEPTH-1:0] link_after;
   logic [2:0]            link_count;
   logic                  link_push0;
   logic                  link_push1;
   logic                  link_write;
-  logic [1:0]            link_slot1;
 
   assign link_push0 = lw0_valid && lw0_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
   assign link_push1 = lw1_valid && lw1_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
   assign link_write = link_count != 3'd0;
-  assign link_slot1 = link_tail + {1'b0, link_push0};
+  assign link_after = {link_tail[LINK_DEPTH-2:0], link_tail[LINK_DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       link_head  <= '0;
-      link_tail  <= '0;
+      link_tail  <= LINK_DEPTH'(1);
       link_count <= '0;
     end else begin
       link_head  <= link_head + {1'b0, link_write};
-      link_tail  <= link_tail + {1'b0, link_push0} + {1'b0, link_push1};
       link_count <= link_count + {2'b0, link_push0} + {2'b0, link_push1} - {2'b0, link_write};
+      if (link_push0 && link_push1) begin
+        link_tail <= {link_after[LINK_DEPTH-2:0], link_after[LINK_DEPTH-1]};
+      end else if (link_push0 || link_push1) begin
+        link_tail <= link_after;
+      end
     end
   end
 
+  // the second link of a cycle takes the entry after the first
   always_ff @(posedge clk) begin
-    if (link_push0) begin
-      link_index[link_tail] <= lw0_page[INDEX_BITS-1:0];
-      link_entry[link_tail] <= lw0_data;
-    end
-    if (link_push1) begin
-      link_index[link_slot1] <= lw1_page[INDEX_BITS-1:0];
-      link_entry[link_slot1] <= lw1_data;
+    for (int e = 0; e < LINK_DEPTH; e++) begin
+      if (link_push1 && (link_push0 ? link_after[e] : link_tail[e])) begin
+        link_index[e] <= lw1_page[INDEX_BITS-1:0];
+        link_entry[e] <= lw1_data[LINK_USED-1:0];
+      end else if (link_push0 && link_tail[e]) begin
+        link_index[e] <= lw0_page[INDEX_BITS-1:0];
+        link_entry[e] <= lw0_data[LINK_USED-1:0];
+      end
     end
   end
 
@@ -197,7 +208,7 @@ module rbm_bank
     .ce    (link_ce),
     .we    (link_write),
     .addr  (link_addr),
-    .wdata (link_entry[link_head]),
+    .wdata (LINK_BITS'(link_entry[link_head])),
     .rdata (link_rdata)
   );
 
@@ -221,16 +232,30 @@ module rbm_bank
     end
   end
 
+  logic [INDEX_BITS-1:0] done_index;
+  logic [LINK_USED-1:0]  read_entry;
+
   always_ff @(posedge clk) begin
-    lw_done_page <= {BANK_ID, link_index[link_head]};
-    lr_rdata     <= link_rdata;
+    done_index <= link_index[link_head];
+    read_entry <= link_rdata[LINK_USED-1:0];
   end
 
+  assign lw_done_page = {BANK_ID, done_index};
+  assign lr_rdata     = LINK_BITS'(read_entry);
+
   // checks
-  link_queue_room: assert property (@(posedge clk) disable iff (rst)
+  // Checks wait while the reset is unknown, as it is before the synchronizer
+  // settles in a four-state start.
+  link_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     link_count + {2'b0, link_push0} + {2'b0, link_push1} - {2'b0, link_write} <= 3'(LINK_DEPTH));
 
-  read_write_apart: assert property (@(posedge clk) disable iff (rst)
+  link_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!lw0_valid || lw0_data[LINK_BITS-1:LINK_USED] == '0) && (!lw1_valid || lw1_data[LINK_BITS-1:LINK_USED] == '0));
+
+  read_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(lra_pending || lrb_pending) || link_rdata[LINK_BITS-1:LINK_USED] == '0);
+
+  read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && write_valid));
 
 endmodule

@@ -65,10 +65,10 @@ module rbm_drain
   localparam int BANK_BITS  = PAGE_BITS - INDEX_BITS;
   localparam int PTR_BITS   = JOB_BITS + 1;
   localparam int KIDX_BITS  = JBEAT_BITS - 2;
-  localparam int CAPTURES   = 3;
-  localparam int LOGS       = 8;
+  localparam int LOGS       = 4;
   localparam int LOG_BITS   = $clog2(LOGS);
   localparam int PF_DEPTH   = 4;
+  localparam int WINDOW     = 4;
   localparam int FQ_DEPTH   = 8;
   localparam int LANES      = BEAT_BITS / 8;
 
@@ -88,10 +88,14 @@ module rbm_drain
     logic                 emit;
     logic [6:0]           out_bytes;
     logic                 last;
-    logic [CTX_BITS-1:0]  ctx;
-    logic [TAG_BITS-1:0]  tag;
-    logic [SEQ_BITS-1:0]  seq;
   } stitch_t;
+
+  // context, tag and sequence number of an output beat
+  typedef struct packed {
+    logic [SEQ_BITS-1:0]  seq;
+    logic [TAG_BITS-1:0]  tag;
+    logic [CTX_BITS-1:0]  ctx;
+  } user_t;
 
   // A beat on its way from the read issue to the select stage.
   typedef struct packed {
@@ -292,71 +296,46 @@ module rbm_drain
     end
   end
 
-  // last three spine cycles
-  logic                  cap_valid [CAPTURES];
-  logic [JOB_BITS-1:0]   cap_id    [CAPTURES];
-  logic [JBEAT_BITS-1:0] cap_beat  [CAPTURES];
-  logic [PAGE_BITS-1:0]  cap_page  [CAPTURES];
-  logic [BEAT_BITS-1:0]  cap_data  [CAPTURES];
-  logic                  cap_load  [CAPTURES];
-
-  always_comb begin
-    cap_load[0] = spine_in_order;
-    for (int n = 1; n < CAPTURES; n++) begin
-      cap_load[n] = cap_valid[n-1];
-    end
-  end
+  // The last in-order spine beat. A drain at the spine takes the beat from
+  // here, because the page's next beats keep its bank busy with writes.
+  logic                  cap_valid;
+  logic [JOB_BITS-1:0]   cap_id;
+  logic [JBEAT_BITS-1:0] cap_beat;
+  logic [PAGE_BITS-1:0]  cap_page;
+  logic [BEAT_BITS-1:0]  cap_data;
+  logic                  capture_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < CAPTURES; n++) begin
-        cap_valid[n] <= 1'b0;
-      end
+      cap_valid <= 1'b0;
     end else begin
-      cap_valid[0] <= spine_in_order;
-      for (int n = 1; n < CAPTURES; n++) begin
-        cap_valid[n] <= cap_valid[n-1];
-      end
+      cap_valid <= spine_in_order;
     end
   end
 
   always_ff @(posedge clk) begin
-    cap_id[0]   <= spine_job_id;
-    cap_beat[0] <= spine_job_beat;
-    cap_page[0] <= spine_page;
-    for (int n = 1; n < CAPTURES; n++) begin
-      cap_id[n]   <= cap_id[n-1];
-      cap_beat[n] <= cap_beat[n-1];
-      cap_page[n] <= cap_page[n-1];
-    end
+    cap_id   <= spine_job_id;
+    cap_beat <= spine_job_beat;
+    cap_page <= spine_page;
   end
 
-  for (genvar n = 0; n < CAPTURES; n++) begin : g_capture
-    logic capture_clk;
+  rbm_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (spine_in_order),
+    .test_en (scan_en),
+    .gclk    (capture_clk)
+  );
 
-    rbm_clock_gate u_capture_gate (
-      .clk     (clk),
-      .en      (cap_load[n]),
-      .test_en (scan_en),
-      .gclk    (capture_clk)
-    );
-
-    logic [BEAT_BITS-1:0] entry;
-
-    if (n == 0) begin : g_first
-      always_ff @(posedge capture_clk) begin
-        entry <= spine_data;
-      end
-    end else begin : g_later
-      always_ff @(posedge capture_clk) begin
-        entry <= cap_data[n-1];
-      end
-    end
-
-    assign cap_data[n] = entry;
+  always_ff @(posedge capture_clk) begin
+    cap_data <= spine_data;
   end
 
-  // recent in-order page starts, so a reader close behind the spine needs no link
+  // Recent in-order page starts, so a reader close behind the spine needs no
+  // link. The log and the second-page table below are written from the
+  // capture register, a cycle after the spine, to keep the wide spine decode
+  // off their enables. A job that ends in that cycle has its entry cleared,
+  // not written.
+  logic                  cap_done;
   logic                  log_valid [LOGS];
   logic [JOB_BITS-1:0]   log_id    [LOGS];
   logic [KIDX_BITS-1:0]  log_index [LOGS];
@@ -364,7 +343,8 @@ module rbm_drain
   logic [LOG_BITS-1:0]   log_wr;
   logic                  log_write;
 
-  assign log_write = spine_in_order && spine_job_beat[1:0] == 2'd0;
+  assign cap_done  = job_done && cap_id == cur_id;
+  assign log_write = cap_valid && cap_beat[1:0] == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,7 +356,7 @@ module rbm_drain
       log_wr <= log_wr + LOG_BITS'(log_write);
       for (int n = 0; n < LOGS; n++) begin
         if (log_write && log_wr == LOG_BITS'(n)) begin
-          log_valid[n] <= 1'b1;
+          log_valid[n] <= !cap_done;
         end else if (job_done && log_id[n] == cur_id) begin
           log_valid[n] <= 1'b0;
         end
@@ -387,9 +367,39 @@ module rbm_drain
   always_ff @(posedge clk) begin
     for (int n = 0; n < LOGS; n++) begin
       if (log_write && log_wr == LOG_BITS'(n)) begin
-        log_id[n]    <= spine_job_id;
-        log_index[n] <= spine_job_beat[JBEAT_BITS-1:2];
-        log_page[n]  <= spine_page;
+        log_id[n]    <= cap_id;
+        log_index[n] <= cap_beat[JBEAT_BITS-1:2];
+        log_page[n]  <= cap_page;
+      end
+    end
+  end
+
+  // The second page of each in-order job, taken off the spine with the job's
+  // fifth beat, so a drain far behind knows it before the job starts.
+  logic [JOBS-1:0]      second_seen;
+  logic [PAGE_BITS-1:0] second_page [JOBS];
+  logic                 second_write;
+
+  assign second_write = cap_valid && cap_beat == JBEAT_BITS'(4);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_seen <= '0;
+    end else begin
+      for (int e = 0; e < JOBS; e++) begin
+        if (second_write && cap_id == JOB_BITS'(e)) begin
+          second_seen[e] <= !cap_done;
+        end else if (job_done && cur_id == JOB_BITS'(e)) begin
+          second_seen[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < JOBS; e++) begin
+      if (second_write && cap_id == JOB_BITS'(e)) begin
+        second_page[e] <= cap_page;
       end
     end
   end
@@ -431,10 +441,12 @@ module rbm_drain
     end
   end
 
-  // link read in flight: valid, reader (else walker), link written, reader tag
+  // link read in flight: valid, reader (else walker), page, link written,
+  // reader tag
   typedef struct packed {
     logic                 valid;
     logic                 reader;
+    logic [PAGE_BITS-1:0] page;
     logic                 written;
     logic [JOB_BITS-1:0]  job;
     logic [KIDX_BITS-1:0] index;
@@ -446,7 +458,6 @@ module rbm_drain
   logic [LINK_BITS-1:0] link_data;
   logic                 link_next_valid;
   logic [PAGE_BITS-1:0] link_next;
-  logic [8:0]           link_bytes;
 
   always_comb begin
     link_data = '0;
@@ -459,7 +470,6 @@ module rbm_drain
 
   assign link_next       = link_data[PAGE_BITS-1:0];
   assign link_next_valid = link_data[9];
-  assign link_bytes      = {1'b0, link_data[17:10]} + 9'd1;
 
   // reader request for the next in-order page, registered or chained
   logic                 rreq_valid;
@@ -476,6 +486,9 @@ module rbm_drain
   logic                 wk_req;
   logic [PAGE_BITS-1:0] wk_page;
   logic [ILEN_BITS-1:0] wk_bytes;
+  logic [ILEN_BITS-1:0] wk_bytes_less;
+  logic [ILEN_BITS-1:0] wk_bytes_next;
+  logic [8:0]           wk_bytes_low;
   logic                 wk_island;
   logic [ILEN_BITS-1:0] wk_len;
   logic [PAGE_BITS-1:0] wk_head;
@@ -488,13 +501,24 @@ module rbm_drain
   logic                 wk_present;
   logic [PAGE_BITS-1:0] wk_req_page;
   logic                 link_granted;
+  logic                 wk_port_start;
+  logic                 wk_port_skip;
+
+  // An island pushed while the walker waits at the end of the queue starts
+  // from the push ports, a cycle sooner, behind an in-order job pushed with
+  // it when there is one.
+  assign wk_port_skip  = job_push0 && !job0_island;
+  assign wk_port_start = !wk_active && !wk_has_job
+                         && ((job_push0 && job0_island) || (wk_port_skip && job_push1 && job1_island));
 
   assign wk_island  = job_mem[wk_ptr[JOB_BITS-1:0]].island;
   assign wk_len     = job_mem[wk_ptr[JOB_BITS-1:0]].len;
   assign wk_head    = job_mem[wk_ptr[JOB_BITS-1:0]].head;
   assign wk_has_job = wk_ptr != job_wr;
   assign wk_return  = link_flight[1].valid && !link_flight[1].reader;
-  assign wk_finish  = wk_return && link_flight[1].written && wk_bytes <= ILEN_BITS'(link_bytes);
+  assign wk_bytes_less = wk_bytes - 1'b1;
+  assign wk_finish     = wk_return && link_flight[1].written && wk_bytes_less[ILEN_BITS-1:8] == '0
+                         && wk_bytes_less[7:0] <= link_data[17:10];
   assign wk_hop     = wk_return && link_flight[1].written && !wk_finish && link_next_valid;
   assign wk_retry   = wk_return && !(wk_finish || wk_hop);
 
@@ -502,7 +526,14 @@ module rbm_drain
   assign pf_push       = wk_finish || wk_hop;
   assign pf_push_page  = wk_page;
   assign pf_push_last  = wk_finish;
-  assign pf_push_bytes = wk_finish ? 8'(wk_bytes - 1'b1) : link_data[17:10];
+  assign pf_push_bytes = wk_finish ? wk_bytes_less[7:0] : link_data[17:10];
+
+  // Bytes left after a hop, the page's count being the link's field plus
+  // one. Only the low byte waits for the link, and its carry picks the high
+  // part, which is ready from the register.
+  assign wk_bytes_low  = {1'b0, wk_bytes[7:0]} + {1'b0, ~link_data[17:10]};
+  assign wk_bytes_next = {wk_bytes_low[8] ? wk_bytes[ILEN_BITS-1:8] : wk_bytes[ILEN_BITS-1:8] - 1'b1,
+                          wk_bytes_low[7:0]};
 
   // A hop is requested in the cycle the link returns, so a page costs two
   // cycles. The reader goes first, then the walker.
@@ -516,6 +547,9 @@ module rbm_drain
   assign dlr_page     = rreq_valid ? rreq_page : (reader_hop ? link_next : wk_req_page);
   assign link_granted = |dlr_grant;
 
+  // The written bit is looked up a cycle after the grant, off the request
+  // path. A write that it shows reached the macro before the read, since a
+  // bank grants no read in a cycle with a link write.
   always_ff @(posedge clk) begin
     if (rst) begin
       link_flight[0] <= '0;
@@ -523,10 +557,12 @@ module rbm_drain
     end else begin
       link_flight[0] <= '{valid:   dlr_valid && link_granted,
                           reader:  reader_present,
-                          written: link_written[dlr_page],
+                          page:    dlr_page,
+                          written: 1'b0,
                           job:     rreq_valid ? rreq_job : cur_id,
                           index:   rreq_valid ? rreq_index : reader_hop_index};
-      link_flight[1] <= link_flight[0];
+      link_flight[1]         <= link_flight[0];
+      link_flight[1].written <= link_written[link_flight[0].page];
     end
   end
 
@@ -536,7 +572,11 @@ module rbm_drain
       wk_active <= 1'b0;
       wk_req    <= 1'b0;
     end else begin
-      if (!wk_active && wk_has_job) begin
+      if (wk_port_start) begin
+        wk_active <= 1'b1;
+        wk_req    <= 1'b1;
+        wk_ptr    <= wk_ptr + PTR_BITS'(wk_port_skip);
+      end else if (!wk_active && wk_has_job) begin
         wk_active <= wk_island;
         wk_req    <= wk_island;
         wk_ptr    <= wk_ptr + PTR_BITS'(!wk_island);
@@ -553,12 +593,15 @@ module rbm_drain
   end
 
   always_ff @(posedge clk) begin
-    if (!wk_active && wk_has_job) begin
+    if (wk_port_start) begin
+      wk_page  <= wk_port_skip ? job1_head : job0_head;
+      wk_bytes <= wk_port_skip ? job1_len : job0_len;
+    end else if (!wk_active && wk_has_job) begin
       wk_page  <= wk_head;
       wk_bytes <= wk_len;
     end else if (wk_hop) begin
       wk_page  <= link_next;
-      wk_bytes <= wk_bytes - ILEN_BITS'(link_bytes);
+      wk_bytes <= wk_bytes_next;
     end
   end
 
@@ -573,8 +616,9 @@ module rbm_drain
   logic                  ct_wait;
   logic                  flush_pending;
   stitch_t               flush_stitch;
-  logic [PAGE_BITS-1:0]  page_win  [3];
-  logic                  page_ok   [3];
+  user_t                 flush_user;
+  logic [PAGE_BITS-1:0]  page_win  [WINDOW];
+  logic                  page_ok   [WINDOW];
   logic [PAGE_BITS-1:0]  page_back;
 
   logic in_order;
@@ -633,36 +677,23 @@ module rbm_drain
                          rot:       residue,
                          emit:      emit,
                          out_bytes: total[6] ? 7'd64 : total,
-                         last:      job_last && !flush_need,
-                         ctx:       cur_ctx,
-                         tag:       cur_tag,
-                         seq:       out_seq};
+                         last:      job_last && !flush_need};
 
   // capture lookup and spine progress of the current beat
-  logic [CAPTURES-1:0]  cap_hit;
   logic                 hit;
   logic [PAGE_BITS-1:0] hit_page;
   logic                 seen;
 
-  always_comb begin
-    hit_page = '0;
-    for (int n = 0; n < CAPTURES; n++) begin
-      cap_hit[n] = cap_valid[n] && cap_id[n] == cur_id && cap_beat[n] == beat_index;
-      if (cap_hit[n]) begin
-        hit_page = hit_page | cap_page[n];
-      end
-    end
-  end
+  assign hit      = cap_valid && cap_id == cur_id && cap_beat == beat_index;
+  assign hit_page = cap_page;
+  assign seen     = job_started[cur_id] && (spine_last_id != cur_id || beat_index < spine_last_count);
 
-  assign hit  = |cap_hit;
-  assign seen = job_started[cur_id] && (spine_last_id != cur_id || beat_index < spine_last_count);
-
-  // page log lookups for this page and the two after it
-  logic                 log_hit  [3];
-  logic [PAGE_BITS-1:0] log_hit_page [3];
+  // page log lookups for this page and the ones after it
+  logic                 log_hit      [WINDOW];
+  logic [PAGE_BITS-1:0] log_hit_page [WINDOW];
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < WINDOW; i++) begin
       log_hit[i]      = 1'b0;
       log_hit_page[i] = '0;
       for (int n = 0; n < LOGS; n++) begin
@@ -728,9 +759,9 @@ module rbm_drain
   // in-order beat from the capture, only behind an empty read pipeline
   assign io_cap   = base_ok && in_order && d_empty && hit && (!io_page_last || fq_ok);
 
-  // Otherwise from the macros once written. While waiting for the spine
-  // the beat is kept for the capture, which covers the three cycles the
-  // reads in flight take to drain.
+  // Otherwise from the macros once written. A drain that waited for the
+  // spine leaves the beat to the capture while it is there, and reads the
+  // macros once it has moved on.
   assign io_ready = base_ok && in_order && !io_cap && seen && page_ok[0] && !(ct_wait && hit)
                     && (!io_page_last || fq_ok);
   assign io_macro = io_ready && !io_clash;
@@ -746,10 +777,12 @@ module rbm_drain
   assign job_done = consume && job_last;
   assign issue    = issue_replay || issue_flush || io_macro || is_macro;
 
+  // The source is chosen without the clash checks, which only gate the valid
+  // bit, to keep the late spine compare off the token registers.
   always_comb begin
-    if (issue_replay) begin
+    if (rp_any) begin
       issue_tok = rp_tok[0];
-    end else if (issue_flush) begin
+    end else if (flush_pending) begin
       issue_tok = '{valid: 1'b1, page: '0, beat: '0, page_last: 1'b0, stitch: flush_stitch};
     end else if (island) begin
       issue_tok = '{valid:     1'b1,
@@ -768,18 +801,15 @@ module rbm_drain
 
   assign pf_pop = is_macro && is_page_last;
 
-  // In-order pages: a window of this beat's page and the two after it, and
-  // the page before. A slot is filled from the page log or from a link read
+  // In-order pages: a window of this beat's page and the three after it,
+  // and the page before. A slot is filled from the page log or from a link read
   // of the page in front of it.
   logic                 crossing;
   logic [JOB_BITS-1:0]  next_id;
-  logic                 pre_ok;
-  logic [JOB_BITS-1:0]  pre_id;
-  logic [PAGE_BITS-1:0] pre_page;
   logic                 reader_return;
   logic [KIDX_BITS-1:0] return_slot;
-  logic                 win_ok   [3];
-  logic [PAGE_BITS-1:0] win_page [3];
+  logic                 win_ok   [WINDOW];
+  logic [PAGE_BITS-1:0] win_page [WINDOW];
 
   assign crossing      = (io_cap || io_macro) && io_page_last;
   assign reader_return = link_flight[1].valid && link_flight[1].reader && link_flight[1].written
@@ -787,7 +817,7 @@ module rbm_drain
   assign return_slot   = link_flight[1].index + 1'b1 - page_index;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < WINDOW; i++) begin
       if (i == 0 && io_cap) begin
         win_ok[i]   = 1'b1;
         win_page[i] = hit_page;
@@ -811,7 +841,7 @@ module rbm_drain
       residue       <= '0;
       ct_wait       <= 1'b0;
       flush_pending <= 1'b0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < WINDOW; i++) begin
         page_ok[i] <= 1'b0;
       end
     end else begin
@@ -826,9 +856,9 @@ module rbm_drain
         island_beat <= '0;
         residue     <= '0;
         ct_wait     <= 1'b0;
-        page_ok[0]  <= 1'b1;
-        page_ok[1]  <= pre_ok && pre_id == next_id;
-        page_ok[2]  <= 1'b0;
+        for (int i = 0; i < WINDOW; i++) begin
+          page_ok[i] <= i == 0 || (i == 1 && second_seen[next_id]);
+        end
       end else begin
         if (consume) begin
           beat_index  <= beat_index + 1'b1;
@@ -839,13 +869,13 @@ module rbm_drain
           ct_wait <= 1'b1;
         end
 
-        if (crossing) begin
-          page_ok[0] <= win_ok[1];
-          page_ok[1] <= win_ok[2];
-          page_ok[2] <= 1'b0;
-        end else begin
-          for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < WINDOW; i++) begin
+          if (!crossing) begin
             page_ok[i] <= win_ok[i];
+          end else if (i < WINDOW - 1) begin
+            page_ok[i] <= win_ok[i+1];
+          end else begin
+            page_ok[i] <= 1'b0;
           end
         end
       end
@@ -856,19 +886,20 @@ module rbm_drain
     if (load_cur) begin
       out_seq     <= load_job.seq;
       page_win[0] <= load_job.head;
-      page_win[1] <= pre_page;
+      page_win[1] <= second_page[next_id];
     end else begin
       if (consume && emit) begin
         out_seq <= out_seq + 32'd64;
       end
 
       if (crossing) begin
-        page_back   <= win_page[0];
-        page_win[0] <= win_page[1];
-        page_win[1] <= win_page[2];
-      end else begin
-        for (int i = 0; i < 3; i++) begin
+        page_back <= win_page[0];
+      end
+      for (int i = 0; i < WINDOW; i++) begin
+        if (!crossing) begin
           page_win[i] <= win_page[i];
+        end else if (i < WINDOW - 1) begin
+          page_win[i] <= win_page[i+1];
         end
       end
     end
@@ -878,10 +909,8 @@ module rbm_drain
                         rot:       '0,
                         emit:      1'b1,
                         out_bytes: {1'b0, total[5:0]},
-                        last:      1'b1,
-                        ctx:       cur_ctx,
-                        tag:       cur_tag,
-                        seq:       out_seq + 32'd64};
+                        last:      1'b1};
+      flush_user   <= '{seq: out_seq + 32'd64, tag: cur_tag, ctx: cur_ctx};
     end
   end
 
@@ -894,10 +923,7 @@ module rbm_drain
   logic [KIDX_BITS-1:0] want_index;
   logic [KIDX_BITS-1:0] last_page_index;
 
-  logic [JBEAT_BITS:0] left_beats;
-
   assign last_page_index = io_last_beat[JBEAT_BITS-1:2];
-  assign left_beats      = {1'b0, io_last_beat} - {1'b0, beat_index};
 
   // chosen from registered state, so the link-written lookup starts early
   always_comb begin
@@ -906,51 +932,34 @@ module rbm_drain
     want_index = page_index - 1'b1;
     if (!page_ok[0]) begin
       want_valid = 1'b1;
-    end else if (!page_ok[1]) begin
-      want_valid = page_index < last_page_index;
-      want_page  = page_win[0];
-      want_index = page_index;
-    end else if (!page_ok[2]) begin
-      want_valid = page_index + 1'b1 < last_page_index;
-      want_page  = page_win[1];
-      want_index = page_index + 1'b1;
+    end else begin
+      for (int i = WINDOW - 1; i >= 1; i--) begin
+        if (!page_ok[i]) begin
+          want_valid = page_index + KIDX_BITS'(i - 1) < last_page_index;
+          want_page  = page_win[i-1];
+          want_index = page_index + KIDX_BITS'(i - 1);
+        end
+      end
     end
   end
 
-  // The next job's second page is fetched while this job finishes, so the
-  // steering hint covers a job change too.
-  logic                 pre_return;
-  logic                 pre_wants;
-  logic                 window_wants;
-
-  assign next_id    = fetch_ptr[JOB_BITS-1:0];
-  assign pre_return = link_flight[1].valid && link_flight[1].reader && link_flight[1].written
-                      && link_flight[1].job == next_id && link_flight[1].job != cur_id
-                      && link_flight[1].index == '0 && link_next_valid;
+  assign next_id = fetch_ptr[JOB_BITS-1:0];
 
   assign reader_flight = (link_flight[0].valid && link_flight[0].reader)
                       || (link_flight[1].valid && link_flight[1].reader);
-  // The next job's first link is asked for once its first page has passed
-  // on the spine. A read that finds it not yet written is repeated.
-  logic next_first_page;
-
-  assign next_first_page = job_started[next_id]
-                           && (spine_last_id != next_id || spine_last_count > JBEAT_BITS'(4));
 
   // The link-written check is a cycle old. A stale yes costs one link read,
-  // which the written flag taken at the grant then discards.
+  // which the written flag taken after the grant then discards.
   logic want_written;
+  logic window_wants;
 
   always_ff @(posedge clk) begin
     want_written <= link_written[want_page];
   end
 
   assign window_wants  = in_order && seen && !hit && want_valid && want_written
-                         && !(reader_return && return_slot <= KIDX_BITS'(2));
-  assign pre_wants     = cur_valid && fetch_stored && !load_job.island && load_job.len > ILEN_BITS'(256)
-                         && !pre_ok && next_first_page
-                         && (island || left_beats <= (JBEAT_BITS+1)'(8));
-  assign reader_wants  = !load_cur && !reader_flight && (window_wants || pre_wants);
+                         && !(reader_return && return_slot <= KIDX_BITS'(WINDOW - 1));
+  assign reader_wants  = !load_cur && !reader_flight && window_wants;
 
   // Chain the next link read off a returning one while the page after it
   // still falls in the window. The window is taken before this cycle's
@@ -958,13 +967,12 @@ module rbm_drain
   assign reader_hop_index = link_flight[1].index + 1'b1;
   assign reader_hop       = reader_return && !load_cur && in_order && seen && !hit
                             && reader_hop_index < last_page_index
-                            && reader_hop_index + 1'b1 - page_index <= KIDX_BITS'(2)
+                            && reader_hop_index + 1'b1 - page_index <= KIDX_BITS'(WINDOW - 1)
                             && reader_hop_index + 1'b1 > page_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rreq_valid <= 1'b0;
-      pre_ok     <= 1'b0;
     end else begin
       if (rreq_valid) begin
         rreq_valid <= !link_granted && !load_cur;
@@ -974,11 +982,6 @@ module rbm_drain
         rreq_valid <= reader_wants;
       end
 
-      if (load_cur) begin
-        pre_ok <= 1'b0;
-      end else if (pre_return) begin
-        pre_ok <= 1'b1;
-      end
     end
   end
 
@@ -988,13 +991,9 @@ module rbm_drain
       rreq_job   <= cur_id;
       rreq_index <= reader_hop_index;
     end else if (!rreq_valid) begin
-      rreq_page  <= window_wants ? want_page : load_job.head;
-      rreq_job   <= window_wants ? cur_id : next_id;
-      rreq_index <= window_wants ? want_index : '0;
-    end
-    if (pre_return) begin
-      pre_id   <= link_flight[1].job;
-      pre_page <= link_next;
+      rreq_page  <= want_page;
+      rreq_job   <= cur_id;
+      rreq_index <= want_index;
     end
   end
 
@@ -1077,10 +1076,8 @@ module rbm_drain
         sel_in = sel_in | prd_rdata[b*BEAT_BITS +: BEAT_BITS];
       end
     end
-    for (int n = 0; n < CAPTURES; n++) begin
-      if (!d_tok[2].valid && cap_hit[n]) begin
-        sel_in = sel_in | cap_data[n];
-      end
+    if (!d_tok[2].valid && hit) begin
+      sel_in = sel_in | cap_data;
     end
   end
 
@@ -1116,96 +1113,78 @@ module rbm_drain
   assign commit_page = d_tok[2].valid ? d_tok[2].page : hit_page;
 
   // ------------------------------------------------------------------
-  // Rotate stage
+  // Output beat users, queued in issue order
   // ------------------------------------------------------------------
 
-  logic                 rot_valid;
-  stitch_t              rot_stitch;
-  logic [BEAT_BITS-1:0] rot_data;
-  logic                 rot_clk;
+  // A beat's context, tag and sequence number are queued when it is first
+  // issued and leave with it at the merge stage, so the read tokens and the
+  // replay buffer do not carry them. At most four emitting beats are
+  // between the two: three in the read stages or the replay buffer, and one
+  // in the select register.
+  localparam int USERS = 4;
 
-  rbm_clock_gate u_rot_gate (
-    .clk     (clk),
-    .en      (advance && sel_valid),
-    .test_en (scan_en),
-    .gclk    (rot_clk)
-  );
+  user_t      user_mem [USERS];
+  logic [2:0] user_wr;
+  logic [2:0] user_rd;
+  logic       user_push;
+  logic       user_pop;
+  user_t      user_in;
 
-  always_ff @(posedge rot_clk) begin
-    rot_data <= rotate_lanes(sel_data, sel_stitch.rot);
-  end
+  assign user_push = (consume && emit) || issue_flush;
+  assign user_in   = issue_flush ? flush_user : '{seq: out_seq, tag: cur_tag, ctx: cur_ctx};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rot_valid <= 1'b0;
-    end else if (advance) begin
-      rot_valid <= sel_valid;
+      user_wr <= '0;
+      user_rd <= '0;
+    end else begin
+      user_wr <= user_wr + 3'(user_push);
+      user_rd <= user_rd + 3'(user_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      rot_stitch <= sel_stitch;
+    if (user_push) begin
+      user_mem[user_wr[1:0]] <= user_in;
     end
   end
 
   // ------------------------------------------------------------------
-  // Merge stage: residue in the low lanes, new bytes above
+  // Merge stage: residue in the low lanes, the rotated beat above
   // ------------------------------------------------------------------
 
+  logic [BEAT_BITS-1:0]  rotated;
   logic [BEAT_BITS-1:0]  residue_data;
   logic [BEAT_BITS-1:0]  merged;
   logic [KEEP_BITS-1:0]  merged_keep;
+  logic [DUSER_BITS-1:0] merged_user;
   logic [6:0]            split;
-  logic                  mg_valid;
-  logic [BEAT_BITS-1:0]  mg_data;
-  logic [KEEP_BITS-1:0]  mg_keep;
-  logic                  mg_last;
-  logic [DUSER_BITS-1:0] mg_user;
-  logic                  mg_clk;
+  logic                  merge_valid;
   logic                  residue_clk;
 
-  assign split = rot_stitch.flush ? 7'd64 : {1'b0, rot_stitch.rot};
+  assign rotated     = rotate_lanes(sel_data, sel_stitch.rot);
+  assign split       = sel_stitch.flush ? 7'd64 : {1'b0, sel_stitch.rot};
+  assign merge_valid = sel_valid && sel_stitch.emit;
+  assign merged_user = {5'b0, user_mem[user_rd[1:0]]};
+  assign user_pop    = advance && merge_valid;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      merged[lane*8 +: 8] = 7'(lane) < split ? residue_data[lane*8 +: 8] : rot_data[lane*8 +: 8];
-      merged_keep[lane]   = 7'(lane) < rot_stitch.out_bytes;
+      merged[lane*8 +: 8] = 7'(lane) < split ? residue_data[lane*8 +: 8] : rotated[lane*8 +: 8];
+      merged_keep[lane]   = 7'(lane) < sel_stitch.out_bytes;
     end
-  end
-
-  rbm_clock_gate u_merge_gate (
-    .clk     (clk),
-    .en      (advance && rot_valid && rot_stitch.emit),
-    .test_en (scan_en),
-    .gclk    (mg_clk)
-  );
-
-  always_ff @(posedge mg_clk) begin
-    mg_data <= merged;
-    mg_keep <= merged_keep;
-    mg_last <= rot_stitch.last;
-    mg_user <= {5'b0, rot_stitch.seq, rot_stitch.tag, rot_stitch.ctx};
   end
 
   // keep the merged lanes when nothing leaves, else the carried-over bytes
   rbm_clock_gate u_residue_gate (
     .clk     (clk),
-    .en      (advance && rot_valid && !rot_stitch.flush),
+    .en      (advance && sel_valid && !sel_stitch.flush),
     .test_en (scan_en),
     .gclk    (residue_clk)
   );
 
   always_ff @(posedge residue_clk) begin
-    residue_data <= rot_stitch.emit ? rot_data : merged;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mg_valid <= 1'b0;
-    end else if (advance) begin
-      mg_valid <= rot_valid && rot_stitch.emit;
-    end
+    residue_data <= sel_stitch.emit ? rotated : merged;
   end
 
   // ------------------------------------------------------------------
@@ -1226,8 +1205,8 @@ module rbm_drain
   logic [DUSER_BITS-1:0] skid_user;
 
   assign out_free  = !out_valid || dma_tready;
-  assign out_load  = out_free && (skid_valid || mg_valid);
-  assign skid_load = !skid_valid && mg_valid && !out_free;
+  assign out_load  = out_free && (skid_valid || merge_valid);
+  assign skid_load = !skid_valid && merge_valid && !out_free;
 
   rbm_clock_gate u_out_gate (
     .clk     (clk),
@@ -1244,17 +1223,25 @@ module rbm_drain
   );
 
   always_ff @(posedge out_clk) begin
-    dma_tdata <= skid_valid ? skid_data : mg_data;
-    dma_tkeep <= skid_valid ? skid_keep : mg_keep;
-    dma_tlast <= skid_valid ? skid_last : mg_last;
-    dma_tuser <= skid_valid ? skid_user : mg_user;
+    dma_tdata <= skid_valid ? skid_data : merged;
+    dma_tkeep <= skid_valid ? skid_keep : merged_keep;
+    dma_tuser <= skid_valid ? skid_user : merged_user;
+  end
+
+  // dma_tlast is a control output, so it is reset and known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dma_tlast <= 1'b0;
+    end else if (out_load) begin
+      dma_tlast <= skid_valid ? skid_last : sel_stitch.last;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= mg_data;
-    skid_keep <= mg_keep;
-    skid_last <= mg_last;
-    skid_user <= mg_user;
+    skid_data <= merged;
+    skid_keep <= merged_keep;
+    skid_last <= sel_stitch.last;
+    skid_user <= merged_user;
   end
 
   always_ff @(posedge clk) begin
@@ -1281,6 +1268,21 @@ module rbm_drain
   logic                 fq_popped;
   logic                 head_ok;
   logic                 second_ok;
+  logic                 fq_direct;
+  logic                 fq_push;
+
+  // A page read from the macros whose link is written goes back at once
+  // when nothing waits before it, so the pool does not lag the output
+  // register. The link-written bit is looked up as the token enters D3.
+  // A page taken from the capture has just been written, so it waits.
+  logic tok_linked;
+
+  always_ff @(posedge clk) begin
+    tok_linked <= link_written[d_tok[1].page];
+  end
+
+  assign fq_direct = advance && d_tok[2].valid && d_tok[2].page_last && tok_linked && fq_count == 4'd0;
+  assign fq_push   = commit_free && !fq_direct;
 
   assign fq_count  = fq_wr - fq_rd;
   assign fq_second = fq_rd[2:0] + 3'd1;
@@ -1298,50 +1300,67 @@ module rbm_drain
       second_ok        <= 1'b0;
       drain_free_valid <= 1'b0;
     end else begin
-      fq_wr            <= fq_wr + {3'b0, commit_free};
+      fq_wr            <= fq_wr + {3'b0, fq_push};
       fq_rd            <= fq_rd + {3'b0, fq_pop};
       fq_popped        <= fq_pop;
       head_ok          <= fq_count != 4'd0 && link_written[fq_page[fq_rd[2:0]]];
       second_ok        <= fq_count > 4'd1 && link_written[fq_page[fq_second]];
-      drain_free_valid <= fq_pop;
+      drain_free_valid <= fq_pop || fq_direct;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_free) begin
+    if (fq_push) begin
       fq_page[fq_wr[2:0]] <= commit_page;
     end
-    drain_free_page <= fq_page[fq_rd[2:0]];
+    drain_free_page <= fq_direct ? commit_page : fq_page[fq_rd[2:0]];
   end
 
   // ------------------------------------------------------------------
   // Steering hint, idle flag and events
   // ------------------------------------------------------------------
 
-  // Steering hint: the banks of the beats the drain reads one to six
-  // beats from now. A page offered now is taken one cycle later and written
-  // in the four cycles after that, and the hint itself is one cycle old.
+  // Steering hint: the banks of the beats the drain reads one to six beats
+  // from now. A page offered now is taken one cycle later and written in
+  // the four cycles after that, and the hint itself is one cycle old. The
+  // allocator ranks on it in the cycle that it arrives, because a hint one
+  // cycle older steers far less well.
   localparam int AHEAD_FROM = 1;
   localparam int AHEAD_TO   = 6;
+
+  // The head of the job after the next one, for runs of short jobs
+  logic                 later_valid;
+  logic [BANK_BITS-1:0] later_bank;
+  logic [PTR_BITS-1:0]  later_ptr;
+
+  assign later_ptr   = fetch_ptr + 1'b1;
+  assign later_valid = fetch_stored && later_ptr != job_wr;
+  assign later_bank  = job_mem[later_ptr[JOB_BITS-1:0]].head[PAGE_BITS-1:INDEX_BITS];
 
   // Beat offsets are counted from four, so the current page's first beats,
   // which lie behind the drain, stay positive.
   logic [NUM_BANKS-1:0] busy_next;
 
   always_comb begin
-    logic [JBEAT_BITS:0]  left;
-    logic [4:0]           from;
-    logic [4:0]           to;
-    logic [1:0]           slot;
-    logic [2:0]           beats;
+    logic [JBEAT_BITS:0] left;
+    logic [4:0]          from;
+    logic [4:0]          to;
+    logic [1:0]          slot;
+    logic [2:0]          beats;
+    logic                next_near;
+    logic [4:0]          next_at;
+    logic [5:0]          later_at;
+    logic [11:0]         next_beats;
     busy_next = '0;
     slot      = '0;
     beats     = '0;
+    next_near = !cur_valid;
+    next_at   = 5'(AHEAD_FROM + 4);
 
     // in-order pages: this one, the next and the one after
     left = {1'b0, io_last_beat} - {1'b0, beat_index} + (JBEAT_BITS+1)'(4);
     if (in_order && !ct_wait) begin
-      for (int q = 0; q < 3; q++) begin
+      for (int q = 0; q < WINDOW; q++) begin
         from = 5'(q * 4 + 4) - {3'b0, beat_index[1:0]};
         to   = from + 5'd3;
         if (win_ok[q] && (JBEAT_BITS+1)'(from) <= left
@@ -1349,9 +1368,8 @@ module rbm_drain
           busy_next = busy_next | bank_onehot(win_page[q][PAGE_BITS-1:INDEX_BITS]);
         end
       end
-      if (left < (JBEAT_BITS+1)'(AHEAD_TO + 4) && load_valid) begin
-        busy_next = busy_next | bank_onehot(load_job.head[PAGE_BITS-1:INDEX_BITS]);
-      end
+      next_near = left < (JBEAT_BITS+1)'(AHEAD_TO + 4);
+      next_at   = 5'(left) + 5'd1;
     end
 
     // island pages in the page FIFO, each with its own beat count
@@ -1363,10 +1381,24 @@ module rbm_drain
       if (island && 3'(n) < pf_count && 5'(AHEAD_FROM + 4) <= to && from <= 5'(AHEAD_TO + 4)) begin
         busy_next = busy_next | bank_onehot(pf_page[slot][PAGE_BITS-1:INDEX_BITS]);
       end
-      if (island && 3'(n) < pf_count && pf_last[slot] && to < 5'(AHEAD_TO + 4) && load_valid) begin
-        busy_next = busy_next | bank_onehot(load_job.head[PAGE_BITS-1:INDEX_BITS]);
+      if (island && 3'(n) < pf_count && pf_last[slot] && to < 5'(AHEAD_TO + 4)) begin
+        next_near = 1'b1;
+        next_at   = to + 5'd1;
       end
       from = to + 5'd1;
+    end
+
+    // the next job's first two pages, then the head of the one after
+    next_beats = 12'(load_job.len[ILEN_BITS-1:6]) + 12'(load_job.len[5:0] != 6'd0);
+    later_at   = {1'b0, next_at} + ((next_beats < 12'd16) ? 6'(next_beats) : 6'd63);
+    if (next_near && load_valid) begin
+      busy_next = busy_next | bank_onehot(load_job.head[PAGE_BITS-1:INDEX_BITS]);
+      if (!load_job.island && second_seen[next_id] && next_at <= 5'(AHEAD_TO)) begin
+        busy_next = busy_next | bank_onehot(second_page[next_id][PAGE_BITS-1:INDEX_BITS]);
+      end
+      if (later_valid && later_at <= 6'(AHEAD_TO + 4)) begin
+        busy_next = busy_next | bank_onehot(later_bank);
+      end
     end
 
     for (int n = 0; n < 3; n++) begin
@@ -1389,7 +1421,7 @@ module rbm_drain
     end else begin
       drain_busy      <= busy_next;
       drain_idle      <= job_next_count == '0 && !flush_pending && !rp_any && d_empty && !issue
-                         && !sel_valid && !rot_valid && !mg_valid && !out_valid && !skid_valid
+                         && !sel_valid && !out_valid && !skid_valid
                          && fq_count == 4'd0;
       ev_beat_out     <= dma_tvalid && dma_tready;
       ev_blocked_read <= blocked;
@@ -1400,29 +1432,35 @@ module rbm_drain
   // Checks
   // ------------------------------------------------------------------
 
-  job_queue_room: assert property (@(posedge clk) disable iff (rst)
+  // Checks wait while the reset is unknown, as it is before the synchronizer
+  // settles in a four-state start.
+
+  job_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     job_count + PTR_BITS'(job_push0) + PTR_BITS'(job_push1) <= PTR_BITS'(JOBS));
 
-  read_returned: assert property (@(posedge clk) disable iff (rst)
+  read_returned: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     d3_bank == '0 || (prd_rvalid & d3_bank) == d3_bank);
 
   logic link_expected;
 
   assign link_expected = link_flight[1].valid;
 
-  link_returned: assert property (@(posedge clk) disable iff (rst)
+  link_returned: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     link_expected == |dlr_rvalid);
 
-  page_fifo_room: assert property (@(posedge clk) disable iff (rst)
+  page_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pf_count + {2'b0, pf_push} <= 3'(PF_DEPTH));
 
-  free_queue_room: assert property (@(posedge clk) disable iff (rst)
-    fq_count + {3'b0, commit_free} <= 4'(FQ_DEPTH));
+  free_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    fq_count + {3'b0, fq_push} <= 4'(FQ_DEPTH));
 
-  walker_ahead: assert property (@(posedge clk) disable iff (rst)
+  walker_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     PTR_BITS'(wk_ptr - job_rd) <= job_count);
 
-  spine_beat_agrees: assert property (@(posedge clk) disable iff (rst)
+  user_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    3'(user_wr - user_rd) <= 3'(USERS) && (!user_pop || user_wr != user_rd));
+
+  spine_beat_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !spine_in_order || spine_beat == spine_job_beat[1:0]);
 
 endmodule
