@@ -2,7 +2,7 @@
 module rbm
   import rbm_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 5
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
