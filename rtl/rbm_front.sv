@@ -33,10 +33,7 @@ module rbm_front
   output logic [4*PAGE_BITS-1:0]  discard_head,
   output logic [4*ILEN_BITS-1:0]  discard_len,
   input  logic                    discard_room,
-  // Unused: no rule discards other contexts' islands while the drain and walker are idle.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    walker_idle,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                    spine_valid,
   output logic [PAGE_BITS-1:0]    spine_page,
@@ -69,9 +66,7 @@ module rbm_front
   output logic [PAGE_BITS-1:0]    job1_head,
   input  logic                    job_room,
   input  logic [JOB_BITS-1:0]     job_next_id,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    drain_idle,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                    ev_segment,
   output logic                    ev_drop,
@@ -112,6 +107,7 @@ module rbm_front
   logic                  exp_full;
   logic                  exp_room;
   logic                  release_slot;
+  logic                  reclaim_busy;
 
   // decision handed from the tracker to the intake
   logic                  hdr_store;
@@ -119,7 +115,6 @@ module rbm_front
   logic [LEN_BITS-1:0]   hdr_front_trim;
   logic [LEN_BITS-1:0]   hdr_kept;
   logic [PAGE_BITS-1:0]  hdr_last_page;
-  logic                  hdr_last_streams;
   logic [PAGE_BITS-1:0]  hdr_next_page;
   logic                  hdr_next_valid;
   logic [JOB_BITS-1:0]   hdr_job_id;
@@ -161,6 +156,7 @@ module rbm_front
     .drop_room_one (drop_room_one),
     .drop_room_two (drop_room_two),
     .exp_full      (exp_full),
+    .hold_first    (reclaim_busy),
     .accept_first  (accept_first),
     .advance       (advance),
     .advance_copy  (advance_copy[0 +: INGRESS_COPIES]),
@@ -199,7 +195,6 @@ module rbm_front
     .hdr_front_trim  (hdr_front_trim),
     .hdr_kept        (hdr_kept),
     .hdr_last_page   (hdr_last_page),
-    .hdr_last_streams (hdr_last_streams),
     .hdr_next_page   (hdr_next_page),
     .hdr_next_valid  (hdr_next_valid),
     .hdr_job_id      (hdr_job_id),
@@ -253,7 +248,6 @@ module rbm_front
     .hdr_front_trim  (hdr_front_trim),
     .hdr_kept        (hdr_kept),
     .hdr_last_page   (hdr_last_page),
-    .hdr_last_streams (hdr_last_streams),
     .hdr_next_page   (hdr_next_page),
     .hdr_next_valid  (hdr_next_valid),
     .hdr_job_id      (hdr_job_id),
@@ -277,6 +271,10 @@ module rbm_front
     .discard_head    (discard_head),
     .discard_len     (discard_len),
     .discard_room    (discard_room),
+    .walker_idle     (walker_idle),
+    .drain_idle      (drain_idle),
+    .drop_room       (drop_room_one),
+    .reclaim_busy    (reclaim_busy),
     .job_push0       (job_push0),
     .job0_island     (job0_island),
     .job0_ctx        (job0_ctx),

@@ -20,6 +20,7 @@ module rbm_ingress
   input  logic                  drop_room_one,
   input  logic                  drop_room_two,
   input  logic                  exp_full,
+  input  logic                  hold_first,
   output logic                  accept_first,
 
   input  logic                  advance,
@@ -226,8 +227,10 @@ module rbm_ingress
     end
   end
 
-  // Take a first beat only with drop room for its segment and a free report entry. The room for this
-  // cycle's first beat is chosen last, so that seg_tvalid passes few gates before the ready flop.
+  // Take a first beat only with drop room for its segment and a free report entry, and not while the
+  // tracker reclaims pages, whose drop reports need room that no new segment has claimed. The room
+  // for this cycle's first beat is chosen last, so that seg_tvalid passes few gates before the ready
+  // flop.
   logic                 skid_valid_next;
   logic                 main_valid_next;
   logic                 first_room;
@@ -235,7 +238,7 @@ module rbm_ingress
   assign skid_valid_next = skid_valid ? ~main_load : (accept & ~main_load);
   assign main_valid_next = ~main_load | skid_valid | accept;
   assign port_first_next = accept ? seg_tlast : port_first;
-  assign first_room      = cfg_enable & ~exp_full & (accept_first ? drop_room_two : drop_room_one);
+  assign first_room      = cfg_enable & ~exp_full & ~hold_first & (accept_first ? drop_room_two : drop_room_one);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -22,7 +22,6 @@ module rbm_intake
   input  logic [LEN_BITS-1:0]    hdr_front_trim,
   input  logic [LEN_BITS-1:0]    hdr_kept,
   input  logic [PAGE_BITS-1:0]   hdr_last_page,
-  input  logic                   hdr_last_streams,
   input  logic [PAGE_BITS-1:0]   hdr_next_page,
   input  logic                   hdr_next_valid,
   input  logic [JOB_BITS-1:0]    hdr_job_id,
@@ -135,7 +134,6 @@ module rbm_intake
   logic [5:0]            seg_last_index;
   logic [PAGE_BITS-1:0]  seg_page;
   logic [PAGE_BITS-1:0]  seg_last_page;
-  logic                  seg_last_streams;
   logic [PAGE_BITS-1:0]  seg_next_page;
   logic                  seg_next_valid;
   logic [7:0]            seg_tail_bytes;
@@ -180,7 +178,7 @@ module rbm_intake
   assign cur_pages        = header_copy[2] ? hdr_pages : seg_pages;
   assign cur_page         = header_copy[2] ? offer0_page : seg_page;
   assign cur_last_page    = header_copy[2] ? hdr_last_page : seg_last_page;
-  assign cur_last_streams = header_copy[2] ? hdr_last_streams : seg_last_streams;
+  assign cur_last_streams = header_copy[2] ? hdr_in_order : seg_in_order;
   assign cur_next_page    = header_copy[3] ? hdr_next_page : seg_next_page;
   assign cur_next_valid   = header_copy[3] ? hdr_next_valid : seg_next_valid;
   assign cur_tail_bytes   = header_copy[3] ? hdr_tail_bytes : seg_tail_bytes;
@@ -199,7 +197,7 @@ module rbm_intake
 
   assign page_start           = (cur_index[1:0] == 2'd0) & (cur_index != 8'd0);
   assign last_page_start      = page_start & (cur_index[7:2] == cur_pages - 6'd1);
-  // the last page streams too when the allocator had free pages in one bank only
+  // the last page of an in-order segment streams too
   assign new_page             = page_start & (~last_page_start | cur_last_streams);
   assign before_last_page_end = ~cur_last_streams & (cur_pages > 6'd1) & (cur_index[1:0] == 2'd3) &
                                 (cur_index[7:2] == cur_pages - 6'd2);
@@ -213,7 +211,7 @@ module rbm_intake
 
   assign seg_emit     = flush | ((seg_skip == 8'd0) & (seg_left != 8'd0));
   assign seg_new_page = (seg_index[1:0] == 2'd0) & (seg_index != 8'd0) &
-                        ((seg_index[7:2] != seg_last_index) | seg_last_streams);
+                        ((seg_index[7:2] != seg_last_index) | seg_in_order);
   assign take_hold    = (flush | (s3_valid & ~s3_first)) & seg_emit & seg_new_page & ~offer0_valid;
   assign stream_take  = step & emit & new_page;
 
@@ -319,7 +317,6 @@ module rbm_intake
       seg_straight     <= {CHUNKS{hdr_rotate == 6'd0}};
       seg_pages        <= hdr_pages;
       seg_last_index   <= hdr_pages - 6'd1;
-      seg_last_streams <= hdr_last_streams;
       seg_next_page    <= hdr_next_page;
       seg_next_valid   <= hdr_next_valid;
       seg_tail_bytes   <= hdr_tail_bytes;

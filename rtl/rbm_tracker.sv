@@ -30,7 +30,6 @@ module rbm_tracker
   output logic [LEN_BITS-1:0]      hdr_front_trim,
   output logic [LEN_BITS-1:0]      hdr_kept,
   output logic [PAGE_BITS-1:0]     hdr_last_page,
-  output logic                     hdr_last_streams,
   output logic [PAGE_BITS-1:0]     hdr_next_page,
   output logic                     hdr_next_valid,
   output logic [JOB_BITS-1:0]      hdr_job_id,
@@ -56,6 +55,10 @@ module rbm_tracker
   output logic [4*PAGE_BITS-1:0]   discard_head,
   output logic [4*ILEN_BITS-1:0]   discard_len,
   input  logic                     discard_room,
+  input  logic                     walker_idle,
+  input  logic                     drain_idle,
+  input  logic                     drop_room,
+  output logic                     reclaim_busy,
 
   output logic                     job_push0,
   output logic                     job0_island,
@@ -164,23 +167,60 @@ module rbm_tracker
   logic commit;
   logic [COPIES-1:0] commit_copy;
 
+  // page reclaim, which borrows the table ports while the decide stage holds
+  logic [ISLANDS-1:0]    island_load;
+  logic                  reclaim_read;
+  logic                  reclaim_write;
+  logic                  context_reclaim;
+  logic [CTX_BITS-1:0]   reclaim_ctx;
+  logic [SEQ_BITS-1:0]   reclaim_exp;
+  logic [ISLANDS-1:0]    reclaim_valid;
+  logic [ISLANDS-1:0]    reclaim_keep;
+  logic                  reclaim_s1;
+  logic                  reclaim_s2;
+  logic                  reclaim_s3;
+  logic [1:0]            reclaim_record;
+  context_t              reclaim_mask;
+  logic [CTX_BITS-1:0]   table_read_ctx;
+
   // context and island tables
   logic [TABLE_BITS-1:0] read_word  [ISLANDS+1];
   logic [TABLE_BITS-1:0] write_word [ISLANDS+1];
   logic                  write_pending;
   record_t [1:0]         record;
+  logic                  context_write;
+  logic [CTX_BITS-1:0]   context_write_ctx;
+  logic [TABLE_BITS-1:0] context_word;
 
-  for (genvar t = 0; t <= ISLANDS; t++) begin : g_table
+  assign table_read_ctx = reclaim_read ? reclaim_ctx : read_ctx;
+
+  for (genvar t = 0; t < ISLANDS; t++) begin : g_table
     rbm_table_ram u_table (
       .clk     (clk),
       .rd_en   (1'b1),
-      .rd_addr (read_ctx),
+      .rd_addr (table_read_ctx),
       .rd_data (read_word[t]),
       .wr_en   (write_pending),
       .wr_addr (record[0].ctx),
       .wr_data (write_word[t])
     );
   end
+
+  rbm_table_ram u_context_table (
+    .clk     (clk),
+    .rd_en   (1'b1),
+    .rd_addr (table_read_ctx),
+    .rd_data (read_word[ISLANDS]),
+    .wr_en   (context_write),
+    .wr_addr (context_write_ctx),
+    .wr_data (context_word)
+  );
+
+  // the reclaim writes back the context word with the reclaimed valid bits cleared
+  assign context_write     = write_pending | context_reclaim;
+  assign context_write_ctx = context_reclaim ? reclaim_ctx : record[0].ctx;
+  assign context_word      = context_reclaim ? {24'd0, reclaim_keep, drop_tag, reclaim_exp}
+                                             : write_word[ISLANDS];
 
   assign write_word[ISLANDS] = {24'd0,
                                 record[0].state.island[3].valid,
@@ -260,6 +300,8 @@ module rbm_tracker
   always_ff @(posedge clk) begin
     if (s1_fresh[0]) begin
       s1_word <= read_word;
+    end else if (reclaim_s1) begin
+      s1_word[ISLANDS][39:36] <= s1_word[ISLANDS][39:36] & ~reclaim_valid;
     end
   end
 
@@ -405,6 +447,8 @@ module rbm_tracker
     for (int b = 0; b < STATE_BITS; b++) begin
       if (advance_copy[A_S2STATE + b * 4 / STATE_BITS]) begin
         s2_state[b] <= older_state[b];
+      end else if (reclaim_s2 & reclaim_mask[b]) begin
+        s2_state[b] <= 1'b0;
       end
     end
   end
@@ -604,6 +648,8 @@ module rbm_tracker
     for (int b = 0; b < STATE_BITS; b++) begin
       if (advance_copy[A_S3STATE + b * 4 / STATE_BITS]) begin
         s3_state[b] <= state[b];
+      end else if (reclaim_s3 & reclaim_mask[b]) begin
+        s3_state[b] <= 1'b0;
       end
     end
     if (advance_copy[A_S3]) begin
@@ -733,7 +779,7 @@ module rbm_tracker
   assign tail_bytes      = kept_less[7:0];
   assign kept            = kept_less + LEN_BITS'(1);
   // the offers cannot hold the first and last pages in two banks
-  assign offers_short    = (multi_page & ~offer1_valid) | ~offer0_valid;
+  assign offers_short    = multi_page & ~offer1_valid;
   assign short_of_pages  = ~floor_room | offers_short;
   assign pressure        = out_of_order & short_of_pages;
   assign segment_loses   = new_island & no_slot & ~s3_hi_above;
@@ -784,7 +830,9 @@ module rbm_tracker
     end
   end
 
-  // pages of the segment
+  // Pages of the segment. An in-order segment takes only its first page here and the rest while its
+  // beats stream, so that each page's bank is chosen just before the page is written. An island needs
+  // its tail now, so an out-of-order segment takes its last page here too.
   logic [PAGE_BITS-1:0]  first_page;
   logic [PAGE_BITS-1:0]  last_page;
 
@@ -819,10 +867,10 @@ module rbm_tracker
     end
   end
 
-  // An in-order segment waits here until enough pages are free. Islands of other contexts are never
-  // discarded to make room, so a pool that islands filled before FLOOR was raised can hold it until
-  // those islands are delivered.
-  assign pages_ready    = ~in_order | (in_room & offer0_valid);
+  // An in-order segment waits here until enough pages are free, and while a reclaim for it is under
+  // way, since the reclaim uses the table ports. An out-of-order segment above the floor waits for
+  // offer 0, which the allocator leaves out in the cycle after it offered the same page.
+  assign pages_ready    = in_order ? (in_room & offer0_valid & ~reclaim_busy) : (~out_of_order | ~floor_room | offer0_valid);
   assign jobs_ready     = ~in_order | job_free;
   assign discards_ready = ~s3_may_discard | discard_free;
   assign link_ready     = ~out_of_order | ((s3_start_hit & tail_busy) == '0);
@@ -833,7 +881,7 @@ module rbm_tracker
 
   // allocator requests
   assign take0   = (commit & store) | stream_take;
-  assign take1   = commit & store & multi_page & offer1_valid;
+  assign take1   = commit & island_store & multi_page;
   assign rsv_add = (commit & store) ? pages : '0;
 
   // the segment's beats and links
@@ -845,7 +893,6 @@ module rbm_tracker
   assign hdr_front_trim   = s3_trim;
   assign hdr_kept         = kept;
   assign hdr_last_page    = last_page;
-  assign hdr_last_streams = offers_short;
   assign hdr_next_page    = end_head;
   assign hdr_next_valid   = joins_end;
   assign hdr_job_id       = job_next_id + jobs_leaving;
@@ -886,9 +933,14 @@ module rbm_tracker
   assign decided_exp   = decided_base + SEQ_BITS'(decided_shift);
   assign reach_start   = s3_state.exp + SEQ_BITS'(end_first);
 
+  // each adder's operands are chosen by two flops of the reclaim of their own
+  logic [2*ISLANDS-1:0] reclaim_adding;
+
   always_comb begin
     for (int i = 0; i < ISLANDS; i++) begin
-      island_seq[i] = s3_state.exp + SEQ_BITS'(s3_state.island[i].off);
+      island_seq[i] = (reclaim_adding[i] ? reclaim_exp : s3_state.exp) +
+                      SEQ_BITS'(reclaim_adding[ISLANDS+i] ? isl_drop_seq[i*SEQ_BITS +: OFF_BITS]
+                                                  : s3_state.island[i].off);
     end
   end
 
@@ -970,9 +1022,13 @@ module rbm_tracker
     for (int b = 0; b < STATE_BITS; b++) begin
       if (advance_copy[A_RECORD + b * 4 / STATE_BITS]) begin
         record[0].state[b] <= next_state[b];
+      end else if (reclaim_record[0] & reclaim_mask[b]) begin
+        record[0].state[b] <= 1'b0;
       end
       if (advance_copy[A_RECORD + 4 + b * 4 / STATE_BITS]) begin
         record[1].state[b] <= record[0].state[b];
+      end else if (reclaim_record[1] & reclaim_mask[b]) begin
+        record[1].state[b] <= 1'b0;
       end
     end
   end
@@ -1017,6 +1073,8 @@ module rbm_tracker
       discard_valid <= '0;
     end else if (commit & (discard != '0)) begin
       discard_valid <= discard;
+    end else if (reclaim_write) begin
+      discard_valid <= reclaim_valid;
     end else if (discard_room) begin
       discard_valid <= '0;
     end
@@ -1024,11 +1082,12 @@ module rbm_tracker
 
   // Load the chains of every segment that may discard, so that the pressure result steers only the valid
   // bits. A segment that may discard waits in decide until the chains before it have left.
+  // The reclaim loads them too, chosen by its own flop so that the late commit only enables.
   always_ff @(posedge clk) begin
-    if (commit_copy[A_CHAINS] & s3_may_discard) begin
-      for (int i = 0; i < ISLANDS; i++) begin
-        discard_head[i*PAGE_BITS +: PAGE_BITS] <= s3_state.island[i].head;
-        discard_len[i*ILEN_BITS +: ILEN_BITS]  <= s3_state.island[i].len;
+    for (int i = 0; i < ISLANDS; i++) begin
+      if ((commit_copy[A_CHAINS] & s3_may_discard) | island_load[i]) begin
+        discard_head[i*PAGE_BITS +: PAGE_BITS] <= island_load[i] ? read_word[i][45:37] : s3_state.island[i].head;
+        discard_len[i*ILEN_BITS +: ILEN_BITS]  <= island_load[i] ? read_word[i][36:20] : s3_state.island[i].len;
       end
     end
   end
@@ -1048,7 +1107,7 @@ module rbm_tracker
     end else begin
       exp_valid      <= commit & in_order;
       seg_drop_valid <= commit & segment_report;
-      isl_drop_valid <= commit ? island_report : '0;
+      isl_drop_valid <= commit ? island_report : (reclaim_write ? reclaim_valid : '0);
       release_slot   <= commit;
       ev_segment     <= commit;
       ev_duplicate   <= commit & duplicate;
@@ -1062,18 +1121,186 @@ module rbm_tracker
       exp_ctx_data    <= s3_ctx;
       exp_tag         <= next_state.tag;
       exp_seq         <= next_state.exp;
-      drop_ctx        <= s3_ctx;
-      drop_tag        <= s3_state.opened ? s3_state.tag : '0;
       seg_drop_reason <= s3_drop_invalid ? DROP_INVALID : DROP_SEGMENT;
       seg_drop_seq    <= s3_seq;
       seg_drop_len    <= ILEN_BITS'(s3_len);
-      isl_drop_reason <= s3_open_discard ? DROP_OPEN : DROP_ISLAND;
-      for (int i = 0; i < ISLANDS; i++) begin
-        isl_drop_seq[i*SEQ_BITS +: SEQ_BITS]   <= island_seq[i];
-        isl_drop_len[i*ILEN_BITS +: ILEN_BITS] <= s3_state.island[i].len;
+    end
+  end
+
+  // The reclaim's reports share the island drop registers. Its own flops, one for each island, choose
+  // the data, so that the late commit only enables, and its sequence numbers come through the island
+  // adders a cycle after their offsets were loaded.
+  always_ff @(posedge clk) begin
+    if (commit_copy[A_DROPS] | reclaim_load) begin
+      drop_ctx        <= reclaim_load ? reclaim_ctx : s3_ctx;
+      drop_tag        <= reclaim_load ? read_word[ISLANDS][35:32] : (s3_state.opened ? s3_state.tag : '0);
+      isl_drop_reason <= (s3_open_discard & ~reclaim_load) ? DROP_OPEN : DROP_ISLAND;
+    end
+    for (int i = 0; i < ISLANDS; i++) begin
+      if (commit_copy[A_DROPS] | island_load[i]) begin
+        isl_drop_len[i*ILEN_BITS +: ILEN_BITS] <= island_load[i] ? read_word[i][36:20] : s3_state.island[i].len;
+      end
+      if (commit_copy[A_DROPS] | island_load[i] | reclaim_adding[ISLANDS+i]) begin
+        isl_drop_seq[i*SEQ_BITS +: SEQ_BITS] <= island_load[i] ? SEQ_BITS'(read_word[i][19:0]) : island_seq[i];
       end
     end
   end
+
+  // Page reclaim. An in-order segment that waits for pages while nothing can return any would wait
+  // forever, so after eight such cycles the islands of the lowest context that has some are dropped,
+  // one context at a time, until the segment fits. Islands that the waiting segment reaches or covers
+  // stay.
+  localparam int CTX_GROUPS = CONTEXTS / 16;
+
+  logic                  reclaim_start;
+  logic                  reclaim_scan;
+  logic                  reclaim_pick;
+  logic                  reclaim_load;
+  logic                  reclaim_return;
+  logic                  reclaim_found;
+  logic                  reclaim_done;
+  logic [2:0]            stuck_cycles;
+  logic                  waiting;
+  logic                  quiet;
+  logic [CONTEXTS-1:0]   has_islands;
+  logic [CONTEXTS-1:0]   candidates;
+  logic [ISLANDS-1:0]    s3_spare;
+  logic [CTX_GROUPS-1:0] group_any;
+  logic [3:0]            group_low [CTX_GROUPS];
+  logic [ISLANDS-1:0]    table_valid;
+  logic [ISLANDS-1:0]    take_valid;
+
+  // find the wait
+  assign waiting = s3_header & in_order & ~(in_room & offer0_valid);
+  assign quiet   = drain_idle & walker_idle & (discard_valid == '0) & ~job_valid0 & ~job_valid1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stuck_cycles <= '0;
+    end else if (waiting & quiet & ~reclaim_busy) begin
+      stuck_cycles <= stuck_cycles + {2'd0, stuck_cycles != 3'd7};
+    end else begin
+      stuck_cycles <= '0;
+    end
+  end
+
+  // keep a flag of the contexts that hold islands
+  logic record_has_islands;
+
+  assign record_has_islands = record[0].state.island[0].valid | record[0].state.island[1].valid |
+                              record[0].state.island[2].valid | record[0].state.island[3].valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      has_islands <= '0;
+    end else if (reclaim_write) begin
+      has_islands[reclaim_ctx] <= reclaim_keep != '0;
+    end else if (write_pending) begin
+      has_islands[record[0].ctx] <= record_has_islands;
+    end
+  end
+
+  // The waiting segment's own context offers only the islands that it neither reaches nor covers.
+  always_comb begin
+    for (int i = 0; i < ISLANDS; i++) begin
+      s3_spare[i] = s3_state.island[i].valid & ~s3_end_hit[i] & ~s3_covered[i];
+    end
+    candidates = has_islands;
+    candidates[s3_ctx] = s3_spare != '0;
+  end
+
+  // pick the lowest candidate over two cycles, sixteen contexts a group first
+  logic [3:0]          low_next [CTX_GROUPS];
+  logic [CTX_BITS-1:0] pick_next;
+
+  always_comb begin
+    for (int g = 0; g < CTX_GROUPS; g++) begin
+      low_next[g] = '0;
+      for (int c = 15; c >= 0; c--) begin
+        if (candidates[g*16 + c]) begin
+          low_next[g] = 4'(c);
+        end
+      end
+    end
+    pick_next = '0;
+    for (int g = CTX_GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        pick_next = {(CTX_BITS-4)'(g), group_low[g]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reclaim_scan) begin
+      for (int g = 0; g < CTX_GROUPS; g++) begin
+        group_any[g] <= candidates[g*16 +: 16] != '0;
+        group_low[g] <= low_next[g];
+      end
+    end
+    if (reclaim_pick) begin
+      reclaim_ctx <= pick_next;
+    end
+  end
+
+  // Step through the reclaim, one flop a step. The ingress takes no first beat from the scan on, so
+  // by the read the drop credit only grows. The decide stage waits until the walker has returned
+  // every page, so that the waiting segment and those behind it see the whole pool.
+  assign reclaim_start = waiting & quiet & ~reclaim_busy & (stuck_cycles == 3'd7);
+  assign reclaim_found = group_any != '0;
+  assign reclaim_done  = (discard_valid == '0) & walker_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reclaim_busy    <= 1'b0;
+      reclaim_scan    <= 1'b0;
+      reclaim_pick    <= 1'b0;
+      reclaim_read    <= 1'b0;
+      reclaim_load    <= 1'b0;
+      island_load     <= '0;
+      reclaim_write   <= 1'b0;
+      context_reclaim <= 1'b0;
+      reclaim_return  <= 1'b0;
+      reclaim_adding  <= '0;
+    end else begin
+      reclaim_busy    <= reclaim_start |
+                         (reclaim_busy & ~(reclaim_pick & ~reclaim_found) & ~(reclaim_return & reclaim_done));
+      reclaim_scan    <= reclaim_start;
+      reclaim_pick    <= reclaim_scan;
+      reclaim_read    <= (reclaim_pick & reclaim_found) | (reclaim_read & ~drop_room);
+      reclaim_load    <= reclaim_read & drop_room;
+      island_load     <= {ISLANDS{reclaim_read & drop_room}};
+      reclaim_write   <= reclaim_load;
+      context_reclaim <= reclaim_load;
+      reclaim_return  <= reclaim_write | (reclaim_return & ~reclaim_done);
+      reclaim_adding  <= {2*ISLANDS{reclaim_load}};
+    end
+  end
+
+  // islands of the context read, less those that the waiting segment keeps
+  assign table_valid = read_word[ISLANDS][39:36];
+  assign take_valid  = (s3_header & (s3_ctx == reclaim_ctx)) ? (table_valid & s3_spare) : table_valid;
+
+  always_ff @(posedge clk) begin
+    if (reclaim_load) begin
+      reclaim_exp   <= read_word[ISLANDS][31:0];
+      reclaim_valid <= take_valid;
+      reclaim_keep  <= table_valid & ~take_valid;
+    end
+  end
+
+  // clear the islands in every copy of the context's state
+  always_comb begin
+    reclaim_mask = '0;
+    for (int i = 0; i < ISLANDS; i++) begin
+      reclaim_mask.island[i].valid = reclaim_valid[i];
+    end
+  end
+
+  assign reclaim_s1        = reclaim_write & s1_header & (s1_ctx == reclaim_ctx);
+  assign reclaim_s2        = reclaim_write & s2_header & (s2_ctx == reclaim_ctx);
+  assign reclaim_s3        = reclaim_write & s3_header & (s3_ctx == reclaim_ctx);
+  assign reclaim_record[0] = reclaim_write & (record[0].ctx == reclaim_ctx);
+  assign reclaim_record[1] = reclaim_write & (record[1].ctx == reclaim_ctx);
 
   // Checks start at the first reset, because the bench also runs from a random state.
   /* verilator lint_off PROCASSINIT */
