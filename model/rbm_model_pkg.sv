@@ -1,14 +1,16 @@
 // Parrotlet-RBM reference model
 package rbm_model_pkg;
 
-  // sizes
-  localparam int PAGES       = 512;
+  // sizes at five banks of 64 pages
+  localparam int NUM_BANKS   = 5;
+  localparam int PAGES       = NUM_BANKS * 64;
   localparam int PAGE_BYTES  = 256;
   localparam int BEAT_BYTES  = 64;
   localparam int CONTEXTS    = 128;
   localparam int ISLANDS     = 4;
   localparam int WINDOW      = 1 << 20;
   localparam int MAX_LEN     = 9216;
+  localparam int MAX_PAGES   = 36;
   localparam int FLOOR_RESET = 36;
 
   // Pages that the drain may free before their beats leave, counted only
@@ -53,6 +55,7 @@ package rbm_model_pkg;
     logic [7:0]  gen;
     int          beats;
     int          gap_pct;
+    int          delay;
     bit          measure;
   } segment_t;
 
@@ -200,6 +203,8 @@ package rbm_model_pkg;
     longint      now;
 
     int          group;
+    int          reclaims;
+    rbm_island   remaining_islands[$];
     int          next_delivery;
     outcome_e    last_outcome;
 
@@ -231,6 +236,7 @@ package rbm_model_pkg;
       ambiguous      = 0;
       now            = 0;
       group          = 0;
+      reclaims       = 0;
       next_delivery  = 0;
       last_outcome   = OUT_DUPLICATE;
     endfunction
@@ -384,6 +390,35 @@ package rbm_model_pkg;
       return 1'b0;
     endfunction
 
+    // Discard whole contexts' islands, lowest context first, until an
+    // in-order segment of n pages fits beside the islands. The waiting
+    // segment's own context gives up only the islands that it does not reach.
+    // The decide stage waits until the walker has returned these pages, so
+    // they are not counted as held afterwards.
+    function void reclaim_for(int ctx, int pages, int reached);
+      int victim;
+      while (island_pages() + pages > PAGES) begin
+        victim = -1;
+        for (int c = 0; c < CONTEXTS && victim < 0; c++)
+          foreach (islands[c][i])
+            if (c != ctx || i != reached)
+              victim = c;
+        if (victim < 0)
+          return;
+        remaining_islands.delete();
+        foreach (islands[victim][i])
+          if (victim == ctx && i == reached) begin
+            remaining_islands.push_back(islands[victim][i]);
+          end else begin
+            push_drop(victim, DROP_ISLAND, tag[victim], islands[victim][i].first, islands[victim][i].len);
+          end
+        islands[victim] = remaining_islands;
+        reclaims++;
+        if (victim == ctx)
+          reached = remaining_islands.size() > 0 ? 0 : -1;
+      end
+    endfunction
+
     // handle one segment at its first beat
     function outcome_e handle(segment_t seg, longint cycle);
       int          ctx;
@@ -412,6 +447,12 @@ package rbm_model_pkg;
         last_outcome = OUT_MALFORMED;
         return last_outcome;
       end
+
+      // An open that finds no pages waits like any in-order segment. A
+      // reclaim can then take its own context's islands, which are reported
+      // with reason 2, not 3.
+      if (seg.open)
+        reclaim_for(ctx, pages_for(seg.len), -1);
 
       // open discards the islands with the old tag
       if (seg.open) begin
@@ -488,6 +529,11 @@ package rbm_model_pkg;
 
       // in-order delivery, then the island that it reaches
       if (start == 0) begin
+        reclaim_for(ctx, pages, join_after);
+        join_after = -1;
+        foreach (islands[ctx][i])
+          if (offset_of(islands[ctx][i].first, expected[ctx]) == stop)
+            join_after = i;
         push_delivery(ctx, run, 1'b0, seg, cycle);
         expected[ctx] = expected[ctx] + kept;
         if (join_after >= 0) begin

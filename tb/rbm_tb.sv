@@ -22,7 +22,7 @@ module rbm_tb;
 
   // limits of the bench itself
   localparam int APB_TIMEOUT  = 200;
-  localparam int LATENCY_SPEC = 10;
+  localparam int LATENCY_SPEC = 8;
   localparam int LATENCY_MAX  = 12;
   localparam int ERROR_PRINTS = 40;
   localparam int WORKLOAD_CONTEXTS = 48;
@@ -115,6 +115,7 @@ module rbm_tb;
   bit          core_flushed;
   int          core_resets;
   bit          drive_garbage;
+  bit          trace;
 
   assign core_in_reset = core_sync[1];
   assign apb_in_reset  = apb_sync[1];
@@ -124,6 +125,7 @@ module rbm_tb;
   segment_t    seg_current;
   bit          seg_active;
   int          seg_beat;
+  int          seg_delay;
   int          seg_started;
   int          seg_finished;
   int          seg_abandoned;
@@ -142,6 +144,10 @@ module rbm_tb;
   longint      gap_first [int];
   longint      gap_last [int];
   int          sts_taken;
+  int          out_delay [int];
+  logic [63:0] drop_words [$];
+  logic [31:0] exp_seen [CONTEXTS];
+  logic [3:0]  exp_tag_seen [CONTEXTS];
   longint      last_in_cycle;
   longint      last_out_cycle;
   longint      last_status_cycle;
@@ -304,6 +310,9 @@ module rbm_tb;
       if (seg_beat == 0 && judge_core) begin
         seg_outcome     = model.handle(seg_current, cycle);
         seg_started++;
+        if (trace)
+          note($sformatf("first beat: ctx %0d seq 0x%08h len %0d, %s", seg_current.ctx, seg_current.seq,
+                         seg_current.len, seg_outcome.name()));
       end
       seg_beat++;
       if (seg_beat >= seg_current.beats) begin
@@ -323,10 +332,14 @@ module rbm_tb;
       seg_current = seg_queue.pop_front();
       seg_active  = 1'b1;
       seg_beat    = 0;
+      seg_delay   = seg_current.delay;
     end
 
     // drive the next beat or a bubble
     if (keep) begin
+    end else if (seg_active && seg_delay > 0) begin
+      seg_delay--;
+      drive_idle_segment();
     end else if (seg_active && !chance(seg_current.gap_pct)) begin
       build_beat(seg_current, seg_beat, data, user, last);
       seg_tvalid <= 1'b1;
@@ -366,6 +379,7 @@ module rbm_tb;
       end
       dma_current = model.deliveries.pop_front();
       dma_beat    = 0;
+      out_delay[dma_current.id] = int'(cycle - dma_current.start_cycle);
       gap_first[dma_current.id] = cycle;
       gap_max[dma_current.id]   = 0;
       gap_beats[dma_current.id] = 0;
@@ -427,6 +441,12 @@ module rbm_tb;
     sts_taken++;
     last_status_cycle = cycle;
     sts_kind[sts_data[1:0]]++;
+    if (sts_data[1:0] == KIND_DROP)
+      drop_words.push_back(sts_data);
+    if (sts_data[1:0] == KIND_EXPECTED) begin
+      exp_seen[sts_data[10:4]]     = sts_data[46:15];
+      exp_tag_seen[sts_data[10:4]] = sts_data[14:11];
+    end
     if (!model.take_status(sts_data, why))
       fail($sformatf("status word %s not expected: %s", status_text(sts_data), why));
   endfunction
@@ -437,6 +457,7 @@ module rbm_tb;
     dma_current = null;
     beats_out   = 0;
     gap_max.delete();
+    out_delay.delete();
     gap_beats.delete();
     gap_first.delete();
     gap_last.delete();
@@ -455,6 +476,9 @@ module rbm_tb;
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       note($sformatf("state: %0d segments queued, segment offered %0d, seg_tready %0d, last beat in at %0d",
                      seg_queue.size() + int'(seg_active), seg_tvalid, seg_tready, last_in_cycle));
+      if (seg_active)
+        note($sformatf("state: segment at the ingress is ctx %0d seq 0x%08h len %0d, %0d beats taken", seg_current.ctx,
+                       seg_current.seq, seg_current.len, seg_beat));
       note($sformatf("state: %0d deliveries and %0d status words due, last beat out at %0d, last status at %0d",
                      model.deliveries.size() + int'(dma_current != null), model.status_pending(),
                      last_out_cycle, last_status_cycle));
@@ -697,6 +721,7 @@ module rbm_tb;
       seg.gen     = gen;
       seg.beats   = beats_for(len);
       seg.gap_pct = 0;
+      seg.delay   = 0;
       seg.measure = 1'b0;
       return seg;
     endfunction
@@ -741,6 +766,9 @@ module rbm_tb;
           fail($sformatf("%s: not idle after %0d cycles (%0d segments queued, %0d deliveries and %0d status words due)",
                          label, limit, seg_queue.size() + int'(seg_active), model.deliveries.size()
                          + (dma_current != null), model.status_pending()));
+          if (seg_active)
+            note($sformatf("segment waiting at the ingress: ctx %0d seq 0x%08h len %0d, %0d beats taken, seg_tready %0d",
+                           seg_current.ctx, seg_current.seq, seg_current.len, seg_beat, seg_tready));
           if (model.deliveries.size() > 0)
             note($sformatf("first delivery due: ctx %0d seq 0x%08h len %0d", model.deliveries[0].ctx,
                            model.deliveries[0].first, model.deliveries[0].len));
@@ -1125,7 +1153,742 @@ module rbm_tb;
       id = model.next_delivery;
       send_expect(make_segment(ctx, base, piece_len, 1'b0, 4'd0, 8'd7), OUT_DELIVERED, label);
       wait_idle(4000, label);
+      if (gap_first.exists(id + 1) && gap_last.exists(id))
+        note($sformatf("%s: island starts %0d cycles after the in-order segment's last beat", label,
+                       gap_first[id + 1] - gap_last[id]));
       check_gaps(id + 1, beats_for(pieces * piece_len), max_gap, label);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Cases from the protocol models and the reviews
+    // ---------------------------------------------------------------------
+
+    // one-beat segment at seq 0 that opens its context with tag 1
+    function segment_t opener(int ctx, int delay = 0);
+      segment_t seg;
+      seg       = make_segment(ctx, 32'd0, 64, 1'b1, 4'd1, 8'(ctx));
+      seg.delay = delay;
+      return seg;
+    endfunction
+
+    function segment_t delayed(segment_t seg, int delay);
+      segment_t result;
+      result       = seg;
+      result.delay = delay;
+      return result;
+    endfunction
+
+    // let the discard walker return what the model still counts as held
+    task wait_discards_back();
+      while (model.recent_discards() > 0)
+        @(posedge clk);
+    endtask
+
+    task stall_host_dma();
+      dma_ready_pct    = 0;
+      model.hold_drain = 1'b1;
+      wait_cycles(4);
+    endtask
+
+    task release_host_dma();
+      model.hold_drain = 1'b0;
+      dma_ready_pct    = 100;
+    endtask
+
+    // Fill the drain's job queue with one-beat open segments while host DMA
+    // is stalled. Segments that the queue has no room for wait at the
+    // ingress, and the stimulus queues up behind them.
+    task fill_job_queue(input int jobs, input int ctx_base);
+      int started;
+      int waited;
+      stall_host_dma();
+      started = seg_started;
+      for (int i = 0; i < jobs; i++)
+        send(opener(ctx_base + i));
+      waited = 0;
+      while (seg_started < started + jobs && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(20);
+    endtask
+
+    // send back-to-back segments, release host DMA some cycles after the
+    // first of them is taken, and wait for every delivery
+    task stimulus_then_release(input segment_t stimulus[$], input int release_after, input string label);
+      int started;
+      int waited;
+      started = seg_started;
+      foreach (stimulus[i])
+        send(stimulus[i]);
+      waited = 0;
+      while (seg_started == started && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(release_after);
+      release_host_dma();
+      wait_idle(6000, label);
+    endtask
+
+    // One- and two-beat segments of three contexts a few cycles apart, with
+    // host DMA and status stalling at random, so that segments of one
+    // context meet every bypass entry while the decide stage holds
+    task short_segments_few_contexts();
+      segment_t seg;
+      note("case: short segments of three contexts with random stalls");
+      wait_idle(4000, "short segments");
+      gen_gap_pct   = 0;
+      gen_max_len   = 128;
+      dma_ready_pct = 40;
+      sts_ready_pct = 50;
+      for (int i = 0; i < 600; i++) begin
+        while (seg_queue.size() >= 2)
+          @(posedge clk);
+        seg       = random_segment(50, 3);
+        seg.len   = seg.len > 128 ? 128 : seg.len;
+        seg.beats = beats_for(seg.len);
+        seg.delay = urange(0, 3);
+        send(seg);
+      end
+      dma_ready_pct = 100;
+      sts_ready_pct = 100;
+      wait_idle(8000, "short segments");
+    endtask
+
+    // In-order jobs queued behind a host DMA stall are read from the banks
+    // and must all arrive. No rate is set for them, so the idle cycles
+    // inside a delivery are only reported.
+    task inorder_after_stall();
+      int first_id;
+      int ctx;
+      int len;
+      int worst;
+      note("case: in-order jobs queued behind a stall");
+      for (int c = 30; c < 34; c++)
+        open_context(c, urand(), 4'(c));
+      wait_idle(4000, "in-order behind a stall");
+      for (int round = 0; round < 2; round++) begin
+        stall_host_dma();
+        first_id = model.next_delivery;
+        for (int i = 0; i < 16; i++) begin
+          ctx = 30 + i % 4;
+          len = round == 0 ? 64 * urange(1, 23) : urange(1, 1500);
+          send(make_segment(ctx, gen_next[ctx], len, 1'b0, 4'd0, 8'(i)));
+          gen_next[ctx] += len;
+        end
+        wait_sent();
+        wait_cycles(100);
+        release_host_dma();
+        wait_idle(4000, "in-order behind a stall");
+        worst = 0;
+        for (int id = first_id; id < model.next_delivery; id++) begin
+          if (!gap_max.exists(id))
+            fail($sformatf("in-order behind a stall: delivery %0d was not seen", id));
+          else if (gap_max[id] > worst)
+            worst = gap_max[id];
+        end
+        note($sformatf("in-order behind a stall: at most %0d cycles between beats, %s lengths", worst,
+                       round == 0 ? "whole-beat" : "random"));
+      end
+    endtask
+
+    // tests/cases/model_bypass_depth.txt: a segment that needs the oldest
+    // of the three bypass entries, with its context's second segment at
+    // cycles 2, 3 and 4
+    task case_bypass_depth();
+      int order [3][5] = '{'{5, 6, 5, 7, 6}, '{5, 6, 7, 5, 6}, '{5, 6, 7, 6, 5}};
+      segment_t stimulus[$];
+      bit       seen [int];
+      note("case: bypass depth (model_bypass_depth)");
+      for (int v = 0; v < 3; v++) begin
+        wait_idle(4000, "bypass depth");
+        stimulus.delete();
+        seen.delete();
+        foreach (order[v][i]) begin
+          if (!seen.exists(order[v][i]))
+            stimulus.push_back(opener(order[v][i]));
+          else
+            stimulus.push_back(make_segment(order[v][i], 32'd64, 64, 1'b0, 4'd0, 8'(i)));
+          seen[order[v][i]] = 1'b1;
+        end
+        foreach (stimulus[i])
+          send(stimulus[i]);
+        wait_idle(4000, $sformatf("bypass depth, second ctx 5 segment at cycle %0d", v + 2));
+        if (model.expected[5] != 128)
+          fail("bypass depth: model does not deliver both ctx 5 segments");
+      end
+    endtask
+
+    // tests/cases/model_bypass_hold.txt: decide holds for job room while a
+    // segment of the same context waits in compare
+    // segment of the same context waits in compare, with one, two or three
+    // segments of other contexts between the two, and the same again behind
+    // a segment of another context that holds at decide
+    task case_bypass_hold();
+      segment_t stimulus[$];
+      note("case: bypass history while decide holds (model_bypass_hold)");
+      for (int between = 1; between <= 6; between++)
+        for (int jobs = 27; jobs <= 31; jobs++) begin
+          wait_idle(4000, "bypass hold");
+          fill_job_queue(jobs, 40);
+          stimulus.delete();
+          if (between > 3)
+            stimulus.push_back(opener(9));
+          stimulus.push_back(opener(1));
+          for (int c = 2; c < 2 + (between - 1) % 3 + 1; c++)
+            stimulus.push_back(opener(c));
+          stimulus.push_back(make_segment(1, 32'd64, 64, 1'b0, 4'd0, 8'd2));
+          stimulus_then_release(stimulus, 12, $sformatf("bypass hold, %0d between, %0d jobs ahead", between, jobs));
+          if (model.expected[1] != 128 || model.islands[1].size() != 0)
+            fail("bypass hold: model does not deliver both ctx 1 segments");
+        end
+      check_counters("bypass hold");
+    endtask
+
+    // tests/cases/model_hold_table_read.txt: segments of four contexts in
+    // lookup and table while decide holds
+    task case_hold_table_read();
+      segment_t stimulus[$];
+      int       opened;
+      note("case: table read while the pipeline holds (model_hold_table_read)");
+      for (int jobs = 28; jobs <= 32; jobs++) begin
+        wait_idle(4000, "hold table read");
+        send_expect(opener(3), OUT_DELIVERED, "hold table read: open ctx 3");
+        fill_job_queue(jobs, 40);
+        opened = model.islands_opened;
+        stimulus.delete();
+        stimulus.push_back(opener(1));
+        stimulus.push_back(opener(2));
+        stimulus.push_back(make_segment(3, 32'd128, 64, 1'b0, 4'd0, 8'd3));
+        stimulus.push_back(opener(4));
+        stimulus_then_release(stimulus, 15, $sformatf("hold table read, %0d jobs ahead", jobs));
+        if (model.islands_opened != opened + 1 || model.islands[3].size() != 1)
+          fail("hold table read: model does not open one island of ctx 3");
+        send_expect(make_segment(3, 32'd64, 64, 1'b0, 4'd0, 8'd4), OUT_DELIVERED, "hold table read: hole of ctx 3");
+      end
+      check_counters("hold table read");
+    endtask
+
+    // tests/cases/model_room_write_stage.txt: two decides in a row against
+    // one job room, then against one discard room
+    task case_room_write_stage();
+      segment_t stimulus[$];
+      note("case: job room in consecutive decides (model_room_write_stage)");
+      for (int jobs = 27; jobs <= 31; jobs++) begin
+        wait_idle(4000, "room write stage");
+        send_expect(opener(1), OUT_DELIVERED, "room: open ctx 1");
+        send_expect(make_segment(1, 32'd128, 64, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "room: island of ctx 1");
+        fill_job_queue(jobs, 40);
+        stimulus.delete();
+        stimulus.push_back(make_segment(1, 32'd64, 64, 1'b0, 4'd0, 8'd2));
+        stimulus.push_back(opener(2));
+        stimulus_then_release(stimulus, 20, $sformatf("room write stage, %0d jobs ahead", jobs));
+      end
+
+      // four contexts with four islands of eight pages, reopened back to back
+      note("case: discard room in consecutive decides");
+      for (int c = 11; c < 15; c++) begin
+        send_expect(opener(c), OUT_DELIVERED, "discard room: open");
+        for (int i = 1; i <= 4; i++)
+          send_expect(make_segment(c, 32'(i * 4096), 2048, 1'b0, 4'd0, 8'(i)), OUT_NEW_ISLAND, "discard room: island");
+      end
+      wait_idle(4000, "discard room: islands");
+      stimulus.delete();
+      for (int c = 11; c < 15; c++)
+        stimulus.push_back(make_segment(c, 32'h8000_0000, 64, 1'b1, 4'd2, 8'd9));
+      foreach (stimulus[i])
+        send(stimulus[i]);
+      wait_idle(6000, "discard room");
+      check_free_pages("discard room");
+      check_counters("room write stage");
+    endtask
+
+    // tests/cases/model_relink_last_beat.txt: a join at the end of an island
+    // in the cycles right after the island's last beat
+    task case_relink_last_beat();
+      int beats [3] = '{5, 9, 23};
+      int id;
+      note("case: join right after an island's last beat (model_relink_last_beat)");
+      foreach (beats[b])
+        for (int delay = 0; delay < 3; delay++) begin
+          wait_idle(4000, "relink");
+          open_context(8, 32'd0, 4'd5);
+          send(make_segment(8, 32'd640, beats[b] * 64, 1'b0, 4'd0, 8'd1));
+          send(delayed(make_segment(8, 32'(640 + beats[b] * 64), 64, 1'b0, 4'd0, 8'd2), delay));
+          send(delayed(make_segment(8, 32'd0, 640, 1'b0, 4'd0, 8'd3), 4));
+          wait_sent();
+          id = model.next_delivery - 1;
+          wait_idle(4000, $sformatf("relink, %0d-beat island, join %0d cycles after", beats[b], delay));
+          if (!gap_beats.exists(id) || gap_beats[id] != beats[b] + 1)
+            fail($sformatf("relink: island of %0d beats plus one left as %0d beats", beats[b],
+                           gap_beats.exists(id) ? gap_beats[id] : 0));
+        end
+      check_free_pages("relink");
+    endtask
+
+    // tests/cases/model_reopen_tag.txt: reopen while the old connection's
+    // bytes wait in the drain behind host DMA
+    task case_reopen_tag();
+      note("case: reopen while the old connection waits (model_reopen_tag)");
+      wait_idle(4000, "reopen tag");
+      stall_host_dma();
+      send_expect(make_segment(5, 32'd1000, 64, 1'b1, 4'd3, 8'd1), OUT_DELIVERED, "reopen tag: open, tag 3");
+      send_expect(make_segment(5, 32'd1064, 64, 1'b0, 4'd0, 8'd2), OUT_DELIVERED, "reopen tag: in order");
+      send_expect(make_segment(5, 32'd1256, 64, 1'b0, 4'd0, 8'd3), OUT_NEW_ISLAND, "reopen tag: island of tag 3");
+      send_expect(make_segment(5, 32'd5000, 128, 1'b1, 4'd4, 8'd4), OUT_DELIVERED, "reopen tag: open, tag 4");
+      wait_cycles(20);
+      release_host_dma();
+      wait_idle(4000, "reopen tag");
+      if (exp_seen[5] != 5128 || exp_tag_seen[5] != 4'd4)
+        fail($sformatf("reopen tag: last expected-sequence report of ctx 5 is 0x%08h tag %0d, expected 5128 tag 4",
+                       exp_seen[5], exp_tag_seen[5]));
+    endtask
+
+    // Context X delivers several pages that wait behind host DMA, keeps an
+    // island, and is reopened for connection Y, which delivers at once.
+    task case_reopen_backpressure();
+      logic [31:0] x_base;
+      logic [31:0] y_base;
+      note("case: reopen for another connection under host DMA back-pressure");
+      wait_idle(4000, "reopen under back-pressure");
+      x_base = urand();
+      y_base = urand();
+      stall_host_dma();
+      send_expect(make_segment(45, x_base, 3000, 1'b1, 4'd2, 8'd1), OUT_DELIVERED, "X: open, tag 2");
+      send_expect(make_segment(45, x_base + 3000, 2000, 1'b0, 4'd0, 8'd2), OUT_DELIVERED, "X: in order");
+      send_expect(make_segment(45, x_base + 6000, 500, 1'b0, 4'd0, 8'd3), OUT_NEW_ISLAND, "X: island");
+      send(make_segment(45, y_base, 2500, 1'b1, 4'd9, 8'd4));
+      send(make_segment(45, y_base + 2500, 700, 1'b0, 4'd0, 8'd5));
+      wait_sent();
+      wait_cycles(50);
+      release_host_dma();
+      wait_idle(4000, "reopen under back-pressure");
+      if (exp_seen[45] != y_base + 3200 || exp_tag_seen[45] != 4'd9)
+        fail($sformatf("reopen under back-pressure: last report of ctx 45 is 0x%08h tag %0d, expected 0x%08h tag 9",
+                       exp_seen[45], exp_tag_seen[45], y_base + 3200));
+    endtask
+
+    // Expected-sequence reports of 24 contexts with sts_ready low. The queue
+    // holds 16 contexts, so the ingress must hold the rest, and every
+    // context's newest exp must arrive once sts_ready rises.
+    task case_coalescing_queue();
+      int started;
+      int taken;
+      note("case: expected-sequence queue filled");
+      for (int c = 64; c < 88; c++)
+        open_context(c, urand(), c % 16);
+      wait_idle(4000, "report queue");
+      sts_ready_pct = 0;
+      wait_cycles(4);
+      started = seg_started;
+      for (int round = 0; round < 3; round++)
+        for (int c = 64; c < 88; c++) begin
+          send(make_segment(c, gen_next[c], 128, 1'b0, 4'd0, 8'(round)));
+          gen_next[c] += 128;
+        end
+      wait_cycles(2000);
+      taken = seg_started - started;
+      note($sformatf("report queue: %0d of 72 segments taken with 24 contexts advancing, seg_tready %0d", taken,
+                     seg_tready));
+      if (taken >= 72 || seg_tready !== 1'b0)
+        fail("report queue: the ingress did not hold with 16 contexts' reports waiting");
+      if (taken < 16)
+        fail($sformatf("report queue: only %0d segments taken before the queue was full", taken));
+      sts_ready_pct = 100;
+      wait_idle(6000, "report queue released");
+      for (int c = 64; c < 88; c++)
+        if (exp_seen[c] != model.expected[c])
+          fail($sformatf("report queue: last report of ctx %0d is 0x%08h, expected 0x%08h", c, exp_seen[c],
+                         model.expected[c]));
+    endtask
+
+    // In-order data of one context with host DMA stalled until the pool is
+    // short, leaving about `free` pages.
+    task fill_pool_in_order(input int ctx, input int free);
+      int pages;
+      pages = PAGES - free - model.used_high();
+      while (pages > 0) begin
+        send(make_segment(ctx, model.expected[ctx], pages >= MAX_PAGES ? MAX_LEN : pages * 256, 1'b0, 4'd0, 8'd7));
+        wait_sent();
+        pages = PAGES - free - model.used_high();
+      end
+      wait_cycles(100);
+    endtask
+
+    // tests/cases/model_drop_entries.txt, and the same with three segments
+    // in flight: each out-of-order segment under pressure drops itself and
+    // the highest island of its context while sts_ready is low.
+    task case_drop_entries(input int waiting, input int segments);
+      int kind_two;
+      int drops;
+      note($sformatf("case: %0d segments each giving two drop reports behind %0d waiting drops (model_drop_entries)",
+                     segments, waiting));
+      set_floor(FLOOR_RESET);
+      wait_idle(4000, "drop entries");
+      wait_discards_back();
+      kind_two = sts_kind[2];
+      drops    = model.drop_count;
+      sts_ready_pct = 0;
+      stall_host_dma();
+      for (int c = 3; c < 3 + segments; c++)
+        send_expect(make_segment(c, 32'd0, 64, 1'b1, 4'd1, 8'd0), OUT_DELIVERED, "drop entries: open");
+      for (int i = 0; i < waiting; i++)
+        send(make_segment(120, urand(), 64, 1'b0, 4'd0, 8'd0));
+      wait_sent();
+      for (int c = 3; c < 3 + segments; c++)
+        send_expect(make_segment(c, 32'd4096, 64, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "drop entries: island");
+      send_expect(opener(2), OUT_DELIVERED, "drop entries: open ctx 2");
+      fill_pool_in_order(2, 20);
+      check_free_range(PAGES - model.used_high(), PAGES - model.used_low(), "drop entries");
+      for (int c = 3; c < 3 + segments; c++)
+        send(make_segment(c, 32'd1024, 64, 1'b0, 4'd0, 8'd2));
+      wait_cycles(200);
+      for (int c = 3; c < 3 + segments; c++)
+        if (model.islands[c].size() != 0)
+          fail("drop entries: the model keeps an island that pressure should discard");
+      sts_ready_pct = 100;
+      release_host_dma();
+      wait_idle(8000, "drop entries released");
+      note($sformatf("drop entries: %0d drop reports for %0d drops", sts_kind[2] - kind_two, model.drop_count - drops));
+      if (sts_kind[2] - kind_two != model.drop_count - drops || model.drop_count - drops != waiting + 2 * segments)
+        fail("drop entries: drop reports lost");
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, "drop entries: DROPS");
+    endtask
+
+    // ctx 1 builds one island that holds all but 20 pages under FLOOR 2
+    task island_holds_pool();
+      set_floor(2);
+      wait_idle(4000, "island holds the pool");
+      wait_discards_back();
+      send_expect(make_segment(1, 32'd0, 64, 1'b1, 4'd1, 8'd0), OUT_DELIVERED, "island holds the pool: open ctx 1");
+      for (int i = 0; i < (PAGES - 20) / 2; i++)
+        send(make_segment(1, 32'(320 + i * 512), 512, 1'b0, 4'd0, 8'(i)));
+      wait_sent();
+      wait_idle(4000, "island holds the pool");
+      check_free_range(20, 20, "island holds the pool");
+      set_floor(FLOOR_RESET);
+    endtask
+
+    // tests/cases/model_floor_raise.txt: an in-order segment that needs the
+    // pages of another context's island, taken before FLOOR was raised
+    task case_floor_raise();
+      int id;
+      note("case: FLOOR raised after an island took the pool (model_floor_raise)");
+      island_holds_pool();
+      id = model.next_delivery;
+      send(make_segment(0, 32'd0, MAX_LEN, 1'b1, 4'd2, 8'd1));
+      send(make_segment(1, 32'd64, 256, 1'b0, 4'd0, 8'd2));
+      wait_sent();
+      if (model.reclaims == 0 || model.islands[1].size() != 0)
+        fail("FLOOR raise: the model does not reclaim the island of ctx 1");
+      wait_idle(2000, "FLOOR raise: reclaim");
+      if (out_delay.exists(id))
+        note($sformatf("FLOOR raise: the waiting segment left %0d cycles after its first beat", out_delay[id]));
+      check_free_pages("FLOOR raise");
+    endtask
+
+    // Reclaim from the waiting segment's own context: ctx 0 holds the pool
+    // with a far island, and the island that the waiting segment reaches
+    // must survive the reclaim and leave behind it.
+    task case_reclaim_own_context(input int follow_delay);
+      note($sformatf("case: reclaim of the waiting segment's own context, next segment %0d cycles behind",
+                     follow_delay));
+      set_floor(2);
+      wait_idle(4000, "own reclaim");
+      wait_discards_back();
+      open_context(0, 32'd0, 4'd6);
+      send_expect(make_segment(0, 32'(MAX_LEN), 300, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "own reclaim: reached island");
+      for (int i = 0; i < (PAGES - 22) / 2; i++)
+        send(make_segment(0, 32'(65536 + i * 512), 512, 1'b0, 4'd0, 8'(i)));
+      wait_sent();
+      wait_idle(4000, "own reclaim: far island");
+      set_floor(FLOOR_RESET);
+      send(make_segment(0, 32'd0, MAX_LEN, 1'b0, 4'd0, 8'd2));
+      send(delayed(make_segment(0, 32'(MAX_LEN + 300), 64, 1'b0, 4'd0, 8'd3), follow_delay));
+      send(make_segment(0, 32'(MAX_LEN + 500), 64, 1'b0, 4'd0, 8'd4));
+      wait_sent();
+      if (model.islands[0].size() != 1 || model.expected[0] != MAX_LEN + 364)
+        fail("own reclaim: the model does not keep and deliver the reached island");
+      wait_idle(4000, "own reclaim");
+      close_islands("own reclaim");
+      wait_idle(4000, "own reclaim: closed");
+      check_free_pages("own reclaim");
+    endtask
+
+    // out-of-order bytes of one context from an offset, in pieces of at
+    // most MAX_LEN, taken under any FLOOR that leaves room
+    task island_pieces(input int ctx, input int offset, input int bytes, input string label);
+      int done;
+      int piece;
+      done = 0;
+      while (done < bytes) begin
+        piece = bytes - done > MAX_LEN ? MAX_LEN : bytes - done;
+        send(make_segment(ctx, model.expected[ctx] + offset + done, piece, 1'b0, 4'd0, 8'd5));
+        wait_sent();
+        done += piece;
+      end
+      wait_idle(4000, label);
+    endtask
+
+    // check the contexts and reasons of the drop reports since a mark
+    task drops_in_order(input int mark, input int contexts[$], input logic [1:0] reasons[$], input string label);
+      if (drop_words.size() - mark != contexts.size()) begin
+        fail($sformatf("%s: %0d drop reports, expected %0d", label, drop_words.size() - mark, contexts.size()));
+        return;
+      end
+      foreach (contexts[i])
+        if (drop_words[mark + i][10:4] != contexts[i] || drop_words[mark + i][3:2] != reasons[i])
+          fail($sformatf("%s: drop report %0d is %s, expected ctx %0d reason %0d", label, i,
+                         status_text(drop_words[mark + i]), contexts[i], reasons[i]));
+    endtask
+
+    // tests/cases/stuck_in_order.txt: islands of three contexts hold the
+    // pool, and an in-order segment of ctx 2 that reaches one of its own
+    // islands makes the block reclaim context by context
+    task case_stuck_in_order();
+      logic [31:0] e2;
+      int          mark;
+      note("case: in-order segment stuck behind islands (stuck_in_order)");
+      wait_idle(4000, "stuck in order");
+      wait_discards_back();
+      set_floor(0);
+      open_context(2, urand(), 4'd2);
+      open_context(5, urand(), 4'd5);
+      open_context(9, urand(), 4'd9);
+      e2 = model.expected[2];
+      wait_idle(4000, "stuck in order: opened");
+      island_pieces(2, MAX_LEN, MAX_LEN, "stuck in order: ctx 2 near island");
+      island_pieces(2, 100000, 2048, "stuck in order: ctx 2 far island");
+      island_pieces(5, 5000, 2048, "stuck in order: ctx 5 island");
+      island_pieces(9, 1000, (PAGES - 64) * 256, "stuck in order: ctx 9 island");
+      check_free_range(12, 12, "stuck in order");
+      set_floor(FLOOR_RESET);
+      mark = drop_words.size();
+      send(make_segment(2, e2, MAX_LEN, 1'b0, 4'd0, 8'd6));
+      wait_idle(4000, "stuck in order");
+      drops_in_order(mark, '{2, 5, 9}, '{DROP_ISLAND, DROP_ISLAND, DROP_ISLAND}, "stuck in order");
+      if (exp_seen[2] != e2 + 2 * MAX_LEN)
+        fail($sformatf("stuck in order: last report of ctx 2 is 0x%08h, expected 0x%08h", exp_seen[2],
+                       e2 + 2 * MAX_LEN));
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, "stuck in order: DROPS");
+      check_free_pages("stuck in order");
+    endtask
+
+    // stuck_in_order.txt, follow-on a: segments behind the waiting one. The
+    // variants give W three beats, send U before T, and put one or two
+    // duplicates between L and W.
+    task case_stuck_behind(input int variant);
+      int          mark;
+      int          w_len;
+      int          duplicates;
+      logic [31:0] end9;
+      logic [31:0] end10;
+      segment_t    t_seg;
+      segment_t    u_seg;
+      w_len      = variant == 1 ? 192 : 64;
+      duplicates = variant >= 3 ? variant - 2 : 0;
+      note($sformatf("case: segments behind a waiting one, variant %0d (stuck_in_order a)", variant));
+      wait_idle(4000, "stuck behind");
+      wait_discards_back();
+      set_floor(0);
+      open_context(9, urand(), 4'd9);
+      open_context(10, urand(), 4'd10);
+      open_context(40, urand(), 4'd4);
+      island_pieces(10, 1000, PAGES / 2 * 256, "stuck behind: ctx 10 island");
+      island_pieces(9, 1000, (PAGES - PAGES / 2 - 1) * 256, "stuck behind: ctx 9 island");
+      check_free_range(1, 1, "stuck behind");
+      set_floor(FLOOR_RESET);
+      end9  = model.expected[9] + 1000 + (PAGES - PAGES / 2 - 1) * 256;
+      end10 = model.expected[10] + 1000 + PAGES / 2 * 256;
+      mark  = drop_words.size();
+      set_floor(0);
+      send(make_segment(9, end9, 64, 1'b0, 4'd0, 8'd7));
+      for (int d = 0; d < duplicates; d++)
+        send(make_segment(2, model.expected[2] - 1000, 64, 1'b0, 4'd0, 8'd7));
+      send(make_segment(40, gen_next[40], w_len, 1'b0, 4'd0, 8'd7));
+      gen_next[40] += w_len;
+      t_seg = make_segment(9, end9 + 64, 64, 1'b0, 4'd0, 8'd8);
+      u_seg = make_segment(10, end10, 64, 1'b0, 4'd0, 8'd8);
+      if (variant == 2) begin
+        send(u_seg);
+        send(t_seg);
+      end else begin
+        send(t_seg);
+        send(u_seg);
+      end
+      wait_idle(4000, "stuck behind");
+      drops_in_order(mark, '{9}, '{DROP_ISLAND}, "stuck behind");
+      if (model.islands[9].size() != 1 || model.islands[10].size() != 1)
+        fail("stuck behind: the model does not keep T as a new island and U in ctx 10's island");
+      set_floor(FLOOR_RESET);
+      close_islands("stuck behind");
+      wait_idle(6000, "stuck behind: closed");
+      check_free_pages("stuck behind");
+    endtask
+
+    // stuck_in_order.txt, follow-on b: the reclaim goes ahead with sts_ready
+    // low and two drops already waiting. The pool is filled to the last
+    // page, since with one page left the first in-order segment would take
+    // it and its successors would wait only for the drain.
+    task case_stuck_status_stalled();
+      int          mark;
+      logic [31:0] data;
+      bit          slverr;
+      note("case: reclaim with sts_ready low (stuck_in_order b)");
+      wait_idle(4000, "stuck, status stalled");
+      wait_discards_back();
+      set_floor(0);
+      open_context(9, urand(), 4'd9);
+      open_context(10, urand(), 4'd10);
+      for (int c = 40; c < 46; c++)
+        open_context(c, urand(), 4'(c));
+      island_pieces(10, 1000, PAGES / 2 * 256, "stuck, status stalled: ctx 10 island");
+      island_pieces(9, 1000, (PAGES - PAGES / 2) * 256, "stuck, status stalled: ctx 9 island");
+      check_free_range(0, 0, "stuck, status stalled");
+      set_floor(FLOOR_RESET);
+      mark          = drop_words.size();
+      sts_ready_pct = 0;
+      wait_cycles(4);
+      send(make_segment(122, urand(), 64, 1'b0, 4'd0, 8'd0));
+      send(make_segment(122, urand(), 64, 1'b0, 4'd0, 8'd0));
+      for (int c = 40; c < 46; c++) begin
+        send(make_segment(c, gen_next[c], 64, 1'b0, 4'd0, 8'd9));
+        gen_next[c] += 64;
+      end
+      wait_cycles(600);
+      apb_read(REG_DROPS, data, slverr);
+      if (slverr || data != model.drop_count)
+        fail($sformatf("stuck, status stalled: DROPS %0d before sts_ready rises, expected %0d", data, model.drop_count));
+      sts_ready_pct = 100;
+      wait_idle(4000, "stuck, status stalled");
+      drops_in_order(mark, '{122, 122, 9}, '{DROP_INVALID, DROP_INVALID, DROP_ISLAND}, "stuck, status stalled");
+      close_islands("stuck, status stalled");
+      wait_idle(6000, "stuck, status stalled: closed");
+      check_free_pages("stuck, status stalled");
+    endtask
+
+    // stuck_in_order.txt, follow-on c: an open that waits for the pages of
+    // its own context's islands
+    task case_stuck_open();
+      int mark;
+      note("case: open waiting for its own islands (stuck_in_order c)");
+      wait_idle(4000, "stuck open");
+      wait_discards_back();
+      set_floor(0);
+      open_context(11, urand(), 4'd3);
+      island_pieces(11, 1000, PAGES / 2 * 256, "stuck open: first island");
+      island_pieces(11, 200000, (PAGES - PAGES / 2) * 256, "stuck open: second island");
+      check_free_range(0, 0, "stuck open");
+      set_floor(FLOOR_RESET);
+      mark = drop_words.size();
+      send(make_segment(11, urand(), 64, 1'b1, 4'd7, 8'd1));
+      wait_idle(4000, "stuck open");
+      drops_in_order(mark, '{11, 11}, '{DROP_ISLAND, DROP_ISLAND}, "stuck open");
+      foreach (drop_words[i])
+        if (i >= mark && drop_words[i][14:11] != 4'd3)
+          fail($sformatf("stuck open: %s does not carry the old tag 3", status_text(drop_words[i])));
+      check_free_pages("stuck open");
+    endtask
+
+    // tests/cases/model_rescue_drop_entry.txt: the same reclaim while two
+    // drops wait with sts_ready low
+    task case_rescue_drop_entry();
+      int kind_two;
+      int drops;
+      note("case: reclaim with the drop queue held (model_rescue_drop_entry)");
+      island_holds_pool();
+      kind_two      = sts_kind[2];
+      drops         = model.drop_count;
+      sts_ready_pct = 0;
+      wait_cycles(4);
+      send(make_segment(121, urand(), 64, 1'b0, 4'd0, 8'd0));
+      send(make_segment(121, urand(), 64, 1'b0, 4'd0, 8'd0));
+      send(make_segment(0, 32'd0, MAX_LEN, 1'b1, 4'd2, 8'd1));
+      for (int c = 2; c < 7; c++)
+        send(opener(c));
+      wait_cycles(500);
+      sts_ready_pct = 100;
+      wait_idle(4000, "reclaim with the drop queue held");
+      if (sts_kind[2] - kind_two != model.drop_count - drops || model.drop_count - drops != 3)
+        fail($sformatf("reclaim with the drop queue held: %0d drop reports, %0d expected", sts_kind[2] - kind_two,
+                       model.drop_count - drops));
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, "reclaim with the drop queue held: DROPS");
+      check_free_pages("reclaim with the drop queue held");
+    endtask
+
+    // tests/cases/model_offers_one_bank.txt, as far as the bench can go.
+    // The bench cannot see or steer the free maps, so it leaves four free
+    // pages after islands of one and of three pages and checks that two-page
+    // segments, in order and out of order, are still taken at once.
+    task case_offers_one_bank();
+      int sizes [2] = '{256, 768};
+      int id;
+      int pages;
+      note("case: two-page segments with four pages free (model_offers_one_bank)");
+      foreach (sizes[v]) begin
+        wait_idle(4000, "four pages free");
+        wait_discards_back();
+        set_floor(2);
+        for (int c = 1; c < 8; c++)
+          send_expect(opener(c), OUT_DELIVERED, "four pages free: open");
+        wait_idle(4000, "four pages free: opened");
+        pages = 0;
+        for (int i = 0; pages < PAGES - 4; i++)
+          for (int c = 1; c < 8 && pages < PAGES - 4; c++) begin
+            int len;
+            len = (PAGES - 4 - pages) * 256 < sizes[v] ? (PAGES - 4 - pages) * 256 : sizes[v];
+            send(make_segment(c, 32'((c == 1 ? 1024 : 128) + i * sizes[v]), len, 1'b0, 4'd0, 8'd1));
+            pages += pages_for(len);
+          end
+        wait_idle(4000, "four pages free: islands");
+        check_free_range(4, 4, "four pages free");
+        id = model.next_delivery;
+        send_expect(make_segment(1, 32'd64, 320, 1'b0, 4'd0, 8'd2), OUT_DELIVERED, "four pages free: in order");
+        wait_idle(4000, "four pages free: in order");
+        send_expect(make_segment(9, 32'd0, 64, 1'b1, 4'd3, 8'd3), OUT_DELIVERED, "four pages free: open ctx 9");
+        wait_idle(4000, "four pages free: open ctx 9");
+        send_expect(make_segment(9, 32'd1000, 320, 1'b0, 4'd0, 8'd4), OUT_NEW_ISLAND, "four pages free: out of order");
+        send_expect(make_segment(9, 32'd64, 64, 1'b0, 4'd0, 8'd5), OUT_DELIVERED, "four pages free: after it");
+        wait_idle(4000, "four pages free: delivered");
+        for (int d = id; d < id + 3; d++)
+          if (out_delay.exists(d))
+            note($sformatf("four pages free: delivery %0d left %0d cycles after its first beat", d, out_delay[d]));
+        for (int d = id; d < id + 3; d++)
+          if (!out_delay.exists(d) || out_delay[d] > 30)
+            fail($sformatf("four pages free: delivery %0d left %0d cycles after its first beat, limit 30", d,
+                           out_delay.exists(d) ? out_delay[d] : -1));
+        set_floor(FLOOR_RESET);
+        close_islands("four pages free");
+        wait_idle(8000, "four pages free: closed");
+        check_free_pages("four pages free");
+      end
+    endtask
+
+    // Islands of one-beat pages in two contexts released by back-to-back
+    // in-order segments, so the second island job arrives while the walker
+    // still follows the first one's links.
+    task islands_back_to_back();
+      logic [31:0] base [2];
+      note("case: two islands of one-beat pages released back to back");
+      for (int round = 0; round < 3; round++) begin
+        for (int k = 0; k < 2; k++) begin
+          base[k] = urand();
+          open_context(20 + k, base[k], 4'(k));
+          for (int i = 1; i <= 6 + 2 * round; i++)
+            send_expect(make_segment(20 + k, base[k] + i * 64, 64, 1'b0, 4'd0, 8'd3),
+                        i == 1 ? OUT_NEW_ISLAND : OUT_JOINED, "islands back to back");
+        end
+        wait_idle(4000, "islands back to back: built");
+        if (round == 2)
+          stall_host_dma();
+        send(make_segment(20, base[0], 64, 1'b0, 4'd0, 8'd4));
+        send(delayed(make_segment(21, base[1], 64, 1'b0, 4'd0, 8'd4), round));
+        wait_sent();
+        wait_cycles(30);
+        release_host_dma();
+        wait_idle(4000, "islands back to back");
+      end
     endtask
 
     task run_cutthrough();
@@ -1142,10 +1905,12 @@ module rbm_tb;
       island_drain(12, 6, 40, 4, "island of partial one-beat pages");
       island_drain(13, 3, 320, 4, "island of five-beat segments");
       island_drain(14, 5, 1000, 4, "island of 1000-byte segments");
+      islands_back_to_back();
       end_checks("cutthrough");
     endtask
 
     task run_islands();
+      int          hole_sizes [8] = '{1, 9, 77, 256, 264, 1000, 4104, 9216};
       logic [31:0] base;
       int          ctx;
       watchdog_cycles = 60000;
@@ -1176,6 +1941,18 @@ module rbm_tb;
       send_expect(make_segment(ctx, base + 300, 200, 1'b0, 4'd0, 8'd3), OUT_JOINED, "hole: filled");
       send_expect(make_segment(ctx, base, 100, 1'b0, 4'd0, 8'd4), OUT_DELIVERED, "hole: in order");
       wait_idle(4000, "hole");
+
+      // holes between two islands filled exactly, over a spread of sizes
+      note("case: holes of many sizes between two islands");
+      foreach (hole_sizes[h]) begin
+        base = model.expected[ctx];
+        send_expect(make_segment(ctx, base + 100, 200, 1'b0, 4'd0, 8'd5), OUT_NEW_ISLAND, "exact hole: island A");
+        send_expect(make_segment(ctx, base + 300 + hole_sizes[h], 200, 1'b0, 4'd0, 8'd6), OUT_NEW_ISLAND,
+                    "exact hole: island B");
+        send_expect(make_segment(ctx, base + 300, hole_sizes[h], 1'b0, 4'd0, 8'd7), OUT_JOINED, "exact hole: filled");
+        send_expect(make_segment(ctx, base, 100, 1'b0, 4'd0, 8'd8), OUT_DELIVERED, "exact hole: in order");
+        wait_idle(4000, $sformatf("hole of %0d bytes", hole_sizes[h]));
+      end
 
       // overlap of two islands, the islands' bytes kept
       note("case: overlap of two islands");
@@ -1249,7 +2026,7 @@ module rbm_tb;
     task run_backtoback();
       logic [31:0] base;
       int          ctx;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 200000;
       start_block();
       idle_probe(2, 320, "back-to-back: first segment");
 
@@ -1323,6 +2100,14 @@ module rbm_tb;
         send(make_segment(6, 32'h1000 + i * 64, 64, 1'b0, 4'd0, 8'(i)));
       end
       wait_idle(6000, "interleaved");
+
+      case_bypass_depth();
+      case_bypass_hold();
+      case_hold_table_read();
+      case_room_write_stage();
+      case_relink_last_beat();
+      inorder_after_stall();
+      short_segments_few_contexts();
       end_checks("backtoback");
     endtask
 
@@ -1331,12 +2116,25 @@ module rbm_tb;
       logic [31:0] held;
       int          ctx;
       int          full;
-      watchdog_cycles = 120000;
+      watchdog_cycles = 300000;
       start_block();
       idle_probe(6, 9000, "pressure: first segment");
 
-      // Host DMA stalled until the pool is full. Fourteen 9000-byte segments
-      // take 504 pages; the fifteenth must wait and is never dropped.
+      case_offers_one_bank();
+      case_floor_raise();
+      for (int follow = 0; follow < 4; follow++)
+        case_reclaim_own_context(follow);
+      case_stuck_in_order();
+      case_stuck_status_stalled();
+      case_stuck_open();
+      case_rescue_drop_entry();
+      case_drop_entries(27, 1);
+      case_drop_entries(12, 3);
+      wait_idle(4000, "pressure cases");
+
+      // Host DMA stalled until the pool is full. As many 9000-byte segments
+      // as the pool holds are taken, and the next one must wait and is never
+      // dropped.
       note("case: host DMA stalled until the pool is full");
       ctx  = 6;
       base = model.expected[ctx];
@@ -1344,16 +2142,17 @@ module rbm_tb;
       wait_cycles(20);
       model.hold_drain = 1'b1;
       full = seg_finished;
-      for (int i = 0; i < 15; i++)
+      for (int i = 0; i <= PAGES / MAX_PAGES; i++)
         send(make_segment(ctx, base + i * 9000, 9000, 1'b0, 4'd0, 8'(i)));
-      while (seg_finished < full + 14)
+      while (seg_finished < full + PAGES / MAX_PAGES)
         @(posedge clk);
       wait_cycles(1500);
       if (seg_queue.size() == 0 && !seg_active)
-        fail("full pool: the fifteenth segment was taken while the pool was full");
+        fail("full pool: the last segment was taken while the pool was full");
       else
-        note($sformatf("full pool: fifteenth segment waits, %0d of its beats taken", seg_active ? seg_beat : 0));
-      check_free_range(PAGES - 14 * 36, PAGES - 14 * 36 + READ_AHEAD, "full pool");
+        note($sformatf("full pool: segment %0d waits, %0d of its beats taken", PAGES / MAX_PAGES + 1,
+                       seg_active ? seg_beat : 0));
+      check_free_range(PAGES % MAX_PAGES, PAGES % MAX_PAGES + READ_AHEAD, "full pool");
       model.hold_drain = 1'b0;
       dma_ready_pct    = 100;
       wait_idle(20000, "full pool released");
@@ -1381,8 +2180,8 @@ module rbm_tb;
       send_expect(make_segment(ctx, base + 1200, 200, 1'b0, 4'd0, 8'd10), OUT_DELIVERED, "pressure: fill");
       wait_idle(4000, "pressure release");
 
-      // Pressure near a full pool with host DMA stalled: 492 pages in use,
-      // so a one-page island leaves 19 free, under the floor of 36.
+      // Pressure near a full pool with host DMA stalled: 20 pages left free,
+      // so a one-page island leaves 19, under the floor of 36.
       note("case: pressure near a full pool");
       ctx  = 10;
       base = urand();
@@ -1393,9 +2192,9 @@ module rbm_tb;
       dma_ready_pct = 0;
       wait_cycles(20);
       model.hold_drain = 1'b1;
-      for (int i = 0; i < 13; i++)
+      for (int i = 0; i < (PAGES - 23) / MAX_PAGES; i++)
         send(make_segment(6, held + i * 9216, 9216, 1'b0, 4'd0, 8'(i)));
-      send(make_segment(6, held + 13 * 9216, 21 * 256, 1'b0, 4'd0, 8'd13));
+      send(make_segment(6, held + (PAGES - 23) / MAX_PAGES * 9216, (PAGES - 23) % MAX_PAGES * 256, 1'b0, 4'd0, 8'd13));
       wait_sent();
       wait_cycles(200);
       check_free_range(PAGES - model.used_high(), PAGES - model.used_low(), "near full");
@@ -1410,6 +2209,11 @@ module rbm_tb;
       dma_ready_pct    = 100;
       set_floor(FLOOR_RESET);
       wait_idle(20000, "near full released");
+
+      // Run these last. A failure in them leaves the model out of step
+      // with the block for every case after it.
+      for (int variant = 0; variant < 5; variant++)
+        case_stuck_behind(variant);
       end_checks("pressure");
     endtask
 
@@ -1420,9 +2224,10 @@ module rbm_tb;
       bit          traffic_done;
       logic [31:0] data;
       bit          slverr;
-      watchdog_cycles = 150000;
+      watchdog_cycles = 200000;
       start_block();
       idle_probe(16, 1000, "stall: first segment");
+      case_coalescing_queue();
 
       // status stalled: drops must hold the ingress, reports coalesce
       note("case: sts_ready low for a long time");
@@ -1459,7 +2264,7 @@ module rbm_tb;
       dma_ready_pct = 0;
       wait_cycles(20);
       model.hold_drain = 1'b1;
-      for (int i = 0; i < 11; i++) begin
+      for (int i = 0; i < (PAGES - 64) / MAX_PAGES; i++) begin
         ctx = 16 + i;
         send(make_segment(ctx, model.expected[ctx], MAX_LEN, 1'b0, 4'd0, 8'(i)));
         gen_next[ctx] = model.expected[ctx] + MAX_LEN;
@@ -1478,7 +2283,7 @@ module rbm_tb;
         fail("long stall: FREE_PAGES read gave pslverr");
       note($sformatf("long stall: %0d segments taken, %0d deliveries due, FREE_PAGES %0d", seg_started,
                      model.deliveries.size(), data));
-      if (data > 96)
+      if (data > PAGES * 3 / 16)
         fail($sformatf("long stall: %0d pages still free, so the case did not fill the pool", data));
       model.hold_drain = 1'b0;
       dma_ready_pct    = 100;
@@ -1503,7 +2308,7 @@ module rbm_tb;
       logic [31:0] base;
       int          ctx;
       segment_t    seg;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 100000;
       start_block();
       idle_probe(7, 700, "contexts: first segment");
 
@@ -1545,6 +2350,9 @@ module rbm_tb;
       send_expect(make_segment(ctx, 32'hFFFF_FF00, 200, 1'b0, 4'd0, 8'd3), OUT_DUPLICATE, "wrap: duplicate before zero");
       wait_idle(4000, "wrap");
 
+      case_reopen_tag();
+      case_reopen_backpressure();
+
       // a spread of contexts opened and reopened at random
       note("case: random opens");
       gen_gap_pct = 30;
@@ -1576,7 +2384,7 @@ module rbm_tb;
       logic [11:0] undefined [8] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
       logic [11:0] read_only [10] = '{REG_ID, REG_FREE_PAGES, REG_STATUS, REG_SEGMENTS, REG_BEATS_OUT, REG_DROPS,
                                       REG_DUPLICATES, REG_ISLANDS, REG_BLOCKED_READS, REG_ERRORS};
-      logic [31:0] reset_value [10] = '{ID_VALUE, 512, 1, 0, 0, 0, 0, 0, 0, 0};
+      logic [31:0] reset_value [10] = '{ID_VALUE, PAGES, 1, 0, 0, 0, 0, 0, 0, 0};
       logic [31:0] previous;
       bit          slverr;
       logic [31:0] base;
@@ -1772,6 +2580,23 @@ module rbm_tb;
         read_expect(REG_ID, ID_VALUE, '1, 1'b0, "ID across a core reset");
       join
       wait_core_up("after the third core reset");
+
+      // short core resets while host DMA and status stall at random, so
+      // the drain holds beats and replays reads when each reset arrives
+      note("case: core resets with the drain part way through its reads");
+      dma_ready_pct = 50;
+      sts_ready_pct = 50;
+      for (int r = 0; r < 6; r++) begin
+        fork
+          background_traffic(40, 0, 8);
+          begin
+            wait_cycles(150 + 41 * r);
+            pulse_core_reset(core_reset_min);
+          end
+        join
+        wait_core_up($sformatf("after short core reset %0d", r));
+      end
+      wait_idle(20000, "short core resets");
       end_checks("core_reset");
     endtask
 
@@ -1997,10 +2822,12 @@ module rbm_tb;
     core_flushed   = 1'b0;
     core_resets    = 0;
     drive_garbage  = 1'b0;
+    trace          = $test$plusargs("trace");
     cycle          = 0;
     error_count    = 0;
     seg_active     = 1'b0;
     seg_beat       = 0;
+    seg_delay      = 0;
     seg_started    = 0;
     seg_finished   = 0;
     seg_abandoned  = 0;
@@ -2030,8 +2857,10 @@ module rbm_tb;
     gen_gap_pct    = 0;
     gen_max_len    = 1500;
     for (int c = 0; c < CONTEXTS; c++) begin
-      gen_open[c] = 1'b0;
-      gen_next[c] = '0;
+      gen_open[c]     = 1'b0;
+      gen_next[c]     = '0;
+      exp_seen[c]     = '0;
+      exp_tag_seen[c] = '0;
     end
     watchdog_cycles = 100000;
     model = new();
