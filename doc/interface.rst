@@ -3,7 +3,7 @@ Parrotlet-RBM interface
 
 This page specifies what is seen at the ports and registers of ``rbm``. You
 can verify the block from it without reading the RTL. Sizes assume the
-default ``NUM_BANKS`` of 8 (512 pages of 256 bytes). Bit fields are listed
+chosen ``NUM_BANKS`` of 5 (320 pages of 256 bytes). Bit fields are listed
 from bit 0 upwards.
 
 Ports
@@ -108,7 +108,7 @@ The block handles each segment in the order of arrival, as follows.
 Pages and pressure
 ------------------
 
-The pool holds 512 pages of 256 bytes. A segment takes ceil(kept/256) pages,
+The pool holds 320 pages of 256 bytes (``NUM_BANKS`` x 64). A segment takes ceil(kept/256) pages,
 where kept is its length after trimming. All of them are reserved when the
 segment is handled.
 
@@ -121,6 +121,23 @@ and reported with reason 2.
 
 Software must set ``FLOOR`` to at least the pages of the largest segment that
 the connection engine sends, before such segments start.
+
+Islands can still hold so much of the pool that an in-order segment would wait
+forever, for example when ``FLOOR`` was raised after islands had taken the
+pages. When an in-order segment has waited 8 cycles for pages while no
+delivery and no discard is in progress, the block discards the islands of the
+lowest-numbered context that holds islands, and reports each one as a drop
+with reason 2. The islands that the waiting segment reaches or covers are
+kept, so its own context counts only with its other islands. A waiting
+segment with ``open`` reaches and covers none, and its islands that go this
+way are reported with reason 2 instead of 3. Once the
+discarded pages are back, the waiting segment is handled again, and the rule
+repeats, one context at a time, until the segment fits. Segments that arrived
+after the waiting segment are handled against the state that the discards
+leave. The discards of a context wait until the drop queue has five free
+entries besides those held for the segments in the pipeline. The drop reports
+of one context come in any order among themselves, and the first beat of a
+new segment is not accepted while the block discards.
 
 Host DMA stream
 ---------------
@@ -159,8 +176,8 @@ Bits    Field  Description
 
 Drop reasons are 0 (context not open, beyond the window, or a malformed
 segment), 1 (segment under pressure, or with no island slot), 2 (island
-discarded under pressure or for a slot) and 3 (island discarded by
-``open``).
+discarded under pressure, for a slot, or for a waiting in-order segment) and 3
+(island discarded by ``open``).
 
 Expected-sequence reports are coalesced per context: while a report of a
 context waits, a newer ``exp`` of that context replaces it. Drop reports are
@@ -183,7 +200,7 @@ Offset  Name             Acc  Reset       Description
 0x000   ID               RO   0x52424D01  block identity
 0x004   CTRL             RW   0x00000001  bit 0: accept segments
 0x008   FLOOR            RW   0x00000024  reserve floor in pages, bits 9:0
-0x00C   FREE_PAGES       RO   512         free pages, not counting reserved
+0x00C   FREE_PAGES       RO   320         free pages, not counting reserved
 0x010   STATUS           RO   --          bit 0: core out of reset
 0x020   SEGMENTS         RO   0           segments accepted
 0x024   BEATS_OUT        RO   0           beats sent to host DMA
@@ -230,5 +247,5 @@ Cut-through latency
 -------------------
 
 An in-order segment at an idle block, with ``dma_tready`` high, has its first
-beat on ``dma_*`` 10 cycles after its first beat was accepted. The limit is
+beat on ``dma_*`` 8 cycles after its first beat was accepted. The limit is
 12 cycles.

@@ -15,9 +15,9 @@ Sizes
 ================ ======= =====================================================
 Name             Value   Meaning
 ================ ======= =====================================================
-NUM_BANKS        8       payload banks, 5 to 8
+NUM_BANKS        5       payload banks, 5 to 8
 PAGES_PER_BANK   64      256-byte pages in a bank
-PAGES            512     NUM_BANKS x 64, page number = bank x 64 + index
+PAGES            320     NUM_BANKS x 64, page number = bank x 64 + index
 BEAT             64      bytes in a beat, four beats in a page
 CONTEXTS         128     reassembly contexts
 ISLANDS          4       island slots in a context
@@ -26,7 +26,7 @@ MAX_LEN          9216    bytes in a segment, 36 pages
 ================ ======= =====================================================
 
 A page number is 9 bits: bank in bits 8:6 and index in 5:0. Page number 511
-is a valid page at 8 banks.
+is a valid page at 8 banks, and pages 320 to 511 do not exist at 5.
 
 Units
 -----
@@ -59,11 +59,14 @@ Memories
 ========== ==================== ===== =========================================
 Table      Macro                Count Organisation
 ========== ==================== ===== =========================================
-payload    fakeram_256x128      32    4 per bank, one address, beat = 4 x 128
-link       fakeram7_64x28       8     1 per bank, one entry per page
+payload    fakeram_256x128      20    4 per bank, one address, beat = 4 x 128
+link       fakeram7_64x28       5     1 per bank, one entry per page
 island     fakeregfile_128x64   4     table k holds slot k of every context
 context    fakeregfile_128x64   1     ``exp``, tag, island valid bits
 ========== ==================== ===== =========================================
+
+The block holds 30 macros at 5 banks (45 at 8). The bank count was set at
+5 after trial synthesis, as the setting nearest the planned cell count.
 
 Every macro is clocked by ``clk``. A payload macro address is
 ``page_index x 4 + beat``. The payload and link macros are single-port and
@@ -102,14 +105,14 @@ Cycle Stage     Work
                 page taken from the allocator's offers; result registered
 5     write     tables written; link of the joined island's tail written; jobs
                 pushed; beat and page address at the head of the write spine
-6     bank      bank write register drives the payload macros; spine carries
-                the beat to the drain
-7     capture   drain takes the beat off the spine
-8, 9  stitch    residual merge and byte alignment
-10    output    ``dma_*`` register, handshake in cycle 10
+6     capture   bank write register and the drain's capture register both
+                take the beat off the spine
+7     select    drain selects the spine capture or a bank's read register
+8     output    rotate and merge into the ``dma_*`` register, handshake in
+                cycle 8
 ===== ========= ===============================================================
 
-The latency is therefore 10 cycles, two under the limit of 12.
+The latency is therefore 8 cycles, four under the limit of 12.
 
 A segment is read at cycle 1 and its result written at cycle 5. A later
 segment of the same context reads the table at cycle 1 of its own, before or
@@ -127,27 +130,32 @@ keep moving.
 Pages of a segment
 ------------------
 
-A segment of n pages uses pages P1 to Pn. At decide it takes Pn (its last
-page) and, when n is 2 or more, P1 from the allocator's two offers. Pages P2
-to Pn-1 are taken during streaming, at the write stage of beats 4, 8 and so
-on. A streaming grant never meets a decide grant, because the last page's
-beats, which follow the streaming grants, keep the next segment at least four
-stages behind.
+A segment of n pages uses pages P1 to Pn, and takes P1 at decide from the
+allocator's first offer. An in-order segment takes P2 to Pn while its beats
+stream, one page as beats 4, 8 and so on leave the decide stage. The bank of
+each page is therefore chosen in the cycle before the page's first write, when
+the allocator's steering can still keep it away from the banks that the drain
+is about to read.
 
-So the head and the tail of every segment are known at decide, and the
-island entry written at cycle 5 is complete. A following segment of the same
-context reads that entry through the bypass.
+An out-of-order segment of two or more pages also takes Pn at decide, from the
+second offer, because its island entry needs the tail page. Only P2 to Pn-1
+of such a segment stream. The island entry written at cycle 5 is therefore
+complete, and a following segment of the same context reads it through the
+bypass. A streaming grant never meets a decide grant, because every beat of a
+segment leaves the decide stage before the next segment's first beat enters
+it.
 
-Each page's link entry is written when its last beat is written: P(k) gets
-``{P(k+1), valid, 255}``; Pn gets ``{0, not valid, bytes-1}``. When a later
-segment S joins an island at its end, the island's tail page T is relinked to
-``{head of S, valid, bytes in T - 1}``. If T is the last page of the segment
-still streaming, the relink is held in the in-flight register and written
-with T's own link entry at its last beat. When S fills the hole between two
-islands, or between ``exp`` and an island, S's last page links to the head of
-the island after it.
+A page's link entry is written once the page after it is known. P(k) gets
+``{P(k+1), valid, 255}`` with the first beat of P(k+1), or with its own last
+beat when P(k+1) was taken at decide. Pn gets ``{0, not valid, bytes-1}`` with
+its last beat. When a later segment S joins an island at its end, the island's
+tail page T is relinked to ``{head of S, valid, bytes in T - 1}``. If T is the
+last page of the segment still streaming, the relink is held in the in-flight
+register and written with T's own link entry at its last beat. When S fills
+the hole between two islands, or between ``exp`` and an island, S's last page
+links to the head of the island after it.
 
-The allocator keeps a 512-bit link-written bit per page, cleared when the page
+The allocator keeps a link-written bit per page, cleared when the page
 is taken and set when its link entry is written. Walkers never read a page's
 payload or follow its link before its bit is set, and wait at a link whose
 next valid bit is clear while bytes remain.
@@ -174,6 +182,44 @@ Pages return to the free maps from the drain, one a cycle after it has read a
 page's last beat, and from the discard walker, one a cycle. Discard jobs
 (head page, bytes) queue in the allocator, 16 deep, and the decide stage holds
 while fewer than four entries are free.
+
+Reclaim for a waiting segment
+-----------------------------
+
+The decide stage can hold an in-order segment for pages that nothing will
+return. The drain holds no job (``drain_idle``), the walker is idle
+(``walker_idle``), and no discard or drain job waits in the front. This
+happens when islands took the pool before ``FLOOR`` was raised. After eight
+such cycles the tracker discards the islands of one context and lets the
+walker return their pages.
+
+A 128-bit has-islands register in flops is cleared by reset and written at
+every table write, with whether the context keeps an island. A reclaim takes
+these steps, one cycle each except where it waits:
+
+1. A priority encoder finds the lowest context with islands, sixteen contexts
+   a group in the first cycle and across the groups in the second. For the
+   waiting segment's own context, only the islands that it neither reaches nor
+   covers count.
+2. The context's five table words are read on the read port, which is idle
+   while the decide stage holds. The step waits until the drop queue has five
+   free entries that no segment in the pipeline holds. First beats are
+   refused from step 1 on, so that no new segment claims those entries.
+3. The chains are loaded into the discard registers and the report fields
+   into the island drop registers.
+4. The context word is written back with the reclaimed valid bits clear, on
+   the idle write port. The same bits are cleared in every copy of the
+   context's state in the pipeline: the held lookup words, the table and
+   compare registers and both write-back records. The report sequence numbers
+   are added on the island adders, the chains are pushed to the walker and one
+   drop with reason 2 is queued for each island.
+5. The decide stage holds until the walker has returned every page, so that
+   the waiting segment and the segments behind it see the whole pool.
+
+If the segment still does not fit, the next reclaim starts eight cycles later.
+When no context qualifies, the segment keeps waiting. That is left only when
+the islands that the waiting segment reaches or covers hold the pages it
+needs, which ``FLOOR`` prevents unless it was raised after they were taken.
 
 Drain
 -----

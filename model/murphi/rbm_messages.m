@@ -1,16 +1,37 @@
 -- Parrotlet-RBM message model
 
--- Scale. Two contexts with two island slots each, a sequence space of five
--- units per connection, pages of two units and a pool of five pages. A unit
--- stands for a run of bytes. Each unit handler below runs as one step, so the
--- model sees the order of messages between the units but no cycle timing.
+-- Scale. A unit stands for a run of bytes, a page holds two units and the
+-- pool has four pages. The constants below are the one-context run, with
+-- two island slots, a sequence space of five units and reopen at any time.
+-- The runner also checks two contexts that open once in a space of four
+-- units, and one island slot. Each unit handles one message in one step, so
+-- the model sees the order of messages between units but no cycle timing.
 --
 -- Left out. Sequence wrap at 2^32, malformed segments (seg_tlast against
--- len), the APB registers other than FLOOR, resets, the beat stitching in the
--- drain, and cycle timing, which the pipeline model covers.
+-- len), APB registers other than FLOOR, resets, beat stitching in the drain
+-- and all cycle timing, which the pipeline model covers. The discard queue
+-- holds two chains, so a decide that can discard two islands waits for the
+-- walker to finish the last ones.
+--
+-- Choices. A drop report of an island discarded by open carries the old
+-- tag. A segment for a context never opened is reported with tag 0. Under
+-- pressure the segment and the highest island beyond it are both dropped,
+-- and pressure is judged before the join and the slot. The report of a
+-- dropped segment covers its bytes after the trims. The host DMA side takes
+-- a change of tag as a new connection, which is why a one-bit tag is enough
+-- here. The expected-sequence reports of the contexts go out in any order.
+--
+-- Rescue. The interface specification leaves an in-order segment waiting
+-- for pages that islands hold. RESCUE adds the fix that this model checks:
+-- while the oldest segment is in order and cannot reserve, and the drain
+-- and the discard walker are idle, the tracker discards and reports the
+-- highest island of any context, one at a time. RESCUE_ENTRIES keeps a drop
+-- entry outside the seg_tready reservation for that report. With
+-- RESCUE_KEEPS_OWN, the islands that the waiting segment reaches or covers
+-- are kept, as the specification's reclaim does.
 
 const
-  CTXS: 2;
+  CTXS: 1;
   SLOTS: 2;
   SPACE: 5;
   MAX_LEN: 3;
@@ -23,20 +44,26 @@ const
   FLOOR_FIRST: 1;
   FLOOR_LAST: 2;
 
-  -- queue depths and the drop entries held for each segment in flight
-  INGRESS_DEPTH: 1;
+  -- queue depths, and the drop entries held for each segment in flight
+  -- (the most that one segment can cause at these sizes)
+  INGRESS_DEPTH: 2;
   JOB_DEPTH: 3;
-  DISCARD_DEPTH: 3;
-  DROP_DEPTH: 4;
+  DISCARD_DEPTH: 2;
+  DROP_DEPTH: 5;
   DROP_ENTRIES: 2;
 
   -- the context keeps the tag given with open
   TAGGED: true;
-  REOPEN: true;
-  OPEN_AT_START: false;
 
-  -- discard islands of any context for a stuck in-order segment
+  -- contexts may be opened again, or start open at sequence 0
+  REOPEN: true;
+  OPEN_AT_START: true;
+
+  -- discard islands of any context for a stuck in-order segment, with
+  -- a drop entry of its own
   RESCUE: true;
+  RESCUE_ENTRIES: 1;
+  RESCUE_KEEPS_OWN: false;
 
 type
   ctx_t: scalarset(CTXS);
@@ -53,7 +80,6 @@ type
   end;
   units_t: 1..PAGE_UNITS;
   tag_t: 0..1;
-  reason_t: 0..3;
 
   page_state_t: enum { PAGE_FREE, PAGE_ISLAND, PAGE_DELIVERY, PAGE_DISCARD };
 
@@ -397,20 +423,20 @@ begin
   job_count := job_count + 1;
 end;
 
-procedure push_drop(reason: reason_t; c: ctx_t; first: seq_t; units: seq_t);
+procedure push_drop();
 begin
   assert drop_count < DROP_DEPTH "drop report lost, drop queue full";
   drop_count := drop_count + 1;
 end;
 
-procedure discard_island(c: ctx_t; i: slot_t; reason: reason_t; reported: boolean);
+procedure discard_island(c: ctx_t; i: slot_t; reported: boolean);
 var units: seq_t;
 begin
   alias isl: context[c].island[i] do
     units := isl.last - isl.first;
     if reported then
       assert !TAGGED | page[isl.head].conn = context[c].tag "drop report carries another connection's tag";
-      push_drop(reason, c, isl.first, units);
+      push_drop();
     end;
     mark_chain(isl.head, units, PAGE_ISLAND, PAGE_DISCARD);
     assert discard_count < DISCARD_DEPTH "discard queue overflow";
@@ -455,6 +481,31 @@ begin
   return p.kind = KIND_IN_ORDER & free_pages() < p.pages;
 end;
 
+-- islands of context c that the rescue may take
+
+function rescue_skip(c: ctx_t): slot_set_t;
+var skip: slot_set_t;
+    p: plan_rec;
+begin
+  for i: slot_t do
+    skip[i] := false;
+  end;
+  if RESCUE_KEEPS_OWN & ingress_count > 0 & ingress[0].ctx = c & !ingress[0].open then
+    p := make_plan(view(ingress[0]), ingress[0]);
+    for i: slot_t do
+      skip[i] := p.covered[i] | (p.join_back & p.back = i);
+    end;
+  end;
+  return skip;
+end;
+
+function rescue_finds(c: ctx_t): boolean;
+var skip: slot_set_t;
+begin
+  skip := rescue_skip(c);
+  return exists i: slot_t do context[c].island[i].valid & !skip[i] end;
+end;
+
 procedure decide();
 var shift: 0..INGRESS_DEPTH;
     s: segment_rec;
@@ -474,11 +525,11 @@ begin
   ingress_count := ingress_count - 1;
   c := s.ctx;
 
-  -- open discards the islands under the old tag
+  -- open discards the islands, reason 3 under the old tag
   if s.open then
     for i: slot_t do
       if context[c].island[i].valid then
-        discard_island(c, i, 3, true);
+        discard_island(c, i, true);
       end;
     end;
     context[c].valid := true;
@@ -493,19 +544,21 @@ begin
   p := make_plan(context[c], s);
 
   switch p.kind
+  -- reason 0
   case KIND_CLOSED:
-    push_drop(0, c, p.first, p.last - p.first);
+    push_drop();
 
   case KIND_DUPLICATE:
 
+  -- reason 0
   case KIND_WINDOW:
     assert !TAGGED | s.conn = context[c].tag "drop report carries another connection's tag";
-    push_drop(0, c, p.first, p.last - p.first);
+    push_drop();
 
   case KIND_IN_ORDER:
     for i: slot_t do
       if p.covered[i] then
-        discard_island(c, i, 2, false);
+        discard_island(c, i, false);
       end;
     end;
     assert free_pages() >= p.pages "in-order segment decided without its pages";
@@ -526,16 +579,17 @@ begin
   case KIND_OUT_OF_ORDER:
     for i: slot_t do
       if p.covered[i] then
-        discard_island(c, i, 2, false);
+        discard_island(c, i, false);
       end;
     end;
 
     if p.pressure then
-      -- pressure drops the segment and the highest island beyond it
+      -- pressure drops the segment and the highest island beyond it,
+      -- reasons 1 and 2
       assert !TAGGED | s.conn = context[c].tag "drop report carries another connection's tag";
-      push_drop(1, c, p.first, p.last - p.first);
+      push_drop();
       if p.victim.found then
-        discard_island(c, p.victim.slot, 2, true);
+        discard_island(c, p.victim.slot, true);
       end;
 
     elsif p.join_front | p.join_back then
@@ -565,7 +619,7 @@ begin
 
     elsif p.slot_found then
       if p.victim.found then
-        discard_island(c, p.victim.slot, 2, true);
+        discard_island(c, p.victim.slot, true);
       end;
       take_chain(c, s.conn, p.first, p.last, PAGE_ISLAND, head, tail);
       alias isl: context[c].island[p.slot] do
@@ -578,7 +632,7 @@ begin
 
     else
       assert !TAGGED | s.conn = context[c].tag "drop report carries another connection's tag";
-      push_drop(1, c, p.first, p.last - p.first);
+      push_drop();
     end;
   end;
 end;
@@ -808,7 +862,7 @@ ruleset c: ctx_t; first: 0..SPACE-1; last: 1..SPACE; open: boolean do
     & (!open | REOPEN | !engine[c].opened)
     & (open | engine[c].opened | !OPEN_AT_START)
     & ingress_count < INGRESS_DEPTH
-    & DROP_DEPTH - drop_count >= DROP_ENTRIES * (ingress_count + 1)
+    & DROP_DEPTH - drop_count >= DROP_ENTRIES * (ingress_count + 1) + RESCUE_ENTRIES
   ==>
   begin
     alias s: ingress[ingress_count] do
@@ -853,17 +907,13 @@ ruleset c: ctx_t do
     RESCUE & in_order_stuck()
     & job_count = 0 & discard_count = 0
     & DROP_DEPTH - drop_count >= DROP_ENTRIES * ingress_count + 1
-    & exists i: slot_t do context[c].island[i].valid end
+    & rescue_finds(c)
   ==>
-  var none: slot_set_t;
-      victim: choice_rec;
+  var victim: choice_rec;
   begin
     assert floor_raised "in-order segment stuck while FLOOR kept its first value";
-    for i: slot_t do
-      none[i] := false;
-    end;
-    victim := highest(context[c], context[c].exp, none);
-    discard_island(c, victim.slot, 2, true);
+    victim := highest(context[c], context[c].exp, rescue_skip(c));
+    discard_island(c, victim.slot, true);
   end;
 end;
 
@@ -969,10 +1019,16 @@ invariant "page ownership"
 invariant "islands disjoint, apart and beyond exp"
   islands_ok();
 
+invariant "an in-order segment never waits for pages that cannot return"
+  !(in_order_stuck() & job_count = 0 & discard_count = 0)
+  | (RESCUE & DROP_DEPTH >= DROP_ENTRIES * ingress_count + 1
+     & exists c: ctx_t do rescue_finds(c) end);
+
 liveness "everything sent is delivered or reported"
   quiescent();
 
--- scenarios that must be reached
+-- Scenarios that must be reached. One that cannot fit the configured sizes
+-- is met by the size test in front of it.
 
 cover "duplicate segment"
   head_is(KIND_DUPLICATE) & ingress_count > 0;
@@ -981,7 +1037,7 @@ cover "segment for a context never opened"
   OPEN_AT_START | head_is(KIND_CLOSED);
 
 cover "segment beyond the window"
-  WINDOW >= SPACE | head_is(KIND_WINDOW);
+  WINDOW + (OPEN_AT_START ? 0 : 1) >= SPACE | head_is(KIND_WINDOW);
 
 cover "segment merges two islands"
   SLOTS = 1 | head_merges();
@@ -1013,7 +1069,7 @@ cover "in-order segment waits for pages"
   in_order_stuck() & (job_count > 0 | discard_count > 0);
 
 cover "stuck segment can free an island of another context"
-  CTXS = 1 | !RESCUE | rescue_other();
+  CTXS = 1 | rescue_other();
 
-cover "drop queue holds every entry"
-  drop_count = DROP_DEPTH;
+cover "drop queue down to its spare entries"
+  drop_count >= DROP_DEPTH - RESCUE_ENTRIES;

@@ -1,0 +1,380 @@
+Parrotlet-RBM design review
+===========================
+
+The plan of Parrotlet-RBM was reviewed twice before RTL work, first the
+architecture plan and then the specification that refines it. Each finding
+below has the case that fails, its severity, the fix that the specification
+now carries or the reason for none, and the run that covers it. The
+protocol models were then run against the specification, and what they
+found is in the last table.
+
+Runs are named as you start them. Bench runs take a plusarg such as
+``+test=workload``. Directed cases whose name begins with ``model_`` are
+described in the project's test cases. Model runs are the configurations of
+``make model`` (see Protocol models below). Flow runs are recorded in the
+run table.
+
+Architecture plan
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 4-beat in-order segment at an idle block writes and reads the same
+       single-port bank in cycles 6 to 8, so either latency reaches 14
+       cycles or ingress falls to half rate.
+     - serious
+     - The write spine runs on to the drain, which takes cut-through beats
+       from it. Macros are read only for beats written two or more cycles
+       earlier (specification, Drain).
+     - ``latency_cycles`` in ``+test=latency`` (in-order segments of 1, 2,
+       4, 5 and 23 beats) and in every run that starts idle;
+       ``egress_pct`` in ``+test=workload``.
+   * - DR-2
+     - Following a link costs three cycles a page, so an island of three
+       one-beat pages drains three beats in seven cycles and egress falls
+       to about 98.7%.
+     - serious
+     - In-order pages reach the drain in grant order. The link walker sits
+       beside the link macros, runs ahead through a page FIFO and takes at
+       most two cycles a hop.
+     - ``+test=island_drain`` checks idle cycles per page against the
+       specification; ``egress_pct``; model run ``pipeline_streaming``.
+   * - DR-3
+     - A segment that meets two islands extends the lowest slot and leaves
+       the other, so the connection hangs or stores bytes twice.
+     - serious
+     - Hits are resolved by role. One decision trims both ends, merges both
+       neighbours and discards covered islands (interface, Handling a
+       segment).
+     - Model run ``messages_one_context``; ``+test=islands`` (hole between
+       two islands, overlap of two islands, segment covering an island).
+   * - DR-4
+     - A 5-beat segment gets its second page after its successor has read
+       the island, and one page drops out of the chain.
+     - serious
+     - Head and last page are taken at decide, so the island entry is
+       complete at the write-back. Middle pages are taken while streaming.
+     - Model run ``pipeline_streaming``; ``+test=back_to_back`` (320- and
+       9000-byte segments each followed at once by the next); bench page
+       conservation assertion.
+   * - DR-5
+     - With host DMA stalled and the pool nearly full, an in-order 9000-byte
+       segment advances ``exp`` and then finds no page at beat 32.
+     - serious
+     - All pages of a segment are reserved at decide. ``FLOOR`` keeps
+       islands off the last pages. In-order data waits and is never dropped.
+     - ``+test=pool_full`` (host DMA stalled until the pool is full, then
+       released); bench page conservation assertion; model runs
+       ``messages_one_context`` and ``pipeline_streaming``.
+   * - DR-6
+     - A pressure free of island 2 of context 9 races a segment of context 9
+       that writes island 2 back as valid. A reopen had no free path.
+     - serious
+     - Every discard is part of a tracker decision and passes through the
+       bypass. One walker returns discarded chains.
+     - ``+test=pressure`` (same-context traffic under pressure, reopen of a
+       context with islands); model runs ``pipeline_discard`` and
+       ``messages_one_context``.
+   * - DR-7
+     - After a core reset alone, a stale island of context 9 names pages
+       that are granted again. After power-up the first segment drives X.
+     - serious
+     - A 128-bit context-valid register in flops is cleared by reset and set
+       by ``open``.
+     - ``+test=reset`` (random start state, a segment in the first cycle
+       after each reset); the four-state reset simulation; model run
+       ``messages_one_slot`` (segment for a context never opened).
+   * - DR-8
+     - A compare fed straight from a table output has 438 ps for the bypass
+       mux, the wire, a 32-bit compare and the trim subtract.
+     - serious
+     - Table outputs are registered. Compare is in cycle 3, decide in 4 and
+       write-back in 5 (specification, Pipeline).
+     - Placed timing at SS in the first full pass; model run
+       ``pipeline_bypass`` for the longer bypass.
+   * - DR-9
+     - An early macro clock of 60 ps at SS is 35 ps at FF and leaves 2 ps of
+       hold at the macro inputs.
+     - serious
+     - At least 45 ps of advance at FF, bounded at both corners, spread
+       within 20 ps, and table writes from a write-back register.
+     - Sign-off hold at FF on macro inputs; the clock report of the macro
+       advance at SS and FF.
+   * - DR-10
+     - Straps every 25 to 30 um leave most channel rails without a strap of
+       their net, so their cells have no supply.
+     - serious
+     - One VDD and one VSS M9 strap over every channel, and channels wide
+       enough for the via stacks.
+     - Sign-off grid and IR checks on the routed layout.
+   * - DR-11
+     - Steering is checked at the grant but the write lands later, and a
+       long host DMA stall strands up to 40% of the pool at 5 banks.
+     - serious
+     - The drain fixes its schedule ahead. The allocator prefers banks clear
+       during the write and falls back to the fewest clashes.
+     - ``egress_pct`` in ``+test=workload``; ``BLOCKED_READS``;
+       ``+test=dma_stall``. See also M-4.
+   * - DR-12
+     - An APB write raised 1 ns before ``rst_n`` falls is answered with
+       ``apb_pslverr`` and then performed after the core reset.
+     - moderate
+     - Both halves of the crossing are reset by either reset, an APB-side
+       core-up flag aborts, and the minimum reset lengths cover both clocks.
+     - ``+test=reset``, with a reset in each cycle of an APB transfer.
+   * - DR-13
+     - ``seg_tready`` stays high until the edge after ``rst_n`` falls, so a
+       beat is accepted and lost.
+     - moderate
+     - Handshake outputs are forced low by the domain's reset. The
+       specification now synchronizes assertion as well (SR-5).
+     - Bench assertion that no handshake completes while either reset is
+       asserted; ``+test=reset``.
+   * - DR-14
+     - With ``sts_ready`` low, a report every cycle overflows the status
+       queue and a lost drop leaves the sender trusting its SACKs.
+     - moderate
+     - Expected-sequence reports are coalesced per context, and
+       ``seg_tready`` is held on the drop queue's free entries.
+     - ``+test=status_stall``; model runs ``messages_one_context`` and
+       ``messages_one_drop_entry``.
+   * - DR-15
+     - An island entry with a 32-bit start needs 67 bits against a 64-bit
+       table.
+     - moderate
+     - The start is an offset from ``exp`` below 2^20, and a segment beyond
+       it is dropped with reason 0. The 17-bit length holds one byte less
+       than 512 full pages, which a ``FLOOR`` of 1 or more keeps islands
+       from reaching.
+     - ``+test=window`` (a segment at the bound and one beyond it); model
+       run ``messages_one_context``.
+   * - DR-16
+     - 30,000 um2 for 84,000 cells is the size of a scan flop per cell.
+     - minor
+     - The estimate is corrected to about 14,400 um2 placed, and the link
+       macros move into the spine.
+     - First synthesis and placement, with cells and area in the run
+       table.
+
+Specification
+-------------
+
+Each case is marked held when the plan before the specification had the
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Held
+     - Fix
+     - Covered by
+   * - SR-1
+     - Context 5 is opened for connection Y while X's pages wait in the
+       drain, and X's queued data and reports cannot be told from Y's.
+     - held
+     - A 4-bit tag is given with each ``open``, kept in the context and
+       returned in ``dma_tuser`` and ``sts_data`` (interface, Segment
+       sideband). A drop of an island discarded by ``open`` must carry the
+       old tag, which the interface specification does not yet say.
+     - Model runs ``messages_one_context`` and ``messages_untagged``;
+       directed case ``model_reopen_tag``; ``+test=reopen``.
+   * - SR-2
+     - ``FLOOR`` is raised after islands of one context took the pool, and
+       an in-order segment of another context waits for good with the
+       drain empty.
+     - held
+     - While the oldest segment is in order and cannot reserve, and the
+       drain and discard walker are idle, the tracker discards and reports
+       the highest island of any context, one at a time. The report needs
+       a drop entry outside the ``seg_tready`` reservation (M-6). The
+       specification does not carry this fix yet.
+     - Model runs ``messages_two_contexts``, ``messages_no_rescue`` and
+       ``messages_no_rescue_entry``; directed cases ``model_floor_raise``
+       and ``model_rescue_drop_entry``.
+   * - SR-3
+     - A segment of the same context two to four cycles later reads the
+       table before the write-back, and a bypass of the write-back register
+       and one cycle is too short once table outputs are registered.
+     - held
+     - Compare in cycle 3, decide in 4, write in 5, with a bypass of the
+       write-back register and the two write-backs before it. The latency
+       is 10 cycles (specification, Pipeline).
+     - Model runs ``pipeline_bypass`` and ``pipeline_bypass_two_deep``;
+       directed case ``model_bypass_depth``; ``latency_cycles``.
+   * - SR-4
+     - A segment under pressure drops itself and an island, and an open
+       discards up to four islands, but one drop entry was held per
+       segment.
+     - held
+     - ``seg_tready`` is held low while the drop queue has fewer than five
+       free entries for each segment in the pipeline (interface, Status
+       stream).
+     - Model runs ``messages_one_context`` and ``messages_one_drop_entry``;
+       directed case ``model_drop_entries``; ``+test=status_stall``.
+   * - SR-5
+     - The handshake outputs fell asynchronously when a reset was asserted,
+       so the partner could see a transfer half made near its clock edge.
+     - held
+     - Both reset synchronizers synchronize assertion as well as release,
+       and the handshake outputs are low from the edge at which the
+       synchronized reset rises (interface, Resets).
+     - ``+test=reset`` with a reset in each cycle of a transfer; bench
+       handshake assertion; the four-state reset simulation. Not modelled.
+
+Protocol models
+---------------
+
+The message model checks the handling of segments, deliveries, drops and
+page ownership at the level of messages between units. The pipeline model
+checks the tracker cycle by cycle with its tables, bypass, in-flight
+register, page offers, drain and discard walker. Both check that every byte
+delivered is the byte sent for its sequence number, that each context's
+deliveries are in order with no gap and no byte twice, that every page has
+exactly one owner and none leaks, and that the block cannot stop with work
+left. They run at the smallest sizes at which the cases below occur, and
+each model's header lists its sizes, what it leaves out and the choices it
+had to make. Neither covers resets, the APB side, sequence wrap or
+malformed segments.
+
+You run them with ``make model``, which needs the Debian package rumur and
+takes about nine minutes, half of it compiling. It runs the configurations
+below and fails if a run that must pass finds an error or misses one of its
+scenarios, or if a run of a known fault no longer finds it. The figures are
+from one run on the build machine with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Run
+     - Configuration
+     - States
+     - Check (s)
+   * - ``messages_one_context``
+     - one context, two slots, reopen, ``FLOOR`` raised, rescue
+     - 1,360,455
+     - 75
+   * - ``messages_two_contexts``
+     - two contexts opened once, ``FLOOR`` raised, rescue
+     - 477,935
+     - 29
+   * - ``messages_one_slot``
+     - one context, one slot, never opened at the start
+     - 116,587
+     - 5
+   * - ``pipeline_streaming``
+     - one context, segments of up to three beats, two banks of three
+     - 1,537,097
+     - 75
+   * - ``pipeline_bypass``
+     - two contexts, one-beat segments
+     - 355,985
+     - 17
+   * - ``pipeline_discard``
+     - one context, two-page chains discarded
+     - 2,467,122
+     - 83
+
+Ten more runs must fail. Nine set a constant back to an earlier plan or to
+another reading of the specification, and each must find the fault named
+in the tables above. ``pipeline_job_queue_below_room`` gives the drain a
+one-entry job queue, which no decide can ever pass, so that the deadlock
+check is seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The decide stage holds for job room with a segment of another
+       context. A segment of the first context waits in compare with table
+       data read before that context's write-back. If the bypass history
+       ages every cycle, the write-back leaves it during the hold and the
+       segment decides on the old entry.
+     - serious
+     - The bypass history moves only when a result enters the write-back
+       register.
+     - Model runs ``pipeline_bypass`` and
+       ``pipeline_bypass_ages_on_bubbles``; directed case
+       ``model_bypass_hold``.
+   * - M-2
+     - Two decides in consecutive cycles both see two free job entries,
+       because the jobs of the first are pushed at its write stage in the
+       cycle of the second decide, and the queue overflows. Discard room
+       has the same fault.
+     - serious
+     - ``job_room`` and ``discard_room`` count the entries that the write
+       stage pushes in the same cycle.
+     - Model runs ``pipeline_bypass`` and
+       ``pipeline_room_without_write_stage``; directed case
+       ``model_room_write_stage``.
+   * - M-3
+     - A segment joins an island at its end with its first beat right after
+       the island's last beat. Its decide falls in the cycle in which that
+       last beat is written, so a relink held in the in-flight register from
+       that decide is stored after the page's own link and is lost.
+     - serious
+     - Decide at the write stage whether to hold the relink. The page's own
+       link is then always written first, and in the streaming run the
+       relink is never held.
+     - Model runs ``pipeline_streaming`` and
+       ``pipeline_relink_held_at_decide``; directed case
+       ``model_relink_last_beat``.
+   * - M-4
+     - The two page offers come from different banks, so a decide that
+       takes its head and last page waits while every free page is in one
+       bank. With the drain empty, the block stops.
+     - serious
+     - When only one bank has free pages, offer 1 is the next free page of
+       that bank, so each bank keeps its two lowest free indices.
+     - Model runs ``pipeline_streaming`` and
+       ``pipeline_offers_in_two_banks``; directed case
+       ``model_offers_one_bank``; a tracker assertion that a decide allowed
+       by the page rule never waits for an offer.
+   * - M-5
+     - The table macros hold their read data only until the next read. A
+       lookup that reads again while the pipeline holds replaces the table
+       stage's data with another context's entry.
+     - serious
+     - The lookup reads the tables only in the cycle the segment leaves
+       lookup. The model was written with this choice.
+     - Model run ``pipeline_bypass``; directed case
+       ``model_hold_table_read``.
+   * - M-6
+     - With the rescue of SR-2, the ``seg_tready`` reservation can hold
+       every free drop entry, so the rescue can never report and the stuck
+       segment waits for good.
+     - moderate
+     - One drop entry stays outside the reservation for the rescue. At 32
+       entries and five per segment, two are left over once six segments
+       are in the pipeline, and the rule must keep that true.
+     - Model runs ``messages_one_context`` and
+       ``messages_no_rescue_entry``; directed case
+       ``model_rescue_drop_entry``.
+   * - M-7
+     - A segment whose ``seg_tlast`` disagrees with ``len`` is to be dropped
+       with reason 0, but it was decided at its first beat, ``exp`` has
+       moved and cut-through may have sent its first beats. Found while
+       writing the models, not by a run.
+     - serious
+     - Count the error, pad a short segment with zero bytes up to ``len``
+       and end a long one at ``len``, with no drop report. The five drop
+       entries per segment then include one spare.
+     - None yet. A directed case can follow once the interface
+       specification states the outcome.
