@@ -21,7 +21,7 @@ help:
 
 # function checks
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
@@ -53,7 +53,7 @@ ci:
 
 # protocol models
 model:
-	bash scripts/run_models.sh
+	bash model/murphi/run_models.sh
 
 # four-state reset check
 xcheck:
