@@ -1147,7 +1147,7 @@ module rbm_tracker
   end
 
   // Page reclaim. An in-order segment that waits for pages while nothing can return any would wait
-  // forever, so after eight such cycles the islands of the lowest context that has some are dropped,
+  // forever, so after eight such cycles the islands of the lowest context that has some are discarded,
   // one context at a time, until the segment fits. Islands that the waiting segment reaches or covers
   // stay.
   localparam int CTX_GROUPS = CONTEXTS / 16;
@@ -1321,6 +1321,9 @@ module rbm_tracker
   assert property (@(posedge clk) disable iff (rst | ~checked)
     ~s3_header | ((highest & (highest - 4'd1)) == '0));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(take1 & ~take0));
+  // the reclaim writes the table only while no decision is written back
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(write_pending & context_reclaim));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & reclaim_busy));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & store & ~offer0_valid));
 
 endmodule
