@@ -70,7 +70,7 @@ $(FLOW_DIR)/$(1).sha256: $(3) rbm-inputs-changed
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	@echo "layout: $(1) by $(2)"
-	RBM_THREADS=$(TOOL_THREADS) $(LAYPNR) -threads $(TOOL_THREADS) -exit $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
+	RBM_THREADS=$(TOOL_THREADS) RBM_NETLIST=$(abspath $(SYNTH_NETLIST)) RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -threads $(TOOL_THREADS) -exit $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
 	@test -f $$@ || { echo "layout: $(2) wrote no $$@"; exit 1; }
 endef
 
