@@ -30,13 +30,13 @@ mutants:
 place: $(FLOW_DIR)/3_place.odb
 
 check-placement: $(FLOW_DIR)/3_place.odb
-	openroad -exit -no_init scripts/check_placement.tcl
+	RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) openroad -exit -no_init scripts/check_placement.tcl
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 picture: $(FLOW_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # checks that CI runs at every landing, in order, stopping at the first miss
 CI_STEPS := bench synth eqcheck place check-placement early
