@@ -1,8 +1,8 @@
 Parrotlet-RBM design review
 ===========================
 
-The plan of Parrotlet-RBM was reviewed twice before RTL work, first the
-architecture plan and then the specification that refines it. Each finding
+The plan of Parrotlet-RBM was reviewed twice, first the architecture
+plan and then the specification that refines it. Each finding
 below has the case that fails, its severity, the fix that the specification
 now carries or the reason for none, and the run that covers it. The
 protocol models were then run against the specification, and what they
@@ -34,7 +34,7 @@ Architecture plan
      - The write spine runs on to the drain, which takes cut-through beats
        from it. Macros are read only for beats written two or more cycles
        earlier (specification, Drain).
-     - ``latency_cycles`` in ``+test=latency`` (in-order segments of 1, 2,
+     - ``latency_cycles`` in ``+test=cutthrough`` (in-order segments of 1, 2,
        4, 5 and 23 beats) and in every run that starts idle;
        ``egress_pct`` in ``+test=workload``.
    * - DR-2
@@ -45,7 +45,7 @@ Architecture plan
      - In-order pages reach the drain in grant order. The link walker sits
        beside the link macros, runs ahead through a page FIFO and takes at
        most two cycles a hop.
-     - ``+test=island_drain`` checks idle cycles per page against the
+     - ``+test=cutthrough`` checks idle cycles per page against the
        specification; ``egress_pct``; model run ``pipeline_streaming``.
    * - DR-3
      - A segment that meets two islands extends the lowest slot and leaves
@@ -62,7 +62,7 @@ Architecture plan
      - serious
      - Head and last page are taken at decide, so the island entry is
        complete at the write-back. Middle pages are taken while streaming.
-     - Model run ``pipeline_streaming``; ``+test=back_to_back`` (320- and
+     - Model run ``pipeline_streaming``; ``+test=backtoback`` (320- and
        9000-byte segments each followed at once by the next); bench page
        conservation assertion.
    * - DR-5
@@ -71,7 +71,7 @@ Architecture plan
      - serious
      - All pages of a segment are reserved at decide. ``FLOOR`` keeps
        islands off the last pages. In-order data waits and is never dropped.
-     - ``+test=pool_full`` (host DMA stalled until the pool is full, then
+     - ``+test=pressure`` (host DMA stalled until the pool is full, then
        released); bench page conservation assertion; model runs
        ``messages_one_context`` and ``pipeline_streaming``.
    * - DR-6
@@ -89,7 +89,7 @@ Architecture plan
      - serious
      - A 128-bit context-valid register in flops is cleared by reset and set
        by ``open``.
-     - ``+test=reset`` (random start state, a segment in the first cycle
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_crossing`` and ``+test=random_start`` (random start state, a segment in the first cycle
        after each reset); the four-state reset simulation; model run
        ``messages_one_slot`` (segment for a context never opened).
    * - DR-8
@@ -122,14 +122,14 @@ Architecture plan
      - The drain fixes its schedule ahead. The allocator prefers banks clear
        during the write and falls back to the fewest clashes.
      - ``egress_pct`` in ``+test=workload``; ``BLOCKED_READS``;
-       ``+test=dma_stall``. See also M-4.
+       ``+test=stall``. See also M-4.
    * - DR-12
      - An APB write raised 1 ns before ``rst_n`` falls is answered with
        ``apb_pslverr`` and then performed after the core reset.
      - moderate
      - Both halves of the crossing are reset by either reset, an APB-side
        core-up flag aborts, and the minimum reset lengths cover both clocks.
-     - ``+test=reset``, with a reset in each cycle of an APB transfer.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_crossing`` and ``+test=random_start``, with a reset in each cycle of an APB transfer.
    * - DR-13
      - ``seg_tready`` stays high until the edge after ``rst_n`` falls, so a
        beat is accepted and lost.
@@ -137,14 +137,14 @@ Architecture plan
      - Handshake outputs are forced low by the domain's reset. The
        specification now synchronizes assertion as well (SR-5).
      - Bench assertion that no handshake completes while either reset is
-       asserted; ``+test=reset``.
+       asserted; ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_crossing`` and ``+test=random_start``.
    * - DR-14
      - With ``sts_ready`` low, a report every cycle overflows the status
        queue and a lost drop leaves the sender trusting its SACKs.
      - moderate
      - Expected-sequence reports are coalesced per context, and
        ``seg_tready`` is held on the drop queue's free entries.
-     - ``+test=status_stall``; model runs ``messages_one_context`` and
+     - ``+test=stall``; model runs ``messages_one_context`` and
        ``messages_one_drop_entry``.
    * - DR-15
      - An island entry with a 32-bit start needs 67 bits against a 64-bit
@@ -154,7 +154,7 @@ Architecture plan
        it is dropped with reason 0. The 17-bit length holds one byte less
        than 512 full pages, which a ``FLOOR`` of 1 or more keeps islands
        from reaching.
-     - ``+test=window`` (a segment at the bound and one beyond it); model
+     - ``+test=contexts`` (a segment at the bound and one beyond it); model
        run ``messages_one_context``.
    * - DR-16
      - 30,000 um2 for 84,000 cells is the size of a scan flop per cell.
@@ -188,17 +188,18 @@ fault.
        sideband). A drop of an island discarded by ``open`` must carry the
        old tag, which the interface specification does not yet say.
      - Model runs ``messages_one_context`` and ``messages_untagged``;
-       directed case ``model_reopen_tag``; ``+test=reopen``.
+       directed case ``model_reopen_tag``; ``+test=contexts``.
    * - SR-2
      - ``FLOOR`` is raised after islands of one context took the pool, and
        an in-order segment of another context waits for good with the
        drain empty.
      - held
-     - While the oldest segment is in order and cannot reserve, and the
-       drain and discard walker are idle, the tracker discards and reports
-       the highest island of any context, one at a time. The report needs
-       a drop entry outside the ``seg_tready`` reservation (M-6). The
-       specification does not carry this fix yet.
+     - When an in-order segment has waited for pages while no delivery and
+       no discard is in progress, the tracker discards and reports the
+       islands of one context at a time, with drop entries of its own
+       (specification, Reclaim for a waiting segment). The islands that the
+       waiting segment reaches or covers are kept, and that exception still
+       deadlocks (M-8).
      - Model runs ``messages_two_contexts``, ``messages_no_rescue`` and
        ``messages_no_rescue_entry``; directed cases ``model_floor_raise``
        and ``model_rescue_drop_entry``.
@@ -209,7 +210,7 @@ fault.
      - held
      - Compare in cycle 3, decide in 4, write in 5, with a bypass of the
        write-back register and the two write-backs before it. The latency
-       is 10 cycles (specification, Pipeline).
+       is 8 cycles after the drain was shortened (specification, Pipeline).
      - Model runs ``pipeline_bypass`` and ``pipeline_bypass_two_deep``;
        directed case ``model_bypass_depth``; ``latency_cycles``.
    * - SR-4
@@ -221,7 +222,7 @@ fault.
        free entries for each segment in the pipeline (interface, Status
        stream).
      - Model runs ``messages_one_context`` and ``messages_one_drop_entry``;
-       directed case ``model_drop_entries``; ``+test=status_stall``.
+       directed case ``model_drop_entries``; ``+test=stall``.
    * - SR-5
      - The handshake outputs fell asynchronously when a reset was asserted,
        so the partner could see a transfer half made near its clock edge.
@@ -229,7 +230,7 @@ fault.
      - Both reset synchronizers synchronize assertion as well as release,
        and the handshake outputs are low from the edge at which the
        synchronized reset rises (interface, Resets).
-     - ``+test=reset`` with a reset in each cycle of a transfer; bench
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_crossing`` and ``+test=random_start`` with a reset in each cycle of a transfer; bench
        handshake assertion; the four-state reset simulation. Not modelled.
 
 Protocol models
@@ -245,10 +246,13 @@ exactly one owner and none leaks, and that the block cannot stop with work
 left. They run at the smallest sizes at which the cases below occur, and
 each model's header lists its sizes, what it leaves out and the choices it
 had to make. Neither covers resets, the APB side, sequence wrap or
-malformed segments.
+malformed segments. The message model's reclaim discards one island of any
+context at a time, where the specification takes every island of the
+lowest-numbered context, so the order of reports is checked more loosely
+than the specification states it.
 
 You run them with ``make model``, which needs the Debian package rumur and
-takes about nine minutes, half of it compiling. It runs the configurations
+takes about ten minutes, a third of it compiling. It runs the configurations
 below and fails if a run that must pass finds an error or misses one of its
 scenarios, or if a run of a known fault no longer finds it. The figures are
 from one run on the build machine with four threads.
@@ -268,25 +272,25 @@ from one run on the build machine with four threads.
    * - ``messages_two_contexts``
      - two contexts opened once, ``FLOOR`` raised, rescue
      - 477,935
-     - 29
+     - 30
    * - ``messages_one_slot``
      - one context, one slot, never opened at the start
      - 116,587
-     - 5
+     - 6
    * - ``pipeline_streaming``
      - one context, segments of up to three beats, two banks of three
-     - 1,537,097
-     - 75
+     - 1,593,387
+     - 82
    * - ``pipeline_bypass``
      - two contexts, one-beat segments
      - 355,985
      - 17
    * - ``pipeline_discard``
      - one context, two-page chains discarded
-     - 2,467,122
-     - 83
+     - 2,376,571
+     - 81
 
-Ten more runs must fail. Nine set a constant back to an earlier plan or to
+Eleven more runs must fail. Ten set a constant back to an earlier plan or to
 another reading of the specification, and each must find the fault named
 in the tables above. ``pipeline_job_queue_below_room`` gives the drain a
 one-entry job queue, which no decide can ever pass, so that the deadlock
@@ -320,7 +324,12 @@ check is seen to fail.
        has the same fault.
      - serious
      - ``job_room`` and ``discard_room`` count the entries that the write
-       stage pushes in the same cycle.
+       stage pushes in the same cycle. The specification now holds decide
+       while fewer than four job entries are free, which covers the jobs.
+       Discard room must become eight free entries in the same way, and the
+       hold on a full expected-sequence queue must count the report that
+       the write stage queues in the same cycle (found by reading, not
+       modelled).
      - Model runs ``pipeline_bypass`` and
        ``pipeline_room_without_write_stage``; directed case
        ``model_room_write_stage``.
@@ -337,9 +346,10 @@ check is seen to fail.
        ``pipeline_relink_held_at_decide``; directed case
        ``model_relink_last_beat``.
    * - M-4
-     - The two page offers come from different banks, so a decide that
-       takes its head and last page waits while every free page is in one
-       bank. With the drain empty, the block stops.
+     - The two page offers come from different banks, so an out-of-order
+       segment of two or more pages, which takes its head and last page at
+       decide, waits while every free page is in one bank. With islands
+       holding the other banks and the drain empty, the block stops.
      - serious
      - When only one bank has free pages, offer 1 is the next free page of
        that bank, so each bank keeps its two lowest free indices.
@@ -361,9 +371,9 @@ check is seen to fail.
        every free drop entry, so the rescue can never report and the stuck
        segment waits for good.
      - moderate
-     - One drop entry stays outside the reservation for the rescue. At 32
-       entries and five per segment, two are left over once six segments
-       are in the pipeline, and the rule must keep that true.
+     - The rescue's reports use entries outside the reservation. The
+       specification's reclaim waits for five such entries and refuses
+       first beats meanwhile, which covers this.
      - Model runs ``messages_one_context`` and
        ``messages_no_rescue_entry``; directed case
        ``model_rescue_drop_entry``.
@@ -378,3 +388,17 @@ check is seen to fail.
        entries per segment then include one spare.
      - None yet. A directed case can follow once the interface
        specification states the outcome.
+   * - M-8
+     - Islands of one context hold the pool after ``FLOOR`` was raised, and
+       an in-order segment of that context covers one of them and reaches
+       the other. The reclaim keeps both, finds nothing else to discard, and
+       the segment waits for good.
+     - serious
+     - Let the reclaim take the waiting segment's own islands once no other
+       context has any, covered islands first and the reached island last,
+       reported with reason 2. The held operands are updated as for the
+       other islands, and the bytes trimmed against a discarded island are
+       in its drop report.
+     - Model runs ``messages_one_context`` and
+       ``messages_rescue_keeps_own``; directed case
+       ``model_reclaim_own_islands``.

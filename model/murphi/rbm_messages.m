@@ -21,14 +21,15 @@
 -- a change of tag as a new connection, which is why a one-bit tag is enough
 -- here. The expected-sequence reports of the contexts go out in any order.
 --
--- Rescue. The interface specification leaves an in-order segment waiting
--- for pages that islands hold. RESCUE adds the fix that this model checks:
--- while the oldest segment is in order and cannot reserve, and the drain
--- and the discard walker are idle, the tracker discards and reports the
--- highest island of any context, one at a time. RESCUE_ENTRIES keeps a drop
--- entry outside the seg_tready reservation for that report. With
--- RESCUE_KEEPS_OWN, the islands that the waiting segment reaches or covers
--- are kept, as the specification's reclaim does.
+-- Rescue. RESCUE models the specification's reclaim for a waiting
+-- segment. While the oldest segment is in order and cannot reserve, and the
+-- drain and the discard walker are idle, the tracker discards and reports
+-- the highest island of any context, one at a time, where the
+-- specification takes every island of the lowest-numbered context.
+-- RESCUE_ENTRIES keeps a drop entry outside the seg_tready reservation for
+-- the report. RESCUE_KEEPS_OWN keeps the islands that the waiting segment
+-- reaches or covers, as the specification does. It is off here, because a
+-- run with it on finds a deadlock.
 
 const
   CTXS: 1;

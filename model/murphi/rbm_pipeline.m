@@ -1,7 +1,7 @@
 -- Parrotlet-RBM tracker pipeline model
 
 -- Scale. A beat stands for 64 bytes and a page holds one beat, so a
--- segment of three beats has a middle page. The constants below are the
+-- segment of three beats streams at least one page. The constants below are the
 -- streaming run: one context with one island slot, four beats of sequence
 -- space, segments of up to three beats and two banks of three pages. The
 -- runner also checks two contexts with one-beat segments, where the bypass
@@ -23,10 +23,9 @@
 -- Choices. The lookup reads the tables in the cycle that the segment
 -- leaves lookup, because the macros' read data holds only until the next
 -- read. A segment of the same context waits one cycle after a first beat,
--- not after a last beat. The page of a middle beat is taken at its write
--- stage, and the link of the page before it is written in that cycle. The
--- last page is taken from offer 0 and the head page from offer 1. These
--- choices are set by constants and each has a run in the runner:
+-- not after a last beat. A streamed page is taken from offer 0 in the cycle
+-- its first beat leaves the decide stage. These choices are set by
+-- constants and each has a run in the runner:
 --   BYPASS_SHIFT_ON_BUBBLE  false: the history moves only when a result
 --                           enters the write-back register
 --   ROOM_COUNTS_WRITE_STAGE true: job and discard room count the pushes of

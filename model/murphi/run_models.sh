@@ -111,6 +111,8 @@ run messages_no_rescue_entry rbm_messages.m off "an in-order segment never waits
   DROP_DEPTH=4 RESCUE_ENTRIES=0
 run messages_one_drop_entry rbm_messages.m off "drop report lost, drop queue full" \
   DROP_ENTRIES=1 RESCUE_ENTRIES=0 RESCUE=false FLOOR_RAISE=false
+run messages_rescue_keeps_own rbm_messages.m off "an in-order segment never waits for pages that cannot return" \
+  RESCUE_KEEPS_OWN=true
 
 # pipeline model, one context with streaming segments
 run pipeline_streaming rbm_pipeline.m stuttering pass
@@ -133,7 +135,7 @@ run pipeline_room_without_write_stage rbm_pipeline.m stuttering "drain job queue
 run pipeline_relink_held_at_decide rbm_pipeline.m stuttering "held relink stored after the joined page's last link was written" \
   RELINK_CHECK_AT_WRITE=false
 run pipeline_offers_in_two_banks rbm_pipeline.m stuttering "decide holds for a second offer although the pages are free" \
-  CTXS=2 SPACE=3 MAX_BEATS=2 BANK_PAGES=2 FLOOR=2 OFFER_SAME_BANK=false
+  SPACE=6 MAX_BEATS=2 FLOOR=1 OFFER_SAME_BANK=false
 run pipeline_job_queue_below_room rbm_pipeline.m stuttering "deadlock" \
   CTXS=2 SPACE=2 MAX_BEATS=1 BANK_PAGES=2 FLOOR=1 JOB_DEPTH=1
 
