@@ -294,6 +294,75 @@ clock domain: chains 0 to 14 hold ``clk`` flops and chain 15 the ``pclk``
 flops. The chains are stitched by location after a first placement, so the
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
 
+Floorplan
+---------
+
+The core is a rectangle at 1.6:1. Its area is the standard-cell area of the
+synthesized netlist, with every flop counted at the area of its scan twin and
+15% added for placement growth, plus the macro area, over 66%. At 5 banks that
+is (15,378 x 1.15 + 29,933) / 0.66 = 72,149 um2, a core of 339.7 x 212.2 um
+with a 1.08 um margin to the die. The figure is recomputed from each
+synthesis until RTL freeze, when it is fixed in ``flow/settings.tcl``.
+
+Data flows west to east. The west band holds the ingress, the tracker, the
+five table macros at the west end of the spine and the allocator. The payload
+banks sit in a north row and a south row with the spine between them; with an
+odd bank count the north row has one bank more. Each bank is two facing pairs
+of payload macros, mirrored so that each pair's pins face one channel of
+9.07 um, and back-to-back pairs abut. The link macros sit in the spine at the
+mouths of their banks' channels. The east band holds the drain and the host
+DMA registers. Every macro has a 1.08 um halo, and macros are flush with the
+core edge, so no short rows lose their taps.
+
+======================== ========= ============================================
+Pins                     Edge      Placement
+======================== ========= ============================================
+``seg_*``, ``sts_*``     west      M4, centred on the spine
+``dma_*``                east      M4, centred on the spine
+``clk``, ``pclk``        south     M7, at the centre, off the reserved tracks
+``rst_n``, ``presetn``   south     M5, near the centre
+APB, scan, ``test_mode`` south     M5, west half
+======================== ========= ============================================
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2. The straps are vertical M9 lines,
+0.144 um wide on a 0.256 um pitch, each centred between two reserved M7
+tracks, so that its via stack never lands on one. They are grouped in
+columns of eight lines alternating VDD and VSS: one column over every channel,
+one on each abutting payload pair and row end, and band columns at most
+20 um apart. Via stacks join the rails from M2 and the macros' M4 supply pins
+to M9 wherever they cross. M8 carries no strap, because it runs parallel to
+the rails and would block the other net's stacks. The M9 lines are the
+block's supply pins.
+
+Manufacturability rules
+-----------------------
+
+``flow/rules.tcl`` applies the three rules from the kit's LEF and track file
+at build time, and ``scripts/check_placement.tcl`` checks them on the placed
+design.
+
+================================ ==============================================
+Rule                             Definition
+================================ ==============================================
+clock nets above the leaf        A leaf net reaches a clock pin of a register,
+buffers on M6 and M7 only        latch, clock gate or macro, and a leaf buffer
+                                 drives a leaf net. Every other clock net
+                                 routes on M6 and M7. A wire or via on M1 to
+                                 M5 within 1.0 um of a pin of its net is pin
+                                 access.
+padding                          Every core cell with five or more non-supply
+                                 pins (clock pins count), every scan flop and
+                                 every clock gate gets one site (0.054 um) on
+                                 each side.
+reserved M7 tracks               Tracks 0, 4, 8 and so on of the kit's M7 grid
+                                 (x = 0.016 + 0.256 k um) carry an M7
+                                 obstruction of the wire width over the whole
+                                 die.
+================================ ==============================================
+
 Unit interfaces
 ---------------
 

@@ -17,11 +17,9 @@ Banks      Cells    Flops   SLVT share Area (um2)     Setup estimate (ps)
 ========== ======== ======= ========== ============== ==================
 
 Each bank adds about 3,800 cells and 1,370 flops, most of them the bank's
-512-bit write and read registers. The first placement at 8 banks grew the
-cell count by about 15% (repair buffers and the scan chain buffers), so the
-8-bank design would place near 119,000 cells and the 5-bank design near
-106,000. Five banks come nearest the plan's 84,000 placed cells, and the
-sizing parameter is set to 5. The count is still about a quarter over the
+512-bit write and read registers. Placement adds repair buffers on top of
+these counts, so the 5-bank setting is the nearest to the plan's 84,000
+placed cells, and the sizing parameter is set to 5. The count is still about a quarter over the
 plan, because the units hold more flops than the plan's estimate of 18,000:
 the drain's job queue, replay and capture registers and the front's beat
 pipeline carry most of the difference.
