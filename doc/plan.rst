@@ -183,6 +183,10 @@ page's last beat, and from the discard walker, one a cycle. Discard jobs
 (head page, bytes) queue in the allocator, 16 deep, and the decide stage holds
 while fewer than four entries are free.
 
+The takes only load registers. A taken page leaves its free map, and its
+link-written bit clears, one cycle later, and in that cycle the offers rule
+out the page taken in the cycle before, so that no page is offered twice.
+
 Reclaim for a waiting segment
 -----------------------------
 

@@ -117,9 +117,37 @@ module rbm_allocator
   logic [7:0]           offer0_slot;
   logic [7:0]           offer1_slot;
 
-  // Decode the offers and the frees per bank. A take only gates the decoded
-  // offer into the map and link-written updates, a gate and its buffers
-  // after the late take0 and take1.
+  // pages taken in the last cycle, for the maps, the lows, the counts and the steering
+  logic [NUM_BANKS-1:0] took0_bank;
+  logic [NUM_BANKS-1:0] took1_bank;
+  logic [NUM_BANKS-1:0] took_bank;
+  logic [7:0]           took0_group;
+  logic [7:0]           took1_group;
+  logic [7:0]           took0_slot;
+  logic [7:0]           took1_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      took0_bank <= '0;
+      took1_bank <= '0;
+    end else begin
+      took0_bank <= offer0_bank & {NUM_BANKS{take0}};
+      took1_bank <= offer1_bank & {NUM_BANKS{take1}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    took0_group <= offer0_group;
+    took1_group <= offer1_group;
+    took0_slot  <= offer0_slot;
+    took1_slot  <= offer1_slot;
+  end
+
+  assign took_bank = took0_bank | took1_bank;
+
+  // Decode the frees per bank, and the pages taken in the last cycle. The
+  // late take0 and take1 only load the take registers, and the map and the
+  // link-written bits drop a taken page a cycle later.
   logic [PAGES_PER_BANK-1:0] taken_bits  [NUM_BANKS];
   logic [PAGES_PER_BANK-1:0] freed_bits  [NUM_BANKS];
   logic [1:0]                freed_count [NUM_BANKS];
@@ -138,41 +166,26 @@ module rbm_allocator
         freed_bits[b][walk_release_page[INDEX_BITS-1:0]] = 1'b1;
       end
       for (int i = 0; i < PAGES_PER_BANK; i++) begin
-        logic offered0;
-        logic offered1;
-        offered0         = offer0_bank[b] && offer0_group[i / 8] && offer0_slot[i % 8];
-        offered1         = offer1_bank[b] && offer1_group[i / 8] && offer1_slot[i % 8];
-        taken_bits[b][i] = (take0 && offered0) || (take1 && offered1);
+        logic taken0;
+        logic taken1;
+        taken0           = took0_bank[b] && took0_group[i / 8] && took0_slot[i % 8];
+        taken1           = took1_bank[b] && took1_group[i / 8] && took1_slot[i % 8];
+        taken_bits[b][i] = taken0 || taken1;
       end
       freed_count[b] = {1'b0, drain_here} + {1'b0, walk_here};
     end
   end
 
-  // banks taken in the last cycle, for the lows, the counts and the steering
-  logic [NUM_BANKS-1:0] took0_bank;
-  logic [NUM_BANKS-1:0] took1_bank;
-  logic [NUM_BANKS-1:0] took_bank;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      took0_bank <= '0;
-      took1_bank <= '0;
-    end else begin
-      took0_bank <= offer0_bank & {NUM_BANKS{take0}};
-      took1_bank <= offer1_bank & {NUM_BANKS{take1}};
-    end
-  end
-
-  assign took_bank = took0_bank | took1_bank;
-
   // Update the maps and bank counts, and register the lowest two free pages
-  // of each bank, so that the next offers start from flops. Pages taken and
-  // freed in this cycle reach the lows a cycle later. Offers lie in
-  // different banks, so a bank loses at most one page a cycle.
+  // of each bank, so that the next offers start from flops. Pages freed in
+  // this cycle reach the lows a cycle later, and pages taken in this cycle
+  // two cycles later. Offers lie in different banks, so a bank loses at most
+  // one page a cycle.
   //
   // Each low is also compared now with the pages that can rule it out in
-  // the next cycle: this cycle's offers, which may be taken, and the page
-  // that its bank will offer next. The compares are registered with the
+  // the next cycle: this cycle's offers, which may be taken, the page that
+  // its bank will offer next, and the page taken in the last cycle, which
+  // the map still holds. The compares are registered with the
   // lows, so the ranking starts from flops.
   logic [INDEX_BITS:0]       low_a      [NUM_BANKS];
   logic [INDEX_BITS:0]       low_b      [NUM_BANKS];
@@ -183,6 +196,8 @@ module rbm_allocator
   logic [NUM_BANKS-1:0]      b_offered0;
   logic [NUM_BANKS-1:0]      b_offered1;
   logic [NUM_BANKS-1:0]      b_next;
+  logic [NUM_BANKS-1:0]      a_gone;
+  logic [NUM_BANKS-1:0]      b_gone;
   logic                      next_ok    [NUM_BANKS];
   logic [INDEX_BITS-1:0]     next_at    [NUM_BANKS];
 
@@ -207,6 +222,13 @@ module rbm_allocator
     end
   end
 
+  // whether a bank's page was taken in the last cycle, from the one-hot take registers
+  function automatic logic was_taken(input logic took0_here, input logic took1_here,
+                                     input logic [INDEX_BITS-1:0] index);
+    return (took0_here && took0_group[index[5:3]] && took0_slot[index[2:0]]) ||
+           (took1_here && took1_group[index[5:3]] && took1_slot[index[2:0]]);
+  endfunction
+
   // reset, since the offers that they are compared with have no reset
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -217,6 +239,8 @@ module rbm_allocator
         b_offered0[b] <= 1'b0;
         b_offered1[b] <= 1'b0;
         b_next[b]     <= 1'b0;
+        a_gone[b]     <= 1'b0;
+        b_gone[b]     <= 1'b0;
       end else begin
         a_offered0[b] <= offer0_bank[b] && lows[b][INDEX_BITS-1:0] == offer0_page[INDEX_BITS-1:0];
         a_offered1[b] <= offer1_bank[b] && lows[b][INDEX_BITS-1:0] == offer1_page[INDEX_BITS-1:0];
@@ -224,24 +248,27 @@ module rbm_allocator
         b_offered0[b] <= offer0_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer0_page[INDEX_BITS-1:0];
         b_offered1[b] <= offer1_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer1_page[INDEX_BITS-1:0];
         b_next[b]     <= lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
+        a_gone[b]     <= was_taken(took0_bank[b], took1_bank[b], lows[b][INDEX_BITS-1:0]);
+        b_gone[b]     <= was_taken(took0_bank[b], took1_bank[b], lows[b][2*INDEX_BITS:INDEX_BITS+1]);
       end
     end
   end
 
   // The page that each bank offers next: the lower of its two lows that was
-  // neither taken in the last cycle nor is on offer now. Since neither offer
+  // neither taken in the last two cycles nor is on offer now. Since neither offer
   // is offered again in the next cycle, a take never leaves a taken page on
   // offer, and the next offers do not wait for take0 and take1. A bank whose
-  // two lows are both ruled out, having been taken in the last cycle and
-  // offered again, offers nothing for a cycle.
+  // two lows are both ruled out offers nothing for a cycle.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic on_offer;
       logic a_out;
       logic b_out;
       on_offer   = offer0_bank[b] || offer1_bank[b];
-      a_out      = (a_offered0[b] && took0_bank[b]) || (a_offered1[b] && took1_bank[b]) || (a_next[b] && on_offer);
-      b_out      = (b_offered0[b] && took0_bank[b]) || (b_offered1[b] && took1_bank[b]) || (b_next[b] && on_offer);
+      a_out      = (a_offered0[b] && took0_bank[b]) || (a_offered1[b] && took1_bank[b]) || (a_next[b] && on_offer) ||
+                   a_gone[b];
+      b_out      = (b_offered0[b] && took0_bank[b]) || (b_offered1[b] && took1_bank[b]) || (b_next[b] && on_offer) ||
+                   b_gone[b];
       next_ok[b] = a_out ? low_b[b][INDEX_BITS] && !b_out : low_a[b][INDEX_BITS];
       next_at[b] = a_out ? low_b[b][INDEX_BITS-1:0] : low_a[b][INDEX_BITS-1:0];
     end
@@ -400,14 +427,17 @@ module rbm_allocator
 
   assign free_pages = 10'(avail);
 
-  // link-written bits, a take clears and a bank's write sets
+  // Link-written bits. A bank's write sets, and a take clears a cycle after
+  // the take. The write wins, as it can only be newer than the take.
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int i = 0; i < PAGES_PER_BANK; i++) begin
-        if (rst || taken_bits[b][i]) begin
+        if (rst) begin
           link_written[b*PAGES_PER_BANK + i] <= 1'b0;
         end else if (lw_done[b] && lw_done_page[b*PAGE_BITS +: INDEX_BITS] == INDEX_BITS'(i)) begin
           link_written[b*PAGES_PER_BANK + i] <= 1'b1;
+        end else if (taken_bits[b][i]) begin
+          link_written[b*PAGES_PER_BANK + i] <= 1'b0;
         end
       end
     end

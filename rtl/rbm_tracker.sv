@@ -164,6 +164,34 @@ module rbm_tracker
   localparam int F_BYTES = 5;
   localparam int FIELDS  = 6;
 
+  // Write the sums on the long paths as parallel-prefix adders. Synthesis builds a plain '+' as a
+  // ripple chain of full adders, about 40 ps a bit at SS. Narrower sums take the low bits, and a
+  // difference less one is the sum with the complement and no carry in.
+  function automatic logic [SEQ_BITS-1:0] prefix_add(input logic [SEQ_BITS-1:0] a,
+                                                     input logic [SEQ_BITS-1:0] b,
+                                                     input logic                carry_in);
+    logic [SEQ_BITS-1:0] half;
+    logic [SEQ_BITS-1:0] generate_bits;
+    logic [SEQ_BITS-1:0] propagate_bits;
+    logic [SEQ_BITS-1:0] generate_next;
+    logic [SEQ_BITS-1:0] propagate_next;
+    half           = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half;
+    generate_bits[0] = generate_bits[0] | (half[0] & carry_in);
+    for (int span = 1; span < SEQ_BITS; span = span * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = span; i < SEQ_BITS; i++) begin
+        generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return half ^ {generate_bits[SEQ_BITS-2:0], carry_in};
+  endfunction
+
   logic commit;
   logic [COPIES-1:0] commit_copy;
 
@@ -411,16 +439,41 @@ module rbm_tracker
   assign header_young = s1_header | s2_header;
 
   // Take the segment's range relative to exp here. The header in the decide stage moves its exp to
-  // its base plus its shift, which are subtracted apart so that no sum of them is on the way.
+  // its base plus its shift, which are subtracted apart so that no sum of them is on the way. Both
+  // differences are formed for each source of exp and picked after, so that the late table word
+  // passes through one two-operand adder only.
   logic [SEQ_BITS-1:0]  decided_base;
   logic [OFF_BITS:0]    decided_shift;
-  logic [SEQ_BITS-1:0]  less_base;
-  logic [SEQ_BITS-1:0]  less_shift;
+  logic [SEQ_BITS-1:0]  start_from_older;
+  logic [SEQ_BITS-1:0]  end_from_older;
+  logic [SEQ_BITS-1:0]  start_from_decided;
+  logic [SEQ_BITS-1:0]  end_from_decided;
+  logic [SEQ_BITS-1:0]  base_inverse;
+  logic [SEQ_BITS-1:0]  shift_inverse;
+  logic [SEQ_BITS-1:0]  start_save_sum;
+  logic [SEQ_BITS-1:0]  start_save_carry;
+  logic [SEQ_BITS-1:0]  end_save_sum;
+  logic [SEQ_BITS-1:0]  end_save_carry;
 
-  assign less_base      = s1_decided[SETS] ? decided_base : older_state.exp;
-  assign less_shift     = s1_decided[SETS] ? SEQ_BITS'(decided_shift) : '0;
-  assign rel_start_next = s1_seq - less_base - less_shift;
-  assign rel_end_next   = s1_end - less_base - less_shift;
+  assign start_from_older = prefix_add(s1_seq, ~older_state.exp, 1'b1);
+  assign end_from_older   = prefix_add(s1_end, ~older_state.exp, 1'b1);
+
+  // subtract the decided base and shift in carry-save form, as the two complements plus two
+  assign base_inverse     = ~decided_base;
+  assign shift_inverse    = ~SEQ_BITS'(decided_shift);
+  assign start_save_sum   = s1_seq ^ base_inverse ^ shift_inverse;
+  assign start_save_carry = {(s1_seq[SEQ_BITS-2:0] & base_inverse[SEQ_BITS-2:0]) |
+                             (s1_seq[SEQ_BITS-2:0] & shift_inverse[SEQ_BITS-2:0]) |
+                             (base_inverse[SEQ_BITS-2:0] & shift_inverse[SEQ_BITS-2:0]), 1'b1};
+  assign end_save_sum     = s1_end ^ base_inverse ^ shift_inverse;
+  assign end_save_carry   = {(s1_end[SEQ_BITS-2:0] & base_inverse[SEQ_BITS-2:0]) |
+                             (s1_end[SEQ_BITS-2:0] & shift_inverse[SEQ_BITS-2:0]) |
+                             (base_inverse[SEQ_BITS-2:0] & shift_inverse[SEQ_BITS-2:0]), 1'b1};
+  assign start_from_decided = prefix_add(start_save_sum, start_save_carry, 1'b1);
+  assign end_from_decided   = prefix_add(end_save_sum, end_save_carry, 1'b1);
+
+  assign rel_start_next = s1_decided[SETS] ? start_from_decided : start_from_older;
+  assign rel_end_next   = s1_decided[SETS] ? end_from_decided : end_from_older;
 
   always_ff @(posedge clk) begin
     if (advance_copy[A_S2]) begin
@@ -506,11 +559,14 @@ module rbm_tracker
       island_first[i]  = CMP_BITS'(state.island[i].off);
       island_stop[i]   = CMP_BITS'(state.island[i].end_off);
       // island start minus segment start, less one
-      off_gap[i]       = state.island[i].off[LEN_BITS-1:0] - start_low[i][LEN_BITS-1:0] - LEN_BITS'(1);
+      off_gap[i]       = LEN_BITS'(prefix_add(SEQ_BITS'(state.island[i].off[LEN_BITS-1:0]),
+                                          SEQ_BITS'(~start_low[i][LEN_BITS-1:0]), 1'b0));
       // island end minus segment start
-      start_gap[i]     = state.island[i].end_off[LEN_BITS-1:0] - start_low[i][LEN_BITS-1:0];
+      start_gap[i]     = LEN_BITS'(prefix_add(SEQ_BITS'(state.island[i].end_off[LEN_BITS-1:0]),
+                                          SEQ_BITS'(~start_low[i][LEN_BITS-1:0]), 1'b1));
       // segment end minus island end, less one
-      tail_gap[i]      = end_low[i][LEN_BITS-1:0] - state.island[i].end_off[LEN_BITS-1:0] - LEN_BITS'(1);
+      tail_gap[i]      = LEN_BITS'(prefix_add(SEQ_BITS'(end_low[i][LEN_BITS-1:0]),
+                                          SEQ_BITS'(~state.island[i].end_off[LEN_BITS-1:0]), 1'b0));
       off_by_start[i]  = ~s2_start_neg[i] & (island_first[i] <= start_low[i]);
       start_reached[i] = island_stop[i] >= start_low[i];
       off_by_end[i]    = island_first[i] <= end_low[i];
@@ -529,17 +585,20 @@ module rbm_tracker
   logic [LEN_BITS-1:0]   trim_plain;
   logic [LEN_BITS-1:0]   trim_found;
 
-  assign end_less   = rel_end[LEN_BITS-1:0] - LEN_BITS'(1);
+  assign end_less   = LEN_BITS'(prefix_add(SEQ_BITS'(rel_end[LEN_BITS-1:0]), SEQ_BITS'({LEN_BITS{1'b1}}), 1'b0));
   assign kept_plain = (start_neg & ~s2_open) ? end_less : s2_len_less;
-  assign trim_plain = (start_neg & ~s2_open) ? (LEN_BITS'(0) - rel_start[LEN_BITS-1:0]) : '0;
+  assign trim_plain = (start_neg & ~s2_open) ? LEN_BITS'(prefix_add('0, SEQ_BITS'(~rel_start[LEN_BITS-1:0]), 1'b1)) : '0;
 
   always_comb begin
     trim_found = '0;
     for (int j = 0; j < ISLANDS; j++) begin
-      kept_before[j] = s2_start_neg[j] ? (state.island[j].off[LEN_BITS-1:0] - LEN_BITS'(1)) : off_gap[j];
+      kept_before[j] = s2_start_neg[j] ? LEN_BITS'(prefix_add(SEQ_BITS'(state.island[j].off[LEN_BITS-1:0]),
+                                                              SEQ_BITS'({LEN_BITS{1'b1}}), 1'b0))
+                                       : off_gap[j];
       for (int i = 0; i < ISLANDS; i++) begin
         kept_between[i][j] = (i == j) ? '0 :
-                             (state.island[j].off[LEN_BITS-1:0] - state.island[i].end_off[LEN_BITS-1:0] - LEN_BITS'(1));
+                             LEN_BITS'(prefix_add(SEQ_BITS'(state.island[j].off[LEN_BITS-1:0]),
+                                                  SEQ_BITS'(~state.island[i].end_off[LEN_BITS-1:0]), 1'b0));
       end
       if (start_hit[j]) begin
         trim_found = trim_found | start_gap[j];
@@ -777,7 +836,7 @@ module rbm_tracker
 
   assign pages           = pages_less + 6'd1;
   assign tail_bytes      = kept_less[7:0];
-  assign kept            = kept_less + LEN_BITS'(1);
+  assign kept            = LEN_BITS'(prefix_add(SEQ_BITS'(kept_less), SEQ_BITS'(1), 1'b0));
   // the offers cannot hold the first and last pages in two banks
   assign offers_short    = multi_page & ~offer1_valid;
   assign short_of_pages  = ~floor_room | offers_short;
@@ -930,7 +989,7 @@ module rbm_tracker
   assign shift         = (s3_shift_end_hit != '0) ? shift_end : s3_rel_end;
   assign decided_base  = (s3_exp_in_order & s3_opens) ? s3_seq : s3_state.exp;
   assign decided_shift = ~s3_exp_in_order ? '0 : ((s3_exp_end_hit != '0) ? reach_end : s3_rel_end);
-  assign decided_exp   = decided_base + SEQ_BITS'(decided_shift);
+  assign decided_exp   = prefix_add(decided_base, SEQ_BITS'(decided_shift), 1'b0);
   assign reach_start   = s3_state.exp + SEQ_BITS'(end_first);
 
   // each adder's operands are chosen by two flops of the reclaim of their own
@@ -949,9 +1008,9 @@ module rbm_tracker
   logic [ILEN_BITS-1:0] end_len;
   logic [ILEN_BITS-1:0] merged_len;
 
-  assign start_len  = ILEN_BITS'(s3_rel_end - {1'b0, start_off});
-  assign end_len    = ILEN_BITS'(end_stop - {1'b0, s3_rel_start});
-  assign merged_len = ILEN_BITS'(end_stop - {1'b0, start_off});
+  assign start_len  = ILEN_BITS'(prefix_add(SEQ_BITS'(s3_rel_end), SEQ_BITS'(~start_off), 1'b1));
+  assign end_len    = ILEN_BITS'(prefix_add(SEQ_BITS'(end_stop), SEQ_BITS'(~s3_rel_start), 1'b1));
+  assign merged_len = ILEN_BITS'(prefix_add(SEQ_BITS'(end_stop), SEQ_BITS'(~start_off), 1'b1));
 
   always_comb begin
     next_state        = s3_state;
@@ -965,8 +1024,10 @@ module rbm_tracker
         next_state.island[i].valid = 1'b0;
       end
       if (in_order) begin
-        next_state.island[i].off     = s3_state.island[i].off - shift[OFF_BITS-1:0];
-        next_state.island[i].end_off = s3_state.island[i].end_off - shift;
+        next_state.island[i].off     = OFF_BITS'(prefix_add(SEQ_BITS'(s3_state.island[i].off),
+                                                            SEQ_BITS'(~shift[OFF_BITS-1:0]), 1'b1));
+        next_state.island[i].end_off = (OFF_BITS+1)'(prefix_add(SEQ_BITS'(s3_state.island[i].end_off),
+                                                                SEQ_BITS'(~shift), 1'b1));
       end
       if (island_store_at[i]) begin
         if (s3_start_hit[i]) begin
