@@ -304,8 +304,8 @@ Floorplan
 The core is a rectangle at 1.6:1. Its area is the standard-cell area of the
 synthesized netlist, with every flop counted at the area of its scan twin and
 15% added for placement growth, plus the macro area, over 66%. At 5 banks that
-is (15,378 x 1.15 + 29,933) / 0.66 = 72,149 um2, a core of 339.7 x 212.2 um
-with a 1.08 um margin to the die. The figure is recomputed from each
+was (15,666 x 1.15 + 29,933) / 0.66 = 72,650 um2 at commit 2c99935, a core
+of 340.9 x 213.0 um with a 1.08 um margin to the die. The figure is recomputed from each
 synthesis until RTL freeze, when it is fixed in ``flow/settings.tcl``.
 
 Data flows west to east. The west band holds the ingress, the tracker, the

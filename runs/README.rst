@@ -14,6 +14,7 @@ trial-5     ed619bd      5     synthesis  --       --           --      --      
 place-8     f6247df+     8     placement  -41.0    -9.5         not run 2,052 (1) not run   65.34%, 121,001 cells
 place-5a    snapshot     5     placement  -98.3    -24.3        not run 3,418 (1) not run   65.11%, 90,552 cells
 place-5b    ab5418f      5     placement  -124.1   -128.1       not run 2,998 (1) not run   65.18%, 89,831 cells
+place-5c    2c99935      5     placement  -48.3    -12.8        not run 5,828 (1) not run   65.15%, 92,326 cells
 =========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
 
 (1) Horizontal gcell edges over capacity in the placer's routability

@@ -46,3 +46,36 @@ and the reclaim added depth to the decide stage, and the worst slack grew by
 
 Not run here: the clock tree, routing, hold, and every sign-off check after
 placement.
+
+Prefix adders and registered takes
+----------------------------------
+
+Run ``place-5c`` is the same CI flow on a clean checkout of commit 2c99935.
+Synthesis had built every plain sum as a ripple chain of full adders, about
+40 ps a bit at SS. The tracker's sums now use a parallel-prefix adder, the
+range against ``exp`` forms both candidate differences so that the late table
+word feeds a two-operand subtract, and the allocator's takes only load
+registers, with the free map cleared a cycle later.
+
+============== ========== ==========
+Figure         place-5b   place-5c
+============== ========== ==========
+Setup WNS      -124.1 ps  -48.3 ps
+Setup TNS      -128.1 ns  -12.8 ns
+Cells          89,831     92,326
+Utilization    65.18%     65.15%
+Core           72,094 um2 72,622 um2
+Over-capacity  2,998      5,828
+gcell edges
+============== ========== ==========
+
+Every CI step passed again, with equivalence and the early sign-off clean,
+and mutants at 25 of 30. The target of -35 ps is still missed. The worst
+endpoints left are the decide stage's island fields (``record``), the
+intake's link counts after ``kept_less``, the tracker's ``island_seq`` adders,
+and the allocator's new rule-out of the page taken in the cycle before, all
+between -37 and -48 ps. Synthesis still estimates the clock missed by
+186 ps, with the latest path from the core reset into the registers unit,
+so it relaxes the whole clock and small RTL changes move the placed slack
+by about 50 ps; closing those estimate paths first is the next step.
+Routability was estimated only; the spine's over-capacity edges doubled.
