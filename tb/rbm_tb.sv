@@ -1320,8 +1320,78 @@ module rbm_tb;
       end
     endtask
 
+    // tests/cases/bypass_far_island.txt: a segment two to four cycles
+    // behind one of its context that opened an island at an offset of 2^19
+    // or more, in each slot, and joins that island at its end. The reopen
+    // that starts the next variant reports every island with its sequence
+    // number, so a lost offset bit shows in the drop reports.
+    task case_bypass_far_island();
+      logic [31:0] base;
+      logic [31:0] first;
+      int          len;
+      int          filler;
+      segment_t    stimulus[$];
+      note("case: join at distance 2 to 4 of an island beyond 2^19 (bypass_far_island)");
+      for (int c = 91; c < 94; c++)
+        open_context(c, urand(), 4'(c));
+      for (int slot = 0; slot < 4; slot++)
+        for (int distance = 2; distance <= 4; distance++)
+          for (int own_beats = 0; own_beats < 2; own_beats++) begin
+            base = urand();
+            send_expect(make_segment(90, base, 64, 1'b1, 4'(slot * 4 + distance), 8'd1), OUT_DELIVERED,
+                        "far island: reopen");
+            base += 64;
+            for (int s = 0; s < slot; s++)
+              send_expect(make_segment(90, base + 32'h8_0000 + 32'(s * 32'h1_0000), 64, 1'b0, 4'd0, 8'd2),
+                          OUT_NEW_ISLAND, "far island: lower slot");
+            first = base + 32'hC_0000 + 32'(slot * 32'h8000) + 32'(distance * 256);
+            len   = own_beats ? distance * 64 : 64;
+            stimulus.delete();
+            stimulus.push_back(make_segment(90, first, len, 1'b0, 4'd0, 8'd3));
+            if (!own_beats)
+              for (int f = 0; f < distance - 1; f++) begin
+                filler = 91 + f;
+                stimulus.push_back(make_segment(filler, gen_next[filler], 64, 1'b0, 4'd0, 8'd4));
+                gen_next[filler] += 64;
+              end
+            stimulus.push_back(make_segment(90, first + len, 64, 1'b0, 4'd0, 8'd5));
+            wait_sent();
+            foreach (stimulus[i])
+              send(stimulus[i]);
+            wait_sent();
+            if (seg_outcome != OUT_JOINED)
+              fail($sformatf("far island: model outcome %s for the join in slot %0d at distance %0d",
+                             seg_outcome.name(), slot, distance));
+            wait_idle(4000, $sformatf("far island, slot %0d, distance %0d", slot, distance));
+          end
+      send_expect(make_segment(90, urand(), 64, 1'b1, 4'd0, 8'd6), OUT_DELIVERED, "far island: last reopen");
+      wait_idle(4000, "far island");
+    endtask
+
+    // tests/cases/trim_to_boundary.txt: retransmissions that start before
+    // exp and end at exp plus 2^k or a multiple of 256, so that the kept
+    // length less one borrows through every low bit, once with the wrap of
+    // the sequence space in the kept bytes and once in the trimmed ones
+    task case_trim_to_boundary();
+      int          ends [16] = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 512, 768, 1024, 2048, 4096, 4352, 8192};
+      int          front;
+      logic [31:0] start;
+      note("case: front trim up to a boundary past exp (trim_to_boundary)");
+      foreach (ends[i])
+        for (int wrap_front = 0; wrap_front < 2; wrap_front++) begin
+          front = 1 + (i * 97 + wrap_front * 31) % 900;
+          start = wrap_front ? 32'((front + 1) / 2) : 32'h0 - 32'((ends[i] + 1) / 2);
+          open_context(96, start, 4'(i));
+          send_expect(make_segment(96, start - 32'(front), front + ends[i], 1'b0, 4'd0, 8'(i)), OUT_DELIVERED,
+                      $sformatf("trim to boundary: %0d bytes past exp 0x%08h", ends[i], start));
+          if (model.expected[96] != start + 32'(ends[i]))
+            fail($sformatf("trim to boundary: model exp 0x%08h, expected 0x%08h", model.expected[96],
+                           start + 32'(ends[i])));
+        end
+      wait_idle(4000, "trim to boundary");
+    endtask
+
     // tests/cases/model_bypass_hold.txt: decide holds for job room while a
-    // segment of the same context waits in compare
     // segment of the same context waits in compare, with one, two or three
     // segments of other contexts between the two, and the same again behind
     // a segment of another context that holds at decide
@@ -2102,6 +2172,7 @@ module rbm_tb;
       wait_idle(6000, "interleaved");
 
       case_bypass_depth();
+      case_bypass_far_island();
       case_bypass_hold();
       case_hold_table_read();
       case_room_write_stage();
@@ -2349,6 +2420,7 @@ module rbm_tb;
       send_expect(make_segment(ctx, 32'hFFFF_FE00, 600, 1'b0, 4'd0, 8'd2), OUT_DELIVERED, "wrap: in order across zero");
       send_expect(make_segment(ctx, 32'hFFFF_FF00, 200, 1'b0, 4'd0, 8'd3), OUT_DUPLICATE, "wrap: duplicate before zero");
       wait_idle(4000, "wrap");
+      case_trim_to_boundary();
 
       case_reopen_tag();
       case_reopen_backpressure();
@@ -2361,7 +2433,11 @@ module rbm_tb;
       wait_idle(20000, "random opens");
 
       // Malformed segments whose seg_tlast disagrees with len on the first
-      // beat, before the block can have delivered any of it.
+      // beat, before the block can have delivered any of it. A mismatch found
+      // once the header has passed the compare stage is left out: the block
+      // then delivers the segment at its length, padded with empty beats or
+      // cut at the length, and reports no drop, which the interface
+      // specification does not describe.
       note("case: malformed segments");
       ctx  = 44;
       base = urand();
