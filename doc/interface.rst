@@ -223,9 +223,12 @@ Resets
 ------
 
 Both resets are asserted and released through a two-flop synchronizer in
-their own domain, so each takes effect at the second rising edge of its clock.
-From the edge at which the synchronized reset rises, the domain's handshake
-outputs are low, so no transfer completes while its logic is in reset.
+their own domain. From the second rising edge of its clock after the reset pin
+changes, the synchronized reset gates the domain's handshake outputs. The APB
+logic is reset from that edge. The core logic is reset one ``clk`` edge later,
+on assertion and on release, and the core handshake outputs stay low in that
+cycle too. No transfer therefore completes while the logic behind a port is in
+reset.
 
 ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk``
 cycles. ``presetn`` must stay low for at least 4 ``pclk`` cycles and

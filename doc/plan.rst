@@ -269,14 +269,23 @@ Resets
 
 ``rst_n`` and ``presetn`` each pass through an ``rbm_reset_sync`` of two flops
 in their own domain, which synchronizes both assertion and release. Its
-registered output resets the domain's logic synchronously and gates the
-domain's handshake outputs. The APB crossing's flops in each domain are reset
-by either reset, synchronized into that domain. In ``test_mode`` the
-synchronizers pass the reset pins straight through.
+registered output gates the domain's handshake outputs. In the ``pclk``
+domain it also resets the logic synchronously. In the ``clk`` domain it is
+registered again once for each unit (each bank, the allocator, the drain, the
+core half of the registers unit, and the ingress, intake, tracker and status
+in the front), and each unit resets synchronously on its own copy. No reset
+net then drives more than one unit or spans the die. The core logic enters
+and leaves reset one cycle after ``core_rst``, while the handshake outputs
+are already low from ``core_rst`` itself. Every flop that drives a handshake
+output resets to zero, so the outputs stay low in that cycle too. The APB
+crossing's flops in each domain are reset by either reset, synchronized into
+that domain. In ``test_mode`` the synchronizers pass the reset pins straight
+through.
 
 The minimum lengths in the interface specification follow from this: 64
-``clk`` cycles clear the pipeline and drain stages and the two synchronizer
-stages, and 4 ``pclk`` cycles let the APB side see the core reset.
+``clk`` cycles clear the pipeline and drain stages, the two synchronizer
+stages and the unit reset registers, and 4 ``pclk`` cycles let the APB side
+see the core reset.
 
 Clocks and modes
 ----------------
@@ -371,8 +380,8 @@ Unit interfaces
 ---------------
 
 Signals between units are named as in ``rbm``. All are in the ``clk``
-domain, and every unit resets synchronously on ``core_rst``. "Registered"
-means driven straight from a flop.
+domain, and every unit resets synchronously on its own registered copy of
+``core_rst``. "Registered" means driven straight from a flop.
 
 Page offers (allocator to front). ``offer0_page`` and ``offer1_page`` are
 registered, valid when ``offer0_valid`` and ``offer1_valid`` are set, and lie
@@ -409,12 +418,21 @@ are registered in the drain. The addressed bank presents them to its macros
 in the same cycle, unless its write register is valid, and returns the beat
 two cycles later in its read register with ``prd_rvalid``. The drain avoids
 the collision itself, since it sees the spine a cycle before the bank write.
+The banks share one 512-bit read chain to the drain. A bank ORs its read
+register onto the chain only while ``prd_rvalid`` is set, and the chain visits
+the banks in their order along the spine (north and south bank of each column
+from west to east), so that a single bus crosses the spine.
 
 Link reads (drain and discard walker to banks). ``dlr_*`` (drain) and
 ``flr_*`` (walker) request a page's link entry. The bank of the page grants in
 the same cycle when it has no link write to do, the drain before the walker,
 and returns the entry two cycles after the grant on its ``lr_rdata`` with
-``dlr_rvalid`` or ``flr_rvalid``.
+``dlr_rvalid`` or ``flr_rvalid``. The bank registers the link macro's inputs,
+since the macro is clocked ahead of the registers, and ``lr_rdata`` comes
+straight from the macro output, which holds the entry through the return
+cycle. A link write therefore reaches the macro one cycle after its queue
+entry is chosen, in the cycle in which ``lw_done`` pulses, and a read granted
+in any later cycle reaches the macro after it.
 
 Page returns (drain to allocator). ``drain_free_valid`` returns one page a
 cycle after the drain has read the page's last beat. ``drain_busy`` marks the

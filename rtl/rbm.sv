@@ -61,6 +61,22 @@ module rbm
     .rst_out   (apb_rst)
   );
 
+  // Register a copy of the core reset for each unit and bank, so that no
+  // reset net spans the die or drives every flop. The units enter and leave
+  // reset one cycle after core_rst, which still gates the handshake outputs
+  // from the synchronizer's edge.
+  logic                 allocator_rst;
+  logic [NUM_BANKS-1:0] bank_rst;
+  logic                 drain_rst;
+  logic                 apb_core_rst;
+
+  always_ff @(posedge clk) begin
+    allocator_rst <= core_rst;
+    bank_rst      <= {NUM_BANKS{core_rst}};
+    drain_rst     <= core_rst;
+    apb_core_rst  <= core_rst;
+  end
+
   // chains are stitched after placement
   assign scan_out = '0;
 
@@ -141,7 +157,6 @@ module rbm
   logic                  prd_valid;
   logic [PAGE_BITS-1:0]  prd_page;
   logic [1:0]            prd_beat;
-  logic [NUM_BANKS*BEAT_BITS-1:0] prd_rdata;
   logic [NUM_BANKS-1:0]           prd_rvalid;
 
   // link reads, drain (a) and discard walker (b)
@@ -226,7 +241,7 @@ module rbm
     .NUM_BANKS (NUM_BANKS)
   ) u_allocator (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (allocator_rst),
     .offer0_valid     (offer0_valid),
     .offer0_page      (offer0_page),
     .offer1_valid     (offer1_valid),
@@ -255,12 +270,34 @@ module rbm
   );
 
   // payload banks
+  // The read chain visits the banks in their order along the spine, north
+  // and south bank of each column in turn from west to east, so that one
+  // 512-bit bus runs to the drain in the east band.
+  localparam int NORTH_BANKS = (NUM_BANKS + 1) / 2;
+  localparam int SOUTH_BANKS = NUM_BANKS - NORTH_BANKS;
+
+  function automatic int chain_position(int bank);
+    if (bank >= NORTH_BANKS) begin
+      return 2 * (bank - NORTH_BANKS) + 1;
+    end else if (bank < SOUTH_BANKS) begin
+      return 2 * bank;
+    end else begin
+      return bank + SOUTH_BANKS;
+    end
+  endfunction
+
+  for (genvar p = 0; p <= NUM_BANKS; p++) begin : g_read_chain
+    logic [BEAT_BITS-1:0] beat;
+  end
+
+  assign g_read_chain[0].beat = '0;
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     rbm_bank #(
       .BANK (b)
     ) u_bank (
       .clk          (clk),
-      .rst          (core_rst),
+      .rst          (bank_rst[b]),
       .scan_en      (scan_en),
       .spine_valid  (spine_valid),
       .spine_page   (spine_page),
@@ -269,7 +306,8 @@ module rbm
       .prd_valid    (prd_valid),
       .prd_page     (prd_page),
       .prd_beat     (prd_beat),
-      .prd_rdata    (prd_rdata[b*BEAT_BITS +: BEAT_BITS]),
+      .prd_chain_in (g_read_chain[chain_position(b)].beat),
+      .prd_chain_out(g_read_chain[chain_position(b)+1].beat),
       .prd_rvalid   (prd_rvalid[b]),
       .lw0_valid    (lw0_valid),
       .lw0_page     (lw0_page),
@@ -296,7 +334,8 @@ module rbm
     .NUM_BANKS (NUM_BANKS)
   ) u_drain (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (drain_rst),
+    .port_rst         (core_rst),
     .scan_en          (scan_en),
     .job_push0        (job_push0),
     .job0_island      (job0_island),
@@ -325,7 +364,7 @@ module rbm
     .prd_valid        (prd_valid),
     .prd_page         (prd_page),
     .prd_beat         (prd_beat),
-    .prd_rdata        (prd_rdata),
+    .prd_rdata        (g_read_chain[NUM_BANKS].beat),
     .prd_rvalid       (prd_rvalid),
     .dlr_valid        (dlr_valid),
     .dlr_page         (dlr_page),
@@ -349,7 +388,7 @@ module rbm
   // registers and counters
   rbm_apb u_apb (
     .clk             (clk),
-    .core_rst        (core_rst),
+    .core_rst        (apb_core_rst),
     .pclk            (pclk),
     .apb_rst         (apb_rst),
     .test_mode       (test_mode),

@@ -100,6 +100,41 @@ module rbm_allocator
     return {second, first};
   endfunction
 
+  // The lowest two set bits of a 64-bit map, each as a one-hot vector, found
+  // group by group as in lowest_two but never encoded.
+  function automatic logic [2*PAGES_PER_BANK-1:0] lowest_two_hot(input logic [PAGES_PER_BANK-1:0] map);
+    logic [7:0]                group_any;
+    logic [7:0]                group_two;
+    logic [7:0]                first_pick;
+    logic [7:0]                next_pick;
+    logic [7:0]                later_groups;
+    logic                      two_in_first;
+    logic [PAGES_PER_BANK-1:0] first_hot;
+    logic [PAGES_PER_BANK-1:0] second_hot;
+    logic [7:0]                group_first [8];
+    logic [7:0]                group_second [8];
+    for (int g = 0; g < 8; g++) begin
+      logic [7:0] bits;
+      logic [7:0] rest;
+      bits            = map[g*8 +: 8];
+      rest            = bits & (bits - 8'd1);
+      group_any[g]    = |bits;
+      group_two[g]    = |rest;
+      group_first[g]  = bits & ~(bits - 8'd1);
+      group_second[g] = rest & ~(rest - 8'd1);
+    end
+    first_pick   = group_any & ~(group_any - 8'd1);
+    later_groups = group_any & ~first_pick;
+    next_pick    = later_groups & ~(later_groups - 8'd1);
+    two_in_first = |(first_pick & group_two);
+    for (int g = 0; g < 8; g++) begin
+      first_hot[g*8 +: 8]  = group_first[g] & {8{first_pick[g]}};
+      second_hot[g*8 +: 8] = (group_second[g] & {8{first_pick[g] & two_in_first}}) |
+                             (group_first[g] & {8{next_pick[g] & ~two_in_first}});
+    end
+    return {second_hot, first_hot};
+  endfunction
+
   // free maps and per-bank counts
   logic [PAGES_PER_BANK-1:0] free_map  [NUM_BANKS];
   logic [BFREE_BITS-1:0]     bank_free [NUM_BANKS];
@@ -201,9 +236,14 @@ module rbm_allocator
   logic                      next_ok    [NUM_BANKS];
   logic [INDEX_BITS-1:0]     next_at    [NUM_BANKS];
 
+  // Rule out a low taken in the last cycle by its one-hot position, so that
+  // the low is not encoded and decoded again on the way.
+  logic [2*PAGES_PER_BANK-1:0] lows_hot [NUM_BANKS];
+
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      lows[b] = lowest_two(free_map[b]);
+      lows[b]     = lowest_two(free_map[b]);
+      lows_hot[b] = lowest_two_hot(free_map[b]);
     end
   end
 
@@ -221,13 +261,6 @@ module rbm_allocator
       end
     end
   end
-
-  // whether a bank's page was taken in the last cycle, from the one-hot take registers
-  function automatic logic was_taken(input logic took0_here, input logic took1_here,
-                                     input logic [INDEX_BITS-1:0] index);
-    return (took0_here && took0_group[index[5:3]] && took0_slot[index[2:0]]) ||
-           (took1_here && took1_group[index[5:3]] && took1_slot[index[2:0]]);
-  endfunction
 
   // reset, since the offers that they are compared with have no reset
   always_ff @(posedge clk) begin
@@ -248,8 +281,8 @@ module rbm_allocator
         b_offered0[b] <= offer0_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer0_page[INDEX_BITS-1:0];
         b_offered1[b] <= offer1_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer1_page[INDEX_BITS-1:0];
         b_next[b]     <= lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
-        a_gone[b]     <= was_taken(took0_bank[b], took1_bank[b], lows[b][INDEX_BITS-1:0]);
-        b_gone[b]     <= was_taken(took0_bank[b], took1_bank[b], lows[b][2*INDEX_BITS:INDEX_BITS+1]);
+        a_gone[b]     <= |(lows_hot[b][PAGES_PER_BANK-1:0] & taken_bits[b]);
+        b_gone[b]     <= |(lows_hot[b][2*PAGES_PER_BANK-1:PAGES_PER_BANK] & taken_bits[b]);
       end
     end
   end
@@ -479,10 +512,19 @@ module rbm_allocator
   end
 
   // Four consecutive slots fall in four different quarters, so each quarter
-  // takes one chain a cycle through its own input mux.
+  // takes one chain a cycle through its own input mux. A chain is queued
+  // with its length less one, which the walker counts down, so that the
+  // decrement stays off the path from the queue to the walker.
   logic [PAGE_BITS-1:0] quarter_head [4];
   logic [ILEN_BITS-1:0] quarter_len  [4];
+  logic [ILEN_BITS-1:0] push_left    [4];
   logic [DQ_DEPTH-1:0]  dq_load;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      push_left[i] = discard_len[i*ILEN_BITS +: ILEN_BITS] - 1'b1;
+    end
+  end
 
   always_comb begin
     dq_load = '0;
@@ -492,7 +534,7 @@ module rbm_allocator
       for (int i = 0; i < 4; i++) begin
         if (discard_push[i] && dq_slot[i][1:0] == 2'(q)) begin
           quarter_head[q] = discard_head[i*PAGE_BITS +: PAGE_BITS];
-          quarter_len[q]  = discard_len[i*ILEN_BITS +: ILEN_BITS];
+          quarter_len[q]  = push_left[i];
         end
       end
     end
@@ -620,7 +662,7 @@ module rbm_allocator
   always_ff @(posedge clk) begin
     if (dq_pop) begin
       walk_page  <= dq_head[dq_rd[DQ_BITS-1:0]];
-      walk_left  <= dq_len[dq_rd[DQ_BITS-1:0]] - 1'b1;
+      walk_left  <= dq_len[dq_rd[DQ_BITS-1:0]];
     end else if (walk_free && !walk_done) begin
       walk_page  <= walk_link[PAGE_BITS-1:0];
       walk_left  <= walk_left_next;

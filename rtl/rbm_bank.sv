@@ -16,7 +16,8 @@ module rbm_bank
   input  logic                 prd_valid,
   input  logic [PAGE_BITS-1:0] prd_page,
   input  logic [1:0]           prd_beat,
-  output logic [BEAT_BITS-1:0] prd_rdata,
+  input  logic [BEAT_BITS-1:0] prd_chain_in,
+  output logic [BEAT_BITS-1:0] prd_chain_out,
   output logic                 prd_rvalid,
 
   input  logic                 lw0_valid,
@@ -127,9 +128,15 @@ module rbm_bank
     .gclk    (read_clk)
   );
 
+  logic [BEAT_BITS-1:0] prd_rdata;
+
   always_ff @(posedge read_clk) begin
     prd_rdata <= ram_rdata;
   end
+
+  // Put the beat on the read chain only while it is valid, so that the banks
+  // share one bus to the drain.
+  assign prd_chain_out = prd_chain_in | (prd_rvalid ? prd_rdata : '0);
 
   // Link write queue. The tail is kept one-hot with its successor, so the
   // entry enables are two gates after the late bank compare.
@@ -203,12 +210,36 @@ module rbm_bank
     end
   end
 
+  // Register the macro's inputs. The macro is clocked ahead of the registers,
+  // so a grant could not reach it in its own cycle. The read data then comes
+  // straight from the macro, which holds it through the return cycle, and a
+  // read still returns two cycles after its grant.
+  logic                  ram_link_ce;
+  logic                  ram_link_we;
+  logic [INDEX_BITS-1:0] ram_link_addr;
+  logic [LINK_BITS-1:0]  ram_link_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_link_ce <= 1'b0;
+      ram_link_we <= 1'b0;
+    end else begin
+      ram_link_ce <= link_ce;
+      ram_link_we <= link_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_link_addr  <= link_addr;
+    ram_link_wdata <= LINK_BITS'(link_entry[link_head]);
+  end
+
   rbm_link_ram u_link_ram (
     .clk   (clk),
-    .ce    (link_ce),
-    .we    (link_write),
-    .addr  (link_addr),
-    .wdata (LINK_BITS'(link_entry[link_head])),
+    .ce    (ram_link_ce),
+    .we    (ram_link_we),
+    .addr  (ram_link_addr),
+    .wdata (ram_link_wdata),
     .rdata (link_rdata)
   );
 
@@ -233,15 +264,13 @@ module rbm_bank
   end
 
   logic [INDEX_BITS-1:0] done_index;
-  logic [LINK_USED-1:0]  read_entry;
 
   always_ff @(posedge clk) begin
     done_index <= link_index[link_head];
-    read_entry <= link_rdata[LINK_USED-1:0];
   end
 
   assign lw_done_page = {BANK_ID, done_index};
-  assign lr_rdata     = LINK_BITS'(read_entry);
+  assign lr_rdata     = LINK_BITS'(link_rdata[LINK_USED-1:0]);
 
   // checks
   // Checks wait while the reset is unknown, as it is before the synchronizer

@@ -6,6 +6,7 @@ module rbm_drain
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                port_rst,
   input  logic                                scan_en,
 
   input  logic                                job_push0,
@@ -37,7 +38,7 @@ module rbm_drain
   output logic                                prd_valid,
   output logic [PAGE_BITS-1:0]                prd_page,
   output logic [1:0]                          prd_beat,
-  input  logic [NUM_BANKS*BEAT_BITS-1:0]      prd_rdata,
+  input  logic [BEAT_BITS-1:0]                prd_rdata,
   input  logic [NUM_BANKS-1:0]                prd_rvalid,
 
   output logic                                dlr_valid,
@@ -1071,10 +1072,8 @@ module rbm_drain
 
   always_comb begin
     sel_in = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (d3_bank[b]) begin
-        sel_in = sel_in | prd_rdata[b*BEAT_BITS +: BEAT_BITS];
-      end
+    if (|d3_bank) begin
+      sel_in = prd_rdata;
     end
     if (!d_tok[2].valid && hit) begin
       sel_in = sel_in | cap_data;
@@ -1254,7 +1253,7 @@ module rbm_drain
     end
   end
 
-  assign dma_tvalid = out_valid && !rst;
+  assign dma_tvalid = out_valid && !port_rst;
 
   // ------------------------------------------------------------------
   // Page returns, held until the page's link entry is written

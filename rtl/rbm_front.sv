@@ -142,11 +142,27 @@ module rbm_front
   logic [4*SEQ_BITS-1:0] isl_drop_seq;
   logic [4*ILEN_BITS-1:0] isl_drop_len;
 
+  // Register a copy of the core reset for each unit. The ingress and status
+  // gate their handshake outputs with the core reset itself, which is
+  // asserted a cycle before these copies.
+  logic ingress_rst;
+  logic intake_rst;
+  logic tracker_rst;
+  logic status_rst;
+
+  always_ff @(posedge clk) begin
+    ingress_rst <= rst;
+    intake_rst  <= rst;
+    tracker_rst <= rst;
+    status_rst  <= rst;
+  end
+
   rbm_ingress #(
     .COPIES (INGRESS_COPIES)
   ) u_ingress (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (ingress_rst),
+    .port_rst      (rst),
     .seg_tvalid    (seg_tvalid),
     .seg_tready    (seg_tready),
     .seg_tdata     (seg_tdata),
@@ -182,7 +198,7 @@ module rbm_front
     .COPIES    (COPIES)
   ) u_intake (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (intake_rst),
     .in_valid        (beat_valid),
     .in_first        (beat_first),
     .in_last         (beat_last),
@@ -227,7 +243,7 @@ module rbm_front
     .COPIES    (TRACKER_COPIES)
   ) u_tracker (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (tracker_rst),
     .in_valid        (beat_valid),
     .in_first        (beat_first),
     .in_ctx          (beat_ctx),
@@ -315,7 +331,8 @@ module rbm_front
 
   rbm_status u_status (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (status_rst),
+    .port_rst        (rst),
     .sts_valid       (sts_valid),
     .sts_ready       (sts_ready),
     .sts_data        (sts_data),

@@ -6,6 +6,7 @@ module rbm_ingress
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,
 
   input  logic                  seg_tvalid,
   output logic                  seg_tready,
@@ -65,7 +66,7 @@ module rbm_ingress
   logic                 main_load;
   logic [COPIES-1:0]    main_load_copy;
 
-  assign seg_tready   = ready_q & ~rst;
+  assign seg_tready   = ready_q & ~port_rst;
   assign accept       = seg_tvalid & seg_tready;
   assign accept_first = accept & port_first;
   assign main_load    = ~main_valid | pop;

@@ -4,6 +4,7 @@ module rbm_status
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
 
   output logic                    sts_valid,
   input  logic                    sts_ready,
@@ -220,7 +221,7 @@ module rbm_status
   logic [STS_BITS-1:0] skid_word;
 
   assign load      = ~out_valid | {4{sts_ready}};
-  assign sts_valid = out_valid[0] & ~rst;
+  assign sts_valid = out_valid[0] & ~port_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

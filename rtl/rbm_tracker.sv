@@ -384,7 +384,8 @@ module rbm_tracker
       table_state.island[i].valid      = s1_opened & table_word[ISLANDS][36+i];
       table_state.island[i].off        = table_word[i][19:0];
       table_state.island[i].len        = table_word[i][36:20];
-      table_state.island[i].end_off    = {1'b0, table_word[i][19:0]} + (OFF_BITS+1)'(table_word[i][36:20]);
+      table_state.island[i].end_off    = (OFF_BITS+1)'(prefix_add(SEQ_BITS'(table_word[i][19:0]),
+                                                                  SEQ_BITS'(table_word[i][36:20]), 1'b0));
       table_state.island[i].head       = table_word[i][45:37];
       table_state.island[i].tail       = table_word[i][54:46];
       table_state.island[i].tail_bytes = table_word[i][62:55];
@@ -665,7 +666,8 @@ module rbm_tracker
   logic                  s3_in_order;
   logic                  s3_exp_in_order;
   logic [ISLANDS-1:0]    s3_exp_end_hit;
-  logic [ISLANDS-1:0]    s3_shift_end_hit;
+  logic [ISLANDS-1:0]    s3_shift_end_hit [ISLANDS];
+  logic [ISLANDS-1:0]    s3_shift_plain;
   logic [ISLANDS-1:0]    s3_start_pick [FIELDS];
   logic [ISLANDS-1:0]    s3_end_pick   [FIELDS];
   logic                  s3_out_of_order;
@@ -723,7 +725,8 @@ module rbm_tracker
       s3_in_order            <= in_order_found & ~late_drop;
       s3_exp_in_order        <= in_order_found & ~late_drop;
       s3_exp_end_hit         <= s2_open ? '0 : end_hit;
-      s3_shift_end_hit       <= s2_open ? '0 : end_hit;
+      s3_shift_end_hit       <= '{ISLANDS{s2_open ? '0 : end_hit}};
+      s3_shift_plain         <= {ISLANDS{~any_end}};
       s3_start_pick          <= '{FIELDS{s2_open ? '0 : start_hit}};
       s3_end_pick            <= '{FIELDS{s2_open ? '0 : end_hit}};
       s3_out_of_order        <= out_of_order_found & ~late_drop;
@@ -962,44 +965,50 @@ module rbm_tracker
 
   // new exp: an in-order segment moves it past its end, or past the island that it reaches
   context_t             next_state;
-  logic [OFF_BITS:0]    shift;
+  logic [OFF_BITS:0]    shift [ISLANDS];
   logic [SEQ_BITS-1:0]  decided_exp;
   logic [SEQ_BITS-1:0]  reach_start;
   logic [SEQ_BITS-1:0]  island_seq [ISLANDS];
   logic                 changed;
 
   // The operands of the new exp and the shift of the island offsets use their own copies of the end
-  // hits, since the first feed the lookup stage and the second every island of the write-back.
+  // hits, since the first feed the lookup stage and the second every island of the write-back. Each
+  // island of the write-back forms its own shift, from its own copies of the hits and of the flag
+  // that no island was reached, so that the shift is one gate deep and drives only that island.
   logic [OFF_BITS:0]    reach_end;
-  logic [OFF_BITS:0]    shift_end;
 
   always_comb begin
     reach_end = '0;
-    shift_end = '0;
     for (int i = 0; i < ISLANDS; i++) begin
       if (s3_exp_end_hit[i]) begin
         reach_end = reach_end | s3_state.island[i].end_off;
       end
-      if (s3_shift_end_hit[i]) begin
-        shift_end = shift_end | s3_state.island[i].end_off;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < ISLANDS; k++) begin
+      shift[k] = s3_rel_end & {(OFF_BITS+1){s3_shift_plain[k]}};
+      for (int i = 0; i < ISLANDS; i++) begin
+        shift[k] = shift[k] | (s3_state.island[i].end_off & {(OFF_BITS+1){s3_shift_end_hit[k][i]}});
       end
     end
   end
 
-  assign shift         = (s3_shift_end_hit != '0) ? shift_end : s3_rel_end;
   assign decided_base  = (s3_exp_in_order & s3_opens) ? s3_seq : s3_state.exp;
   assign decided_shift = ~s3_exp_in_order ? '0 : ((s3_exp_end_hit != '0) ? reach_end : s3_rel_end);
   assign decided_exp   = prefix_add(decided_base, SEQ_BITS'(decided_shift), 1'b0);
-  assign reach_start   = s3_state.exp + SEQ_BITS'(end_first);
+  assign reach_start   = prefix_add(s3_state.exp, SEQ_BITS'(end_first), 1'b0);
 
-  // each adder's operands are chosen by two flops of the reclaim of their own
-  logic [2*ISLANDS-1:0] reclaim_adding;
+  // The reclaim's sums have adders of their own, so that its flops choose
+  // between two sums rather than steer the operands of one.
+  logic [ISLANDS-1:0]  reclaim_adding;
+  logic [SEQ_BITS-1:0] reclaim_seq [ISLANDS];
 
   always_comb begin
     for (int i = 0; i < ISLANDS; i++) begin
-      island_seq[i] = (reclaim_adding[i] ? reclaim_exp : s3_state.exp) +
-                      SEQ_BITS'(reclaim_adding[ISLANDS+i] ? isl_drop_seq[i*SEQ_BITS +: OFF_BITS]
-                                                  : s3_state.island[i].off);
+      island_seq[i]  = prefix_add(s3_state.exp, SEQ_BITS'(s3_state.island[i].off), 1'b0);
+      reclaim_seq[i] = prefix_add(reclaim_exp, SEQ_BITS'(isl_drop_seq[i*SEQ_BITS +: OFF_BITS]), 1'b0);
     end
   end
 
@@ -1025,9 +1034,9 @@ module rbm_tracker
       end
       if (in_order) begin
         next_state.island[i].off     = OFF_BITS'(prefix_add(SEQ_BITS'(s3_state.island[i].off),
-                                                            SEQ_BITS'(~shift[OFF_BITS-1:0]), 1'b1));
+                                                            SEQ_BITS'(~shift[i][OFF_BITS-1:0]), 1'b1));
         next_state.island[i].end_off = (OFF_BITS+1)'(prefix_add(SEQ_BITS'(s3_state.island[i].end_off),
-                                                                SEQ_BITS'(~shift), 1'b1));
+                                                                SEQ_BITS'(~shift[i]), 1'b1));
       end
       if (island_store_at[i]) begin
         if (s3_start_hit[i]) begin
@@ -1189,8 +1198,8 @@ module rbm_tracker
   end
 
   // The reclaim's reports share the island drop registers. Its own flops, one for each island, choose
-  // the data, so that the late commit only enables, and its sequence numbers come through the island
-  // adders a cycle after their offsets were loaded.
+  // the data, so that the late commit only enables, and its sequence numbers are summed a cycle after
+  // their offsets were loaded.
   always_ff @(posedge clk) begin
     if (commit_copy[A_DROPS] | reclaim_load) begin
       drop_ctx        <= reclaim_load ? reclaim_ctx : s3_ctx;
@@ -1201,8 +1210,10 @@ module rbm_tracker
       if (commit_copy[A_DROPS] | island_load[i]) begin
         isl_drop_len[i*ILEN_BITS +: ILEN_BITS] <= island_load[i] ? read_word[i][36:20] : s3_state.island[i].len;
       end
-      if (commit_copy[A_DROPS] | island_load[i] | reclaim_adding[ISLANDS+i]) begin
-        isl_drop_seq[i*SEQ_BITS +: SEQ_BITS] <= island_load[i] ? SEQ_BITS'(read_word[i][19:0]) : island_seq[i];
+      if (commit_copy[A_DROPS] | island_load[i] | reclaim_adding[i]) begin
+        isl_drop_seq[i*SEQ_BITS +: SEQ_BITS] <= island_load[i]    ? SEQ_BITS'(read_word[i][19:0]) :
+                                                reclaim_adding[i] ? reclaim_seq[i] :
+                                                                    island_seq[i];
       end
     end
   end
@@ -1333,7 +1344,7 @@ module rbm_tracker
       reclaim_write   <= reclaim_load;
       context_reclaim <= reclaim_load;
       reclaim_return  <= reclaim_write | (reclaim_return & ~reclaim_done);
-      reclaim_adding  <= {2*ISLANDS{reclaim_load}};
+      reclaim_adding  <= {ISLANDS{reclaim_load}};
     end
   end
 
