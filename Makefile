@@ -10,12 +10,14 @@ SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/rbm.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: help ci bench mutants place check-placement early picture model xcheck signoff clean
+.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route model xcheck signoff clean
 
 help:
-	@echo "make ci          what CI runs: bench, synthesis, equivalence, placement, early sign-off"
+	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
 	@echo "make bench       sign-off's lock, design and bench checks"
 	@echo "make place       synthesis, floorplan, scan and placement"
+	@echo "make final       the clock tree, routing and the final database"
+	@echo "make gds         the final database merged with the cell layouts"
 	@echo "make signoff     every level to the end of the flow, then the whole sign-off"
 	@echo "make model       the protocol models (outside CI)"
 
@@ -25,6 +27,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # layout to placement
 place: $(FLOW_DIR)/3_place.odb
@@ -38,8 +43,31 @@ early: $(FLOW_DIR)/3_place.odb
 picture: $(FLOW_DIR)/3_place.odb
 	RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
+# clock tree, routing and final views
+route: $(FLOW_DIR)/5_route.odb
+
+final: $(FLOW_DIR)/6_final.odb
+
+check-route: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/check_route.py --report $(FLOW_DIR)/6_final.rpt --pending signoff/pending
+
+# merge the cell layouts into the routed DEF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
+  $(KIT_DIR)/lef/fakeram7_64x28.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/6_final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --top rbm --out $@.new
+	mv -f $@.new $@
+
+gds: $(FLOW_DIR)/6_final.gds
+
 # checks that CI runs at every landing, in order, stopping at the first miss
-CI_STEPS := bench synth eqcheck place check-placement early
+CI_STEPS := bench coverage synth eqcheck place check-placement early final check-route eqcheck-layout gds
 
 ci:
 	@passed=0; failed=0; \

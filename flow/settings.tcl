@@ -37,6 +37,14 @@ foreach vt {L SL} {
   }
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
+set fast_libs {}
+foreach vt {L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib*]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set rc_file $platform_dir/setRC.tcl
 set site_name asap7sc7p5t
@@ -44,17 +52,22 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # floorplan
-# The core is sized for 66% utilization at 1.6:1. Until the first full pass
-# fixes RBM_CORE_AREA, the standard-cell area of the netlist, with every flop
-# counted as its scan twin, is grown by 15% for repair and clock buffers.
+# The outline is fixed at 74,600 um2, 345.4 x 215.7 um, for 66% utilization at
+# 1.6:1: the first full pass routed 19,305 um2 of cells and taps beside
+# 29,933 um2 of macros. RBM_CORE_AREA=0 sizes the core from the netlist
+# instead, with every flop at its scan twin's area and 15% added for repair
+# and clock buffers.
 set core_aspect 1.6
 set core_utilization 0.66
 set placement_growth 1.15
-set core_area [flow_setting RBM_CORE_AREA 0]
+set core_area [flow_setting RBM_CORE_AREA 74600]
 set core_margin 1.08
 set channel_width 9.072
 set table_channel_width 6.048
-set west_share 0.6
+# The west band takes 72% of the width beside the north row, since the front
+# and its tables need more room than the drain, which also has the space
+# east of the shorter south row.
+set west_share 0.72
 set macro_halo 1.08
 set link_gap 2.16
 set tap_distance 25.0

@@ -54,14 +54,14 @@ reason = "each reset pin is asserted and released through a two-flop rbm_reset_s
 # resets carried between the domains of the registers unit
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.second_stage", "u_apb_reset.second_stage", "u_apb.u_core_reset_pclk.second_stage"]
-reason = "core_rst reaches pclk, apb_rst reaches clk, and the APB side's view of core_rst returns to clk, each through its own rbm_reset_sync"
+from = ["apb_core_rst", "u_apb_reset.second_stage", "u_apb.u_core_reset_pclk.second_stage"]
+reason = "the registers unit's copy of core_rst reaches pclk, apb_rst reaches clk, and the APB side's view of core_rst returns to clk, each through its own rbm_reset_sync"
 
 # APB request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_pclk", "u_apb.acknowledge_clk"]
-gated_by = ["u_core_reset.second_stage", "u_apb_reset.second_stage", "u_apb.u_apb_reset_clk.second_stage", "u_apb.u_core_reset_pclk.second_stage", "u_apb.u_core_reset_seen_clk.second_stage"]
+gated_by = ["apb_core_rst", "u_apb_reset.second_stage", "u_apb.u_apb_reset_clk.second_stage", "u_apb.u_core_reset_pclk.second_stage", "u_apb.u_core_reset_seen_clk.second_stage"]
 reason = "four-phase handshake through rbm_sync; each side's synchronizer is cleared by the crossing reset of its own domain"
 
 # command and read data held while the handshake crosses

@@ -1,0 +1,58 @@
+# Parrotlet-RBM routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/rules.tcl
+set_thread_count $thread_count
+
+# routing
+# The payload buses crowd M2 and M3 in the spine, so those layers keep more
+# room for the detailed router than the upper ones.
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set setup_margin 5
+set hold_margin 0
+
+# read the design with its tree at both corners
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners ss ff
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner ff $lib
+}
+read_db $results_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_file
+set_dont_use $dont_use_cells
+restrict_clock_trunks
+apply_cell_padding
+
+# route on the gcell grid
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $results_dir/5_1_congestion.rpt
+write_db $results_dir/5_1_grt.odb
+
+# repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -allow_congestion -congestion_report_file $results_dir/5_2_congestion.rpt
+write_db $results_dir/5_2_grt.odb
+
+# route in detail
+detailed_route -output_drc $results_dir/5_route_drc.rpt -verbose 1
+write_db $results_dir/5_3_droute.odb
+
+# fill the rows
+filler_placement $filler_cells
+check_placement -verbose
+write_db $results_dir/5_route.odb
+puts "route: wrote $results_dir/5_route.odb"
