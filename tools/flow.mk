@@ -10,6 +10,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 TOOL_THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 RBM_BUILD ?= build/rbm
 SYNTH_DIR := $(RBM_BUILD)/synth
@@ -63,20 +64,24 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_NETLIST)
 
 # layout stages
-# $(1) stage name, $(2) script, $(3) the previous stage's result, $(4) other inputs
+# $(1) stage name, $(2) script, $(3) the previous stage's result, $(4) other
+# inputs, $(5) thread count
 define laypnr_stage
 $(FLOW_DIR)/$(1).sha256: $(3) rbm-inputs-changed
-	$$(call content_stamp,$(3) $(2) flow/settings.tcl flow/rules.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER) $(4),$$(LAYPNR_VERSION) $(TOOL_THREADS))
+	$$(call content_stamp,$(3) $(2) flow/settings.tcl flow/rules.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER) $(4),$$(LAYPNR_VERSION) $(5))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	@echo "layout: $(1) by $(2)"
-	RBM_THREADS=$(TOOL_THREADS) RBM_NETLIST=$(abspath $(SYNTH_NETLIST)) RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -threads $(TOOL_THREADS) -exit $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
+	RBM_THREADS=$(5) RBM_NETLIST=$(abspath $(SYNTH_NETLIST)) RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -threads $(5) -exit $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
 	@test -f $$@ || { echo "layout: $(2) wrote no $$@"; exit 1; }
 endef
 
-$(eval $(call laypnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
-$(eval $(call laypnr_stage,2_scan,flow/scan_swap.tcl,$(FLOW_DIR)/1_floorplan.odb,rtl/rbm_apb.sv))
-$(eval $(call laypnr_stage,3_place,flow/place.tcl,$(FLOW_DIR)/2_scan.odb,flow/scan_stitch.tcl))
+$(eval $(call laypnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),,$(TOOL_THREADS)))
+$(eval $(call laypnr_stage,2_scan,flow/scan_swap.tcl,$(FLOW_DIR)/1_floorplan.odb,rtl/rbm_apb.sv,$(TOOL_THREADS)))
+$(eval $(call laypnr_stage,3_place,flow/place.tcl,$(FLOW_DIR)/2_scan.odb,flow/scan_stitch.tcl,$(TOOL_THREADS)))
+$(eval $(call laypnr_stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,,$(ROUTE_THREADS)))
+$(eval $(call laypnr_stage,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,,$(ROUTE_THREADS)))
+$(eval $(call laypnr_stage,6_final,flow/final.tcl,$(FLOW_DIR)/5_route.odb,,$(ROUTE_THREADS)))
 
 # scan shift simulation
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
