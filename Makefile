@@ -10,7 +10,7 @@ SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/rbm.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route model xcheck signoff clean
+.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff clean
 
 help:
 	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
@@ -40,8 +40,8 @@ check-placement: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-picture: $(FLOW_DIR)/3_place.odb
-	RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+picture: $(FLOW_DIR)/6_final.odb
+	RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) RBM_PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # clock tree, routing and final views
 route: $(FLOW_DIR)/5_route.odb
@@ -87,9 +87,49 @@ model:
 xcheck:
 	bash scripts/sim_xcheck.sh
 
-# the whole sign-off
-signoff: place xcheck
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+# the project's own checks of the layout
+LAYOUT_LEFS := $(addprefix --lef ,$(GDS_LEFS))
+MERGE_ARGS := --tech $(KIT_DIR)/KLayout/asap7.lyt $(LAYOUT_LEFS) $(addprefix --gds ,$(GDS_CELLS))
+DIE_WIDTH := 347.598
+DIE_HEIGHT := 217.890
+
+conformance: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/conformance.py --def $(FLOW_DIR)/6_final.def $(LAYOUT_LEFS)
+
+outline: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/outline.py --def $(FLOW_DIR)/6_final.def $(LAYOUT_LEFS) --die-width $(DIE_WIDTH) --die-height $(DIE_HEIGHT)
+
+pin-edges: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/pin_edges.py --def $(FLOW_DIR)/6_final.def --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --netlist $(FLOW_DIR)/6_final.v
+
+vt-mix: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/vt_mix.py --netlist $(FLOW_DIR)/6_final.v
+
+# ASAP7 has one set of extraction rules, so both corners read one SPEF
+clock-report: $(FLOW_DIR)/6_final.odb
+	CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF_SS=$(FLOW_DIR)/6_final.spef CLOCK_SPEF_FF=$(FLOW_DIR)/6_final.spef \
+	  openroad -exit -no_init scripts/clock_report.tcl
+
+# each own check seen to fail on bad inputs
+check-scripts: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/tests/bad_inputs.py --work $(RBM_BUILD)/bad_inputs --def $(FLOW_DIR)/6_final.def \
+	  --netlist $(FLOW_DIR)/6_final.v --spef-ss $(FLOW_DIR)/6_final.spef
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) scripts/tests/route_checks.py --work $(RBM_BUILD)/route_checks \
+	  --def $(FLOW_DIR)/6_final.def --merge-args "$(MERGE_ARGS)"
+
+# the whole sign-off: every own check runs, then the command
+OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift xcheck check-scripts
+
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(OWN_CHECKS); do \
+	  echo "signoff: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	test $$failed -eq 0 && test $$status -eq 0
 
 clean:
 	rm -rf build/rbm build/signoff

@@ -299,7 +299,8 @@ APB       pclk    10 ns        5 ns       asynchronous to ``clk`` in func
 
 Uncertainty is 20 ps for setup and 8 ps for hold. Setup is signed off at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and
-10% on the macros, whose views are typical only.
+10% on the macros, whose views are typical only. The cells are LVT and SLVT,
+and SLVT cells are at most 35% of the cells, to hold leakage down.
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Every flop
 but the reset synchronizers' is a scan flop. Each of the 16 chains holds one
@@ -307,15 +308,49 @@ clock domain: chains 0 to 14 hold ``clk`` flops and chain 15 the ``pclk``
 flops. The chains are stitched by location after a first placement, so the
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
 
+Clock tree
+----------
+
+The core clock enters at the south centre on M7 and climbs to the spine,
+where the tree builder's H-tree feeds the west band, the banks and the east
+band. Every clock net above the leaf buffers routes on M6 and M7 only. Leaf
+buffers drive at most 64 clock pins at a slew of about 32 ps. The tree is
+built of LVT buffers (BUFx4 to BUFx12f, BUFx16f at the root) and balanced to
+25 ps of skew, with the 47 clock gates as sinks of their own branches.
+
+The macros are clocked early. Each macro clock pin is given a latency 105 ps
+shorter than the registers', which the tree builder turns into skew, so that
+the macros' 50 ps input hold is met without delay cells and their read paths
+get the time back. Signals into a macro must then come from a register in
+the macro's own bank or unit, with little logic between. The pclk tree is a
+small tree in the south.
+
+============================== ============== ==============
+Clock figure                   SS             FF
+============================== ============== ==============
+clk insertion at the registers at most 450 ps
+clk skew at the registers      at most 60 ps  at most 40 ps
+macro advance                  70 to 160 ps   45 to 90 ps
+spread of the macro advance    at most 20 ps  at most 20 ps
+pclk insertion                 at most 400 ps
+pclk skew at the registers     at most 60 ps  at most 60 ps
+============================== ============== ==============
+
+The advance is the mean arrival at the registers of ``clk`` less the
+arrival at a macro clock pin. ``scripts/clock_report.tcl`` measures every
+figure on the routed layout at both corners and in both modes, and fails
+where one is out of its range.
+
 Floorplan
 ---------
 
-The core is a rectangle at 1.6:1. Its area is the standard-cell area of the
-synthesized netlist, with every flop counted at the area of its scan twin and
-15% added for placement growth, plus the macro area, over 66%. At 5 banks that
-was (15,666 x 1.15 + 29,933) / 0.66 = 72,650 um2 at commit 2c99935, a core
-of 340.9 x 213.0 um with a 1.08 um margin to the die. The figure is recomputed from each
-synthesis until RTL freeze, when it is fixed in ``flow/settings.tcl``.
+The core is a rectangle at 1.6:1, fixed at RTL freeze for 66% utilization.
+The first full pass routed 19,305 um2 of cells and taps beside 29,933 um2 of
+macros, so the core is (19,305 + 29,933) / 0.66 = 74,600 um2, or
+345.4 x 215.7 um. With a 1.08 um margin the die is 347.6 x 217.9 um
+(75,740 um2). ``flow/settings.tcl`` holds the figure. After repair, the clock
+tree and hold buffers, cells, taps and macros may fill at most 70% of the
+core.
 
 Data flows west to east. The west band holds the ingress, the tracker, the
 five table macros at the west end of the spine and the allocator. The payload

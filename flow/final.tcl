@@ -27,7 +27,15 @@ write_verilog -remove_cells [concat $tap_master FILLER*] $results_dir/6_final.v
 write_sdc $results_dir/6_final.sdc
 
 # count what the router left
-set router_markers [detailed_route -check_only -output_drc $results_dir/6_final_drc.rpt]
+detailed_route -check_only -output_drc $results_dir/6_final_drc.rpt
+set router_markers 0
+set stream [open $results_dir/6_final_drc.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr router_markers
+  }
+}
+close $stream
 set antenna_faults [check_antennas -report_file $results_dir/6_final_antenna.rpt]
 set wiring_faults [check_wiring]
 

@@ -424,9 +424,12 @@ proc drop_straddling_lines {macros} {
   }
 }
 
-# one column in every channel
+# a narrow column in every channel
+# The channel's own rows need a line of each net, but every line drops a via
+# stack onto each rail it crosses, and a wide column would wall the channel's
+# wires off from one macro's pins.
 foreach channel $channels {
-  add_column [expr {([lindex $channel 3] + [lindex $channel 4]) / 2.0}]
+  add_column [expr {([lindex $channel 3] + [lindex $channel 4]) / 2.0}] $channel_lines
 }
 
 # one column in every channel between table macros
@@ -438,7 +441,7 @@ for {set index 1} {$index < [llength $table_boxes]} {incr index} {
   set gap_x0 [lindex $table_boxes [expr {$index - 1}] 1]
   set gap_x1 [lindex $table_boxes $index 0]
   if {$gap_x1 > $gap_x0} {
-    add_column [expr {($gap_x0 + $gap_x1) / 2.0 / $dbu}]
+    add_column [expr {($gap_x0 + $gap_x1) / 2.0 / $dbu}] $channel_lines
   }
 }
 

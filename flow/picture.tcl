@@ -1,13 +1,14 @@
-# Placement picture
+# Layout picture
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# read the placed design
+# read the layout of a stage
+set stage [flow_setting RBM_PICTURE_STAGE 3_place]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $results_dir/3_place.def
+read_def $results_dir/$stage.def
 
 # show cells and macros, without the supply grid and the taps
 gui::set_display_controls "*" visible false
@@ -24,5 +25,5 @@ set die [$block getDieArea]
 set dbu [$block getDefUnits]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
-save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1600.0}] $results_dir/place.png
-puts "picture: wrote $results_dir/place.png"
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1600.0}] $results_dir/$stage.png
+puts "picture: wrote $results_dir/$stage.png"

@@ -28,6 +28,7 @@ read_sdc $sdc_file
 source $rc_file
 set_dont_use $dont_use_cells
 restrict_clock_trunks
+pin_clock_trunks
 apply_cell_padding
 
 # route on the gcell grid

@@ -83,3 +83,65 @@ proc restrict_clock_trunks {} {
   set_routing_layers -signal [join $::route_layers -] -clock [join $::clock_trunk_layers -]
   puts "rules: clock nets above the leaf buffers on [join $::clock_trunk_layers { and }]"
 }
+
+# List the clock nets above the leaf buffers
+# A net that reaches anything but a buffer or an inverter of the tree is a
+# leaf net. The walk goes on through clock gates, whose own trees count too.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  set queue {}
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "rules: clock port $port has no net"
+    }
+    lappend queue [$bterm getNet]
+  }
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name] || [string match INV* $name] || [string match ICG* $name]} {
+        if {[string match ICG* $name]} {
+          set leaf 1
+        }
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+    lappend queue {*}$next
+  }
+  return $trunks
+}
+
+# Keep the clock nets above the leaf buffers on the clock layers through
+# detailed routing
+proc pin_clock_trunks {} {
+  set trunks [clock_trunk_nets]
+  if {[llength $trunks] == 0} {
+    error "rules: no clock net above the leaf buffers, so the tree is missing"
+  }
+  set_net_routing -layers [join $::clock_trunk_layers -] [lmap net $trunks {$net getName}]
+  puts "rules: [llength $trunks] clock nets above the leaf buffers kept on [join $::clock_trunk_layers { and }]"
+}

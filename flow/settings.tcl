@@ -93,6 +93,7 @@ set south_centre_reach 25.0
 set rail_width 0.018
 set m9_line_width 0.144
 set m9_lines_per_strap 4
+set channel_lines 2
 set m9_strap_pitch 20.0
 # The kit's deck wants 45 nm between V6 cuts and 57 nm between V8 cuts, more
 # than the generated via arrays give, and one cut pitch serves the whole stack.

@@ -3,10 +3,14 @@ include = "signoff/rbm.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout's folder, which a run may point at a kept copy (-D flow=...)
+[vars]
+flow = "build/rbm/flow"
+
 [files]
 synth = "build/rbm/synth/rbm.v"
-def = "build/rbm/flow/6_final.def"
-gds = "build/rbm/flow/6_final.gds"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # macros with their own behavioural models
 [[macro]]
@@ -36,6 +40,21 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.275]
 output_ns = [0.0, 0.275]
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+         "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest writable register field, FLOOR, has bits 9:0; the interface specification's APB register table leaves the upper write bits without a register"
+
+[[allow]]
+what = "unread_input"
+names = ["seg_tuser[58]", "seg_tuser[59]", "seg_tuser[60]", "seg_tuser[61]", "seg_tuser[62]", "seg_tuser[63]"]
+reason = "sideband bits 63:58 are reserved and must be zero by the interface specification's sideband table, so they are not read"
 
 # scan added after synthesis
 [[inserted]]
