@@ -1391,6 +1391,54 @@ module rbm_tb;
       wait_idle(4000, "trim to boundary");
     endtask
 
+    // Give exp with bits low to high-1 set and the bits below low clear, so
+    // that exp + 2^low + T carries up to bit high. A high of 32 wraps past zero.
+    function logic [31:0] carry_base(int low, int high);
+      logic [31:0] ones;
+      if (high >= 32)
+        return 32'h0 - (32'd1 << low);
+      ones = (32'd1 << high) - (32'd1 << low);
+      return (urand() & ~((32'd2 << high) - 32'd1)) | ones;
+    endfunction
+
+    // tests/cases/island_report_carry.txt: reopens and a slot victim that
+    // report islands whose exp plus offset carries from bit J to bit K, so
+    // that each slot's report adder passes a carry across long groups
+    task case_island_report_carry();
+      int          spans [10][2] = '{'{0, 32}, '{4, 32}, '{8, 32}, '{12, 32}, '{19, 32},
+                                     '{3, 16}, '{8, 20}, '{8, 24}, '{13, 22}, '{11, 28}};
+      int          order [4] = '{0, 64, 192, 128};
+      logic [31:0] base;
+      logic [31:0] first;
+      int          drops;
+      string       label;
+      note("case: island drop reports carrying across a run of ones (island_report_carry)");
+      drops = model.drop_count;
+      foreach (spans[v]) begin
+        label = $sformatf("island report carry, bits %0d to %0d", spans[v][0], spans[v][1]);
+        base  = carry_base(spans[v][0], spans[v][1]);
+        first = base + (32'd1 << spans[v][0]);
+
+        // reopen, which reports the previous variant's islands
+        send_expect(make_segment(97, base - 32'd64, 64, 1'b1, 4'(v), 8'(v)), OUT_DELIVERED, {label, ": open"});
+
+        // fill the four slots, the highest island in slot 2
+        foreach (order[s])
+          send_expect(make_segment(97, first + 32'(order[s]), 32, 1'b0, 4'd0, 8'(s)), OUT_NEW_ISLAND,
+                      {label, ": island"});
+
+        // push the slot 2 island out with a lower one
+        send_expect(make_segment(97, first + 32'd104, 16, 1'b0, 4'd0, 8'd9), OUT_NEW_ISLAND,
+                    {label, ": slot victim"});
+      end
+      send_expect(make_segment(97, urand(), 64, 1'b1, 4'd15, 8'd15), OUT_DELIVERED, "island report carry: last open");
+      wait_idle(4000, "island report carry");
+      note($sformatf("island report carry: %0d island drops reported", model.drop_count - drops));
+      if (model.drop_count - drops != 5 * $size(spans))
+        fail($sformatf("island report carry: the model gives %0d island drops, the case expects %0d",
+                       model.drop_count - drops, 5 * $size(spans)));
+    endtask
+
     // tests/cases/model_bypass_hold.txt: decide holds for job room while a
     // segment of the same context waits in compare, with one, two or three
     // segments of other contexts between the two, and the same again behind
@@ -1861,6 +1909,51 @@ module rbm_tb;
       check_free_pages("stuck open");
     endtask
 
+    // tests/cases/reclaim_report_carry.txt: a reclaim that reports four
+    // islands of ctx 3 whose exp plus offset carries from bit J to bit K,
+    // one in each slot, so that the reclaim's own report adders pass a carry
+    // across long groups
+    task case_reclaim_report_carry();
+      int          spans [3][2] = '{'{8, 32}, '{11, 20}, '{4, 24}};
+      logic [31:0] base;
+      logic [31:0] first;
+      int          mark;
+      string       label;
+      foreach (spans[v]) begin
+        label = $sformatf("reclaim report carry, bits %0d to %0d", spans[v][0], spans[v][1]);
+        note($sformatf("case: %s (reclaim_report_carry)", label));
+        wait_idle(4000, label);
+        wait_discards_back();
+        for (int c = 0; c < 3; c++)
+          if (model.islands[c].size() != 0)
+            fail($sformatf("%s: ctx %0d holds islands, so the reclaim would not start at ctx 3", label, c));
+        set_floor(0);
+
+        // open the three contexts, ctx 3 at the carry base
+        base  = carry_base(spans[v][0], spans[v][1]);
+        first = base + (32'd1 << spans[v][0]);
+        open_context(3, base, 4'(v + 1));
+        open_context(12, urand(), 4'd12);
+        open_context(13, urand(), 4'd13);
+
+        // one island of ctx 3 in each slot, then ctx 12 takes the pool
+        for (int s = 0; s < 4; s++)
+          send_expect(make_segment(3, first + 32'(64 * s), 32, 1'b0, 4'd0, 8'(s)), OUT_NEW_ISLAND,
+                      {label, ": island"});
+        island_pieces(12, 1000, (PAGES - 16) * 256, {label, ": ctx 12 island"});
+        check_free_range(12, 12, label);
+        set_floor(FLOOR_RESET);
+
+        // send the in-order segment that must wait for the reclaim
+        mark = drop_words.size();
+        send(make_segment(13, model.expected[13], MAX_LEN, 1'b0, 4'd0, 8'd7));
+        wait_idle(4000, label);
+        drops_in_order(mark, '{3, 3, 3, 3, 12}, '{DROP_ISLAND, DROP_ISLAND, DROP_ISLAND, DROP_ISLAND, DROP_ISLAND},
+                       label);
+        check_free_pages(label);
+      end
+    endtask
+
     // tests/cases/model_rescue_drop_entry.txt: the same reclaim while two
     // drops wait with sts_ready low
     task case_rescue_drop_entry();
@@ -2198,6 +2291,7 @@ module rbm_tb;
       case_stuck_in_order();
       case_stuck_status_stalled();
       case_stuck_open();
+      case_reclaim_report_carry();
       case_rescue_drop_entry();
       case_drop_entries(27, 1);
       case_drop_entries(12, 3);
@@ -2421,6 +2515,7 @@ module rbm_tb;
       send_expect(make_segment(ctx, 32'hFFFF_FF00, 200, 1'b0, 4'd0, 8'd3), OUT_DUPLICATE, "wrap: duplicate before zero");
       wait_idle(4000, "wrap");
       case_trim_to_boundary();
+      case_island_report_carry();
 
       case_reopen_tag();
       case_reopen_backpressure();
