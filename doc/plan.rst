@@ -357,10 +357,20 @@ five table macros at the west end of the spine and the allocator. The payload
 banks sit in a north row and a south row with the spine between them; with an
 odd bank count the north row has one bank more. Each bank is two facing pairs
 of payload macros, mirrored so that each pair's pins face one channel of
-9.07 um, and back-to-back pairs abut. The link macros sit in the spine at the
-mouths of their banks' channels. The east band holds the drain and the host
-DMA registers. Every macro has a 1.08 um halo, and macros are flush with the
-core edge, so no short rows lose their taps.
+9.07 um, and back-to-back pairs abut. The spine carries the 512-bit write bus
+west to east and the 512-bit read chain east to the drain. The five link
+macros stand in a column at the south core edge, one channel east of the
+shorter south row, with their pins facing it, so that the spine is left whole.
+The west band takes 72% of the width beside the north row, and the east band,
+with the space east of the south row, holds the drain and the host DMA
+registers. Every macro has a 1.08 um halo, and macros are flush with the core
+edge, so no short rows lose their taps.
+
+The first routed passes placed the link macros in the spine at the channel
+mouths and left 30,000 to 44,000 router markers, mostly M6 shorts at the mouths
+where the channels' wires turn into the spine. Moving the link macros out of
+the spine cut the placer's congested gcell edges from 3,438 to 37 and the
+share of the die over its routing capacity from 7% to 2.6%.
 
 ======================== ========= ============================================
 Pins                     Edge      Placement

@@ -213,30 +213,27 @@ puts [format "floorplan: west band %.2f um, payload rows from x %.2f, %d channel
   $west_width $row_x0 [llength $channels] $channel_width]
 
 # link macros
-# A bank's link macro sits in the spine at the mouth of the bank channel that
-# is nearer the spine centre, with its pin edge on the channel side.
+# The link macros stand in a column at the south core edge, one channel east
+# of the shorter south payload row, with their pin edges facing it. The spine
+# is left whole for the buses, and the drain, which reads the links most,
+# lies beside them.
 set spine_centre [expr {($core_x0 + $core_x1) / 2.0}]
 set link_master [[lindex $link_macros 0 2] getMaster]
 set link_height [expr {[$link_master getHeight] / double($dbu)}]
+set south_end $core_x0
+foreach macro $payload_macros {
+  set box [[lindex $macro 2] getBBox]
+  if {[$box yMax] <= [to_dbu $spine_y0]} {
+    set south_end [expr {max($south_end, [$box xMax] / double($dbu))}]
+  }
+}
+set link_x [snap_down [expr {$south_end + $channel_width}] $site_width]
+set link_channel_centre [expr {($south_end + $link_x) / 2.0}]
+set y $core_y0
 foreach macro $link_macros {
   lassign $macro bank name inst
-  set bank_channels [lsearch -all -inline -index 0 -integer $channels $bank]
-  set best {}
-  foreach channel $bank_channels {
-    set middle [expr {([lindex $channel 3] + [lindex $channel 4]) / 2.0}]
-    if {$best eq "" || abs($middle - $spine_centre) < abs([lindex $best 0] - $spine_centre)} {
-      set best [list $middle $channel]
-    }
-  }
-  lassign [lindex $best 1] - row - channel_x0 channel_x1
-  if {$row eq "north"} {
-    set y [expr {$spine_y1 - $link_gap - $link_height}]
-    set orient R0
-  } else {
-    set y [expr {$spine_y0 + $link_gap}]
-    set orient MX
-  }
-  place_on_track $inst $channel_x1 $y $orient [expr {$row eq "north" ? "down" : "up"}]
+  place_on_track $inst $link_x $y R0 up
+  set y [expr {$y + $link_height + $link_gap}]
 }
 
 # table macros
@@ -431,6 +428,9 @@ proc drop_straddling_lines {macros} {
 foreach channel $channels {
   add_column [expr {([lindex $channel 3] + [lindex $channel 4]) / 2.0}] $channel_lines
 }
+
+# a narrow column in the channel before the link macros
+add_column $link_channel_centre $channel_lines
 
 # one column in every channel between table macros
 set table_boxes [lsort -integer -index 0 [lmap macro $table_macros {

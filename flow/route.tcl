@@ -52,8 +52,13 @@ write_db $results_dir/5_2_grt.odb
 detailed_route -output_drc $results_dir/5_route_drc.rpt -verbose 1
 write_db $results_dir/5_3_droute.odb
 
-# fill the rows
+# fill the rows and tie every late cell to the supplies
+# Scan port buffers, clock and repair buffers and fillers came after the
+# floorplan's global connection.
 filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 check_placement -verbose
 write_db $results_dir/5_route.odb
 puts "route: wrote $results_dir/5_route.odb"
