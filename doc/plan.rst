@@ -9,6 +9,10 @@ ASAP7 at 1.45 GHz and placed twice on the chip. What is visible at its ports
 is in the interface specification (Parrotlet-RBM interface); this page covers
 the inside.
 
+The RTL is frozen at commit d17d4bf, after the first full pass through
+routing. A later change to it needs a reason from a report, a review or a
+failing test, which its commit names.
+
 Sizes
 -----
 

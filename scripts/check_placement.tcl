@@ -236,31 +236,26 @@ foreach bank $banks {
 set spine_y0 [tcl::mathfunc::max {*}[lmap inst $south {[$inst getBBox] yMax}]]
 set spine_y1 [tcl::mathfunc::min {*}[lmap inst $north {[$inst getBBox] yMin}]]
 
-# link macros in the spine at a channel mouth of their bank
+# link macros in one column at the south edge, a channel east of the south row
+set south_end [tcl::mathfunc::max {*}[lmap inst $south {[$inst getBBox] xMax}]]
+set link_x [lsort -unique [lmap inst $links {[$inst getBBox] xMin}]]
+if {[llength $link_x] != 1} {
+  miss "the link macros are not in one column"
+}
+set lowest [tcl::mathfunc::min {*}[lmap inst $links {[$inst getBBox] yMin}]]
+if {$lowest - [$core yMin] >= $m4_pitch} {
+  miss "the lowest link macro is not at the south core edge"
+}
 foreach inst $links {
   set box [$inst getBBox]
-  if {[$box yMin] < $spine_y0 || [$box yMax] > $spine_y1} {
-    miss "[$inst getName] is not in the spine"
-    continue
+  if {[$box yMax] > $spine_y0} {
+    miss "[$inst getName] reaches into the spine"
   }
-  if {![info exists bank_of($inst)] || ![info exists bank_x($bank_of($inst))]} {
-    continue
+  if {[$inst getOrient] ne "R0"} {
+    miss "the pins of [$inst getName] do not face west"
   }
-  lassign $bank_x($bank_of($inst)) x0 x1 row
-  set gap [expr {$row eq "north" ? $spine_y1 - [$box yMax] : [$box yMin] - $spine_y0}]
-  if {$gap > round(($link_gap + 0.1) * $dbu)} {
-    miss "[$inst getName] is [um $gap] um from its bank's row"
-  }
-  set pin_x [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
-  set at_mouth 0
-  foreach mouth $channels {
-    lassign $mouth mouth_row mouth_x0 mouth_x1
-    if {$mouth_row eq $row && $pin_x >= $mouth_x0 && $pin_x <= $mouth_x1 && $pin_x >= $x0 && $pin_x <= $x1} {
-      set at_mouth 1
-    }
-  }
-  if {!$at_mouth} {
-    miss "the pins of [$inst getName] are not at a channel mouth of its bank"
+  if {[$box xMin] - $south_end < round(($channel_width - 0.1) * $dbu)} {
+    miss "[$inst getName] leaves less than a channel to the south payload row"
   }
 }
 
@@ -269,14 +264,15 @@ set table_y [lsort -unique [lmap inst $tables {[$inst getBBox] yMin}]]
 if {[llength $table_y] != 1} {
   miss "the table macros are not in one row"
 }
-set first_link [tcl::mathfunc::min {*}[lmap inst $links {[$inst getBBox] xMin}]]
+set row_start [tcl::mathfunc::min {*}[lmap inst [concat $north $south] {[$inst getBBox] xMin}]]
+set table_start [tcl::mathfunc::min {*}[lmap inst $tables {[$inst getBBox] xMin}]]
+if {$table_start != $row_start} {
+  miss "the table row does not start where the payload rows start, at the west end of the spine"
+}
 foreach inst $tables {
   set box [$inst getBBox]
   if {[$box yMin] < $spine_y0 || [$box yMax] > $spine_y1} {
     miss "[$inst getName] is not in the spine"
-  }
-  if {[$box xMax] > $first_link} {
-    miss "[$inst getName] lies east of a link macro, not at the west end of the spine"
   }
 }
 

@@ -1,0 +1,99 @@
+First full pass
+===============
+
+These runs took the full design from placement through the clock tree,
+global and detailed routing, the final views and GDS, at 8 threads for the
+stages after placement. Figures are the flow's own reports (``4_cts.rpt``,
+the global router's log, ``6_final.rpt``), setup at SS and hold at SS and FF
+with the SDC's derates. The final figures come from the flow's own
+extraction, which has to step over the router's shorts, so they are
+estimates while markers remain.
+
+======= ============ ================================= ========= ========== ========= ============ ========
+Run     RTL          Layout change                     CTS WNS   GR over    Markers   Final setup  Hold
+                                                       (ps)      capacity   left      SS (ps)      SS / FF
+======= ============ ================================= ========= ========== ========= ============ ========
+route-1 2c99935      first clock tree and route        -151.6    18% of die 44,005    not reached  --
+route-2 read chain   channels 12.96 um, west band 60%  -103.1    19%        40,374    no extraction --
+route-3 d17d4bf      channels 9.07 um, west band 72%   -30.5     8%         35,147    -63.2        -36.9 / -24.0
+route-4 d17d4bf      trunks pinned to M6 and M7,       -35.7     7%         30,010    -80.7        -53.7 / -35.9
+                     two-line channel columns
+route-5 d17d4bf      link macros out of the spine      -5.5      2.6% (1)   10,996    -35.4        -46.2 / -26.3
+                     (commit ef924c7)
+route-6 d17d4bf      route-5 with port buffers and     -39.6     --         16,861    stopped      --
+                     hold and slew margins                                  (2)
+======= ============ ================================= ========= ========== ========= ============ ========
+
+(1) From the same placement in trial e6 below. (2) Still falling slowly
+after seven passes; the run was stopped and its changes taken back.
+
+Clock tree
+----------
+
+The first tree put the macros 105 ps ahead of the registers at SS, as the
+specification asks, and the drain's link walk then missed by 150 ps into the
+link macros' address pins, since the bank granted a read and presented the
+address to the macro in one cycle. The bank now registers the link macro's
+inputs and returns the entry straight from the macro, still two cycles after
+the grant, and the CTS stage went from -103 ps to -30 ps. The clock report
+on route-5 passes at SS in both modes::
+
+  ss func: clk insertion 331.8 to 421.7 ps, mean 370.3 ps, skew 36.1 ps over 24692 registers
+  ss func: clk macro advance 87.8 ps (u_front.u_tracker.g_table[0].u_table.u_sram/rclk)
+           to 104.0 ps (g_bank[4].u_bank.u_link_ram.u_sram/clk), spread 16.2 ps over 35 macro clock pins
+
+Hold repair after the tree added about 10,000 buffers, almost all on scan
+links between neighbouring flops, where 20 to 40 ps of skew at FF beats the
+flop's clock-to-output.
+
+Routing
+-------
+
+The first passes left 30,000 to 44,000 router markers, mostly M6 shorts. Two
+causes were found by reading the global router's congestion report by place
+and the nets through its worst gcells:
+
+- Five 512-bit read buses ran from the banks to the drain along the spine.
+  The banks now share one read chain (commit d17d4bf).
+- The link macros stood in the spine at the channel mouths, where the
+  channels' wires turn into the spine, and cut its height by a quarter
+  there. Moving them to a column at the south edge cut the placer's
+  congested gcell edges from 3,438 to 37 and the markers from 30,010 to
+  10,996.
+
+Wider channels did not help: at 12.96 um the bands grew too narrow for the
+front and the drain, and the global router found 19% to 27% of the die over
+capacity against 8% at 9.07 um. Emptying the channels or fencing the banks'
+flops into them lost 130 to 190 ps at placement. The trials, each judged at
+placement and by a global route with the routing stage's layer adjustments:
+
+===== =============================================== ========== ========== ===========
+Trial Change from the placement of commit d17d4bf (3)  Placed WNS Congested  GR over
+                                                       (ps)       edges      capacity
+===== =============================================== ========== ========== ===========
+v2    channels 12.96 um, capped at 50% cells           -186.5     10,019     --
+v3    channels 12.96 um                                -42.7      6,940      27% (routed)
+v4    channels 12.96 um without rows                   -184.5     10,009     --
+v5    channels 12.96 um, bank flops fenced in them     -177.4     10,067     --
+e1    channels 9.07 um, west band 60%                  +7.7       3,589      8%
+e2    channels 12.96 um, capped at 30% cells           -159.0     10,021     --
+e3    e1 at a placement density of 0.5                 -56.0      2,590      8%
+e4    e1 with a west band of 72%                       +13.2      2,389      7%
+e5    e4 with the link macros at the banks' east edges -47.9      1,324      6%
+e6    e4 with the link macros at the south edge        +12.7      37         2.6%
+===== =============================================== ========== ========== ===========
+
+(3) v2 to v5 ran on the RTL before the read chain, e1 to e4 on the read
+chain before the link registers, e5 and e6 on commit d17d4bf.
+
+The 10,996 markers left on route-5 lie along the west channels and over the
+payload macros beside them, and at the channel mouths in the spine. The
+router's own diagnosis names the wires over ``g_bank[0].u_bank.g_lane[1]``
+and suggests wider channels there or fewer supply via stacks over the
+macros. That is the next step, together with port buffers (route-6 placed
+them all and lost 50 ps), hold repair with a margin and a slew margin on the
+global routes.
+
+Conformance on route-5 finds 238 lower-layer shapes on the clock nets above
+the leaf buffers (2,578 on route-2, before those nets were pinned to M6 and
+M7 for the router), no padding fault and nothing on the reserved M7 tracks.
