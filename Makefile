@@ -61,8 +61,8 @@ GDS_CELLS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/6_final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --top rbm --out $@.new
-	mv -f $@.new $@
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --top rbm --out $(FLOW_DIR)/6_final.new.gds
+	mv -f $(FLOW_DIR)/6_final.new.gds $@
 
 gds: $(FLOW_DIR)/6_final.gds
 
