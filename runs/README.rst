@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at SS in the
-functional mode with the SDC's derates, from the placement stage's own
-report (``3_place.rpt``), before the clock tree. Hold, routing overflow and
-router DRC are not measured yet, since no run has gone past placement.
+functional mode with the SDC's derates: for placement runs from the
+placement stage's own report (``3_place.rpt``), before the clock tree, and
+for routed runs from the final stage's own extraction (``6_final.rpt``),
+with the sign-off's figure below the table where the whole sign-off ran.
 
 =========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
 Run         Commit       Banks Stage      WNS (ps) TNS (ns)     Hold    Overflow DRC        Placed util / cells
@@ -15,13 +16,31 @@ place-8     f6247df+     8     placement  -41.0    -9.5         not run 2,052 (1
 place-5a    snapshot     5     placement  -98.3    -24.3        not run 3,418 (1) not run   65.11%, 90,552 cells
 place-5b    ab5418f      5     placement  -124.1   -128.1       not run 2,998 (1) not run   65.18%, 89,831 cells
 place-5c    2c99935      5     placement  -48.3    -12.8        not run 5,828 (1) not run   65.15%, 92,326 cells
+route-1     2c99935      5     routed     --       --           --      18% (2)  44,005     --
+route-2     snapshot     5     routed     --       --           --      19%      40,374     --
+route-3     d17d4bf      5     final      -63.2    -0.7         -36.9   8%       35,147     65.7%
+route-4     d17d4bf      5     final      -80.7    -1.3         -53.7   7%       30,010     --
+route-5     ef924c7      5     final      -35.4    -0.1         -46.2   2.6% (3) 10,996     65.60%, 94,263 cells
+route-6     snapshot     5     routed     --       --           --      --       16,861     stopped
 =========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
 estimate, mostly by one to three tracks in the spine between the rows.
+(2) Share of the die that the global router finds over what detailed
+routing can fill, with the routing stage's layer adjustments. (3) From trial
+e6, the same placement. Hold is the worst at SS in the flow's extraction,
+which steps over the router's shorts.
 
+The whole sign-off ran on ``route-5``, and on ``route-3`` until route-5
+superseded it during the constraint audit. On ``route-5`` it
+found setup at SS -120.7 ps (1,672 endpoints), hold at FF -1.9 ps (one
+endpoint) and met hold at SS; ``signoff_route5.txt`` holds an excerpt.
+
+``route-2`` ran on a snapshot of the RTL with the read chain but before the
+link macro registers, and ``route-6`` on the tree of commit ef924c7 with
+port buffers and repair margins, which were taken back.
 ``place-8`` ran on the working tree of commit f6247df with the front of
 that time; ``place-5a`` ran on an uncommitted snapshot of the tree during
 the front's rework. Both are recorded because they decided the bank count
 and the next timing work. Records: ``trial_synthesis.rst``,
-``placement.rst``.
+``placement.rst``, ``routing.rst``.
