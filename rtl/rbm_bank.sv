@@ -282,7 +282,7 @@ module rbm_bank
     (!lw0_valid || lw0_data[LINK_BITS-1:LINK_USED] == '0) && (!lw1_valid || lw1_data[LINK_BITS-1:LINK_USED] == '0));
 
   read_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(lra_pending || lrb_pending) || link_rdata[LINK_BITS-1:LINK_USED] == '0);
+    !(lra_rvalid || lrb_rvalid) || link_rdata[LINK_BITS-1:LINK_USED] == '0);
 
   read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && write_valid));
