@@ -1,11 +1,16 @@
 // Parrotlet-RBM four-state reset check
 module rbm_xcheck_tb;
 
-  localparam real CLK_PERIOD_NS  = 0.6896;
-  localparam real PCLK_PERIOD_NS = 10.0;
-  localparam int  CORE_RESET     = 70;
-  localparam int  APB_RESET      = 5;
-  localparam int  RUN_CYCLES     = 600;
+  localparam real CLK_PERIOD_NS   = 0.6896;
+  localparam real PCLK_PERIOD_NS  = 10.0;
+  localparam int  CORE_RESET      = 70;
+  localparam int  APB_RESET       = 5;
+  localparam int  RUN_CYCLES      = 600;
+
+  // first edges with known outputs, counted from the reset pins' fall
+  localparam int  GATED_EDGE      = 2;
+  localparam int  APB_LOGIC_EDGE  = 3;
+  localparam int  CORE_LOGIC_EDGE = 4;
 
   // ports
   logic         clk;
@@ -93,20 +98,23 @@ module rbm_xcheck_tb;
     join_none
   end
 
-  // The synchronized resets act at the second rising edge after the pins
-  // fall, and the synchronously reset flops at the third, so every control
-  // output is checked from the fourth edge on, through reset and after it.
+  // A rising edge sees the outputs as the edge before it left them, so each
+  // check reads the edge count before raising it.
+  // The handshake outputs are gated by the synchronized reset from the second
+  // edge. The APB logic is reset from that edge and the core units one edge
+  // later, so their registered outputs are known one edge after that.
   always @(posedge clk) begin
-    core_edges++;
-    if (core_edges >= 4) begin
+    if (core_edges >= GATED_EDGE) begin
       core_checks++;
-      if ($isunknown({seg_tready, sts_valid, dma_tvalid, dma_tlast})) begin
+      if ($isunknown({seg_tready, sts_valid, dma_tvalid}) ||
+          (core_edges >= CORE_LOGIC_EDGE && $isunknown(dma_tlast))) begin
         unknown_count++;
         if (unknown_count <= 20)
-          $display("unknown at core edge %0d: seg_tready %b sts_valid %b dma_tvalid %b dma_tlast %b",
+          $display("unknown after core edge %0d: seg_tready %b sts_valid %b dma_tvalid %b dma_tlast %b",
                    core_edges, seg_tready, sts_valid, dma_tvalid, dma_tlast);
       end
     end
+    core_edges++;
     if (dma_tvalid === 1'b1 && dma_tready === 1'b1)
       beats_out++;
     if (sts_valid === 1'b1 && sts_ready === 1'b1)
@@ -114,15 +122,16 @@ module rbm_xcheck_tb;
   end
 
   always @(posedge pclk) begin
-    apb_edges++;
-    if (apb_edges >= 4) begin
+    if (apb_edges >= GATED_EDGE) begin
       apb_checks++;
-      if ($isunknown({apb_pready, apb_pslverr})) begin
+      if ($isunknown(apb_pready) ||
+          (apb_edges >= APB_LOGIC_EDGE && $isunknown(apb_pslverr))) begin
         unknown_count++;
         if (unknown_count <= 20)
-          $display("unknown at APB edge %0d: apb_pready %b apb_pslverr %b", apb_edges, apb_pready, apb_pslverr);
+          $display("unknown after APB edge %0d: apb_pready %b apb_pslverr %b", apb_edges, apb_pready, apb_pslverr);
       end
     end
+    apb_edges++;
   end
 
   // host DMA and status back-pressure
