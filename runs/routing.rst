@@ -97,3 +97,25 @@ global routes.
 Conformance on route-5 finds 238 lower-layer shapes on the clock nets above
 the leaf buffers (2,578 on route-2, before those nets were pinned to M6 and
 M7 for the router), no padding fault and nothing on the reserved M7 tracks.
+
+Sign-off of route-5
+-------------------
+
+The whole sign-off ran on route-5's layout in both modes and at SS, TT and FF
+and ended in SIGNOFF FAIL: 22 checks passed (among them equivalence, the
+gate-level bench, coverage, mutants, crossings, placement, grid, power,
+clocks, sdc and exceptions), ir, drc, lvs, electrical and record failed, and
+routing and slack were open on their pending rows. The excerpt is in
+``signoff_route5.txt``::
+
+  fail setup/func/SS: -0.12068 ns (at least 0), ... job0_len[0] ...; 1672 of 52786 endpoints miss
+  fail hold/func/FF: -0.001904 ns (at least 0), ... record[188] .../SI; 1 of 52779 endpoints miss
+  fail drop/VDD: 2.3817 % (at most 2), 16.7 mV at clkbuf_5_8_0_clk (261.522, 20.79)
+  fail drop/VSS: 2.9563 % (at most 2), 20.7 mV at clkbuf_5_8_0_clk (261.522, 20.52)
+  fail shorts: 694 shorts
+  power_mw=341.13
+
+Setup and hold met at TT and at the other mode's corners, except hold at FF
+in shift, which misses by the same 1.9 ps at the same scan input. The run took
+about 1 h 45 min, of which the constraint audit took an hour, and it was made
+without ``--record``.
