@@ -87,3 +87,8 @@ min = 99.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze, 1.6:1 at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 75740
