@@ -198,8 +198,7 @@ fault.
        no discard is in progress, the tracker discards and reports the
        islands of one context at a time, with drop entries of its own
        (specification, Reclaim for a waiting segment). The islands that the
-       waiting segment reaches or covers are kept, and that exception still
-       deadlocks (M-8).
+       waiting segment reaches or covers go last (M-8).
      - Model runs ``messages_two_contexts``, ``messages_no_rescue`` and
        ``messages_no_rescue_entry``; directed cases ``model_floor_raise``
        and ``model_rescue_drop_entry``.
@@ -324,15 +323,18 @@ check is seen to fail.
        has the same fault.
      - serious
      - ``job_room`` and ``discard_room`` count the entries that the write
-       stage pushes in the same cycle. The specification now holds decide
-       while fewer than four job entries are free, which covers the jobs.
-       Discard room must become eight free entries in the same way, and the
-       hold on a full expected-sequence queue must count the report that
-       the write stage queues in the same cycle (found by reading, not
-       modelled).
+       stage pushes in the same cycle. Decide holds while fewer than four
+       job entries or eight discard entries are free, and an in-order
+       decide holds on the expected-sequence queue while it has no free
+       entry, or one while the write stage queues a report (the last found
+       by reading, not modelled).
      - Model runs ``pipeline_bypass`` and
-       ``pipeline_room_without_write_stage``; directed case
-       ``model_room_write_stage``.
+       ``pipeline_room_without_write_stage``; directed cases
+       ``model_room_write_stage`` and ``model_room_discard_write_stage``.
+       The second case passes on the RTL frozen at ``d17d4bf``, whose room
+       flags already counted the write stage's push, and fails on copies of
+       it with either count taken out (pages lost, status words missing),
+       so it stands as a regression case.
    * - M-3
      - A segment joins an island at its end with its first beat right after
        the island's last beat. Its decide falls in the cycle in which that
@@ -383,11 +385,14 @@ check is seen to fail.
        moved and cut-through may have sent its first beats. Found while
        writing the models, not by a run.
      - serious
-     - Count the error, pad a short segment with zero bytes up to ``len``
-       and end a long one at ``len``, with no drop report. The five drop
-       entries per segment then include one spare.
-     - None yet. A directed case can follow once the interface
-       specification states the outcome.
+     - A mismatch found while the header is still before decide (beat 0,
+       or beat 1 or 2 of back-to-back beats) drops the segment with reason
+       0. Later, a short segment is padded with zero bytes up to ``len``
+       and a long one is cut at ``len``, with no drop report. Both count in
+       ``ERRORS`` (interface, Segment sideband).
+     - Directed case ``late_malformed``. It passes on the RTL frozen at
+       ``d17d4bf``, which already behaved so, and fails on copies of it that
+       pad with payload bytes or drop nothing early.
    * - M-8
      - Islands of one context hold the pool after ``FLOOR`` was raised, and
        an in-order segment of that context covers one of them and reaches
@@ -401,4 +406,7 @@ check is seen to fail.
        in its drop report.
      - Model runs ``messages_one_context`` and
        ``messages_rescue_keeps_own``; directed case
-       ``model_reclaim_own_islands``.
+       ``model_reclaim_own_islands`` in ``+test=pressure``, which fails on
+       the RTL frozen at ``d17d4bf`` (the in-order segment at seq 0x40,
+       len 9152, still waits after 4,000 cycles with 5 of 143 beats taken)
+       and passes with the fix.

@@ -68,9 +68,43 @@ Bits    Field  Description
 
 A segment has exactly ceil(len/64) beats, and ``seg_tlast`` is set on the last
 of them. Beat k carries bytes 64k to 64k+63 of the segment. Bytes past ``len``
-in the last beat are ignored. A segment whose ``seg_tlast`` disagrees with
-``len`` is ended at ``seg_tlast``, counted in ``ERRORS`` and dropped with
-reason 0.
+in the last beat are ignored.
+
+A segment whose ``seg_tlast`` disagrees with ``len`` is malformed. It always
+ends at the beat with ``seg_tlast``, and it adds exactly 1 to ``ERRORS``. The
+mismatch shows on beat k, which is either the beat that carries ``seg_tlast``
+too early, or beat ceil(len/64)-1 when that beat lacks ``seg_tlast``. What
+else happens depends on how far the segment's header has gone when beat k is
+taken:
+
+- The mismatch is early when k is 0, or when k is 1 or 2 and ``seg_tvalid``
+  stayed high from beat 0 to beat k.
+- The mismatch is late when k is 3 or more.
+- When k is 1 or 2 and ``seg_tvalid`` went low between beat 0 and beat k,
+  either outcome can occur.
+
+============== ========================================= =========================================
+\               Early mismatch                            Late mismatch
+============== ========================================= =========================================
+Host DMA       nothing of the segment                    the segment is handled as a well-formed
+                                                         segment of ``len`` bytes (see below)
+Status         a drop report with reason 0, ``seq`` and  the reports of a well-formed segment,
+               ``len`` from the sideband, and no         and none for the mismatch
+               expected-sequence report
+Context        unchanged, and ``open`` is not acted on   as for a well-formed segment
+``ERRORS``     +1                                        +1
+============== ========================================= =========================================
+
+In the late case, a short segment is completed with zero bytes, so bytes
+64(k+1) to len-1 of the segment are zero wherever they are delivered. The
+beat with ``seg_tlast`` still carries 64 bytes. A long segment is cut at
+``len``, and its beats after beat ceil(len/64)-1, up to the one with
+``seg_tlast``, are discarded without a report. Otherwise the segment is
+trimmed, delivered, held in an island, dropped or counted as a duplicate
+exactly as its sideband says, with the usual ``dma_tuser`` and reports.
+
+A segment with ``len`` of 0 or above 9216 is also malformed. It ends at
+``seg_tlast``, adds 1 to ``ERRORS`` and is dropped with reason 0.
 
 Handling a segment
 ------------------
@@ -127,17 +161,25 @@ forever, for example when ``FLOOR`` was raised after islands had taken the
 pages. When an in-order segment has waited 8 cycles for pages while no
 delivery and no discard is in progress, the block discards the islands of the
 lowest-numbered context that holds islands, and reports each one as a drop
-with reason 2. The islands that the waiting segment reaches or covers are
-kept, so its own context counts only with its other islands. A waiting
-segment with ``open`` reaches and covers none, and its islands that go this
-way are reported with reason 2 instead of 3. Once the
-discarded pages are back, the waiting segment is handled again, and the rule
-repeats, one context at a time, until the segment fits. Segments that arrived
-after the waiting segment are handled against the state that the discards
-leave. The discards of a context wait until the drop queue has five free
-entries besides those held for the segments in the pipeline. The drop reports
-of one context come in any order among themselves, and the first beat of a
-new segment is not accepted while the block discards.
+with reason 2. Once the discarded pages are back, the waiting segment is
+handled again, and the rule repeats, one context at a time, until the segment
+fits. Segments that arrived after the waiting segment are handled against the
+state that the discards leave. The discards of a context wait until the drop
+queue has five free entries besides those held for the segments in the
+pipeline. The drop reports of one round come in any order among themselves,
+and the first beat of a new segment is not accepted while the block discards.
+
+The waiting segment's own context takes part only with the islands that the
+segment neither reaches nor covers. The islands that it covers and the
+island that it reaches go last, when no other island is left in the block:
+first every island that it covers, in one round, and then the island that it
+reaches, in a later round. Each is reported with reason 2 and the island's
+whole range. The segment still delivers every one of its bytes that lies in
+a covered island. When the reached island goes, the segment is delivered up
+to the island's first byte, its bytes that overlap the island are not
+delivered, and ``exp`` moves to that first byte. A waiting segment with
+``open`` reaches and covers none, and its islands that go this way are
+reported with reason 2 instead of 3.
 
 Host DMA stream
 ---------------

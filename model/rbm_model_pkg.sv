@@ -38,11 +38,13 @@ package rbm_model_pkg;
     OUT_MALFORMED
   } outcome_e;
 
-  // run of bytes that came from one segment
+  // run of bytes that came from one segment, or zero bytes that padded a
+  // short malformed one
   typedef struct packed {
     logic [31:0] first;
     logic [31:0] bytes;
     logic [7:0]  gen;
+    logic        zero;
   } piece_t;
 
   // segment as the bench sends it
@@ -167,7 +169,7 @@ package rbm_model_pkg;
         while (piece < pieces.size() - 1 &&
                offset_of(seq, pieces[piece].first) >= int'(pieces[piece].bytes))
           piece++;
-        data[8*i +: 8] = payload_byte(ctx, seq, pieces[piece].gen);
+        data[8*i +: 8] = pieces[piece].zero ? 8'h00 : payload_byte(ctx, seq, pieces[piece].gen);
       end
     endfunction
   endclass
@@ -390,32 +392,58 @@ package rbm_model_pkg;
       return 1'b0;
     endfunction
 
+    // Role of an island for the reclaim of a segment that keeps the offsets
+    // start to stop: 0 neither covered nor reached, 1 covered, 2 reached
+    function int reclaim_role(int ctx, int i, int start, int stop);
+      int first;
+      first = offset_of(islands[ctx][i].first, expected[ctx]);
+      if (first >= start && first + islands[ctx][i].len <= stop)
+        return 1;
+      if (first == stop)
+        return 2;
+      return 0;
+    endfunction
+
     // Discard whole contexts' islands, lowest context first, until an
     // in-order segment of n pages fits beside the islands. The waiting
-    // segment's own context gives up only the islands that it does not reach.
-    // The decide stage waits until the walker has returned these pages, so
-    // they are not counted as held afterwards.
-    function void reclaim_for(int ctx, int pages, int reached);
+    // segment's own context first gives up only the islands that it neither
+    // covers nor reaches. Once no other context holds an island, its covered
+    // islands go, and the reached island last. The decide stage waits until
+    // the walker has returned these pages, so they are not counted as held
+    // afterwards.
+    function void reclaim_for(int ctx, int pages, int start, int stop);
       int victim;
+      int take;
       while (island_pages() + pages > PAGES) begin
         victim = -1;
+        take   = 0;
         for (int c = 0; c < CONTEXTS && victim < 0; c++)
           foreach (islands[c][i])
-            if (c != ctx || i != reached)
+            if (c != ctx || reclaim_role(c, i, start, stop) == 0)
               victim = c;
-        if (victim < 0)
-          return;
+
+        // the waiting segment's own covered islands, then the reached one
+        if (victim < 0) begin
+          foreach (islands[ctx][i])
+            if (reclaim_role(ctx, i, start, stop) == 1)
+              take = 1;
+          if (take == 0)
+            foreach (islands[ctx][i])
+              if (reclaim_role(ctx, i, start, stop) == 2)
+                take = 2;
+          if (take == 0)
+            return;
+          victim = ctx;
+        end
+
         remaining_islands.delete();
         foreach (islands[victim][i])
-          if (victim == ctx && i == reached) begin
+          if (victim == ctx && reclaim_role(ctx, i, start, stop) != take)
             remaining_islands.push_back(islands[victim][i]);
-          end else begin
+          else
             push_drop(victim, DROP_ISLAND, tag[victim], islands[victim][i].first, islands[victim][i].len);
-          end
         islands[victim] = remaining_islands;
         reclaims++;
-        if (victim == ctx)
-          reached = remaining_islands.size() > 0 ? 0 : -1;
       end
     endfunction
 
@@ -434,25 +462,50 @@ package rbm_model_pkg;
       rbm_island   merged;
       rbm_island   remaining[$];
       piece_t      piece;
+      piece_t      seg_pieces[$];
+      int          sent_bytes;
+      int          mismatch;
+      int          real_stop;
+      int          zero_start;
 
       ctx = seg.ctx;
       now = cycle;
       segments++;
       group++;
 
-      // malformed segment
-      if (seg.beats != beats_for(seg.len)) begin
+      // length outside 1 to 9216
+      if (seg.len == 0 || seg.len > MAX_LEN) begin
         errors++;
         push_drop(ctx, DROP_INVALID, opened[ctx] ? tag[ctx] : 4'd0, seg.seq, seg.len);
         last_outcome = OUT_MALFORMED;
         return last_outcome;
       end
 
+      // The mismatch shows on the beat with seg_tlast or on the last beat
+      // that len gives, whichever comes first. On beats 0 to 2 of a
+      // segment sent without gaps it is found before decide and drops the
+      // segment. With gaps on beat 1 or 2 either outcome is allowed, which
+      // the bench must avoid.
+      sent_bytes = seg.len;
+      if (seg.beats != beats_for(seg.len)) begin
+        errors++;
+        mismatch = (seg.beats < beats_for(seg.len) ? seg.beats : beats_for(seg.len)) - 1;
+        if (mismatch <= 2) begin
+          if (mismatch > 0 && seg.gap_pct != 0)
+            ambiguous++;
+          push_drop(ctx, DROP_INVALID, opened[ctx] ? tag[ctx] : 4'd0, seg.seq, seg.len);
+          last_outcome = OUT_MALFORMED;
+          return last_outcome;
+        end
+        if (seg.beats < beats_for(seg.len))
+          sent_bytes = seg.beats * BEAT_BYTES;
+      end
+
       // An open that finds no pages waits like any in-order segment. A
       // reclaim can then take its own context's islands, which are reported
       // with reason 2, not 3.
       if (seg.open)
-        reclaim_for(ctx, pages_for(seg.len), -1);
+        reclaim_for(ctx, pages_for(seg.len), 0, 0);
 
       // open discards the islands with the old tag
       if (seg.open) begin
@@ -489,6 +542,10 @@ package rbm_model_pkg;
         end
       endcase
 
+      // an in-order segment waits for pages before its covered islands go
+      if (start == 0)
+        reclaim_for(ctx, pages_for(stop - start), start, stop);
+
       // islands inside the segment are discarded without a report
       remaining.delete();
       foreach (islands[ctx][i]) begin
@@ -503,17 +560,31 @@ package rbm_model_pkg;
       end
       islands[ctx] = remaining;
 
-      // the kept bytes
-      kept        = stop - start;
-      pages       = pages_for(kept);
-      piece.first = expected[ctx] + start;
-      piece.bytes = kept;
-      piece.gen   = seg.gen;
-      run         = new();
-      run.first   = piece.first;
-      run.len     = kept;
-      run.pages   = pages;
-      run.pieces.push_back(piece);
+      // the kept bytes, and the zero bytes that complete a short segment
+      kept      = stop - start;
+      pages     = pages_for(kept);
+      real_stop = offset_of(seg.seq + 32'(sent_bytes), expected[ctx]);
+      seg_pieces.delete();
+      if (start < real_stop) begin
+        piece.first = expected[ctx] + start;
+        piece.bytes = (stop < real_stop ? stop : real_stop) - start;
+        piece.gen   = seg.gen;
+        piece.zero  = 1'b0;
+        seg_pieces.push_back(piece);
+      end
+      if (stop > real_stop) begin
+        zero_start  = start > real_stop ? start : real_stop;
+        piece.first = expected[ctx] + zero_start;
+        piece.bytes = stop - zero_start;
+        piece.gen   = seg.gen;
+        piece.zero  = 1'b1;
+        seg_pieces.push_back(piece);
+      end
+      run        = new();
+      run.first  = expected[ctx] + start;
+      run.len    = kept;
+      run.pages  = pages;
+      run.pieces = seg_pieces;
 
       // islands that meet the segment
       join_before = -1;
@@ -529,11 +600,6 @@ package rbm_model_pkg;
 
       // in-order delivery, then the island that it reaches
       if (start == 0) begin
-        reclaim_for(ctx, pages, join_after);
-        join_after = -1;
-        foreach (islands[ctx][i])
-          if (offset_of(islands[ctx][i].first, expected[ctx]) == stop)
-            join_after = i;
         push_delivery(ctx, run, 1'b0, seg, cycle);
         expected[ctx] = expected[ctx] + kept;
         if (join_after >= 0) begin
@@ -584,7 +650,8 @@ package rbm_model_pkg;
         end
         merged.len   += run.len;
         merged.pages += run.pages;
-        merged.pieces.push_back(piece);
+        foreach (seg_pieces[p])
+          merged.pieces.push_back(seg_pieces[p]);
         if (join_after >= 0) begin
           merged.len   += islands[ctx][join_after].len;
           merged.pages += islands[ctx][join_after].pages;

@@ -497,9 +497,10 @@ module rbm_allocator
   end
 
   assign dq_count      = dq_wr - dq_rd;
-  // The room flag is worked out for every number of pushes from the count
-  // ahead of the pushes, which come from the decide stage's registers late
-  // in the cycle, and the number of pushes then picks it.
+  // The room flag asks for eight free entries after this cycle's pushes,
+  // since the front pushes the chains of one decide while it makes the
+  // next. It is worked out for every number of pushes from the count ahead
+  // of them, and the number of pushes then picks it.
   logic [DQ_BITS:0] dq_kept;
   logic [4:0]       dq_room_after;
 
@@ -507,7 +508,7 @@ module rbm_allocator
 
   always_comb begin
     for (int k = 0; k <= 4; k++) begin
-      dq_room_after[k] = dq_kept + (DQ_BITS+1)'(k) <= (DQ_BITS+1)'(DQ_DEPTH - 4);
+      dq_room_after[k] = dq_kept + (DQ_BITS+1)'(k) <= (DQ_BITS+1)'(DQ_DEPTH - 8);
     end
   end
 

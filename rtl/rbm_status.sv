@@ -109,6 +109,10 @@ module rbm_status
   logic [EXP_ENTRIES-1:0] tail_slot;
   logic [4:0]             exp_count;
   logic [4:0]             exp_count_next;
+  logic                   room_one;
+  logic                   room_two;
+  logic                   room_one_next;
+  logic                   room_two_next;
 
   // pick the next word: a waiting drop first, then the oldest report
   logic                 skid_valid;
@@ -195,6 +199,8 @@ module rbm_status
       tail_slot   <= EXP_ENTRIES'(1);
       exp_count   <= '0;
       exp_next    <= 1'b0;
+      room_one    <= 1'b1;
+      room_two    <= 1'b1;
     end else begin
       entry_valid <= (entry_valid & ~({EXP_ENTRIES{take_exp}} & head_slot)) | ({EXP_ENTRIES{push}} & tail_slot);
       if (take_exp) begin
@@ -205,13 +211,35 @@ module rbm_status
       end
       exp_count <= exp_count_next;
       exp_next  <= exp_count_next != '0;
+      room_one  <= room_one_next;
+      room_two  <= room_two_next;
     end
   end
 
   assign exp_count_next = exp_count + {4'd0, push} - {4'd0, take_exp};
 
-  // The decide stage counts the report already on its way, so the push always finds a free entry.
-  assign exp_room = (exp_count < 5'd15) | ((exp_count == 5'd15) & ~exp_valid);
+  // The decide stage needs one free entry for its own report, and a second one while the write stage
+  // queues a report in the same cycle. Both flags are registered, each formed for every change of the
+  // count and picked by the late push and take, and the report in the write stage picks between them.
+  always_comb begin
+    case ({push, take_exp})
+      2'b10: begin
+        room_one_next = exp_count <= 5'(EXP_ENTRIES - 2);
+        room_two_next = exp_count <= 5'(EXP_ENTRIES - 3);
+      end
+      2'b01: begin
+        room_one_next = 1'b1;
+        room_two_next = exp_count <= 5'(EXP_ENTRIES - 1);
+      end
+      default: begin
+        room_one_next = exp_count <= 5'(EXP_ENTRIES - 1);
+        room_two_next = exp_count <= 5'(EXP_ENTRIES - 2);
+      end
+    endcase
+  end
+
+  assign exp_room = exp_valid ? room_two : room_one;
+
   assign exp_full = exp_count == 5'(EXP_ENTRIES);
 
   // Output register and skid register, so that sts_ready only steers flops. The valid flag is kept in
@@ -295,7 +323,9 @@ module rbm_status
   assert property (@(posedge clk) disable iff (rst | ~checked) 6'(write_pos - read_pos) <= 6'(DEPTH));
   assert property (@(posedge clk) disable iff (rst | ~checked) source_count <= 3'd4);
   assert property (@(posedge clk) disable iff (rst | ~checked) ~credit[6]);
-  // the tail entry is free whenever a report arrives
+  // the tail entry is free whenever a report arrives, and the room flags follow the count
+  assert property (@(posedge clk) disable iff (rst | ~checked) room_one == (exp_count <= 5'(EXP_ENTRIES - 1)));
+  assert property (@(posedge clk) disable iff (rst | ~checked) room_two == (exp_count <= 5'(EXP_ENTRIES - 2)));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(exp_valid & (exp_count == 5'(EXP_ENTRIES))));
   assert property (@(posedge clk) disable iff (rst | ~checked) (hit & (hit - 1'b1)) == '0);
 

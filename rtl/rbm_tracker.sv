@@ -209,6 +209,8 @@ module rbm_tracker
   logic                  reclaim_s3;
   logic [1:0]            reclaim_record;
   context_t              reclaim_mask;
+  context_t              reclaim_s3_mask;
+  context_t              reclaim_s3_fill;
   logic [CTX_BITS-1:0]   table_read_ctx;
 
   // context and island tables
@@ -709,8 +711,8 @@ module rbm_tracker
     for (int b = 0; b < STATE_BITS; b++) begin
       if (advance_copy[A_S3STATE + b * 4 / STATE_BITS]) begin
         s3_state[b] <= state[b];
-      end else if (reclaim_s3 & reclaim_mask[b]) begin
-        s3_state[b] <= 1'b0;
+      end else if (reclaim_s3 & reclaim_s3_mask[b]) begin
+        s3_state[b] <= reclaim_s3_fill[b];
       end
     end
     if (advance_copy[A_S3]) begin
@@ -728,7 +730,6 @@ module rbm_tracker
       s3_shift_end_hit       <= '{ISLANDS{s2_open ? '0 : end_hit}};
       s3_shift_plain         <= {ISLANDS{~any_end}};
       s3_start_pick          <= '{FIELDS{s2_open ? '0 : start_hit}};
-      s3_end_pick            <= '{FIELDS{s2_open ? '0 : end_hit}};
       s3_out_of_order        <= out_of_order_found & ~late_drop;
       s3_island_out_of_order <= {ISLANDS{out_of_order_found & ~late_drop}};
       s3_new_island          <= new_island_found & ~late_drop;
@@ -738,10 +739,22 @@ module rbm_tracker
       s3_hi_beyond           <= (island_valid & ~off_by_end) != '0;
       s3_open_discard        <= s2_open & ~s2_bad & ~late_drop & state.opened;
       s3_start_hit           <= s2_open ? '0 : start_hit;
-      s3_end_hit             <= s2_open ? '0 : end_hit;
-      s3_covered             <= s2_open ? '0 : covered;
       s3_free_slot           <= free_found;
       s3_highest             <= highest;
+    end
+    // The reclaim can take the islands that the waiting segment covers or reaches. They then lose
+    // their roles, but the copies of the end hits that move exp stay, since their end is moved back to
+    // their start.
+    if (advance_copy[A_S3]) begin
+      s3_end_pick <= '{FIELDS{s2_open ? '0 : end_hit}};
+      s3_end_hit  <= s2_open ? '0 : end_hit;
+      s3_covered  <= s2_open ? '0 : covered;
+    end else if (reclaim_s3) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        s3_end_pick[f] <= s3_end_pick[f] & ~reclaim_valid;
+      end
+      s3_end_hit <= s3_end_hit & ~reclaim_valid;
+      s3_covered <= s3_covered & ~reclaim_valid;
     end
     if (advance_copy[A_ROLES]) begin
       s3_role_after  <= s2_open ? '0 : (start_hit & {ISLANDS{~any_end}});
@@ -906,10 +919,8 @@ module rbm_tracker
   logic                  job_valid1;
   logic [3:0]            discard_valid;
   logic                  job_free;
-  logic                  discard_free;
 
-  assign job_free     = ~job_valid0 | job_room;
-  assign discard_free = (discard_valid == '0) | discard_room;
+  assign job_free = ~job_valid0 | job_room;
 
   // Hold when a resource is missing. Every term comes from a register in a few gates, since the hold
   // fans out to every stage before decide.
@@ -934,7 +945,7 @@ module rbm_tracker
   // offer 0, which the allocator leaves out in the cycle after it offered the same page.
   assign pages_ready    = in_order ? (in_room & offer0_valid & ~reclaim_busy) : (~out_of_order | ~floor_room | offer0_valid);
   assign jobs_ready     = ~in_order | job_free;
-  assign discards_ready = ~s3_may_discard | discard_free;
+  assign discards_ready = ~s3_may_discard | discard_room;
   assign link_ready     = ~out_of_order | ((s3_start_hit & tail_busy) == '0);
   assign reports_ready  = ~in_order | exp_room;
   assign decide_hold    = s3_header & ~(pages_ready & jobs_ready & discards_ready & link_ready & reports_ready);
@@ -1137,15 +1148,16 @@ module rbm_tracker
   assign job0_island = 1'b0;
   assign job1_island = 1'b1;
 
-  // discard chains
+  // Push the discard chains in the cycle after decide. The room flag keeps eight entries free, four
+  // for the chains pushed while this decide is made and four for its own, so the push never waits.
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_valid <= '0;
-    end else if (commit & (discard != '0)) begin
+    end else if (commit) begin
       discard_valid <= discard;
     end else if (reclaim_write) begin
       discard_valid <= reclaim_valid;
-    end else if (discard_room) begin
+    end else begin
       discard_valid <= '0;
     end
   end
@@ -1162,7 +1174,7 @@ module rbm_tracker
     end
   end
 
-  assign discard_push = discard_valid & {4{discard_room}};
+  assign discard_push = discard_valid;
 
   // status reports and events
   always_ff @(posedge clk) begin
@@ -1221,7 +1233,7 @@ module rbm_tracker
   // Page reclaim. An in-order segment that waits for pages while nothing can return any would wait
   // forever, so after eight such cycles the islands of the lowest context that has some are discarded,
   // one context at a time, until the segment fits. Islands that the waiting segment reaches or covers
-  // stay.
+  // go last, once no other island is left: the covered ones first, then the reached one.
   localparam int CTX_GROUPS = CONTEXTS / 16;
 
   logic                  reclaim_start;
@@ -1237,6 +1249,8 @@ module rbm_tracker
   logic [CONTEXTS-1:0]   has_islands;
   logic [CONTEXTS-1:0]   candidates;
   logic [ISLANDS-1:0]    s3_spare;
+  logic [ISLANDS-1:0]    own_take;
+  logic                  own_last;
   logic [CTX_GROUPS-1:0] group_any;
   logic [3:0]            group_low [CTX_GROUPS];
   logic [ISLANDS-1:0]    table_valid;
@@ -1272,7 +1286,8 @@ module rbm_tracker
     end
   end
 
-  // The waiting segment's own context offers only the islands that it neither reaches nor covers.
+  // The waiting segment's own context competes only with the islands that it neither reaches nor
+  // covers. The others are taken when no context competes.
   always_comb begin
     for (int i = 0; i < ISLANDS; i++) begin
       s3_spare[i] = s3_state.island[i].valid & ~s3_end_hit[i] & ~s3_covered[i];
@@ -1280,6 +1295,11 @@ module rbm_tracker
     candidates = has_islands;
     candidates[s3_ctx] = s3_spare != '0;
   end
+
+  assign own_last = s3_header & ((s3_covered | s3_end_hit) != '0);
+  assign own_take = (s3_spare != '0)   ? s3_spare   :
+                    (s3_covered != '0) ? s3_covered :
+                                         s3_end_hit;
 
   // pick the lowest candidate over two cycles, sixteen contexts a group first
   logic [3:0]          low_next [CTX_GROUPS];
@@ -1294,7 +1314,7 @@ module rbm_tracker
         end
       end
     end
-    pick_next = '0;
+    pick_next = s3_ctx;
     for (int g = CTX_GROUPS - 1; g >= 0; g--) begin
       if (group_any[g]) begin
         pick_next = {(CTX_BITS-4)'(g), group_low[g]};
@@ -1318,7 +1338,7 @@ module rbm_tracker
   // by the read the drop credit only grows. The decide stage waits until the walker has returned
   // every page, so that the waiting segment and those behind it see the whole pool.
   assign reclaim_start = waiting & quiet & ~reclaim_busy & (stuck_cycles == 3'd7);
-  assign reclaim_found = group_any != '0;
+  assign reclaim_found = (group_any != '0) | own_last;
   assign reclaim_done  = (discard_valid == '0) & walker_idle;
 
   always_ff @(posedge clk) begin
@@ -1350,7 +1370,7 @@ module rbm_tracker
 
   // islands of the context read, less those that the waiting segment keeps
   assign table_valid = read_word[ISLANDS][39:36];
-  assign take_valid  = (s3_header & (s3_ctx == reclaim_ctx)) ? (table_valid & s3_spare) : table_valid;
+  assign take_valid  = (s3_header & (s3_ctx == reclaim_ctx)) ? (table_valid & own_take) : table_valid;
 
   always_ff @(posedge clk) begin
     if (reclaim_load) begin
@@ -1360,11 +1380,18 @@ module rbm_tracker
     end
   end
 
-  // clear the islands in every copy of the context's state
+  // Clear the islands in every copy of the context's state. In the decide stage the end of each one
+  // also moves back to its start, so that a reached island that goes stops exp at its first byte.
   always_comb begin
-    reclaim_mask = '0;
+    reclaim_mask    = '0;
+    reclaim_s3_mask = '0;
+    reclaim_s3_fill = s3_state;
     for (int i = 0; i < ISLANDS; i++) begin
-      reclaim_mask.island[i].valid = reclaim_valid[i];
+      reclaim_mask.island[i].valid       = reclaim_valid[i];
+      reclaim_s3_mask.island[i].valid    = reclaim_valid[i];
+      reclaim_s3_mask.island[i].end_off  = {(OFF_BITS+1){reclaim_valid[i]}};
+      reclaim_s3_fill.island[i].valid    = 1'b0;
+      reclaim_s3_fill.island[i].end_off  = {1'b0, s3_state.island[i].off};
     end
   end
 
@@ -1397,5 +1424,11 @@ module rbm_tracker
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(write_pending & context_reclaim));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & reclaim_busy));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & store & ~offer0_valid));
+  // discards only with room, and never of an island that is already gone
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & (discard != '0) & ~discard_room));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(reclaim_write & ~discard_room));
+  assert property (@(posedge clk) disable iff (rst | ~checked)
+    ~commit | ((discard & ~{s3_state.island[3].valid, s3_state.island[2].valid,
+                            s3_state.island[1].valid, s3_state.island[0].valid}) == '0));
 
 endmodule

@@ -298,6 +298,22 @@ module rbm_tb;
     seg_tlast  <= urand() % 2;
   endfunction
 
+  // An out-of-order segment whose pressure decision would depend on when
+  // the drain frees pages waits at the driver while host DMA runs, since
+  // the drain only makes that decision certain. Traffic queued ahead can
+  // deliver an island after the segment was made, which moves its pages to
+  // the drain.
+  function automatic bit pressure_undecided(segment_t seg);
+    int start;
+    int stop;
+    if (model.hold_drain || seg.open || seg.ctx < 0 || seg.ctx >= CONTEXTS || !model.opened[seg.ctx]
+        || seg.beats != beats_for(seg.len) || seg.len == 0 || seg.len > MAX_LEN)
+      return 1'b0;
+    if (model.kept_range(seg.ctx, seg.seq, seg.len, start, stop) != 2'd1 || start == 0)
+      return 1'b0;
+    return model.near_floor(pages_for(stop - start), 0);
+  endfunction
+
   function automatic void segment_step();
     logic [511:0] data;
     logic [63:0]  user;
@@ -328,7 +344,7 @@ module rbm_tb;
     end
 
     keep = seg_tvalid && !seg_tready && seg_active;
-    if (!seg_active && seg_queue.size() > 0 && !seg_hold) begin
+    if (!seg_active && seg_queue.size() > 0 && !seg_hold && !pressure_undecided(seg_queue[0])) begin
       seg_current = seg_queue.pop_front();
       seg_active  = 1'b1;
       seg_beat    = 0;
@@ -1293,6 +1309,152 @@ module rbm_tb;
       end
     endtask
 
+    // segment whose seg_tlast comes on beat beats - 1 whatever its len
+    function segment_t malformed(int ctx, logic [31:0] seq, int len, int beats, bit open = 1'b0,
+                                 logic [3:0] tag = 4'd0, logic [7:0] gen = 8'd0);
+      segment_t seg;
+      seg       = make_segment(ctx, seq, len, open, tag, gen);
+      seg.beats = beats;
+      return seg;
+    endfunction
+
+    // tests/cases/late_malformed.txt: segments whose seg_tlast disagrees
+    // with len, found before decide (dropped) and after it (padded with
+    // zero bytes or cut at len), each followed at once by a segment of
+    // another context
+    task case_late_malformed();
+      logic [31:0] base;
+      int          errors;
+      int          duplicates;
+      int          drops;
+      string       label;
+      segment_t    seg;
+      segment_t    stimulus[$];
+      note("case: malformed segments found before and after decide (late_malformed)");
+      wait_idle(4000, "malformed");
+      base = urand();
+      open_context(46, base, 4'd5);
+      open_context(39, urand(), 4'd6);
+      wait_idle(4000, "malformed: opened");
+      errors = model.errors;
+
+      // found early: on beat 0, and on beats 1 and 2 of back-to-back beats
+      send_expect(malformed(46, base, 200, 1, 1'b0, 4'd0, 8'd1), OUT_MALFORMED, "early: seg_tlast on beat 0");
+      send_expect(malformed(46, base, 50, 3, 1'b0, 4'd0, 8'd2), OUT_MALFORMED, "early: no seg_tlast on beat 0");
+      send_expect(malformed(46, base + 500, 100, 4, 1'b0, 4'd0, 8'd3), OUT_MALFORMED,
+                  "early: out of order, no seg_tlast on beat 1");
+      send_expect(malformed(46, base, 640, 3, 1'b0, 4'd0, 8'd4), OUT_MALFORMED, "early: seg_tlast on beat 2");
+      send_expect(malformed(46, base + 7, 640, 2, 1'b1, 4'd9, 8'd5), OUT_MALFORMED, "early: open not acted on");
+      send(make_segment(39, gen_next[39], 64, 1'b0, 4'd0, 8'd6));
+      gen_next[39] += 64;
+      send_expect(make_segment(46, base, 64, 1'b0, 4'd0, 8'd7), OUT_DELIVERED, "early: context unchanged");
+      wait_idle(4000, "malformed, early");
+      read_expect(REG_ERRORS, errors + 5, '1, 1'b0, "malformed, early: ERRORS");
+
+      // found late, in order: short on beats 3 and 19, long cut at len
+      base = model.expected[46];
+      send(malformed(46, base, 640, 4, 1'b0, 4'd0, 8'd8));
+      send(make_segment(39, gen_next[39], 64, 1'b0, 4'd0, 8'd9));
+      send(malformed(46, base + 640, MAX_LEN, 20, 1'b0, 4'd0, 8'd10));
+      send(malformed(46, base + 640 + MAX_LEN, 300, 9, 1'b0, 4'd0, 8'd11));
+      send(make_segment(39, gen_next[39] + 64, 64, 1'b0, 4'd0, 8'd12));
+      gen_next[39] += 128;
+      wait_sent();
+      if (model.expected[46] != base + 640 + MAX_LEN + 300 || model.errors != errors + 8)
+        fail("malformed, late in order: the model does not deliver the three segments at their len");
+      wait_idle(4000, "malformed, late in order");
+      read_expect(REG_ERRORS, model.errors, '1, 1'b0, "malformed, late in order: ERRORS");
+
+      // found late, out of order: a long island, a short one that joins it
+      base = model.expected[46];
+      send_expect(malformed(46, base + 1000, 256, 8, 1'b0, 4'd0, 8'd13), OUT_NEW_ISLAND, "late: long island");
+      send_expect(malformed(46, base + 1256, 512, 5, 1'b0, 4'd0, 8'd14), OUT_JOINED, "late: short joins the island");
+      send_expect(make_segment(46, base, 1000, 1'b0, 4'd0, 8'd15), OUT_DELIVERED, "late: hole filled");
+
+      // found late, trimmed at the front, and a duplicate
+      base       = model.expected[46];
+      duplicates = model.duplicates;
+      send_expect(malformed(46, base - 100, 640, 5, 1'b0, 4'd0, 8'd16), OUT_DELIVERED, "late: front trimmed");
+      send_expect(malformed(46, base - 1000, 640, 4, 1'b0, 4'd0, 8'd17), OUT_DUPLICATE, "late: duplicate");
+      wait_idle(4000, "malformed, late out of order");
+      read_expect(REG_ERRORS, model.errors, '1, 1'b0, "malformed, late out of order: ERRORS");
+      read_expect(REG_DUPLICATES, duplicates + 1, '1, 1'b0, "malformed, late: DUPLICATES");
+
+      // found late on an open that discards an island
+      base = model.expected[46];
+      send_expect(make_segment(46, base + 3000, 100, 1'b0, 4'd0, 8'd18), OUT_NEW_ISLAND, "late open: island");
+      send(malformed(46, urand(), 640, 6, 1'b1, 4'd11, 8'd19));
+      send(make_segment(39, gen_next[39], 64, 1'b0, 4'd0, 8'd20));
+      gen_next[39] += 64;
+      wait_sent();
+      if (model.tag[46] != 4'd11 || model.islands[46].size() != 0)
+        fail("malformed, late open: the model does not open the context");
+      wait_idle(4000, "malformed, late open");
+
+      // Every mismatch beat from 0 to 4, short and long, at an idle block,
+      // right behind a segment of another context, one cycle behind one of
+      // its own context, behind a decide that holds for job room, and with
+      // idle cycles between the beats. Idle cycles before beat 1 or 2 leave
+      // the outcome open, so that setting skips those beats.
+      for (int setting = 0; setting < 5; setting++)
+        for (int k = 0; k <= 4; k++)
+          for (int cut = 0; cut < 2; cut++) begin
+            if (setting == 4 && (k == 1 || k == 2))
+              continue;
+            label  = $sformatf("malformed sweep, setting %0d, %s, mismatch on beat %0d", setting,
+                               cut ? "long" : "short", k);
+            if (setting == 3)
+              fill_job_queue(29, 40);
+            base   = model.expected[46];
+            errors = model.errors;
+            drops  = model.drop_count;
+            stimulus.delete();
+            if (setting == 1) begin
+              stimulus.push_back(make_segment(39, gen_next[39], 64, 1'b0, 4'd0, 8'(k)));
+              gen_next[39] += 64;
+            end
+            if (setting == 2) begin
+              stimulus.push_back(make_segment(46, base, 64, 1'b0, 4'd0, 8'(k)));
+              base += 64;
+            end
+            seg = malformed(46, base, cut ? 64 * k + 54 : 64 * k + 192, cut ? k + 3 : k + 1, 1'b0, 4'd0,
+                            8'(k + 32));
+            if (setting == 4)
+              seg.gap_pct = 50;
+            stimulus.push_back(seg);
+            stimulus.push_back(make_segment(39, gen_next[39], 64, 1'b0, 4'd0, 8'(k + 64)));
+            gen_next[39] += 64;
+            if (setting == 3) begin
+              stimulus_then_release(stimulus, 30, label);
+            end else begin
+              foreach (stimulus[i])
+                send(stimulus[i]);
+              wait_idle(4000, label);
+            end
+            if (model.errors != errors + 1 || model.drop_count != drops + (k <= 2 ? 1 : 0))
+              fail($sformatf("%s: the model gives %0d errors and %0d drops", label, model.errors - errors,
+                             model.drop_count - drops));
+          end
+      read_expect(REG_ERRORS, model.errors, '1, 1'b0, "malformed sweep: ERRORS");
+
+      // found late on a context never opened and beyond the window
+      send_expect(malformed(118, urand(), 640, 5, 1'b0, 4'd0, 8'd23), OUT_DROP_CLOSED, "late: never opened");
+      send_expect(malformed(46, model.expected[46] + WINDOW + 100, 300, 8, 1'b0, 4'd0, 8'd24), OUT_DROP_WINDOW,
+                  "late: beyond the window");
+      wait_idle(4000, "malformed, late drops");
+
+      // len of 0 and above 9216
+      errors    = model.errors - 15;
+      seg       = make_segment(46, model.expected[46], 0, 1'b0, 4'd0, 8'd21);
+      seg.beats = 1;
+      send_expect(seg, OUT_MALFORMED, "len 0");
+      send_expect(make_segment(46, model.expected[46], MAX_LEN + 64, 1'b0, 4'd0, 8'd22), OUT_MALFORMED,
+                  "len 9280");
+      wait_idle(4000, "malformed, length");
+      read_expect(REG_ERRORS, errors + 17, '1, 1'b0, "malformed: ERRORS");
+      check_counters("malformed");
+    endtask
+
     // tests/cases/model_bypass_depth.txt: a segment that needs the oldest
     // of the three bypass entries, with its context's second segment at
     // cycles 2, 3 and 4
@@ -1522,6 +1684,147 @@ module rbm_tb;
       check_counters("room write stage");
     endtask
 
+    // four islands in each of some contexts, every island pieces x 64
+    // bytes long, one segment per island
+    task build_islands(input int ctx_first, input int ctx_count, input int bytes, input int spacing,
+                       input string label);
+      logic [31:0] base;
+      for (int c = ctx_first; c < ctx_first + ctx_count; c++) begin
+        open_context(c, urand(), 4'(c));
+        base = model.expected[c] + 32'd1000;
+        for (int i = 0; i < ISLANDS; i++)
+          send_expect(make_segment(c, base + 32'(i * spacing), bytes, 1'b0, 4'd0, 8'(i)), OUT_NEW_ISLAND,
+                      {label, ": island"});
+      end
+    endtask
+
+    // Send segments back to back with sts_ready low, raise sts_ready for
+    // one cycle some cycles after the first of them is taken (none when
+    // pulse is negative), and release it 200 cycles later.
+    task burst_with_status_pulse(input segment_t stimulus[$], input int pulse);
+      int started;
+      int waited;
+      started = seg_started;
+      foreach (stimulus[i])
+        send(stimulus[i]);
+      if (pulse >= 0) begin
+        waited = 0;
+        while (seg_started == started && waited < 300) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(pulse);
+        sts_ready_pct = 100;
+        wait_cycles(1);
+        sts_ready_pct = 0;
+      end
+      wait_cycles(200);
+      sts_ready_pct = 100;
+    endtask
+
+    // tests/cases/model_room_discard_write_stage.txt: two or more decides
+    // in consecutive cycles against the last free entries of the discard
+    // queue, the expected-sequence queue and the drop queue
+    task case_room_discard_write_stage();
+      segment_t stimulus[$];
+      int       kind_two;
+      int       drops;
+      int       islands;
+      string    label;
+
+      // reopens that discard four chains of eight pages each, then, in
+      // form 1, one-beat segments that each cover four islands of one page
+      for (int form = 0; form < 2; form++) begin
+        label = $sformatf("discard room, form %0d", form);
+        note($sformatf("case: %s (model_room_discard_write_stage)", label));
+        wait_idle(4000, label);
+        wait_discards_back();
+        build_islands(100, form == 0 ? 6 : 4, 2048, 4096, label);
+        if (form == 1)
+          build_islands(106, 2, 8, 16, label);
+        wait_idle(4000, {label, ": islands"});
+        islands = model.islands_opened;
+        stimulus.delete();
+        for (int c = 100; c < (form == 0 ? 106 : 104); c++)
+          stimulus.push_back(make_segment(c, urand(), 64, 1'b1, 4'(c + 1), 8'd9));
+        for (int c = 106; c < (form == 0 ? 106 : 108); c++)
+          stimulus.push_back(make_segment(c, model.expected[c] + 32'd996, 64, 1'b0, 4'd0, 8'd9));
+        foreach (stimulus[i])
+          send(stimulus[i]);
+        wait_idle(6000, label);
+        if (model.islands_opened != islands + 2 * form)
+          fail($sformatf("%s: the model does not open one island for each covering segment", label));
+        close_islands(label);
+        wait_idle(4000, {label, ": closed"});
+        check_free_pages(label);
+      end
+
+      // Expected-sequence reports of 14 to 18 contexts wait, then three
+      // one-beat segments of three more contexts follow back to back. The
+      // range covers the status output register, which holds one report
+      // outside the queue. In all but the first variant sts_ready rises for
+      // one cycle, from 0 to 5 cycles after the first of the three is taken,
+      // so that an entry leaves near the decides.
+      for (int waiting = 14; waiting <= 18; waiting++)
+        for (int pulse = -1; pulse < 6; pulse++) begin
+          label = $sformatf("report queue, %0d waiting, pulse %0d", waiting, pulse);
+          note($sformatf("case: %s, three more back to back (model_room_discard_write_stage)", label));
+          for (int c = 64; c < 85; c++)
+            if (!gen_open[c] || !model.opened[c])
+              open_context(c, urand(), 4'(c));
+          wait_idle(4000, label);
+          sts_ready_pct = 0;
+          wait_cycles(4);
+          for (int i = 0; i < waiting; i++) begin
+            send(delayed(make_segment(64 + i, gen_next[64 + i], 64, 1'b0, 4'd0, 8'(pulse)), 6));
+            gen_next[64 + i] += 64;
+          end
+          wait_sent();
+          wait_cycles(20);
+          stimulus.delete();
+          for (int i = waiting; i < waiting + 3; i++) begin
+            stimulus.push_back(make_segment(64 + i, gen_next[64 + i], 64, 1'b0, 4'd0, 8'(pulse)));
+            gen_next[64 + i] += 64;
+          end
+          burst_with_status_pulse(stimulus, pulse);
+          wait_idle(4000, label);
+          for (int c = 64; c < 64 + waiting + 3; c++)
+            if (exp_seen[c] != model.expected[c])
+              fail($sformatf("%s: last report of ctx %0d is 0x%08h, expected 0x%08h", label, c, exp_seen[c],
+                             model.expected[c]));
+        end
+
+      // Drop reports wait, then two reopens of four islands each follow
+      // back to back, with a one-cycle sts_ready pulse as above once 26 or
+      // 27 drops wait.
+      for (int waiting = 18; waiting <= 27; waiting++)
+        for (int pulse = -1; pulse < (waiting >= 26 ? 6 : 0); pulse++) begin
+          label = $sformatf("drop queue, %0d waiting, pulse %0d", waiting, pulse);
+          note($sformatf("case: %s, two reopens back to back (model_room_discard_write_stage)", label));
+          wait_idle(4000, label);
+          build_islands(108, 2, 64, 256, label);
+          wait_idle(4000, {label, ": islands"});
+          kind_two      = sts_kind[2];
+          drops         = model.drop_count;
+          sts_ready_pct = 0;
+          wait_cycles(4);
+          for (int i = 0; i < waiting; i++)
+            send(make_segment(119, urand(), 64, 1'b0, 4'd0, 8'd0));
+          wait_sent();
+          wait_cycles(20);
+          stimulus.delete();
+          stimulus.push_back(make_segment(108, urand(), 64, 1'b1, 4'd3, 8'd1));
+          stimulus.push_back(make_segment(109, urand(), 64, 1'b1, 4'd4, 8'd1));
+          burst_with_status_pulse(stimulus, pulse);
+          wait_idle(4000, label);
+          if (sts_kind[2] - kind_two != model.drop_count - drops || model.drop_count - drops != waiting + 8)
+            fail($sformatf("%s: %0d drop reports, the model gives %0d and the case %0d", label,
+                           sts_kind[2] - kind_two, model.drop_count - drops, waiting + 8));
+        end
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, "room at the boundary: DROPS");
+      check_free_pages("room at the boundary");
+    endtask
+
     // tests/cases/model_relink_last_beat.txt: a join at the end of an island
     // in the cycles right after the island's last beat
     task case_relink_last_beat();
@@ -1732,6 +2035,75 @@ module rbm_tb;
       close_islands("own reclaim");
       wait_idle(4000, "own reclaim: closed");
       check_free_pages("own reclaim");
+    endtask
+
+    // tests/cases/model_reclaim_own_islands.txt: the waiting segment covers
+    // one island of its own context and reaches the other, and no other
+    // context holds an island, so the reclaim must take both. With an
+    // overlap the reached island starts that many bytes before the
+    // segment's end, so the segment stops at the island's first byte.
+    task case_reclaim_own_islands(input int overlap);
+      logic [31:0] reach;
+      segment_t    seg;
+      int          mark;
+      int          finished;
+      int          waited;
+      logic [63:0] covered;
+      logic [63:0] reached;
+      note($sformatf("case: reclaim of the waiting segment's own islands, %0d bytes overlap (model_reclaim_own_islands)",
+                     overlap));
+      reach = 32'(MAX_LEN - overlap);
+      set_floor(2);
+      wait_idle(4000, "own islands");
+      wait_discards_back();
+      for (int c = 0; c < CONTEXTS; c++)
+        if (model.islands[c].size() != 0)
+          fail($sformatf("own islands: ctx %0d still holds islands, so the case would reclaim those", c));
+
+      // build the covered island and the reached island
+      open_context(0, 32'd64, 4'd1);
+      send_expect(make_segment(0, 32'd1024, 512, 1'b0, 4'd0, 8'd1), OUT_NEW_ISLAND, "own islands: covered island");
+      for (int i = 0; i < (PAGES - 22) / 2; i++)
+        send(make_segment(0, reach + 32'(i * 512), 512, 1'b0, 4'd0, 8'(i)));
+      wait_sent();
+      wait_idle(4000, "own islands: reached island");
+      check_free_range(20, 20, "own islands");
+      set_floor(FLOOR_RESET);
+
+      // send the in-order segment and give the reclaim time to act
+      mark     = drop_words.size();
+      finished = seg_finished;
+      seg      = make_segment(0, 32'd64, MAX_LEN - 64, 1'b0, 4'd0, 8'd2);
+      send(seg);
+      waited = 0;
+      while (seg_finished == finished && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // A block that never takes the segment cannot run the cases after it.
+      if (seg_finished == finished) begin
+        fail($sformatf("own islands: in-order segment ctx %0d seq 0x%08h len %0d still waits after %0d cycles, %0d of %0d beats taken, seg_tready %0d",
+                       seg.ctx, seg.seq, seg.len, waited, seg_beat, seg.beats, seg_tready));
+        finish_run();
+      end
+      if (seg_outcome != OUT_DELIVERED || model.expected[0] != reach || model.islands[0].size() != 0)
+        fail("own islands: the model does not reclaim both islands and deliver the segment");
+      wait_idle(4000, "own islands");
+
+      // covered island first, then the reached one
+      covered = status_word(KIND_DROP, DROP_ISLAND, 0, 4'd1, 32'd1024, 512);
+      reached = status_word(KIND_DROP, DROP_ISLAND, 0, 4'd1, reach, (PAGES - 22) / 2 * 512);
+      if (drop_words.size() - mark != 2)
+        fail($sformatf("own islands: %0d drop reports, expected 2", drop_words.size() - mark));
+      else if (drop_words[mark] != covered || drop_words[mark + 1] != reached)
+        fail($sformatf("own islands: drops %s then %s, expected %s then %s", status_text(drop_words[mark]),
+                       status_text(drop_words[mark + 1]), status_text(covered), status_text(reached)));
+      if (exp_seen[0] != reach || exp_tag_seen[0] != 4'd1)
+        fail($sformatf("own islands: last report of ctx 0 is 0x%08h tag %0d, expected 0x%08h tag 1", exp_seen[0],
+                       exp_tag_seen[0], reach));
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, "own islands: DROPS");
+      check_free_pages("own islands");
     endtask
 
     // out-of-order bytes of one context from an offset, in pieces of at
@@ -2269,6 +2641,7 @@ module rbm_tb;
       case_bypass_hold();
       case_hold_table_read();
       case_room_write_stage();
+      case_room_discard_write_stage();
       case_relink_last_beat();
       inorder_after_stall();
       short_segments_few_contexts();
@@ -2288,6 +2661,8 @@ module rbm_tb;
       case_floor_raise();
       for (int follow = 0; follow < 4; follow++)
         case_reclaim_own_context(follow);
+      case_reclaim_own_islands(0);
+      case_reclaim_own_islands(100);
       case_stuck_in_order();
       case_stuck_status_stalled();
       case_stuck_open();
@@ -2527,27 +2902,7 @@ module rbm_tb;
       random_traffic(300, 48, 40, 4);
       wait_idle(20000, "random opens");
 
-      // Malformed segments whose seg_tlast disagrees with len on the first
-      // beat, before the block can have delivered any of it. A mismatch found
-      // once the header has passed the compare stage is left out: the block
-      // then delivers the segment at its length, padded with empty beats or
-      // cut at the length, and reports no drop, which the interface
-      // specification does not describe.
-      note("case: malformed segments");
-      ctx  = 44;
-      base = urand();
-      open_context(ctx, base, 4'd7);
-      seg       = make_segment(ctx, base, 200, 1'b0, 4'd0, 8'd1);
-      seg.beats = 1;
-      send_expect(seg, OUT_MALFORMED, "malformed: seg_tlast early");
-      seg       = make_segment(ctx, base, 50, 1'b0, 4'd0, 8'd2);
-      seg.beats = 3;
-      send_expect(seg, OUT_MALFORMED, "malformed: seg_tlast late");
-      seg       = make_segment(ctx, base + 500, 100, 1'b0, 4'd0, 8'd3);
-      seg.beats = 4;
-      send_expect(seg, OUT_MALFORMED, "malformed: out of order");
-      send_expect(make_segment(ctx, base, 200, 1'b0, 4'd0, 8'd4), OUT_DELIVERED, "malformed: next segment");
-      wait_idle(4000, "malformed");
+      case_late_malformed();
       end_checks("contexts");
     endtask
 
