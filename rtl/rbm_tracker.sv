@@ -197,6 +197,7 @@ module rbm_tracker
 
   // page reclaim, which borrows the table ports while the decide stage holds
   logic [ISLANDS-1:0]    island_load;
+  logic                  reclaim_load;
   logic                  reclaim_read;
   logic                  reclaim_write;
   logic                  context_reclaim;
@@ -1239,7 +1240,6 @@ module rbm_tracker
   logic                  reclaim_start;
   logic                  reclaim_scan;
   logic                  reclaim_pick;
-  logic                  reclaim_load;
   logic                  reclaim_return;
   logic                  reclaim_found;
   logic                  reclaim_done;
@@ -1417,8 +1417,10 @@ module rbm_tracker
     ~s3_header | ((s3_start_hit & (s3_start_hit - 4'd1)) == '0));
   assert property (@(posedge clk) disable iff (rst | ~checked)
     ~s3_header | ((s3_end_hit & (s3_end_hit - 4'd1)) == '0));
+  // Check the decide register, not the compare stage behind it, whose table word is stale when no
+  // header is there.
   assert property (@(posedge clk) disable iff (rst | ~checked)
-    ~s3_header | ((highest & (highest - 4'd1)) == '0));
+    ~s3_header | ((s3_highest & (s3_highest - 4'd1)) == '0));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(take1 & ~take0));
   // the reclaim writes the table only while no decision is written back
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(write_pending & context_reclaim));
