@@ -33,7 +33,7 @@ LAYPNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | tail -n 1)
 POPPY_VERSION = $(shell $(POPPY) --version)
 EQCHECK_VERSION = $(shell $(EQCHECK) --version)
 
-.PHONY: rbm-inputs-changed synth scan-shift eqcheck eqcheck-layout
+.PHONY: rbm-inputs-changed synth scan-shift equiv equiv-layout
 
 # Write the hash of the files in $(1) and the words in $(2) to the target,
 # but replace the target only when the hash differs.
@@ -68,7 +68,7 @@ synth: $(SYNTH_NETLIST)
 # inputs, $(5) thread count
 define laypnr_stage
 $(FLOW_DIR)/$(1).sha256: $(3) rbm-inputs-changed
-	$$(call content_stamp,$(3) $(2) flow/settings.tcl flow/rules.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER) $(4),$$(LAYPNR_VERSION) $(5))
+	$$(call content_stamp,$(3) $(2) flow/settings.tcl flow/rules.tcl tools/layout_hooks.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER) $(4),$$(LAYPNR_VERSION) $(5))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	@echo "layout: $(1) by $(2)"
@@ -81,7 +81,8 @@ $(eval $(call laypnr_stage,2_scan,flow/scan_swap.tcl,$(FLOW_DIR)/1_floorplan.odb
 $(eval $(call laypnr_stage,3_place,flow/place.tcl,$(FLOW_DIR)/2_scan.odb,flow/scan_stitch.tcl,$(TOOL_THREADS)))
 $(eval $(call laypnr_stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,,$(ROUTE_THREADS)))
 $(eval $(call laypnr_stage,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,,$(ROUTE_THREADS)))
-$(eval $(call laypnr_stage,6_final,flow/final.tcl,$(FLOW_DIR)/5_route.odb,,$(ROUTE_THREADS)))
+$(eval $(call laypnr_stage,6_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb,,$(ROUTE_THREADS)))
+$(eval $(call laypnr_stage,6_final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb,,$(ROUTE_THREADS)))
 
 # scan shift simulation
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
@@ -116,8 +117,9 @@ define eqcheck_job
 	  test $$status -eq 0 || { echo "eqcheck: exit $$status, which is no pass"; exit 1; }
 endef
 
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	$(call eqcheck_job,$(EQ_DIR)/synth,$(SYNTH_NETLIST),)
 
-eqcheck-layout: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
+equiv-layout: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
 	$(call eqcheck_job,$(EQ_DIR)/layout,$(EQ_LAYOUT_NETLIST),scan_out)
+
