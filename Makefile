@@ -67,7 +67,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 gds: $(FLOW_DIR)/6_final.gds
 
 # checks that CI runs at every landing, in order, stopping at the first miss
-CI_STEPS := bench coverage synth eqcheck place check-placement early final check-route eqcheck-layout gds
+CI_STEPS := bench coverage synth equiv place check-placement early final check-route equiv-layout gds
 
 ci:
 	@passed=0; failed=0; \
@@ -128,7 +128,7 @@ signoff:
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	test $$failed -eq 0 && test $$status -eq 0
 
 clean:

@@ -13,7 +13,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
-read_db $results_dir/5_route.odb
+read_db $results_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_file
@@ -36,14 +36,31 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
+# count the gcell edges that the last global route left over capacity
+# The router writes its congestion report only where some edge is over.
+set overflow_edges 0
+if {[file exists $results_dir/5_2_congestion.rpt]} {
+  set stream [open $results_dir/5_2_congestion.rpt]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow_edges
+    }
+  }
+  close $stream
+}
 set antenna_faults [check_antennas -report_file $results_dir/6_final_antenna.rpt]
 set wiring_faults [check_wiring]
 
 # extract and time
 # Shorts that the router left would stop the extraction, so it keeps going
 # past them; the router markers above count them.
+# The extraction reaches the timer only through its SPEF, which each corner
+# reads, since ASAP7 has one set of extraction rules.
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $results_dir/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results_dir/6_final.spef
+}
 set summary [open $results_dir/6_final.rpt w]
 foreach corner {ss ff} {
   puts $summary [format "%s_setup_wns_ps %.1f" $corner [worst_slack -max -corner $corner]]
@@ -52,6 +69,7 @@ foreach corner {ss ff} {
   puts $summary [format "%s_hold_tns_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
 }
 puts $summary "router_markers $router_markers"
+puts $summary "global_route_overflow_edges $overflow_edges"
 puts $summary "antenna_faults $antenna_faults"
 puts $summary "wiring_faults $wiring_faults"
 close $summary

@@ -470,8 +470,12 @@ foreach macro $payload_macros edge $back_edges {
 }
 
 # columns across the bands at the strap pitch
+# The south-east area east of the link macros is a band too. Its rails were
+# fed from one end only, 16 um away, and dropped 2.4% on VDD and 3.0% on VSS
+# in the first full pass.
 set row_x1 [expr {$row_x0 + $row_width}]
-foreach {band_x0 band_x1} [list $core_x0 $row_x0 $row_x1 $core_x1] {
+set link_x1 [expr {$link_x + [$link_master getWidth] / double($dbu) + $macro_halo}]
+foreach {band_x0 band_x1} [list $core_x0 $row_x0 $row_x1 $core_x1 $link_x1 $row_x1] {
   set count [expr {max(1, int(ceil(($band_x1 - $band_x0) / $m9_strap_pitch)))}]
   set step [expr {($band_x1 - $band_x0) / $count}]
   for {set index 0} {$index < $count} {incr index} {

@@ -16,6 +16,45 @@ set_dont_use $dont_use_cells
 restrict_clock_trunks
 apply_cell_padding
 
+# buffer the ports that meet logic
+# A port into or out of registers alone needs no buffer. Any other gets one
+# at its pin, so that the load and slew that the chip sees are the buffer's.
+set port_buffer BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {![$master isSequential] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  lappend buffered $name
+}
+puts "place: [llength $buffered] ports buffered at their pins: [lrange $buffered 0 7] ..."
+
 # first global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_db $results_dir/3_1_global.odb

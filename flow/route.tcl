@@ -32,6 +32,7 @@ pin_clock_trunks
 apply_cell_padding
 
 # route on the gcell grid
+file delete -force $results_dir/5_1_congestion.rpt $results_dir/5_2_congestion.rpt
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

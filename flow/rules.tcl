@@ -142,6 +142,6 @@ proc pin_clock_trunks {} {
   if {[llength $trunks] == 0} {
     error "rules: no clock net above the leaf buffers, so the tree is missing"
   }
-  set_net_routing -layers [join $::clock_trunk_layers -] [lmap net $trunks {$net getName}]
+  hook_keep_net_layers [join $::clock_trunk_layers -] [lmap net $trunks {$net getName}]
   puts "rules: [llength $trunks] clock nets above the leaf buffers kept on [join $::clock_trunk_layers { and }]"
 }

@@ -17,6 +17,9 @@ set results_dir [flow_setting RBM_FLOW_DIR $project_dir/build/rbm/flow]
 set thread_count [flow_setting RBM_THREADS 4]
 set design_top rbm
 
+# hooks into the layout tool's own commands
+source $project_dir/tools/layout_hooks.tcl
+
 # kit views, slow corner
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on router markers or negative slack of the routed design that the pending list does not name."""
+"""Fail on global route overflow, router markers or negative slack of the routed design that the pending list does not name."""
 
 import argparse
 import fnmatch
@@ -43,7 +43,8 @@ def main():
     parser.add_argument("--level", default="rbm")
     args = parser.parse_args()
 
-    required = ["ss_setup_wns_ps", "ss_hold_wns_ps", "ff_setup_wns_ps", "ff_hold_wns_ps", "router_markers"]
+    required = ["ss_setup_wns_ps", "ss_hold_wns_ps", "ff_setup_wns_ps", "ff_hold_wns_ps", "router_markers",
+                "global_route_overflow_edges"]
     try:
         figures = read_report(args.report)
         pending = read_pending(args.pending, args.level)
@@ -65,6 +66,12 @@ def main():
             print(f"check_route: {check} at {kit_corner} {slack:.1f} ps" + (f" ({state} as {item})" if slack < 0 else ""))
             if slack < 0 and not listed(pending, item):
                 misses.append(f"{check} slack {slack:.1f} ps at {kit_corner}")
+    overflow = int(figures["global_route_overflow_edges"])
+    item = "routing:global_overflow"
+    print(f"check_route: {overflow} gcell edges over capacity after global routing"
+          + (f" ({'listed' if listed(pending, item) else 'not listed'} as {item})" if overflow else ""))
+    if overflow and not listed(pending, item):
+        misses.append(f"{overflow} gcell edges over capacity after global routing")
     markers = int(figures["router_markers"])
     item = "routing:router_violations"
     print(f"check_route: {markers} router markers" + (f" ({'listed' if listed(pending, item) else 'not listed'} as {item})" if markers else ""))

@@ -16,6 +16,7 @@ ff_setup_tns_ps 0.0
 ff_hold_wns_ps 1.0
 ff_hold_tns_ps 0.0
 router_markers 0
+global_route_overflow_edges 0
 antenna_faults 0
 wiring_faults 0
 """
@@ -52,6 +53,10 @@ def main():
         ("unlisted_setup", GOOD_REPORT, "", False),
         ("unlisted_markers", GOOD_REPORT.replace("router_markers 0", "router_markers 7"),
          "rbm:slack:setup/func/SS  a listed miss\n", False),
+        ("unlisted_overflow", GOOD_REPORT.replace("global_route_overflow_edges 0", "global_route_overflow_edges 12"),
+         "rbm:slack:setup/func/SS  a listed miss\n", False),
+        ("listed_overflow", GOOD_REPORT.replace("global_route_overflow_edges 0", "global_route_overflow_edges 12"),
+         "rbm:slack:setup/func/SS  a listed miss\nrbm:routing:global_overflow  a listed miss\n", True),
         ("missing_figure", GOOD_REPORT.replace("ff_hold_wns_ps 1.0\n", ""),
          "rbm:slack:setup/func/SS  a listed miss\n", False),
         ("unparsed_line", GOOD_REPORT + "router markers left over\n",
