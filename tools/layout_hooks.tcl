@@ -12,12 +12,3 @@ proc hook_keep_net_layers {layers nets} {
 proc hook_time_routed_wires {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 }
-
-# Repair setup, hold, slew and capacitance on the routed wires
-# Each round reroutes what it changed, extracts again, and is taken back if
-# it loses a check that was met or leaves more router markers.
-proc hook_repair_routed {rules setup_margin hold_margin rounds} {
-  repair_routed_timing -rounds $rounds -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules -allow_connection_faults]
-  extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
-}
