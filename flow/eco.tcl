@@ -9,7 +9,7 @@ set_thread_count $thread_count
 # in a one-corner session than in this two-corner one.
 set setup_margin 5
 set hold_margin 3
-set repair_rounds 4
+set repair_rounds 2
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # read the routed design at both corners
@@ -45,8 +45,20 @@ set before [report_routed before]
 report_check_types -max_slew -max_capacitance -violators > $results_dir/6_eco_limits_before.rpt
 
 # repair with the fillers out of the rows
+# Each round repairs limits, setup and hold on the extracted wires, routes
+# again only what changed, and extracts again.
 remove_fillers
-hook_repair_routed $rcx_rules $setup_margin $hold_margin $repair_rounds
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results_dir/6_eco_drc.rpt -verbose 1
+  hook_time_routed_wires $rcx_rules
+  report_routed "round $round"
+}
 set after [report_routed after]
 report_check_types -max_slew -max_capacitance -violators > $results_dir/6_eco_limits_after.rpt
 
