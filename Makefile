@@ -10,7 +10,7 @@ SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/rbm.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff clean
+.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff clean views check-views
 
 help:
 	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
@@ -18,6 +18,8 @@ help:
 	@echo "make place       synthesis, floorplan, scan and placement"
 	@echo "make final       the clock tree, routing and the final database"
 	@echo "make gds         the final database merged with the cell layouts"
+	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC"
+	@echo "make check-views reads every hand-off view back"
 	@echo "make signoff     every level to the end of the flow, then the whole sign-off"
 	@echo "make model       the protocol models (outside CI)"
 
@@ -65,6 +67,33 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 	mv -f $(FLOW_DIR)/6_final.new.gds $@
 
 gds: $(FLOW_DIR)/6_final.gds
+
+# hand-off views
+# The GDS is the one that make gds merges, so a later final database must
+# come with its own GDS in VIEWS_GDS.
+VIEWS_GDS ?= $(FLOW_DIR)/6_final.gds
+VIEW_FILES := rbm.gds rbm.lef $(foreach corner,$(VIEWS_CORNERS),rbm_$(corner).lib) rbm.v rbm_physical.v rbm_lvs.v \
+  rbm.spef $(foreach corner,$(VIEWS_CORNERS),rbm_$(corner).spef) rbm_func.sdc rbm_shift.sdc rbm_model.sdc
+
+$(VIEWS_DIR)/rbm.gds: $(VIEWS_STAMP) $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp -f $(VIEWS_GDS) $@
+
+$(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/rbm.gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
+	@{ echo "# rbm hand-off views from $(notdir $(VIEWS_SOURCE)), $(VIEWS_ORIGIN)"; \
+	  echo "# rbm.gds is a copy of $(notdir $(VIEWS_GDS)), and rbm_ss.spef, rbm_tt.spef and rbm_ff.spef are links to rbm.spef"; \
+	  cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES); } > $@.new
+	mv -f $@.new $@
+
+views: $(VIEWS_DIR)/MANIFEST
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR), listed in MANIFEST"
+
+# The check reads what is there and builds nothing, so that a missing or
+# damaged view fails it.
+check-views:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(basename $(VIEWS_SOURCE)).def \
+	  --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lib-dir $(ASAP7_LIB_DIR) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	  --work $(RBM_BUILD)/check_views --jobs $(TOOL_THREADS)
 
 # checks that CI runs at every landing, in order, stopping at the first miss
 CI_STEPS := bench coverage synth equiv place check-placement early final check-route equiv-layout gds

@@ -1,0 +1,206 @@
+Hand-off views of route-5
+=========================
+
+The first hand-off views were made by ``make views`` from run ``route-5``,
+the routed layout of commit a532a00 (its flow is that of commit ef924c7),
+and read back by ``make check-views``. The layout is not signed off, so
+every figure below will be redone on the final layout. The views were made
+from a kept copy of that run's build folder. The view scripts ran in a
+working tree with uncommitted changes, on later commits than a532a00, as the
+first lines of each view state, but the layout is route-5's.
+
+Running make on a copied build folder
+-------------------------------------
+
+A dry run (``make -n views RBM_BUILD=<copy>``) wanted to run synthesis and
+every layout stage again. The stage stamps hold the paths of their inputs,
+which name the build folder, and the working tree held uncommitted changes
+to the layout scripts. The views were therefore made with the final
+database marked as up to date::
+
+  make views RBM_BUILD=<copy> -o <copy>/flow/6_final.odb
+
+A dry run of that command listed only the GDS merge and the view sessions.
+The GDS was merged again because ``scripts/merge_gds.py`` is newer in the
+checkout than the kept GDS.
+
+============================= ===================== ===========================
+Step                          Time                  Result
+============================= ===================== ===========================
+``make views`` with the merge 54 s                  15 files and ``MANIFEST``
+``make views``                41 s                  15 files and ``MANIFEST``
+``make views`` again          under 1 s             nothing to do
+``make check-views``          99 to 153 s           ``CHECK_VIEWS PASS misses=0``
+============================= ===================== ===========================
+
+How each view is made
+---------------------
+
+=============================== ===================================================
+View                            Made by
+=============================== ===================================================
+``rbm.gds``                     a copy of the GDS of ``make gds``
+``rbm.lef``                     the layout tool's abstract for the pins and M8 shapes,
+                                with obstructions of the flow's own (below)
+``rbm_ss.lib`` and the others   ``write_timing_model``, one session a corner, from
+                                ``rbm_model.sdc`` and the routed SPEF
+``rbm.v``, ``rbm_physical.v``,  ``write_verilog`` without fill and tap cells, with
+``rbm_lvs.v``                   them, and with ``-include_pwr_gnd``
+``rbm.spef``                    the final stage's SPEF, with three corner names
+``rbm_func.sdc``,               ``write_sdc`` after reading the SDC of each mode at
+``rbm_shift.sdc``               SS and FF with the SPEF, driving cells without
+                                their library
+``rbm_model.sdc``               ``rbm_func.sdc`` without its 649 driving cells
+=============================== ===================================================
+
+The abstract
+------------
+
+The layout tool's abstract closes the reserved M7 tracks in both of its
+forms. By default it grows every shape until neighbours merge, and the
+reserved tracks' own obstructions then merge with the wires beside them into
+four rectangles that cover M7. With ``-bloat_occupied_layers`` it blocks the
+whole die on every layer, M8 and M9 included. ``flow/views.tcl`` keeps the
+tool's pins and its M8 shapes, blocks M1 to M6 over the die, and blocks M7
+between the reserved tracks, each gap being the track's obstruction in the
+database widened by the M7 spacing. The read-back held the tool's default
+abstract to the same rules::
+
+  check_views: rbm.lef: M7 open on 0 of 1358 reserved tracks, 0.110 um of the width open; ...
+  check_views: miss: rbm.lef: 1358 of 1358 reserved M7 tracks are blocked, the first at x 0.016 um
+  CHECK_VIEWS FAIL misses=10
+
+======================================= ================== ===================
+Abstract                                Tool's default     ``rbm.lef``
+======================================= ================== ===================
+reserved M7 tracks open                 0 of 1358          1358 of 1358
+width of M7 left open                   0.110 um           130.336 um
+M1 to M6 blocked over the die           no (shapes only)   yes
+M8 and M9 obstruction shapes            142 and 55         142 and 0
+======================================= ================== ===================
+
+All 55 of the layout tool's M9 shapes lie within the supply pins, so none is
+kept as an obstruction. The M8 shapes are the via stacks under the supply
+columns, and they run the full height of the block.
+
+The timing models
+-----------------
+
+The models carry the SDC's derates on their setup and hold arcs but not on
+their clock-to-output or clock tree arcs. A model written without the
+derates showed it:
+
+=============================================== ============= ================
+SS figure                                       with derates  without derates
+=============================================== ============= ================
+``seg_tvalid`` setup at the ``clk`` pin         -49.8 ps      -79.7 ps
+``dma_tvalid`` clock-to-output, first entry     489.27 ps     489.27 ps
+``clk`` latest clock tree path, rise            388.47 ps     388.47 ps
+=============================================== ============= ================
+
+The derates were kept, so a chip that applies its usual 5% cell derate to
+the block's instance times the ports as the block does. The read-back
+confirms this: it times the models with the same derates as the block, and
+the two agree on every clock-to-output arc within 1.7 ps. The SS model
+gives ``clk`` a minimum period of 814.0 ps, which is the period plus the
+block's own 124.4 ps setup miss. The TT and FF models give 625.0 ps and
+566.5 ps.
+
+Read-back
+---------
+
+``scripts/check_views.py`` reads the LEF into OpenROAD with the kit's
+technology LEF, and the models, netlists, SPEF and SDC into OpenSTA, in eight
+sessions of which four run at once. It compares the views with the routed
+DEF, and a model with the block at 18 ports. For each port, both are timed
+with the clock at the pin, 0 ps of port delay and the model's constraints,
+and each slack is turned back into the port figure.
+
+::
+
+  check_views: rbm.lef: macro of 347.598 x 217.890 um
+  check_views: rbm.lef: M7 open on 1358 of 1358 reserved tracks, 130.336 um of the width open; obstructions on M1 (1), M2 (1), M3 (1), M4 (1), M5 (1), M6 (1), M7 (1358), M8 (142)
+  check_views: rbm_ss.lib: 1484 Reg Clk to Q, 615 hold, 2 max clock tree path, 2 min clock tree path, 2 period, 617 setup, 2 width
+  check_views: 72 port figures compared, largest difference 13.6 ps; the model may be 20 ps more pessimistic and 3 ps more optimistic than the block
+  check_views: netlist, SPEF and rbm_func.sdc at SS: worst setup slack -124.3 ps, hold 5.2 ps
+  check_views: the session that wrote rbm_ss.lib found -124.4 ps
+  check_views: netlist, SPEF and rbm_shift.sdc at SS: worst setup slack 79.0 ps, hold 6.0 ps
+  check_views: rbm_lvs.v: VDD and VSS are ports and reach every instance
+  check_views: rbm.gds: top cell rbm of 347.598 x 218.140 um, 1 top cells
+  CHECK_VIEWS PASS misses=0
+
+A selection of the port figures, with the model first and the block's own
+timing of the routed netlist and SPEF second:
+
+============== ================ ============= ============= ============= =============
+Port           Figure           SS model (ps) SS block (ps) FF model (ps) FF block (ps)
+============== ================ ============= ============= ============= =============
+``seg_tvalid`` setup            -49.8         -49.7         -41.5         -41.4
+``seg_tvalid`` hold             292.0         291.9         181.3         181.2
+``sts_ready``  hold             262.1         248.5         168.7         162.1
+``dma_tready`` setup            -101.4        -101.6        -55.5         -55.5
+``apb_psel``   setup            257.1         250.7         139.4         137.6
+``seg_tready`` clock-to-out max 678.9         679.3         412.1         412.2
+``dma_tdata``  clock-to-out min 454.6         454.7         269.2         269.2
+(bit 0)
+============== ================ ============= ============= ============= =============
+
+Where the two differ by more than 2 ps, the model is the more pessimistic.
+On the hold path of ``sts_ready`` the layout tool's timer gives an
+``AO32x1_ASAP7_75t_L`` 20.1 ps and OpenSTA 35.1 ps, from the same SPEF, and
+the model's hold figure is 13.6 ps larger for it. The cell's arcs depend on
+the state of its other inputs, which is the likely cause. The check lets a
+model be up to 20 ps more pessimistic than the block and 3 ps more
+optimistic.
+
+The check was seen to fail on a truncated abstract, its first 150,000 of
+290,003 bytes, in a copy of the views folder::
+
+  check_views: miss: rbm.lef differs from its MANIFEST checksum
+  check_views: miss: lef: the session failed ([ERROR ODB-0292] LEF data from .../bad/views/rbm.lef is discarded due to errors), see its log
+  CHECK_VIEWS FAIL misses=2
+
+The check also failed once on a real fault. Two commits landed between two
+``make views`` runs, and only the views whose scripts had changed were made
+again, so the set named two commits::
+
+  check_views: miss: the views come from several commits: 12eadb6 (rbm.lef, rbm.v, rbm_physical.v, rbm_lvs.v, rbm.spef); 20851b0 (rbm_func.sdc, rbm_shift.sdc, rbm_model.sdc, rbm_ss.lib, rbm_tt.lib, rbm_ff.lib)
+  CHECK_VIEWS FAIL misses=1
+
+Every view now depends on a stamp of the commit and of whether the tree
+holds changes, so a new commit makes the whole set again.
+
+Slack on the routed SPEF
+------------------------
+
+The sessions that read the written SPEF find setup at SS 89 ps worse than
+the final stage's own report, and close to the sign-off's. The final stage
+timed its own extraction in the same session, which left the timer with pin
+loads only, while the SPEF that it wrote holds the wires. Hold at FF depends
+on how many corners a session holds.
+
+============================================= ============ =============
+Session                                       Setup SS     Hold FF
+============================================= ============ =============
+final stage's own report (``6_final.rpt``)    -35.4 ps     -26.3 ps
+views, SS and FF loaded (``rbm_func.sdc``)    -124.4 ps    -0.8 ps
+views, one corner a session (the models)      -124.4 ps    -3.7 ps
+read-back in OpenSTA                          -124.3 ps    --
+whole sign-off of ``route-5``                 -120.7 ps    -1.9 ps
+============================================= ============ =============
+
+What is not checked
+-------------------
+
+- The M8 obstruction is the layout tool's own, grown from the via stacks. It
+  was not compared shape by shape with the DEF.
+- The abstract was not used by a router at a chip level, and the clock pins
+  reach 0.25 um below the south edge as the floorplan placed them.
+- The GDS was read for its top cell and size only. The LVS netlist was
+  counted and its supplies checked, but no LVS was run with it, and the
+  netlist with fill and tap cells was only counted.
+- Only 18 ports were compared with the block, at SS and FF. The TT model was
+  read and its arcs listed but not compared. No model exists for the shift
+  mode.
+- Every figure that includes an SRAM path rests on the typical-only SRAM
+  views with a 10% derate and is an estimate.
