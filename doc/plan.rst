@@ -9,9 +9,12 @@ ASAP7 at 1.45 GHz and placed twice on the chip. What is visible at its ports
 is in the interface specification (Parrotlet-RBM interface); this page covers
 the inside.
 
-The RTL is frozen at commit d17d4bf, after the first full pass through
-routing. A later change to it needs a reason from a report, a review or a
-failing test, which its commit names.
+The RTL is frozen at commit 77ec487, after the reclaim of the waiting
+segment's own islands (model finding M-8), the room flags formed a cycle
+ahead (M-2) and the stated outcome of a late malformed segment. The first
+freeze, at d17d4bf, followed the first full pass through routing. A later
+change needs a reason from a report, a review or a failing test, which its
+commit names.
 
 Sizes
 -----
@@ -184,8 +187,11 @@ out-of-order segment    proceeds when ``free - reserved - n >= FLOOR``, else
 
 Pages return to the free maps from the drain, one a cycle after it has read a
 page's last beat, and from the discard walker, one a cycle. Discard jobs
-(head page, bytes) queue in the allocator, 16 deep, and the decide stage holds
-while fewer than four entries are free.
+(head page, bytes) queue in the allocator, 16 deep. A decision that may
+discard holds while fewer than eight entries are free, because the write
+stage can push the four chains of the decision before it in the same cycle.
+The write stage then pushes a decision's chains in the next cycle without
+waiting.
 
 The takes only load registers. A taken page leaves its free map, and its
 link-written bit clears, one cycle later, and in that cycle the offers rule
@@ -208,7 +214,9 @@ these steps, one cycle each except where it waits:
 1. A priority encoder finds the lowest context with islands, sixteen contexts
    a group in the first cycle and across the groups in the second. For the
    waiting segment's own context, only the islands that it neither reaches nor
-   covers count.
+   covers count. When no context qualifies, the waiting segment's own context
+   is taken, with the islands that the segment covers if it covers any, else
+   with the island that it reaches.
 2. The context's five table words are read on the read port, which is idle
    while the decide stage holds. The step waits until the drop queue has five
    free entries that no segment in the pipeline holds. First beats are
@@ -218,16 +226,23 @@ these steps, one cycle each except where it waits:
 4. The context word is written back with the reclaimed valid bits clear, on
    the idle write port. The same bits are cleared in every copy of the
    context's state in the pipeline: the held lookup words, the table and
-   compare registers and both write-back records. The report sequence numbers
+   compare registers and both write-back records. A covered or reached island
+   also loses its role in the held decision, so that the segment neither
+   discards it again nor links to it nor sends it as a second job. A reached
+   island's end is set back to its start in the decide register, so that
+   ``exp`` moves to the island's first byte. The bytes that were trimmed from
+   the segment against that island stay trimmed, and are part of the island's
+   drop report. The report sequence numbers
    are added on the island adders, the chains are pushed to the walker and one
    drop with reason 2 is queued for each island.
 5. The decide stage holds until the walker has returned every page, so that
    the waiting segment and the segments behind it see the whole pool.
 
 If the segment still does not fit, the next reclaim starts eight cycles later.
-When no context qualifies, the segment keeps waiting. That is left only when
-the islands that the waiting segment reaches or covers hold the pages it
-needs, which ``FLOOR`` prevents unless it was raised after they were taken.
+The covered islands therefore go in one reclaim and the reached island in a
+later one, after every other island of the block. Once no island is left,
+every page is free by the time the drain and the walker are idle, so the
+segment always fits in the end.
 
 Drain
 -----
@@ -262,11 +277,13 @@ Status
 Expected-sequence reports wait in a coalescing queue of 16 entries, each
 holding a context, its tag and its newest ``exp``. A report for a context that
 already has an entry replaces that entry's ``exp`` and tag in place. A report
-for a context with no entry takes a free entry. The decide stage holds while
-the queue has no free entry, which happens only when ``sts_ready`` has been
-low while 16 contexts advanced. Drop reports go through a 32-entry queue and
-are never coalesced. The status unit sends a waiting drop first, then the
-oldest expected-sequence entry.
+for a context with no entry takes a free entry. An in-order decision holds
+while the queue has no free entry, or only one while the write stage queues
+a report in the same cycle. Both room flags are registered in the status
+unit, and the report in the write stage picks one. The hold happens only when
+``sts_ready`` has been low while 16 contexts advanced. Drop reports go through
+a 32-entry queue and are never coalesced. The status unit sends a waiting
+drop first, then the oldest expected-sequence entry.
 
 Resets
 ------
@@ -376,6 +393,51 @@ where the channels' wires turn into the spine. Moving the link macros out of
 the spine cut the placer's congested gcell edges from 3,438 to 37 and the
 share of the die over its routing capacity from 7% to 2.6%.
 
+Channel and spine budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel serves the facing pins of two payload macros, 267 signal pins
+each, so 534 nets must leave it through its mouth into the spine. The
+vertical tracks in a 9.072 um channel are 252 on M3 (36 nm pitch), 189 on M5
+(48 nm) and 141 on M7 (64 nm), of which one in four is reserved, so 547 in
+all. The channel's two M9 supply lines put a via stack on every rail, and
+each stack takes about five M3, four M5 and three M7 tracks, so about 24
+tracks are lost. The leaf clock nets take a few more, which leaves about 515
+tracks for 534 nets (the clock pin and the shared address and enables make
+the true count a little lower). About 20 nets of each channel must therefore rise over
+an adjoining macro, where M5 and M7 are free above its M4 obstruction. Over
+one payload macro there are 348 M5 and 196 unreserved M7 tracks, less about
+28 for the four M9 supply lines that stack down to the macro's 110 supply
+stripes, so the tracks over the macros hold the spill with room to spare.
+
+Over a payload row the only free horizontal layer is M6, whose 1,312 tracks
+per row height are broken every 0.768 um by the pads of the macro supply
+stacks. Nets that run east and west across a row therefore have little room
+and short against those pads. In the first full pass 10,996 router markers
+remained, 3,859 of them M6 shorts over the payload macros beside the
+channels, and about a fifth of bank 0's registers in the north row had
+been placed in the channels of bank 1. Their nets crossed the row on M6 to
+reach their own macros.
+
+The spine between the rows is 47.7 um high, with 1,325 M2, 993 M4 and 745
+M6 tracks. With the routing stage's layer adjustments about 2,150 of them
+remain, for the 512-bit write bus, the 512-bit read chain and the nets that
+leave the mouths, so the spine has room only if no bank's traffic runs past
+another bank.
+
+The budget puts the fault where the router found it, at the M6 crossings of
+the rows, so bank cells must stay within their own columns. Placement
+regions that held each bank's cells to its channels, its half of the spine
+and the link channel were tried (run ``place-r8``). The placer treated them
+as fences for every other cell, which lost the spine to the buses and the
+front, and placement ended at -1,297 ps with 10,145 congested gcell edges,
+so they were taken back. Regions that cover the channels alone, with the
+link-side cells in a group of their own, remain to be tried. Until then the
+channel width, the facing of the macros and the supply stacks stay as they
+are. A wider channel would take its room from the west band, and fewer
+supply lines over the macros would double their static drop (0.9% at worst
+in the first full pass).
+
 ======================== ========= ============================================
 Pins                     Edge      Placement
 ======================== ========= ============================================
@@ -392,10 +454,12 @@ Power grid
 The standard-cell rails are on M1 and M2. The straps are vertical M9 lines,
 0.144 um wide on a 0.256 um pitch, each centred between two reserved M7
 tracks, so that its via stack never lands on one. They are grouped in
-columns of eight lines alternating VDD and VSS: one column over every channel,
-one on each abutting payload pair and row end, and band columns at most
-20 um apart. Via stacks join the rails from M2 and the macros' M4 supply pins
-to M9 wherever they cross. M8 carries no strap, because it runs parallel to
+columns of lines alternating VDD and VSS: two lines over every channel and
+the link channel, ten on each abutting payload pair, eight on a row end and
+eight for each band column, at most 20 um apart. The south-east area east of
+the link macros counts as a band, since its rails could otherwise be fed
+from one end only. Via stacks join the rails from M2 and the macros' M4
+supply pins to M9 wherever they cross. M8 carries no strap, because it runs parallel to
 the rails and would block the other net's stacks. The M9 lines are the
 block's supply pins.
 
@@ -442,8 +506,10 @@ cycle raises ``rsv_add`` to n with both takes. A streaming take raises
 ``take0`` alone. The allocator presents new offers in the next cycle.
 
 Discards (front to allocator). Each bit of ``discard_push`` queues a chain
-(head page, bytes) for the discard walker. The front pushes only while
-``discard_room`` is set, which means four entries are free.
+(head page, bytes) for the discard walker. ``discard_room`` is registered
+and set while at least eight entries are free after the cycle's pushes and
+pop. The front makes a decision that may discard only while it is set, and
+pushes that decision's chains in the next cycle.
 
 Write spine (front to banks and drain). ``spine_*`` is registered and valid
 for one cycle a beat. ``spine_page`` and ``spine_beat`` give the address; the
