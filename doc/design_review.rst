@@ -410,3 +410,59 @@ check is seen to fail.
        the RTL frozen at ``d17d4bf`` (the in-order segment at seq 0x40,
        len 9152, still waits after 4,000 cycles with 5 of 143 beats taken)
        and passes with the fix.
+
+Floorplan change: bank placement regions
+----------------------------------------
+
+Placement regions that hold each bank's cells to its own channels, its half
+of the spine and the link channel were reviewed against the requirements and
+the plan alone, by a reviewer with no part in the change, before the run
+that rested on them. The run (``place-r8``) confirmed the first finding, and
+the regions were taken back. The other findings stand for the next attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 50
+
+   * - ID
+     - Finding
+     - Severity
+     - Action and outcome
+   * - FP-1
+     - The detailed placer may treat every region as a fence, which would
+       shut the channels and the spine under the rows to clock, repair and
+       hold buffers and to the bus repeaters.
+     - serious
+     - Confirmed: placement treated the regions as fences, ending at
+       -1,297 ps and 10,145 congested gcell edges. Regions taken back; a
+       later attempt covers the channels alone.
+   * - FP-2
+     - The link channel is in all five regions, and a shared site goes to
+       one group only, so the link-side registers of four banks land far
+       from their macros.
+     - serious
+     - Give the link-side cells one group of their own in a later attempt.
+   * - FP-3
+     - The budget counted two supply lines over a channel where the power
+       grid section said eight.
+     - moderate
+     - The script builds two lines over a channel; the power grid section
+       now says so.
+   * - FP-4
+     - The spine budget leaves out the clock, about 300 unit-bus nets, the
+       rail via stacks and M2's use for pin access; its real capacity may be
+       1,200 to 1,500 tracks against about 1,300 nets.
+     - serious
+     - Open: measure the spine's use per layer at global route before the
+       next floorplan change.
+   * - FP-5
+     - Only the M6 shorts, about a third of the markers, have a cause.
+     - moderate
+     - Open: classify the markers by layer and area before and after.
+   * - FP-6 to FP-10
+     - Channel mouth load with chain gates in the channels, longer paths
+       from the spine into the banks, leaf buffers kept out of the
+       channels, one reset copy over a long span, and region edges off the
+       row and site grid.
+     - moderate and minor
+     - Open for the next attempt; none applies to the layout as built.
