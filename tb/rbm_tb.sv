@@ -27,6 +27,10 @@ module rbm_tb;
   localparam int ERROR_PRINTS = 40;
   localparam int WORKLOAD_CONTEXTS = 48;
 
+  // One beat in and one out a cycle. Blocked reads and the reordered
+  // segments take a little under 1% of the window.
+  localparam int THROUGHPUT_MIN_PCT = 98;
+
   // ports
   logic         clk;
   logic         rst_n;
@@ -1140,6 +1144,9 @@ module rbm_tb;
       else begin
         $display("FIGURE ingress_pct %0.2f", 100.0 * real'(window_in) / real'(window_cycles));
         $display("FIGURE egress_pct %0.2f", 100.0 * real'(window_out) / real'(window_cycles));
+        if (100 * window_in < THROUGHPUT_MIN_PCT * window_cycles || 100 * window_out < THROUGHPUT_MIN_PCT * window_cycles)
+          fail($sformatf("workload: %0d beats in and %0d beats out in %0d cycles, under %0d%% of one beat a cycle",
+                         window_in, window_out, window_cycles, THROUGHPUT_MIN_PCT));
       end
     endtask
 
@@ -1157,10 +1164,17 @@ module rbm_tb;
         fail($sformatf("%s: %0d cycles between beats, the specification allows %0d", label, gap_max[id], max_gap));
     endtask
 
+    // bytes in the first page of a piece
+    function int page_bytes(int len);
+      return len < PAGE_BYTES ? len : PAGE_BYTES;
+    endfunction
+
     task island_drain(input int ctx, input int pieces, input int piece_len, input int max_gap,
                       input string label);
       logic [31:0] base;
       int          id;
+      int          hops;
+      int          start_limit;
       base = urand();
       open_context(ctx, base, urand() % 16);
       for (int i = 1; i <= pieces; i++)
@@ -1173,6 +1187,28 @@ module rbm_tb;
         note($sformatf("%s: island starts %0d cycles after the in-order segment's last beat", label,
                        gap_first[id + 1] - gap_last[id]));
       check_gaps(id + 1, beats_for(pieces * piece_len), max_gap, label);
+
+      // The walker takes the island from the write stage's push (cycle 5),
+      // requests the head link in cycle 6 and has it back at 8, and the
+      // first payload read then takes the bank's three stages, so the
+      // island's first beat leaves by cycle 14. Every further page that the
+      // first beat stitches costs a hop of two cycles. The in-order beats
+      // come from the spine capture, which skips those stages, so the
+      // limit is never less than four cycles after the in-order segment's
+      // last beat.
+      hops        = (BEAT_BYTES + page_bytes(piece_len) - 1) / page_bytes(piece_len) - 1;
+      start_limit = 14 + 2 * hops;
+      if (LATENCY_SPEC + beats_for(piece_len) + 3 > start_limit)
+        start_limit = LATENCY_SPEC + beats_for(piece_len) + 3;
+      if (!out_delay.exists(id + 1))
+        fail($sformatf("%s: the island's delivery was not seen", label));
+      else begin
+        note($sformatf("%s: island's first beat %0d cycles after the segment's first beat in, limit %0d", label,
+                       out_delay[id + 1], start_limit));
+        if (out_delay[id + 1] > start_limit)
+          fail($sformatf("%s: island's first beat left %0d cycles after the in-order segment's first beat, limit %0d",
+                         label, out_delay[id + 1], start_limit));
+      end
     endtask
 
     // ---------------------------------------------------------------------
@@ -1921,6 +1957,76 @@ module rbm_tb;
       for (int c = 64; c < 88; c++)
         if (exp_seen[c] != model.expected[c])
           fail($sformatf("report queue: last report of ctx %0d is 0x%08h, expected 0x%08h", c, exp_seen[c],
+                         model.expected[c]));
+    endtask
+
+    // tests/cases/report_room_release.txt: a segment held at decide for
+    // report room goes on as soon as one status word is taken
+    task case_report_room_release();
+      int     id;
+      int     waited;
+      int     taken;
+      longint taken_at;
+      note("case: segment held for report room, one status word taken (report_room_release)");
+      for (int c = 64; c < 83; c++)
+        if (!gen_open[c] || !model.opened[c])
+          open_context(c, urand(), 4'(c));
+      wait_idle(4000, "report room release");
+      dma_ready_pct = 100;
+      sts_ready_pct = 0;
+      wait_cycles(4);
+
+      // fill the output register, the skid word and 15 queue entries
+      for (int i = 0; i < 17; i++) begin
+        send(delayed(make_segment(64 + i, gen_next[64 + i], 64, 1'b0, 4'd0, 8'd4), 6));
+        gen_next[64 + i] += 64;
+      end
+      wait_sent();
+      wait_cycles(20);
+
+      // the first takes the last free entry, the second waits at decide
+      id = model.next_delivery + 1;
+      for (int c = 81; c < 83; c++) begin
+        send(make_segment(c, gen_next[c], 64, 1'b0, 4'd0, 8'd4));
+        gen_next[c] += 64;
+      end
+      wait_sent();
+      wait_cycles(30);
+      if (gap_first.exists(id))
+        fail("report room release: ctx 82 was delivered with 16 reports queued, so the case did not hold it");
+
+      // Raise sts_ready for exactly one cycle. It changes only at a rising
+      // edge, so the steps here wait for falling edges.
+      taken = sts_taken;
+      @(negedge clk);
+      sts_ready_pct = 100;
+      @(negedge clk);
+      sts_ready_pct = 0;
+      waited = 0;
+      while (!gap_first.exists(id) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      taken_at = last_status_cycle;
+
+      // The handshake moves the skid word up, the queue's oldest report
+      // leaves for the skid in the next cycle, and the decide stage sees the
+      // registered room flag one cycle later, at cycle 4 of the held segment.
+      if (sts_taken != taken + 1 || !gap_first.exists(id))
+        fail($sformatf("report room release: %0d status words taken, ctx 82 delivered %0d", sts_taken - taken,
+                       gap_first.exists(id)));
+      else begin
+        note($sformatf("report room release: first beat %0d cycles after the status handshake",
+                       gap_first[id] - taken_at));
+        if (gap_first[id] - taken_at != 6)
+          fail($sformatf("report room release: first beat of the held segment %0d cycles after the status word that freed an entry, expected 6",
+                         gap_first[id] - taken_at));
+      end
+      sts_ready_pct = 100;
+      wait_idle(4000, "report room release");
+      for (int c = 64; c < 83; c++)
+        if (exp_seen[c] != model.expected[c])
+          fail($sformatf("report room release: last report of ctx %0d is 0x%08h, expected 0x%08h", c, exp_seen[c],
                          model.expected[c]));
     endtask
 
@@ -2841,6 +2947,7 @@ module rbm_tb;
       gen_max_len   = 2000;
       gen_gap_pct   = 10;
       random_traffic(400, 16, 16, 3);
+      case_report_room_release();
       end_checks("stall");
     endtask
 
