@@ -22,14 +22,22 @@ route-3     d17d4bf      5     final      -63.2    -0.7         -36.9   8%      
 route-4     d17d4bf      5     final      -80.7    -1.3         -53.7   7%       30,010     --
 route-5     ef924c7      5     final      -35.4    -0.1         -46.2   2.6% (3) 10,996     65.60%, 94,263 cells
 route-6     snapshot     5     routed     --       --           --      --       16,861     stopped
+route-7     69e88a3+     5     final      -87.4    -6.5         +0.8    10,269   9,724      63.58% placed
+place-r8    20851b0+     5     placement  -1297.4  -1532.7      not run 10,145 (1) not run  64.42%, stopped
+route-9     20851b0+     5     final      -106.8   -25.0        -4.8    10,269   12,295     63.68% placed
+route-10    7009b79      5     final      -50.5    -16.3        +6.4    10,777   12,146     63.68% placed
 =========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
 estimate, mostly by one to three tracks in the spine between the rows.
 (2) Share of the die that the global router finds over what detailed
-routing can fill, with the routing stage's layer adjustments. (3) From trial
-e6, the same placement. Hold is the worst at SS in the flow's extraction,
-which steps over the router's shorts.
+routing can fill, with the routing stage's layer adjustments. From
+``route-7`` on, the column counts the gcell edges over capacity after the
+routing stage's last global route. (3) From trial
+e6, the same placement. Up to ``route-6`` slack is the final stage's own
+figure, which timed the routed wires with pin loads only
+(``correlation.rst``); from ``route-7`` on it is read from the final SPEF
+at each corner, and hold is the worst at FF.
 
 The whole sign-off ran on ``route-5``, and on ``route-3`` until route-5
 superseded it during the constraint audit. On ``route-5`` it
@@ -44,3 +52,14 @@ that time; ``place-5a`` ran on an uncommitted snapshot of the tree during
 the front's rework. Both are recorded because they decided the bank count
 and the next timing work. Records: ``trial_synthesis.rst``,
 ``placement.rst``, ``routing.rst``.
+
+``route-7`` ran the RTL of commit 69e88a3 with the new repair stage (the
+layout tool's own routed repair at the time), port buffers and the final
+SPEF read back. ``place-r8`` added placement regions for the banks to the
+RTL of commit 20851b0 and was stopped at placement (``correlation.rst``
+and the plan's channel and spine budget). ``route-9`` ran the RTL of
+20851b0 with the flow of commit 12eadb6. ``route-10`` is the CI run of
+commit 7009b79 (RTL of 77ec487, which synthesizes to the same netlist as
+20851b0, so its layout up to routing equals ``route-9``'s), whose repair
+stage runs plain repair with incremental routing. Records for these runs:
+``correlation.rst`` and ``closure.rst``.
