@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/views.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
