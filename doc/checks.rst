@@ -179,3 +179,26 @@ clock_report   a 1 ps clock path slew limit added to a copy of the SDC, and
 
 With ``--placed`` and a placed DEF, the conformance case moves a cell only.
 The clock report case runs one session at SS in ``func``.
+
+Route check and hand-off views
+------------------------------
+
+``scripts/check_route.py`` reads the final stage's summary
+(``6_final.rpt``) and fails on negative setup or hold slack at SS or FF, on
+router markers and on gcell edges left over capacity by the last global
+route, unless ``signoff/pending`` lists the matching item
+(``slack:setup/func/SS``, ``routing:router_violations``,
+``routing:global_overflow`` and so on). A figure missing from the summary or
+a line that it cannot read also fails. ``scripts/tests/route_checks.py``
+shows it failing on an unlisted slack miss, unlisted markers, unlisted
+overflow, a missing figure and an unparsed line, and passing when each miss
+is listed.
+
+``scripts/check_views.py`` (``make check-views``) reads every hand-off view
+back with the open tools and compares the timing models' port figures with
+the block's own report on the same ports. It fails on a missing or
+unreadable view, a pin off its edge or layer, a closed reserved M7 track or
+a model figure more than 20 ps more pessimistic, or 3 ps more optimistic,
+than the block's. It was seen to fail on a truncated LEF and on the
+layout tool's own abstract, which closes the reserved tracks
+(``runs/handoff.rst``).

@@ -1,5 +1,41 @@
-Hand-off views of route-5
-=========================
+Hand-off views
+==============
+
+Route-10
+--------
+
+``make views`` and ``make check-views`` ran on the layout of run
+``route-10``, in the CI folder of a clean clone of commit ``d2f7ef3`` (the
+layout is that of commit ``7009b79``; later commits changed no input of it).
+The check passed with no miss (``CHECK_VIEWS PASS misses=0``).
+
+=========================================== ===========================================
+Read-back                                   Result
+=========================================== ===========================================
+LEF into the router with the kit's LEF      347.598 x 217.890 um, 1,391 pins (645 M4
+                                            west, 627 M4 east, 117 M5 and 2 M7
+                                            south), VDD and VSS on M9 only, all 1,358
+                                            reserved M7 tracks open
+Liberty at SS, TT and FF into the timer     617 setup, 615 hold and 1,484
+                                            clock-to-output arcs in each
+Netlist, SPEF and SDC timed at SS           func: setup -50.0 ps, hold 20.1 ps;
+                                            shift: setup 120.6 ps (the block's own
+                                            report: -50.5 ps in func)
+Netlists with fill and taps, and for LVS    924,529 instances, VDD and VSS reach every
+                                            one in the LVS netlist
+Port timing, model against the block        72 figures at 18 ports, SS and FF; at
+                                            most 14.6 ps apart (``sts_ready`` hold at
+                                            SS, the model more pessimistic)
+=========================================== ===========================================
+
+The timing model sessions read hold at SS as -16.2 ps and at FF as -5.7 ps
+on input ports, since their constraints have no driving cells and the
+inputs switch with ideal edges; the block with its own constraints meets
+hold at both corners. The SS model gives the block's minimum period, which
+is longer than the clock's until setup closes.
+
+The rest of this record describes how the views were first made and read
+back, on run ``route-5``.
 
 The first hand-off views were made by ``make views`` from run ``route-5``,
 the routed layout of commit a532a00 (its flow is that of commit ef924c7),
