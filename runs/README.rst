@@ -26,6 +26,8 @@ route-7     69e88a3+     5     final      -87.4    -6.5         +0.8    10,269  
 place-r8    20851b0+     5     placement  -1297.4  -1532.7      not run 10,145 (1) not run  64.42%, stopped
 route-9     20851b0+     5     final      -106.8   -25.0        -4.8    10,269   12,295     63.68% placed
 route-10    7009b79      5     final      -50.5    -16.3        +6.4    10,777   12,146     63.68% placed
+route-11    d2f7ef3+     5     final      -56.5    -33.2        +5.4    10,514   12,340     63.69% placed
+route-12    d2f7ef3+     5     repair     -140.0   --           +4.0    --       --         63.61%, stopped
 =========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
@@ -61,5 +63,10 @@ and the plan's channel and spine budget). ``route-9`` ran the RTL of
 20851b0 with the flow of commit 12eadb6. ``route-10`` is the CI run of
 commit 7009b79 (RTL of 77ec487, which synthesizes to the same netlist as
 20851b0, so its layout up to routing equals ``route-9``'s), whose repair
-stage runs plain repair with incremental routing. Records for these runs:
-``correlation.rst`` and ``closure.rst``.
+stage runs plain repair with incremental routing. ``route-11`` and
+``route-12`` tried two ways of keeping a buffer at every port on the tree of
+commit d2f7ef3: every port buffer marked dont_touch from before the first
+placement (``route-11``), and buffers put only on the ports that still met
+logic after placement repair (``route-12``, 1,176 ports, stopped after the
+first repair round at -140.0 ps). Both were taken back. Records for these
+runs: ``correlation.rst`` and ``closure.rst``.
