@@ -7,28 +7,28 @@ placement stage's own report (``3_place.rpt``), before the clock tree, and
 for routed runs from the final stage's own extraction (``6_final.rpt``),
 with the sign-off's figure below the table where the whole sign-off ran.
 
-=========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
-Run         Commit       Banks Stage      WNS (ps) TNS (ns)     Hold    Overflow DRC        Placed util / cells
-=========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
-trial-8     ed619bd      8     synthesis  --       --           --      --       --         103,500 cells
-trial-5     ed619bd      5     synthesis  --       --           --      --       --         91,945 cells
-place-8     f6247df+     8     placement  -41.0    -9.5         not run 2,052 (1) not run   65.34%, 121,001 cells
-place-5a    snapshot     5     placement  -98.3    -24.3        not run 3,418 (1) not run   65.11%, 90,552 cells
-place-5b    ab5418f      5     placement  -124.1   -128.1       not run 2,998 (1) not run   65.18%, 89,831 cells
-place-5c    2c99935      5     placement  -48.3    -12.8        not run 5,828 (1) not run   65.15%, 92,326 cells
-route-1     2c99935      5     routed     --       --           --      18% (2)  44,005     --
-route-2     snapshot     5     routed     --       --           --      19%      40,374     --
-route-3     d17d4bf      5     final      -63.2    -0.7         -36.9   8%       35,147     65.7%
-route-4     d17d4bf      5     final      -80.7    -1.3         -53.7   7%       30,010     --
-route-5     ef924c7      5     final      -35.4    -0.1         -46.2   2.6% (3) 10,996     65.60%, 94,263 cells
-route-6     snapshot     5     routed     --       --           --      --       16,861     stopped
-route-7     69e88a3+     5     final      -87.4    -6.5         +0.8    10,269   9,724      63.58% placed
-place-r8    20851b0+     5     placement  -1297.4  -1532.7      not run 10,145 (1) not run  64.42%, stopped
-route-9     20851b0+     5     final      -106.8   -25.0        -4.8    10,269   12,295     63.68% placed
-route-10    7009b79      5     final      -50.5    -16.3        +6.4    10,777   12,146     63.68% placed
-route-11    d2f7ef3+     5     final      -56.5    -33.2        +5.4    10,514   12,340     63.69% placed
-route-12    d2f7ef3+     5     repair     -140.0   --           +4.0    --       --         63.61%, stopped
-=========== ============ ===== ========== ======== ============ ======= ======== ========== =====================
+======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
+Run      Commit   Banks Stage     WNS (ps) TNS (ns) Hold    Overflow   DRC     Placed util / cells
+======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
+trial-8  ed619bd  8     synthesis --       --       --      --         --      103,500 cells
+trial-5  ed619bd  5     synthesis --       --       --      --         --      91,945 cells
+place-8  f6247df+ 8     placement -41.0    -9.5     not run 2,052 (1)  not run 65.34%, 121,001 cells
+place-5a snapshot 5     placement -98.3    -24.3    not run 3,418 (1)  not run 65.11%, 90,552 cells
+place-5b ab5418f  5     placement -124.1   -128.1   not run 2,998 (1)  not run 65.18%, 89,831 cells
+place-5c 2c99935  5     placement -48.3    -12.8    not run 5,828 (1)  not run 65.15%, 92,326 cells
+route-1  2c99935  5     routed    --       --       --      18% (2)    44,005  --
+route-2  snapshot 5     routed    --       --       --      19%        40,374  --
+route-3  d17d4bf  5     final     -63.2    -0.7     -36.9   8%         35,147  65.7%
+route-4  d17d4bf  5     final     -80.7    -1.3     -53.7   7%         30,010  --
+route-5  ef924c7  5     final     -35.4    -0.1     -46.2   2.6% (3)   10,996  65.60%, 94,263 cells
+route-6  snapshot 5     routed    --       --       --      --         16,861  stopped
+route-7  69e88a3+ 5     final     -87.4    -6.5     +0.8    10,269     9,724   63.58% placed
+place-r8 20851b0+ 5     placement -1297.4  -1532.7  not run 10,145 (1) not run 64.42%, stopped
+route-9  20851b0+ 5     final     -106.8   -25.0    -4.8    10,269     12,295  63.68% placed
+route-10 7009b79  5     final     -50.5    -16.3    +6.4    10,777     12,146  63.68% placed
+route-11 d2f7ef3+ 5     final     -56.5    -33.2    +5.4    10,514     12,340  63.69% placed
+route-12 d2f7ef3+ 5     repair    -140.0   --       +4.0    --         --      63.61%, stopped
+======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
 estimate, mostly by one to three tracks in the spine between the rows.
