@@ -9,8 +9,10 @@ interface specification (Parrotlet-RBM interface).
 
 Unless a figure names another run, it comes from the views of run
 ``route-5``, the layout of commit a532a00, which is routed but not signed
-off (run record Hand-off views of route-5). The figures will be measured
-again on the final layout.
+off (run record Hand-off views). The views were built and read back again
+on run ``route-10``, the layout of commit 7009b79, and the power figures
+below come from its sign-off. The other figures will be measured again on
+the released layout.
 
 Hand-off views
 --------------
@@ -87,26 +89,25 @@ supply lines and nothing else.
 Power
 -----
 
-The supply pins are the block's M9 lines: 172 lines of 0.144 um on a
-0.256 um pitch, alternating VDD and VSS, in 35 columns between x = 8.26 um
-and x = 341.21 um. Each line runs from y = 1.04 um to y = 216.85 um and is a
+The supply pins are the block's M9 lines: 196 lines of 0.144 um on a
+0.256 um pitch (``route-10``), alternating VDD and VSS, in columns between
+x = 8.26 um and x = 341.21 um. Each line runs from y = 1.04 um to y = 216.85 um and is a
 pin along its whole length, so your grid can join it anywhere. Each line is
 centred between two reserved M7 tracks, so its via stacks stay off them.
 
 ================================== ======================= =========================
 Figure                             Value                   Source
 ================================== ======================= =========================
-power, workload activity           341 mW per copy,        sign-off of ``route-5``
-                                   682 mW for both
-static IR drop inside the block    VDD 2.38%, VSS 2.96%    sign-off of ``route-5``
+power, workload activity           342 mW per copy,        sign-off of ``route-10``
+                                   684 mW for both
+static IR drop inside the block    VDD 1.67%, VSS 1.89%    sign-off of ``route-10``
 limit for the block's own drop     2% per rail             targets
 ================================== ======================= =========================
 
 The drop was computed with every M9 line fed along its whole length, and with
 4 mW for each 256x128 payload macro, 2.5 mW for each table macro and 1 mW
 for each link macro. The chip's own drop to the M9 lines adds to the block's,
-so the chip's share of the supply budget must leave the block its 2%. The
-block does not meet its 2% yet.
+so the chip's share of the supply budget must leave the block its 2%.
 
 Clocks and port timing
 ----------------------
