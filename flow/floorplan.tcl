@@ -237,25 +237,38 @@ foreach macro $link_macros {
 }
 
 # table macros
-# The five tables sit in one row at the west end of the spine, in facing
-# pairs, with the last one facing east into the tracker.
+# The five tables stand in one row in the north-west corner of the west band,
+# flush with the north and west core edges, so that the spine is left whole
+# from the west band to the drain. The four island tables are two facing
+# pairs, and the context table, the odd one, comes last with its pins facing
+# west into a channel of its own and its back to the north payload row, a
+# halo from each. The three channels share the room that the row leaves, so
+# that no short rows lie between the macros.
 set table_master [[lindex $table_macros 0 2] getMaster]
 set table_width [expr {[$table_master getWidth] / double($dbu)}]
 set table_height [expr {[$table_master getHeight] / double($dbu)}]
-set table_y [expr {($spine_y0 + $spine_y1 - $table_height) / 2.0}]
-set x $row_x0
+set table_x1 [expr {$row_x0 - 2 * $macro_halo}]
+set table_gap [snap_down [expr {($table_x1 - $core_x0 - 5 * $table_width) / 3.0}] $site_width]
+if {$table_gap < $table_channel_width} {
+  error [format "floorplan: the west band (%.1f um) leaves %.2f um channels between the tables" \
+    $west_width $table_gap]
+}
+if {![string match *context_table* [lindex $table_macros 4 1]]} {
+  error "floorplan: the last table macro is [lindex $table_macros 4 1], not the context table"
+}
+set table_y [expr {$core_y1 - $table_height}]
+set x $core_x0
 set index 0
 foreach macro $table_macros {
   lassign $macro - name inst
-  if {$index % 2 == 0} {
-    set orient MY
-  } else {
-    set orient R0
+  if {$index == 4} {
+    set x [expr {$table_x1 - $table_width}]
   }
-  place_on_track $inst $x $table_y $orient down
-  set x [expr {$x + $table_width + ($index % 2 == 0 ? $table_channel_width : 0.0)}]
+  place_on_track $inst $x $table_y [lindex {MY R0 MY R0 R0} $index] down
+  set x [expr {$x + $table_width + ($index % 2 == 0 ? $table_gap : 0.0)}]
   incr index
 }
+puts [format "floorplan: table row from x %.2f to %.2f um, channels of %.2f um" $core_x0 $table_x1 $table_gap]
 
 # stop on macros that leave the core or overlap
 set placed [concat $payload_macros $link_macros $table_macros]

@@ -5,9 +5,6 @@ source $flow_dir/rules.tcl
 set_thread_count $thread_count
 
 # routing
-# The payload buses crowd M2 and M3 in the spine, so those layers keep more
-# room for the detailed router than the upper ones.
-set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set setup_margin 5
 set hold_margin 0

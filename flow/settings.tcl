@@ -122,6 +122,16 @@ set scan_chains 16
 set chain_balance 2
 set unscanned_flop_pattern {*reset*}
 
+# global routing
+# The payload buses crowd M2 and M3 in the spine, so those layers keep more
+# room for the detailed router than the upper ones. Placement's congestion
+# estimate uses the same figures as the routing stage.
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
 # placement
+# A pair's 256 write register bits take 93 um2, 61% of their region at the
+# channel's mouth.
 set place_density 0.60
+set mouth_region_width 17.0
+set mouth_region_depth 10.0
 set place_seed 1

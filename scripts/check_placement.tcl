@@ -259,20 +259,25 @@ foreach inst $links {
   }
 }
 
-# table macros in one row at the west end of the spine
-set table_y [lsort -unique [lmap inst $tables {[$inst getBBox] yMin}]]
+# table macros in one row in the north-west corner
+set table_y [lsort -unique [lmap inst $tables {[$inst getBBox] yMax}]]
 if {[llength $table_y] != 1} {
   miss "the table macros are not in one row"
+} elseif {[$core yMax] - $table_y >= $m4_pitch} {
+  miss "the table row is not at the north core edge"
 }
 set row_start [tcl::mathfunc::min {*}[lmap inst [concat $north $south] {[$inst getBBox] xMin}]]
 set table_start [tcl::mathfunc::min {*}[lmap inst $tables {[$inst getBBox] xMin}]]
-if {$table_start != $row_start} {
-  miss "the table row does not start where the payload rows start, at the west end of the spine"
+set table_end [tcl::mathfunc::max {*}[lmap inst $tables {[$inst getBBox] xMax}]]
+if {$table_start != [$core xMin]} {
+  miss "the table row does not start at the west core edge"
+}
+if {$table_end > $row_start - 2 * round($macro_halo * $dbu)} {
+  miss "the table row reaches into the north payload row's keep-out"
 }
 foreach inst $tables {
-  set box [$inst getBBox]
-  if {[$box yMin] < $spine_y0 || [$box yMax] > $spine_y1} {
-    miss "[$inst getName] is not in the spine"
+  if {[[$inst getBBox] yMin] < $spine_y1} {
+    miss "[$inst getName] reaches below the north payload row into the spine"
   }
 }
 
