@@ -466,3 +466,100 @@ the regions were taken back. The other findings stand for the next attempt.
        row and site grid.
      - moderate and minor
      - Open for the next attempt; none applies to the layout as built.
+
+Floorplan change: tables out of the spine, payload register regions
+-------------------------------------------------------------------
+
+Moving the five table macros from the west end of the spine to the north-west
+corner of the west band, and holding each pair's payload registers to regions
+during global placement, were reviewed against the requirements and the plan
+alone, by a reviewer with no part in the change, before the runs that rest on
+it were taken into the flow. The first run (``route-13``) held both register
+kinds to the channels. Its write bus still crossed the payload rows, as FP-11
+predicted, so the write registers moved to the channel mouths in
+``route-14``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 50
+
+   * - ID
+     - Finding
+     - Severity
+     - Action and outcome
+   * - FP-11
+     - Channel regions do not stop the write bus crossing the rows: the same
+       bit of two banks sits at the same pin height in both channels, and
+       the shortest tree and its repair buffer join them across the macros
+       on M6.
+     - serious
+     - Confirmed on ``route-13``: 2,073 write bus nets carried 87 mm of M6
+       over the payload macros. The write registers now go to a region at
+       the channel's mouth in the spine (``route-14``).
+   * - FP-12
+     - The read chain is flattened by synthesis, so the read registers may
+       still feed one OR tree at the drain and 2,560 nets run along the
+       spine.
+     - serious
+     - Measured at placement of ``route-13``: 773 to 1,064 nets cross the
+       spine at x = 120 to 230 um, of them about 500 read chain nets east
+       of bank 4, about one bus. Synthesis is unchanged (the RTL is frozen).
+   * - FP-13
+     - The tables are 50 um north of the spine, so the tracker's paths to
+       them lengthen and the west band fills.
+     - moderate
+     - The flow's setup at SS after the repair stage went from -50.5 ps
+       (``route-10``) to +18.6 ps (``route-13``) and +11.4 ps
+       (``route-14``).
+   * - FP-14
+     - The macros' address, enable and clock pins are at the far end of each
+       channel, and their nets join a bank's two channels across the
+       macros or along the die margin.
+     - moderate
+     - Margin overflow fell from 171 gcell edges (``route-10``) to 69
+       (``route-13``) and 0 (``route-14``); no per-channel buffers were
+       added.
+   * - FP-15
+     - Scan stitching by location may link flops of neighbouring channels
+       across the macros.
+     - moderate
+     - ``route-13``: 149 scan nets with M6 over the macros, 3.4 mm. Open.
+   * - FP-16
+     - Read registers beside the macro outputs see the macros' early clock
+       at FF, which may need hold cells in the channels.
+     - moderate
+     - Hold at FF after the repair stage +7.3 ps (``route-13``) and +7.0 ps
+       (``route-14``); the tree step inserted 7,008 hold buffers on
+       ``route-13``.
+   * - FP-17
+     - Registers were given to a pair by bit number, which would pass even
+       with the lanes in another order; the region width was not checked;
+       the context table was taken as the last in a sorted list.
+     - moderate
+     - Each register now goes to the region of the payload macro that its
+       own net reaches, directly or through one cell, and the placement
+       stops if it reaches none or another bank's. The channel must be
+       exactly 9.072 um less two halos, and the floorplan stops if the last
+       table is not the context table.
+   * - FP-18
+     - The channel budget assumed empty channels.
+     - minor
+     - The plan now counts the read registers, scan links and leaf buffers
+       in the channel.
+   * - FP-19
+     - The power grid section does not mention the table row.
+     - minor
+     - Each table channel gets a column of two lines, as the channels do;
+       the floorplan stops on any rail that no line crosses.
+   * - FP-20
+     - The reason given for the context table's own channel did not hold,
+       since all five reads are registered.
+     - minor
+     - The reason now given is that it is the odd one of five.
+   * - FP-21
+     - The tables' clock pins are 50 to 85 um from the spine trunk and the
+       macros must stay within the clock plan's advance and spread.
+     - minor
+     - Clock report on ``route-13``: PASS at SS and FF in both modes, macro
+       advance 95.1 to 108.9 ps at SS, spread 13.8 ps.
+

@@ -374,7 +374,7 @@ tree and hold buffers, cells, taps and macros may fill at most 70% of the
 core.
 
 Data flows west to east. The west band holds the ingress, the tracker, the
-five table macros at the west end of the spine and the allocator. The payload
+five table macros in a row in its north-west corner and the allocator. The payload
 banks sit in a north row and a south row with the spine between them; with an
 odd bank count the north row has one bank more. Each bank is two facing pairs
 of payload macros, mirrored so that each pair's pins face one channel of
@@ -431,12 +431,45 @@ regions that held each bank's cells to its channels, its half of the spine
 and the link channel were tried (run ``place-r8``). The placer treated them
 as fences for every other cell, which lost the spine to the buses and the
 front, and placement ended at -1,297 ps with 10,145 congested gcell edges,
-so they were taken back. Regions that cover the channels alone, with the
-link-side cells in a group of their own, remain to be tried. Until then the
-channel width, the facing of the macros and the supply stacks stay as they
-are. A wider channel would take its room from the west band, and fewer
-supply lines over the macros would double their static drop (0.9% at worst
-in the first full pass).
+so they were taken back.
+
+The nets through the worst gcells of route-10 (its last global route, 10,777
+gcell edges over capacity: 4,279 horizontal in the spine, 5,509 horizontal
+over the payload rows, 171 along the die's north and south margins) showed
+three causes, each at odds with the budget above:
+
+- The read registers of every bank stood near the drain: bank 0's 512 at a
+  mean x of 187 um for macros at 66 to 151 um, bank 4's at 257 um for macros
+  at 151 to 236 um. The read chain is one level of OR per bank, which
+  synthesis flattens, so the placer pulls the registers to the drain and
+  2,560 nets from the macros' read pins ran along the spine.
+- Write registers of two banks sat at the same height in their channels,
+  next to their macro pins, and the repair buffer that fed both stood in one
+  of them, so that the write bus bit crossed the macros between them on M6.
+- The table macros stood at the west end of the spine, 33.6 of its 47.7 um
+  high, and left two slots of 7 um for all that runs from the west band
+  east, where the mouths of the westmost channels also open.
+
+Two changes follow. The tables move to the north-west corner of the west
+band, flush with the north and west core edges, so that the spine is whole
+from the west band to the drain: four island tables in facing pairs, then
+the context table, the odd one, with its pins facing west into a channel of
+its own and its back to the north row. The three channels share what the row
+leaves (6.97 um each, with two M9 lines over each), so no short rows lie
+between the macros. And during global placement a pair's registers are held
+by regions: its 256 read register bits to the channel between the pair's
+macros (6.9 by 84 um, 34% filled), and its 256 write register bits to the
+spine at the channel's mouth (17 by 10 um, 61% filled). Each register goes to
+the region of the macro that its own net reaches. A write register in the
+channel would sit at its pin's height, and so would the same bit of the next
+bank, and the shortest tree of the write bus bit then crosses the macros
+between them. At the mouth the bus stays in the spine and only each
+register's own net runs down the channel. The regions are removed after the
+placement that follows scan stitching, before any repair, so that buffers,
+the tree and hold cells may use that room and no cell is fenced out of the
+spine. Each channel then carries its 534 pin nets to its mouth, with the
+read registers, their scan links and leaf clock buffers in its rows, as the
+budget assumes.
 
 ======================== ========= ============================================
 Pins                     Edge      Placement
