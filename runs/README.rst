@@ -28,6 +28,9 @@ route-9  20851b0+ 5     final     -106.8   -25.0    -4.8    10,269     12,295  6
 route-10 7009b79  5     final     -50.5    -16.3    +6.4    10,777     12,146  63.68% placed
 route-11 d2f7ef3+ 5     final     -56.5    -33.2    +5.4    10,514     12,340  63.69% placed
 route-12 d2f7ef3+ 5     repair    -140.0   --       +4.0    --         --      63.61%, stopped
+route-13 90bb30f+ 5     final     +18.6    0.0      +7.3    4,484      848     63.89% placed
+route-14 9c775d7  5     final     +11.4    0.0      +7.0    3,588      0       63.79% placed
+route-15 9c775d7+ 5     final     -17.5    -1.1     +7.5    4,494      81      63.86% placed
 ======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
@@ -70,3 +73,17 @@ placement (``route-11``), and buffers put only on the ports that still met
 logic after placement repair (``route-12``, 1,176 ports, stopped after the
 first repair round at -140.0 ps). Both were taken back. Records for these
 runs: ``correlation.rst`` and ``closure.rst``.
+
+``route-13`` moved the table macros out of the spine to the north-west
+corner and held each pair's write and read registers to the pair's channel
+during global placement (working tree of commit 90bb30f). Its write bus still
+crossed the payload rows, so ``route-14`` holds the write registers at the
+channel mouths instead. ``route-14`` was first run in a working tree and then
+as the CI run of commit 9c775d7, which gave the same figures at every stage
+(placement -12.3 ps and 4,748 congested edges, tree +0.8 ps, 266 markers
+after detailed routing, 3,588 gcell edges over capacity); the table shows
+the CI run. ``route-15`` is route-14 with every placement port buffer marked
+dont_touch, a fourth try at the port buffers, and was taken back. Placement
+congestion from ``route-13`` on is counted with the routing stage's layer
+adjustments; on route-10's placement that count is 10,477 edges. Record:
+``routing.rst``, section on the spine and the rows.

@@ -119,3 +119,53 @@ Setup and hold met at TT and at the other mode's corners, except hold at FF
 in shift, which misses by the same 1.9 ps at the same scan input. The run took
 about 1 h 45 min, of which the constraint audit took an hour, and it was made
 without ``--record``.
+
+The spine and the rows
+----------------------
+
+``route-10`` ended its last global route with 10,777 gcell edges over
+capacity and left 12,146 router markers. Binning its congestion report by
+area and reading the nets through the worst gcells gave three causes:
+
+================================== ============= ======== =========
+Area (horizontal edges over)       route-10      route-13 route-14
+================================== ============= ======== =========
+Spine                              4,279         1,748    1,927
+Over the payload rows              5,509         2,218    1,375
+Die margin north and south         171           69       0
+All directions, whole die          10,777        4,484    3,588
+Router markers after routing       12,146        1,029    266
+Router markers after repair stage  12,146        848      0
+================================== ============= ======== =========
+
+- The read registers of every bank stood near the drain. Bank 0's 512, for
+  macros at x 66 to 151 um, had a mean x of 187 um, and bank 4's (macros
+  at 151 to 236 um) of 257 um, so the macros' read nets ran the spine.
+- The write registers sat beside their macro pins, and the same bit of
+  two banks sat at the same height in two channels. The repair buffer that
+  fed both stood in one of them, and the bit crossed the macros between
+  them on M6 (``net20236``: a buffer at (173, 52) um feeding bank 3's bit
+  at (89, 14) and bank 4's at (174, 14)).
+- The table macros filled 33.6 of the spine's 47.7 um at its west end, where
+  all that leaves the west band and the mouths of the two westmost channels
+  had two slots of 7 um.
+
+``route-13`` moved the tables to the north-west corner of the west band
+and held both kinds of payload register to their pair's channel during
+global placement. Setup at SS after the repair stage went to +18.6 ps and
+the markers to 848, but 2,073 write bus nets still carried 87 mm of M6 over
+the payload macros, and the router's own diagnosis named wires over the
+bank 2 macros. ``route-14`` holds the write registers to a 17 by 10 um
+region in the spine at each channel mouth instead, and its repair stage
+ends with no router marker::
+
+   eco: before: setup ss 11.4 ps, ff 139.1 ps, hold ss 1.5 ps, ff -3.8 ps
+   eco: after: setup ss 11.4 ps, ff 138.6 ps, hold ss 20.5 ps, ff 7.0 ps
+   router_markers 0
+   global_route_overflow_edges 3588
+
+The global router still ends over capacity on 3,588 edges (1,927 in the
+spine, 1,375 over the rows), so the routing stage still runs with
+congestion allowed and the item stays in the pending list. The clock report
+passed on ``route-13`` at SS and FF in both modes with 23.9 ps of skew at
+SS (44.8 ps on route-10).
