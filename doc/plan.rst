@@ -481,6 +481,99 @@ Pins                     Edge      Placement
 APB, scan, ``test_mode`` south     M5, west half
 ======================== ========= ============================================
 
+Planned and final size
+----------------------
+
+The block was first estimated at about 84,000 placed cells at eight banks,
+with about 18,000 flops and about 5,600 cells in each bank. Five banks bring
+that estimate to about 67,200 cells. The counts below replace it as the
+block's planned size. The unit counts are of the synthesized netlist of the
+RTL frozen at commit 77ec487. The routed counts are of run ``route-14`` (the
+flow of commit 18da19f on that RTL) and hold for that run only.
+
+You can repeat the count with ``scripts/size_by_unit.py --netlist
+build/rbm/synth/rbm.v --routed build/rbm/flow/6_final.v --routed-def
+build/rbm/flow/6_final.def``, which takes pin directions from the kit's
+LEF views under ``FLOW_HOME``. Flops, clock gates and macros keep their
+hierarchy in the netlist, so they are counted exactly by the unit in their
+instance names. Combinational cells lose it in synthesis and are attributed
+instead. Each one goes to the unit that holds most of the flops, clock gates
+and macros that its output reaches through combinational logic. A cell whose
+largest count is shared by two or more units, or that reaches only output
+ports, goes to the shared row. The top row holds the reset synchronizers and
+the unit reset registers of ``rbm`` and ``rbm_front``. The script fails when
+the rows do not add up to the netlist's cells and flops.
+
+=========================== ======= ======= =======
+Unit                        Flops   Cells   Share
+=========================== ======= ======= =======
+``u_front.u_ingress``       1,188   3,155   3.4%
+``u_front.u_intake``        2,846   11,344  12.2%
+``u_front.u_tracker``       3,779   21,332  22.9%
+``u_front.u_status``        2,890   10,232  11.0%
+``u_allocator``             1,380   9,543   10.3%
+``g_bank[0]``               1,187   2,104   2.3%
+``g_bank[1]``               1,187   2,135   2.3%
+``g_bank[2]``               1,187   2,148   2.3%
+``g_bank[3]``               1,187   2,089   2.2%
+``g_bank[4]``               1,187   2,170   2.3%
+``u_drain``                 6,355   23,297  25.0%
+``u_apb``                   361     1,687   1.8%
+top                         16      26      0.0%
+shared                      0       1,807   1.9%
+total                       24,750  93,069  100%
+=========================== ======= ======= =======
+
+The cells include the five table macros in the tracker and five macros in
+each bank. Of the 47 clock gates, 37 are in the drain and two in each bank.
+Of the shared cells, 1,163 reach several units equally. Most are the write
+spine's inverters, which reach each bank's write register and the drain's
+capture register once (526), and the inverters that feed both the ingress
+main data register and the intake's first stage (515). The other 644 reach
+only ports, and all but one drive an output port. Of these, 624 are the
+inverters behind the drain's ``dma_tdata``, ``dma_tkeep`` and ``dma_tuser``
+registers and 16 are the ``scan_out`` buffers.
+
+The routed netlist leaves out the taps and fillers, so they are counted from
+the routed DEF. A routed cell is classified by its master first (macros,
+flops, clock gates, tie cells, taps and fillers) and then by its name. A
+cell whose name appears in the synthesized netlist counts as synthesized
+logic. No routed cell was left unclassified.
+
+============================== ==================================== ========
+Kind                           Names or masters                     Cells
+============================== ==================================== ========
+synthesized logic              as in the synthesized netlist        65,536
+logic rebuilt by repair        ``remap*``                           2,874
+tie cells                      ``TIEHI*``, ``TIELO*``               409
+flops                          ``SDFH*``, ``DFFHQN*``               24,750
+clock gates                    ``ICG*``                             47
+clock buffers                  ``clkbuf_*``                         1,508
+hold buffers                   ``hold*``                            9,682
+repair buffers                 ``rebuffer*``, ``load_slew*``        14,652
+port buffers                   ``port_buffer*``,                    759
+                               ``scan_out_buffer_*``
+taps                           ``TAPCELL*``                         12,158
+total, macros aside                                                 132,375
+macros                         ``fakeram*``, ``fakeregfile*``       30
+fillers, not counted           ``FILLER*``                          803,369
+============================== ==================================== ========
+
+The 24,740 scan flops and the 10 flops of the reset synchronizers are the
+24,750 flops of synthesis, all under their synthesized names. Macros aside,
+the routed block holds 132,375 cells, 58% over the estimate at eight banks and 97% over
+the 67,200 at five. Without the taps it holds 120,217, which is 43% and 79%
+over.
+
+The estimate was low outside the banks. The five banks hold 10,646 cells
+(about 2,130 each against 5,600) and 5,935 flops, while the other units,
+with the top and shared rows, hold 82,423 cells against the 39,200 that the estimate left them. The flops
+exceed the 18,000 estimate at eight banks by 6,750 at five. The drain holds
+6,355 of them (its 32-entry job queue and five 512-bit beat registers) and
+the four front units 10,703. The layout adds a net 39,336 cells to the
+93,039 standard cells of synthesis, 36,492 of them taps, hold buffers and
+repair buffers.
+
 Power grid
 ----------
 
