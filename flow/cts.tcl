@@ -8,8 +8,11 @@ set_thread_count $thread_count
 # The macros are clocked about 100 ps ahead of the registers at SS, which is
 # about 50 ps at FF, where their 50 ps input hold binds.
 set clock_estimate_layer M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree is built of SLVT buffers: with the tables in the north-west corner
+# the latest register sat 461 ps from the clock pin at SS in LVT, over the
+# 450 ps insertion budget.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 25
 set macro_clock_advance 105
 
@@ -47,6 +50,14 @@ set_clock_latency -$macro_clock_advance $macro_clock_pins
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -latency_as_skew
 write_db $results_dir/4_1_tree.odb
+
+# order the chains by clock leaf
+# The stitch script runs in a procedure's own scope, so that it shares no
+# variable with the constraints.
+proc restitch_scan_chains {} {
+  source $::flow_dir/scan_restitch.tcl
+}
+restitch_scan_chains
 
 # time with the built tree
 # The port budgets count from the mean register arrival, so the constraints

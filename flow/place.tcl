@@ -55,6 +55,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $buffered] ports buffered at their pins: [lrange $buffered 0 7] ..."
 
+# keep the port buffers through repair
+# Timing repair otherwise removes a port buffer whose load it can drive from
+# the port, and the port then meets logic with no buffer. Their nets stay
+# free, so repair may still buffer beyond them.
+set_dont_touch [get_cells port_buffer*]
+
 # hold each pair's payload registers to the pair's channel
 # A bank's read register bit takes one payload macro pin and its write
 # register bit feeds one, so both belong beside the channel that the pin
