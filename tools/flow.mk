@@ -79,7 +79,7 @@ endef
 $(eval $(call laypnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),,$(TOOL_THREADS)))
 $(eval $(call laypnr_stage,2_scan,flow/scan_swap.tcl,$(FLOW_DIR)/1_floorplan.odb,rtl/rbm_apb.sv,$(TOOL_THREADS)))
 $(eval $(call laypnr_stage,3_place,flow/place.tcl,$(FLOW_DIR)/2_scan.odb,flow/scan_stitch.tcl,$(TOOL_THREADS)))
-$(eval $(call laypnr_stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,,$(ROUTE_THREADS)))
+$(eval $(call laypnr_stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,flow/scan_restitch.tcl,$(ROUTE_THREADS)))
 $(eval $(call laypnr_stage,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,,$(ROUTE_THREADS)))
 $(eval $(call laypnr_stage,6_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb,,$(ROUTE_THREADS)))
 $(eval $(call laypnr_stage,6_final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb,,$(ROUTE_THREADS)))
