@@ -327,7 +327,12 @@ In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Every flop
 but the reset synchronizers' is a scan flop. Each of the 16 chains holds one
 clock domain: chains 0 to 14 hold ``clk`` flops and chain 15 the ``pclk``
 flops. The chains are stitched by location after a first placement, so the
-RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
+RTL ties ``scan_out`` low and leaves ``scan_in`` unread. Once the clock tree
+is built, each chain is stitched again with the same flops and ends, so that
+the flops of one leaf clock net follow each other, in the order in which the
+chain first reached each leaf. A link between two leaves sees their skew at
+FF and needs hold buffers: in the location order nearly every link crossed
+leaves, and run ``route-14`` carried 7,158 hold buffers on scan links.
 
 Clock tree
 ----------
@@ -336,8 +341,10 @@ The core clock enters at the south centre on M7 and climbs to the spine,
 where the tree builder's H-tree feeds the west band, the banks and the east
 band. Every clock net above the leaf buffers routes on M6 and M7 only. Leaf
 buffers drive at most 64 clock pins at a slew of about 32 ps. The tree is
-built of LVT buffers (BUFx4 to BUFx12f, BUFx16f at the root) and balanced to
-25 ps of skew, with the 47 clock gates as sinks of their own branches.
+built of SLVT buffers (BUFx4 to BUFx12f, BUFx16f at the root) and balanced to
+25 ps of skew, with the 47 clock gates as sinks of their own branches. An
+LVT tree reached 461 ps at SS once the tables had moved to the north-west
+corner (run ``route-14``), over the 450 ps below.
 
 The macros are clocked early. Each macro clock pin is given a latency 105 ps
 shorter than the registers', which the tree builder turns into skew, so that
