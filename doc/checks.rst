@@ -202,3 +202,19 @@ a model figure more than 20 ps more pessimistic, or 3 ps more optimistic,
 than the block's. It was seen to fail on a truncated LEF and on the
 layout tool's own abstract, which closes the reserved tracks
 (``runs/handoff.rst``).
+
+Placement check
+---------------
+
+``scripts/check_placement.tcl`` (``make check-placement``, in CI) holds the
+placed design to the floorplan: the outline and utilization, the macros'
+orientation, abutment and channels, the link macro column, the table row in
+the north-west corner (one row, flush with the north and west core edges,
+clear of the north payload row's keep-out and out of the spine), the
+keep-outs, the pins and the chains. With the table row moved, it was run on
+route-10's placement, whose tables stand in the spine, and failed with
+eight misses, among them::
+
+   check_placement: FAIL the table row is not at the north core edge
+   check_placement: FAIL the table row does not start at the west core edge
+   check_placement: FAIL u_front.u_tracker.u_context_table.u_sram reaches below the north payload row into the spine

@@ -31,6 +31,8 @@ route-12 d2f7ef3+ 5     repair    -140.0   --       +4.0    --         --      6
 route-13 90bb30f+ 5     final     +18.6    0.0      +7.3    4,484      848     63.89% placed
 route-14 9c775d7  5     final     +11.4    0.0      +7.0    3,588      0       63.79% placed
 route-15 9c775d7+ 5     final     -17.5    -1.1     +7.5    4,494      81      63.86% placed
+route-16 9c775d7+ 5     final     +10.7    0.0      +6.2    4,071      0       63.79% placed
+route-17 8435686  5     final     +2.9     0.0      +7.5    4,470      0       63.86% placed
 ======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
@@ -87,3 +89,30 @@ dont_touch, a fourth try at the port buffers, and was taken back. Placement
 congestion from ``route-13`` on is counted with the routing stage's layer
 adjustments; on route-10's placement that count is 10,477 edges. Record:
 ``routing.rst``, section on the spine and the rows.
+
+``route-16`` and ``route-17`` build the clock tree of SLVT buffers and stitch
+each scan chain again after the tree, leaf by leaf (``route-14``'s LVT tree
+reached 461 ps at SS, over the 450 ps budget, and carried 7,158 hold buffers
+on scan links). ``route-16`` starts from route-14's placement and
+``route-17`` from a placement that keeps every port buffer (dont_touch). A
+first try of the SLVT tree alone on route-14's placement left 60 router
+markers; a first restitch moved a shared inverter behind a ``dma_tdata``
+register with the chain's end and failed the equivalence check, and was
+fixed before both runs. Own checks on the two:
+
+=================== ====================== =======================
+Check               route-16               route-17
+=================== ====================== =======================
+Clock report        FAIL: macro advance    PASS (insertion 315.6
+                    spread 22.2 ps at SS   to 387.8 ps at SS,
+                    (limit 20)             spread 10.6 ps)
+Conformance         PASS (clock layers 0)  FAIL (clock layers 28)
+Hold buffers        3,113, 704 on scan     1,936, 775 on scan
+                    links                  links
+Equivalence         EQUIVALENT             EQUIVALENT
+Scan shift          PASS                   PASS
+Route check         PASS                   PASS
+=================== ====================== =======================
+
+``route-17`` became the flow of commit 8435686.
+
