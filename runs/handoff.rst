@@ -1,6 +1,25 @@
 Hand-off views
 ==============
 
+Route-17
+--------
+
+``make views`` and ``make check-views`` ran again on the layout of run
+``route-17`` (the flow of commit 8435686, in a working tree whose layout the
+CI run of the landing reproduced figure for figure). Every view was built
+and read back, but the check failed on one miss::
+
+   check_views: netlist, SPEF and rbm_func.sdc at SS: worst setup slack 3.3 ps, hold 22.5 ps
+   check_views: miss: worst setup slack at SS is 3.3 ps here and -4.6 ps in the session that wrote the model
+   CHECK_VIEWS FAIL misses=1
+
+The session that writes the timing models reads the constraints without
+their driving cells, and on this layout its worst setup path differs from
+the block's by 7.9 ps, more than the check allows. On route-10 the two
+agreed within 0.5 ps, when the worst paths were inside the tracker. The
+path behind the -4.6 ps was not traced, so the models of route-17 are not
+handed off, and the views in the integration notes stay route-10's.
+
 Route-10
 --------
 
