@@ -2,27 +2,37 @@ Closure by class
 ================
 
 The first full pass (``route-5``, flow of commit ef924c7, RTL of d17d4bf)
-ended in SIGNOFF FAIL. This record follows each class from there to run
-``route-10`` (the CI run of commit d2f7ef3, whose layout is that of commit
-7009b79 on the RTL of 77ec487), on which the whole sign-off ran with
-``--record``. Both columns are the sign-off's figures unless marked.
+ended in SIGNOFF FAIL. This record follows each class from there through
+``route-10`` (the CI run of commit d2f7ef3, layout of 7009b79) to
+``route-14`` (the CI run of commit 9c775d7), on both of which the whole
+sign-off ran with ``--record``, all three on the RTL of 77ec487 or the same
+netlist. The columns are the sign-off's figures unless marked.
 
-============================== ============================ ============================
-Class                          route-5                      route-10
-============================== ============================ ============================
-Setup at SS, func              -120.7 ps, 1,672 endpoints   -50.7 ps, 739 endpoints
-Hold at FF                     -1.9 ps, 1 endpoint          met (SS, TT and FF)
-Flow's own setup at SS         -35.4 ps                     -50.5 ps
-Slew over 320 ps at SS         68 pins                      none
-Ports without a buffer         31                           32
-Static IR drop, VDD and VSS    2.38% and 2.96%              1.67% and 1.89%
-Router markers (flow)          10,996                       12,146
-Gcell edges over capacity      not counted                  10,777
-DRC markers, sampled windows   606                          769
-LVS                            694 shorts                   716 shorts, 2 opens
-Clock trunk lower-layer shapes 238 (own check)              206 (own check)
-Power at the workload          341 mW                       342 mW
-============================== ============================ ============================
+============================== ============================ ============================ ============================
+Class                          route-5                      route-10                     route-14
+============================== ============================ ============================ ============================
+Setup at SS, func              -120.7 ps, 1,672 endpoints   -50.7 ps, 739 endpoints      +15.4 ps
+Hold at FF                     -1.9 ps, 1 endpoint          met (SS, TT and FF)          met, worst +7.0 ps
+Flow's own setup at SS         -35.4 ps                     -50.5 ps                     +11.4 ps
+Slew over 320 ps at SS         68 pins                      none                         1 pin (326.2 ps)
+Ports without a buffer         31                           32                           256
+Static IR drop, VDD and VSS    2.38% and 2.96%              1.67% and 1.89%              1.84% and 1.90%
+Router markers (flow)          10,996                       12,146                       0
+Gcell edges over capacity      not counted                  10,777                       3,588
+DRC markers, sampled windows   606                          769                          0
+LVS                            694 shorts                   716 shorts, 2 opens          clean
+Clock trunk lower-layer shapes 238 (own check)              206 (own check)              18 (own check)
+Clock insertion at SS          --                           343.6 to 445.6 ps            376.1 to 461.0 ps
+Power at the workload          341 mW                       342 mW                       339.3 mW
+============================== ============================ ============================ ============================
+
+On route-14 the sign-off failed routing, DRC, LVS, parasitics and slack only
+on their pending rows, which listed nothing that failed; all but the routing
+row were removed after the run (the project's route check still needs that
+row for the global router's overflow). Electrical, the clock report and the
+conformance report are what remain. The flow of HEAD closes the clock report
+and, in a partial sign-off, electrical, DRC and LVS (``route-17``,
+``signoff_route17.txt``); no whole sign-off has run on it.
 
 Timing correlation
 ------------------
@@ -77,24 +87,42 @@ electrical check, but setup at SS fell from -50.5 to -56.5 ps, the total
 negative slack doubled (-16.3 to -33.2 ns) and 3 pins went over the slew
 limit. Buffering only the ports that still met logic after placement repair
 (``route-12``) took 1,176 buffers and left -140 ps after the first repair
-round. Both were taken back, and the item stays open with route-10's
-figure.
+round. Both were taken back. On route-14's floorplan, with setup positive,
+repair removed more of them and the sign-off counted 256 ports without a
+buffer. Marking them dont_touch there (``route-15``) left -17.5 ps after
+the repair stage, but with the SLVT tree and the chains ordered by leaf it
+leaves +2.9 ps (``route-17``), so the flow of commit 8435686 keeps them. The
+electrical check has not judged that flow yet.
 
 Routing
 -------
 
-The router's markers stay above 12,000, 4,293 of them M6 shorts over the
-payload macros beside the channels. The plan's channel and spine budget
-traces them to bank nets that cross the rows on M6. Placement regions per
-bank (``place-r8``) were reviewed before their run and acted as fences:
-placement ended at -1,297 ps with 10,145 congested gcell edges, so they
-were taken back (design review, floorplan change). The routing stage still
-carries on with congestion, and the route check fails unless the pending
-list names it. DRC and LVS fail on the router's leftovers.
+The router's markers stood above 12,000 on route-10. Binning the global
+router's congestion report by area and reading the nets through the worst
+gcells found three causes: the read registers of every bank placed by the
+drain, write bus bits crossing the payload rows between two banks' channels,
+and the table macros walling off the west end of the spine. The tables moved
+to the north-west corner and each pair's payload registers are held by
+regions during global placement (reviewed before the runs, rows FP-11 to
+FP-21 of the design review). Route-14's repair stage ends with no marker,
+and the sign-off finds DRC, LVS and parasitics clean. The global router
+still ends over capacity on 3,588 edges (``routing.rst``).
+
+Clock tree and scan
+-------------------
+
+With the tables in the north-west corner the LVT tree reached 461 ps at SS,
+over the 450 ps budget. An SLVT tree brings it to 315.6 to 387.8 ps
+(``route-17``). Stitching each chain again after the tree, leaf by leaf,
+took the hold buffers on scan links from 7,158 (route-14) to 775
+(route-17), and all hold buffers from 9,682 to 1,936. Keeping the placement
+port buffers (dont_touch) costs about 8 ps of setup on that flow (route-16
++10.7 ps, route-17 +2.9 ps).
 
 Not done
 --------
 
-The clock trunk is still the tree builder's, with 206 lower-layer shapes on
-nets above the leaf buffers, and the hold buffers on scan links were not
-counted or reduced. The V6 spacing markers of the grid were not traced.
+The clock trunk is still the tree builder's, with 18 (route-14) and 28
+(route-17) lower-layer shapes on nets above the leaf buffers. The V6
+spacing markers of the grid did not recur on route-14 and were never
+traced.
