@@ -523,7 +523,11 @@ predicted, so the write registers moved to the channel mouths in
      - Scan stitching by location may link flops of neighbouring channels
        across the macros.
      - moderate
-     - ``route-13``: 149 scan nets with M6 over the macros, 3.4 mm. Open.
+     - ``route-13``: 149 scan nets with M6 over the macros, 3.4 mm. From
+       commit 8435686 each chain is stitched again after the tree, leaf by
+       leaf, which keeps links inside a leaf's area; hold buffers on scan
+       links fell from 7,158 (``route-14``) to 775 (``route-17``). Links
+       across the macros were not counted again.
    * - FP-16
      - Read registers beside the macro outputs see the macros' early clock
        at FF, which may need hold cells in the channels.
