@@ -186,13 +186,17 @@ Route check and hand-off views
 ``scripts/check_route.py`` reads the final stage's summary
 (``6_final.rpt``) and fails on negative setup or hold slack at SS or FF, on
 router markers and on gcell edges left over capacity by the last global
-route, unless ``signoff/pending`` lists the matching item
-(``slack:setup/func/SS``, ``routing:router_violations``,
-``routing:global_overflow`` and so on). A figure missing from the summary or
-a line that it cannot read also fails. ``scripts/tests/route_checks.py``
-shows it failing on an unlisted slack miss, unlisted markers, unlisted
-overflow, a missing figure and an unparsed line, and passing when each miss
-is listed.
+route, unless ``signoff/pending`` lists the matching item. Slack and
+router markers are the sign-off's own items and go under the design's name
+(``rbm:slack:setup/func/SS``, ``rbm:routing:router_violations``). The global
+router's overflow is no item of the sign-off, whose routing check judges the
+routed wires and asks for any row under which nothing fails to be removed,
+so it goes under the flow's name, which the sign-off leaves to the project
+(``flow:global_route:overflow``). A figure missing from the summary or a line
+that it cannot read also fails. ``scripts/tests/route_checks.py`` shows it
+failing on an unlisted slack miss, unlisted markers, unlisted overflow,
+overflow listed only under the sign-off's routing check, a missing figure
+and an unparsed line, and passing when each miss is listed.
 
 ``scripts/check_views.py`` (``make check-views``) reads every hand-off view
 back with the open tools and compares the timing models' port figures with

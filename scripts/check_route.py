@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--report", required=True, help="the final stage's summary")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--level", default="rbm")
+    parser.add_argument("--flow-level", default="flow",
+                        help="the pending list's name for the layout flow's own items, which the sign-off does not judge")
     args = parser.parse_args()
 
     required = ["ss_setup_wns_ps", "ss_hold_wns_ps", "ff_setup_wns_ps", "ff_hold_wns_ps", "router_markers",
@@ -48,6 +50,7 @@ def main():
     try:
         figures = read_report(args.report)
         pending = read_pending(args.pending, args.level)
+        flow_pending = read_pending(args.pending, args.flow_level)
     except (OSError, ValueError) as error:
         print(f"check_route: FAIL, {error}")
         return 1
@@ -67,10 +70,12 @@ def main():
             if slack < 0 and not listed(pending, item):
                 misses.append(f"{check} slack {slack:.1f} ps at {kit_corner}")
     overflow = int(figures["global_route_overflow_edges"])
-    item = "routing:global_overflow"
+    # The sign-off's routing check judges the routed wires, not the global
+    # router's capacity, so this item is the flow's own.
+    item = "global_route:overflow"
     print(f"check_route: {overflow} gcell edges over capacity after global routing"
-          + (f" ({'listed' if listed(pending, item) else 'not listed'} as {item})" if overflow else ""))
-    if overflow and not listed(pending, item):
+          + (f" ({'listed' if listed(flow_pending, item) else 'not listed'} as {args.flow_level}:{item})" if overflow else ""))
+    if overflow and not listed(flow_pending, item):
         misses.append(f"{overflow} gcell edges over capacity after global routing")
     markers = int(figures["router_markers"])
     item = "routing:router_violations"
