@@ -198,6 +198,15 @@ failing on an unlisted slack miss, unlisted markers, unlisted overflow,
 overflow listed only under the sign-off's routing check, a missing figure
 and an unparsed line, and passing when each miss is listed.
 
+``scripts/overflow_by_column.py`` is no check but the analysis behind the
+overflow item: it bins a congestion report of the global router by
+direction, by area (south row, spine, north row) and by distance to the
+grid's M9 columns, read from the routed DEF. The same test script shows it
+failing on a report line that it cannot read, on an entry without a box and
+on a DEF without M9 lines. ``make probe-rail-stacks`` uses it to compare
+global routes of the tree stage's database with fewer rail via stacks in
+each column (``flow/probe_rail_stacks.tcl``, not a stage of the flow).
+
 ``scripts/check_views.py`` (``make check-views``) reads every hand-off view
 back with the open tools and compares the timing models' port figures with
 the block's own report on the same ports. It fails on a missing or

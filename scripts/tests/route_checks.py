@@ -21,6 +21,27 @@ antenna_faults 0
 wiring_faults 0
 """
 
+# two M9 lines 0.256 um apart, and one edge on them and one away
+COLUMNS_DEF = """UNITS DISTANCE MICRONS 1000 ;
+SPECIALNETS 2 ;
+    - VDD ( * VDD )
+      + ROUTED M9 144 + SHAPE STRIPE ( 192400 1071 ) ( 192400 216819 )
+    ;
+    - VSS ( * VSS )
+      + ROUTED M9 144 + SHAPE STRIPE ( 192656 1071 ) ( 192656 216819 )
+    ;
+END SPECIALNETS
+"""
+CONGESTION_REPORT = """violation type: Horizontal congestion
+\tsrcs: net:a net:b
+\tcomment: capacity:16 usage:22 congestion:6
+\tbbox = (192.0900, 100.3200) - (192.6600, 100.8900) on Layer -
+violation type: Horizontal congestion
+\tsrcs: net:a
+\tcomment: capacity:19 usage:20 congestion:1
+\tbbox = (150.0000, 100.3200) - (150.5700, 100.8900) on Layer -
+"""
+
 
 def say(message):
     print(f"route_checks: {message}", flush=True)
@@ -72,6 +93,34 @@ def main():
             say(f"{name}: MISS, the check {'passed' if passed else 'failed'}:\n{output}")
         else:
             say(f"{name}: the check {'passed' if passed else 'failed'} as it should")
+
+    # the overflow binning reads a small DEF and report, and fails on an
+    # unreadable report line and on a DEF without M9 lines
+    small_def = os.path.join(args.work, "columns.def")
+    with open(small_def, "w") as handle:
+        handle.write(COLUMNS_DEF)
+    no_lines_def = os.path.join(args.work, "no_lines.def")
+    with open(no_lines_def, "w") as handle:
+        handle.write(COLUMNS_DEF.replace("M9 144", "M7 144"))
+    binning_cases = [
+        ("binning_good", small_def, CONGESTION_REPORT, True),
+        ("binning_unread_line", small_def, CONGESTION_REPORT + "capacity was short here\n", False),
+        ("binning_no_box", small_def, CONGESTION_REPORT + "violation type: Horizontal congestion\n", False),
+        ("binning_no_lines", no_lines_def, CONGESTION_REPORT, False),
+    ]
+    for name, def_file, report, should_pass in binning_cases:
+        report_file = os.path.join(args.work, f"{name}.rpt")
+        with open(report_file, "w") as handle:
+            handle.write(report)
+        result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "overflow_by_column.py"), "--def", def_file,
+                                 "--report", report_file, "--spine", "85.08", "132.77"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        passed = result.returncode == 0 and "on a column" in result.stdout
+        if passed != should_pass:
+            failures += 1
+            say(f"{name}: MISS, the binning {'passed' if passed else 'failed'}:\n{result.stdout}")
+        else:
+            say(f"{name}: the binning {'passed' if passed else 'failed'} as it should")
 
     # a merge that may not leave the macros empty must fail on them
     if args.def_file:
