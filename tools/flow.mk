@@ -33,7 +33,7 @@ LAYPNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | tail -n 1)
 POPPY_VERSION = $(shell $(POPPY) --version)
 EQCHECK_VERSION = $(shell $(EQCHECK) --version)
 
-.PHONY: rbm-inputs-changed synth scan-shift equiv equiv-layout
+.PHONY: rbm-inputs-changed synth scan-shift equiv equiv-layout probe-rail-stacks
 
 # Write the hash of the files in $(1) and the words in $(2) to the target,
 # but replace the target only when the hash differs.
@@ -123,3 +123,19 @@ equiv: $(SYNTH_NETLIST)
 equiv-layout: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
 	$(call eqcheck_job,$(EQ_DIR)/layout,$(EQ_LAYOUT_NETLIST),scan_out)
 
+
+# probe: the spine's global routing overflow against the number of rail via
+# stacks in each column of M9 lines, on the tree stage's database
+# It builds nothing, so that it may read a kept build folder.
+PROBE_DIR ?= $(RBM_BUILD)/probe_rail_stacks
+SPINE_Y ?= 85.08 132.77
+probe-rail-stacks:
+	@test -f $(FLOW_DIR)/4_cts.odb -a -f $(FLOW_DIR)/6_final.def || { echo "probe: $(FLOW_DIR) has no 4_cts.odb or 6_final.def"; exit 1; }
+	mkdir -p $(PROBE_DIR)
+	@for keep in 0 2 1; do \
+	  RBM_THREADS=$(TOOL_THREADS) RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) RBM_PROBE_KEEP=$$keep RBM_PROBE_REPORT=$(abspath $(PROBE_DIR))/keep$$keep.rpt \
+	    $(LAYPNR) -threads $(TOOL_THREADS) -exit flow/probe_rail_stacks.tcl > $(PROBE_DIR)/keep$$keep.log 2>&1 || { tail -n 20 $(PROBE_DIR)/keep$$keep.log; exit 1; }; \
+	  echo "probe: $$keep stacked lines of each net a column (0: all)"; grep -h 'GRT-9010\|^probe:' $(PROBE_DIR)/keep$$keep.log; \
+	  $(PYTHON) scripts/overflow_by_column.py --def $(FLOW_DIR)/6_final.def --report $(PROBE_DIR)/keep$$keep.rpt --spine $(SPINE_Y) > $(PROBE_DIR)/keep$$keep.txt || { cat $(PROBE_DIR)/keep$$keep.txt; exit 1; }; \
+	  head -n 8 $(PROBE_DIR)/keep$$keep.txt; \
+	done
