@@ -28,6 +28,20 @@ restrict_clock_trunks
 pin_clock_trunks
 apply_cell_padding
 
+# route the clock nets above the leaf buffers at the plain width and spacing
+# The tree builder gives its upper nets double spacing. Where such a wire
+# crosses a column of M9 lines, the rail via stacks leave it about one legal
+# M6 track in each row against two for a plain wire, and the router took it
+# down to M5 to M3 to pass (route-17, clknet_1_0_0_clk at x 192.5 um).
+set plain_trunks 0
+foreach net [clock_trunk_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr plain_trunks
+  }
+}
+puts "route: $plain_trunks clock nets above the leaf buffers set to the plain width and spacing"
+
 # route on the gcell grid
 file delete -force $results_dir/5_1_congestion.rpt $results_dir/5_2_congestion.rpt
 foreach {layer adjustment} $layer_adjustments {
