@@ -346,6 +346,16 @@ built of SLVT buffers (BUFx4 to BUFx12f, BUFx16f at the root) and balanced to
 LVT tree reached 461 ps at SS once the tables had moved to the north-west
 corner (run ``route-14``), over the 450 ps below.
 
+The tree builder gives its upper nets double spacing. Where such a wire
+crosses a column of M9 lines in the spine, the rails' via stacks leave it
+about one legal M6 track in each row, and the router took two of these nets
+down to M5 to M3 to pass (run ``route-17``: 28 lower-layer shapes, one
+detour in the column at 192.4 um). The routing stage therefore routes the
+clock nets above the leaf buffers at the plain width and spacing. The trunk
+wires lose the extra spacing from their neighbours; the clock report and
+the sign-off's clock check judge the tree with the coupling that this
+leaves.
+
 The macros are clocked early. Each macro clock pin is given a latency 105 ps
 shorter than the registers', which the tree builder turns into skew, so that
 the macros' 50 ps input hold is met without delay cells and their read paths
@@ -478,6 +488,26 @@ spine. Each channel then carries its 534 pin nets to its mouth, with the
 read registers, their scan links and leaf clock buffers in its rows, as the
 budget assumes.
 
+The budget above left out the grid, and the grid is what the spine's
+overflow now follows. Each rail that crosses a column of M9 lines carries a
+via stack, whose M4 and M6 pads take about two M4 and one or two M6 tracks,
+so a gcell row of 0.57 um (two rails) keeps about 16 of its 24 horizontal
+tracks after the layer adjustments where it crosses a column. The routed
+wires that cross x = 200 um in the spine of route-17 are 628 on M2, 596 on
+M4 and 562 on M6, 1,786 in all, about 21 a gcell row, so each of the ten
+columns across the spine between the rows is about five tracks short in
+every gcell row: 3,810 of the 4,120 horizontal gcell edges over capacity in
+route-17's last global route lie on a column. Every rail needs a stack in
+every column, since the drop allows no longer rail (see the power grid
+below), so fewer stacked lines in a column only narrow the wall: with one or
+two stacked lines of each net in each column the first global route had 11%
+and 17% fewer edges over capacity. The spine passes a column without
+overflow at these adjustments only with at most about 16 wires a gcell row,
+some 1,400 across it, against the 1,786 that the write bus, the read chain
+and the intake's datapath need now; or with no column across it, which the
+drop rules out. Either is a change of the architecture's spine, which this
+plan does not make, so the overflow stays open.
+
 ======================== ========= ============================================
 Pins                     Edge      Placement
 ======================== ========= ============================================
@@ -595,6 +625,30 @@ from one end only. Via stacks join the rails from M2 and the macros' M4
 supply pins to M9 wherever they cross. M8 carries no strap, because it runs parallel to
 the rails and would block the other net's stacks. The M9 lines are the
 block's supply pins.
+
+The column pitch follows from the workload's current. The sign-off feeds each
+net over its M9 lines, the block's supply pins, so a rail's drop is made of
+the rail between two columns and the via stack at each end. A rail of M1 and
+M2, each 18 nm wide and joined by V1 all along, has about 28 ohm/um (70 and
+46 ohm/um from the platform's layer figures), and a stack from M2 to M9 about
+60 ohm (two V2 and two V3 cuts at 17.2 ohm, one cut each of V4 to V7 at 11.8
+and 8.2 ohm, two V8 cuts at 6.3 ohm). A rail loaded with j per um and fed
+from both ends by single stacks P apart drops about r j P^2 / 8 + R j P. In
+route-14's sign-off the workload drew 484.8 mA on each net, 76.1 mA of it
+through the stacks in the spine, and the worst spine drop, 12.0 mV on VSS at
+(206.9, 127.4) um, lay on a rail between the nine-line column at 192.4 um
+and the channel's two lines at 214.7 um, 20 um apart, where the channel's
+VSS stack carried 70 uA. That gives j of about 3.4 uA/um near the write
+registers, and the model 8.8 mV there, three quarters of what the sign-off
+read. Scaled to the sign-off, 14 mV (2% of 0.7 V) is reached at a pitch of
+about 22 um, so columns at most 20 um apart leave about 2 mV of the limit,
+and the channels' own pitch of 42.5 um would drop about 6%. Columns of eight
+or ten lines put four or five stacks on each rail and cut the stack's part
+to a fifth; the channel columns, two lines wide, have one. The line width
+(0.144 um, two V8 cuts across) follows from the reserved M7 tracks: a line
+and its stacks fit between two of them. The drop figures hold for lines fed
+along their length, as the sign-off feeds them; a chip that feeds them only
+at bumps adds the drop along M9 (see the integration notes).
 
 Manufacturability rules
 -----------------------

@@ -33,6 +33,8 @@ route-14 9c775d7  5     final     +11.4    0.0      +7.0    3,588      0       6
 route-15 9c775d7+ 5     final     -17.5    -1.1     +7.5    4,494      81      63.86% placed
 route-16 9c775d7+ 5     final     +10.7    0.0      +6.2    4,071      0       63.79% placed
 route-17 8435686  5     final     +2.9     0.0      +7.5    4,470      0       63.86% placed
+probe-17 3ac1367  5     global    --       --       --      4,532 (4)  not run 63.86% placed
+route-18 f715599  5     final     +3.6     0.0      +6.8    3,969      0       63.86% placed
 ======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
@@ -44,7 +46,10 @@ routing stage's last global route. (3) From trial
 e6, the same placement. Up to ``route-6`` slack is the final stage's own
 figure, which timed the routed wires with pin loads only
 (``correlation.rst``); from ``route-7`` on it is read from the final SPEF
-at each corner, and hold is the worst at FF.
+at each corner, and hold is the worst at FF. (4) Entries in the congestion
+report of one global route of route-17's tree database at four threads with
+every rail via stack; 3,742 with two stacked lines of each net in each
+column of M9 lines and 4,039 with one (``routing.rst``, the grid's columns).
 
 The whole sign-off ran on ``route-5``, and on ``route-3`` until route-5
 superseded it during the constraint audit. On ``route-5`` it
@@ -115,4 +120,14 @@ Route check         PASS                   PASS
 =================== ====================== =======================
 
 ``route-17`` became the flow of commit 8435686.
+
+``probe-17`` binned route-17's overflow by the grid's M9 columns and
+global-routed its tree database with fewer rail via stacks in each column:
+the walls that the stacks make in the spine are the cause of nearly all the
+overflow, and thinning them only narrows them, so the overflow stays open
+(``routing.rst``, the grid's columns). ``route-18`` routes the clock nets above
+the leaf buffers at the plain width and spacing, from route-17's tree
+database, since the double spacing had kept two trunk nets from passing a
+column on M6. It ran first in a working tree and then as the CI run of
+commit f715599.
 

@@ -169,3 +169,85 @@ spine, 1,375 over the rows), so the routing stage still runs with
 congestion allowed and the item stays in the pending list. The clock report
 passed on ``route-13`` at SS and FF in both modes with 23.9 ps of skew at
 SS (44.8 ps on route-10).
+
+The grid's columns
+------------------
+
+``scripts/overflow_by_column.py`` bins a congestion report of the global
+router by area and by distance to the grid's M9 columns (within 0.6 um of a
+column's outer lines counts as on it). On ``route-17``'s last global route::
+
+  overflow_by_column: 28 M9 columns, 4470 gcell edges over capacity
+  direction   area       where         edges  excess  mean cap
+  Horizontal  north row  away              3       3       7.0
+  Horizontal  north row  on a column     386     386       4.5
+  Horizontal  south row  away              6       6       7.7
+  Horizontal  south row  on a column     709     709       3.4
+  Horizontal  spine      away            301     340      20.3
+  Horizontal  spine      on a column    2715    7893      16.2
+  routed horizontal wires across the spine at x = 200 um: M2 628, M4 596, M6 562, 1786 in all
+
+3,810 of the 4,120 horizontal edges over capacity lie on a column, and every
+one of the ten columns across the spine between the rows carries some
+(from 19 edges at the channel column at 87.2 um to 498 at the nine lines at
+192.4 to 194.7 um). The global router's own summary says that each edge
+over its adjusted capacity still has free tracks. The cause is the rails'
+via stacks: each rail that crosses a column's line of its net gets a stack
+from M2 to M9, whose M4 and M6 pads take about two M4 and one or two M6
+tracks, so that a gcell row of 0.57 um on a column keeps about 16 of the 24
+horizontal tracks that the layer adjustments leave elsewhere in the spine.
+The routed wires across the spine are about 21 a gcell row, so each column is
+a wall about five tracks short in every row.
+
+The probe ``make probe-rail-stacks`` global-routes route-17's tree database
+with all stacks, and with the stacks of each rail kept on only two or one of
+its net's lines in each column (four threads, so the first column differs
+from the routing stage's eight-thread figures):
+
+=============================== ============ ============ ============
+Lines of a net stacked on each  all          2            1
+rail in a column
+=============================== ============ ============ ============
+Rail via boxes removed          0            130,263      193,508
+Edges over adjusted capacity    7,658        6,120        6,487
+(router's summary)
+Entries in the report           4,532        3,742        4,039
+Spine, horizontal, on a column  2,730 edges  2,351 edges  2,351 edges
+                                8,136 tracks 5,958 tracks 5,953 tracks
+=============================== ============ ============ ============
+
+Fewer stacked lines narrow each wall but leave it, since every rail still
+needs a stack in every column: the gcell that holds it loses the same
+tracks. The spine passes a column without overflow only with at most about
+16 wires a gcell row (some 1,400 across the spine against 1,786), or with
+no column across it, which the drop rules out (the plan's power grid
+section: a rail 42.5 um between feeds would drop about 6%). The probe's
+thinner stacks were not taken into the flow. The plan's channel and spine
+budget now counts the columns; the overflow stays open as the flow's own
+pending item.
+
+The same walls took two clock trunk nets off M6 and M7 on ``route-17``:
+``clknet_1_0_0_clk`` dropped to M5, M4 and M3 to pass the column at
+192.4 um. The tree builder gives its upper nets double spacing, which leaves
+such a wire about one legal M6 track a row between the stacks' pads.
+``route-18`` (commit f715599) routes the 72 clock nets above the leaf buffers
+that had it at the plain width and spacing, from route-17's tree database:
+
+========================================== ============ ============
+Figure                                     route-17     route-18
+========================================== ============ ============
+Conformance, clock layers                  28           0
+Setup at SS after the repair stage (ps)    +2.9         +3.6
+Hold at FF after the repair stage (ps)     +7.5         +6.8
+Router markers after the repair stage      0            0
+Edges over capacity, last global route     4,470        3,969
+of them horizontal on a column             3,810        3,618
+Routed wires across the spine at 200 um    1,786        1,745
+Clock insertion at SS, func (ps)           315.6-387.8  328.4-403.2
+Macro advance spread at SS, func (ps)      10.6         15.1
+Clock report, SS and FF in both modes      PASS         PASS
+========================================== ============ ============
+
+The final stage's wiring check found one loop on ``clknet_leaf_59_clk`` on
+M1 at (294.5, 78.1) um in route-18, which the router does not count as a
+violation; route-17 had none.

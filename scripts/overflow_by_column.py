@@ -80,6 +80,37 @@ def read_report(path):
     return entries
 
 
+ROUTED = re.compile(r"(?:ROUTED|NEW) (M\d+) (?:\d+ )?(?:\+ \S+ )*\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+
+
+def wires_across(def_path, cut_um, y0_um, y1_um):
+    """Count the routed horizontal wire pieces of signal nets that cross x = cut_um between two heights, by layer."""
+    counts = defaultdict(int)
+    units = None
+    in_nets = False
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS"):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                match = ROUTED.search(line)
+                if not match or match.group(5) != "*":
+                    continue
+                layer, x0, y0, x1 = match.group(1), int(match.group(2)), int(match.group(3)), match.group(4)
+                if x1 == "*":
+                    continue
+                low, high = sorted((x0, int(x1)))
+                if low < cut_um * units < high and y0_um * units <= y0 < y1_um * units:
+                    counts[layer] += 1
+    if units is None or not in_nets:
+        raise ValueError(f"{def_path}: no UNITS line or no NETS section")
+    return dict(counts)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the supply lines")
@@ -88,6 +119,8 @@ def main():
                         help="the spine's south and north edges in um")
     parser.add_argument("--reach", type=float, default=0.6, help="um either side of a column that counts as on it")
     parser.add_argument("--gap", type=float, default=1.0, help="lines closer than this form one column")
+    parser.add_argument("--cut-x", type=float, action="append", default=[],
+                        help="also count the routed horizontal wires that cross the spine at this x in um")
     args = parser.parse_args()
     try:
         columns = m9_columns(args.def_file, args.gap)
@@ -129,6 +162,14 @@ def main():
     for column in sorted(spine_columns, key=lambda name: float(name.split("-")[0])):
         edges, excess, capacity = spine_columns[column]
         print(f"  {column:<28} {edges:>6} {excess:>7} {capacity / edges:>9.1f}")
+    for cut in args.cut_x:
+        try:
+            counts = wires_across(args.def_file, cut, *args.spine)
+        except (OSError, ValueError) as error:
+            print(f"overflow_by_column: FAIL, {error}")
+            return 1
+        layers = ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts))
+        print(f"routed horizontal wires across the spine at x = {cut:g} um: {layers}, {sum(counts.values())} in all")
     return 0
 
 

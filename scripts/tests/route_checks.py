@@ -107,13 +107,15 @@ def main():
         ("binning_unread_line", small_def, CONGESTION_REPORT + "capacity was short here\n", False),
         ("binning_no_box", small_def, CONGESTION_REPORT + "violation type: Horizontal congestion\n", False),
         ("binning_no_lines", no_lines_def, CONGESTION_REPORT, False),
+        ("binning_cut_without_nets", small_def, CONGESTION_REPORT, False),
     ]
     for name, def_file, report, should_pass in binning_cases:
         report_file = os.path.join(args.work, f"{name}.rpt")
         with open(report_file, "w") as handle:
             handle.write(report)
         result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "overflow_by_column.py"), "--def", def_file,
-                                 "--report", report_file, "--spine", "85.08", "132.77"],
+                                 "--report", report_file, "--spine", "85.08", "132.77"]
+                                + (["--cut-x", "200"] if name == "binning_cut_without_nets" else []),
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         passed = result.returncode == 0 and "on a column" in result.stdout
         if passed != should_pass:
