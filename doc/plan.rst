@@ -525,8 +525,10 @@ The block was first estimated at about 84,000 placed cells at eight banks,
 with about 18,000 flops and about 5,600 cells in each bank. Five banks bring
 that estimate to about 67,200 cells. The counts below replace it as the
 block's planned size. The unit counts are of the synthesized netlist of the
-RTL frozen at commit 77ec487. The routed counts are of run ``route-14`` (the
-flow of commit 18da19f on that RTL) and hold for that run only.
+RTL frozen at commit 77ec487. The routed counts are of run ``route-18`` (the
+CI run of commit f715599 on that RTL) and hold for that run only; run
+``route-14`` had 132,375 routed cells, 9,682 of them hold buffers, before the
+scan chains were ordered by clock leaf.
 
 You can repeat the count with ``scripts/size_by_unit.py --netlist
 build/rbm/synth/rbm.v --routed build/rbm/flow/6_final.v --routed-def
@@ -580,26 +582,26 @@ logic. No routed cell was left unclassified.
 ============================== ==================================== ========
 Kind                           Names or masters                     Cells
 ============================== ==================================== ========
-synthesized logic              as in the synthesized netlist        65,536
-logic rebuilt by repair        ``remap*``                           2,874
+synthesized logic              as in the synthesized netlist        65,562
+logic rebuilt by repair        ``remap*``                           2,737
 tie cells                      ``TIEHI*``, ``TIELO*``               409
 flops                          ``SDFH*``, ``DFFHQN*``               24,750
 clock gates                    ``ICG*``                             47
-clock buffers                  ``clkbuf_*``                         1,508
-hold buffers                   ``hold*``                            9,682
-repair buffers                 ``rebuffer*``, ``load_slew*``        14,652
-port buffers                   ``port_buffer*``,                    759
+clock buffers                  ``clkbuf_*``                         1,558
+hold buffers                   ``hold*``                            2,135
+repair buffers                 ``rebuffer*``, ``load_slew*``        14,882
+port buffers                   ``port_buffer*``,                    1,340
                                ``scan_out_buffer_*``
 taps                           ``TAPCELL*``                         12,158
-total, macros aside                                                 132,375
+total, macros aside                                                 125,578
 macros                         ``fakeram*``, ``fakeregfile*``       30
-fillers, not counted           ``FILLER*``                          803,369
+fillers, not counted           ``FILLER*``                          819,463
 ============================== ==================================== ========
 
 The 24,740 scan flops and the 10 flops of the reset synchronizers are the
 24,750 flops of synthesis, all under their synthesized names. Macros aside,
-the routed block holds 132,375 cells, 58% over the estimate at eight banks and 97% over
-the 67,200 at five. Without the taps it holds 120,217, which is 43% and 79%
+the routed block holds 125,578 cells, 49% over the estimate at eight banks and 87% over
+the 67,200 at five. Without the taps it holds 113,420, which is 35% and 69%
 over.
 
 The estimate was low outside the banks. The five banks hold 10,646 cells
@@ -607,8 +609,8 @@ The estimate was low outside the banks. The five banks hold 10,646 cells
 with the top and shared rows, hold 82,423 cells against the 39,200 that the estimate left them. The flops
 exceed the 18,000 estimate at eight banks by 6,750 at five. The drain holds
 6,355 of them (its 32-entry job queue and five 512-bit beat registers) and
-the four front units 10,703. The layout adds a net 39,336 cells to the
-93,039 standard cells of synthesis, 36,492 of them taps, hold buffers and
+the four front units 10,703. The layout adds a net 32,539 cells to the
+93,039 standard cells of synthesis, 29,175 of them taps, hold buffers and
 repair buffers.
 
 Power grid

@@ -1,6 +1,57 @@
 Hand-off views
 ==============
 
+Route-18
+--------
+
+``make views`` and ``make check-views`` ran in a clean checkout of commit
+2f79ce7 whose build folder held the layout of run ``route-18`` (the CI run
+of commit f715599; later commits changed no input of it). Every view names
+commit 2f79ce7 and the check passed with no miss::
+
+   check_views: rbm.lef: 627 pins on M4 at the east edge
+   check_views: rbm.lef: 117 pins on M5 at the south edge
+   check_views: rbm.lef: 2 pins on M7 at the south edge
+   check_views: rbm.lef: 645 pins on M4 at the west edge
+   check_views: rbm.lef: VDD has 90 shapes on M9
+   check_views: rbm.lef: VSS has 84 shapes on M9
+   check_views: rbm.lef: M7 open on 1358 of 1358 reserved tracks, 130.336 um of the width open; obstructions on M1 (1), M2 (1), M3 (1), M4 (1), M5 (1), M6 (1), M7 (1358), M8 (130)
+   check_views: rbm_ss.lib: 1484 Reg Clk to Q, 615 hold, 2 max clock tree path, 2 min clock tree path, 2 period, 617 setup, 2 width
+   check_views: 72 port figures compared, largest difference 11.7 ps; the model may be 20 ps more pessimistic and 3 ps more optimistic than the block
+   check_views: netlist, SPEF and rbm_func.sdc at SS: worst setup slack 3.9 ps, hold 21.4 ps
+   check_views: the session that wrote rbm_ss.lib found 3.6 ps
+   check_views: netlist, SPEF and rbm_shift.sdc at SS: worst setup slack 227.4 ps, hold 21.4 ps
+   CHECK_VIEWS PASS misses=0
+
+The ports compared are ``seg_tvalid``, ``seg_tlast``, ``seg_tdata[0]``,
+``seg_tdata[511]``, ``seg_tuser[0]``, ``sts_ready``, ``dma_tready``,
+``apb_psel`` and ``apb_pwdata[0]`` (setup and hold), and ``seg_tready``,
+``sts_valid``, ``sts_data[0]``, ``dma_tvalid``, ``dma_tdata[0]``,
+``dma_tdata[511]``, ``dma_tkeep[63]``, ``apb_prdata[0]`` and ``apb_pready``
+(clock-to-output, earliest and latest), at SS and FF. Every clock-to-output
+figure agreed within 0.6 ps; the largest differences were the hold of
+``sts_ready`` (11.7 ps at SS, 8.7 ps at FF) and the setup of ``seg_tvalid``
+and ``seg_tlast`` (5.5 ps at SS), each with the model the more pessimistic.
+The SS model's minimum period of ``clk`` is 686.0 ps. The session that wrote
+the FF model found hold at FF -0.4 ps, against +6.8 ps in the block's own
+constraints: the model's constraints have no driving cells, so its inputs
+switch with an ideal edge. The clock latency and port figures of the
+integration notes were taken from these views (the mean clock arrivals from
+an OpenSTA session a corner on the netlist, SPEF and ``rbm_func.sdc``).
+
+One weakness was found on the way: the port delays count from the register
+nearest the mean clock arrival among the corners and parasitics loaded when
+the constraints are read, so the register, and the slack, depend on the
+order of reading. On route-18 at SS in the layout tool, the worst setup
+slack was +3.4 ps with the SS corner alone and the constraints read before
+the SPEF, -1.1 ps with the SS corner alone and the SPEF read first (at
+``dma_tvalid``, counted from ``u_front.u_intake.lw0_data[16]`` in place of
+``u_drain.skid_data[0]``), and +3.6 ps with SS and FF loaded and the SPEF
+read first, as the views' session reads them. The views write the chosen
+pins into ``rbm_func.sdc`` and ``rbm_model.sdc``, so the hand-off
+constraints and the models agree with each other; the final stage reads the
+constraints before the SPEF, so its choice may differ from the sign-off's.
+
 Route-17
 --------
 
