@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/rbm.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff clean views check-views
+.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff release clean views check-views
 
 help:
 	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
@@ -22,6 +22,7 @@ help:
 	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC"
 	@echo "make check-views reads every hand-off view back"
 	@echo "make signoff     every level to the end of the flow, then the whole sign-off"
+	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make model       the protocol models (outside CI)"
 
 # function checks
@@ -160,6 +161,11 @@ signoff:
 	echo "own checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	test $$failed -eq 0 && test $$status -eq 0
+
+# the release run: every check at the release bars, figures compared with
+# the committed runs/signoff.csv (written by make signoff beforehand)
+release:
+	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 clean:
 	rm -rf build/rbm build/signoff
