@@ -8,11 +8,10 @@ provide around it. The registers and the streams are specified in the
 interface specification (Parrotlet-RBM interface).
 
 Unless a figure names another run, it comes from the views of run
-``route-5``, the layout of commit a532a00, which is routed but not signed
-off (run record Hand-off views). The views were built and read back again
-on run ``route-10``, the layout of commit 7009b79, and the power figures
-below come from its sign-off. The other figures will be measured again on
-the released layout.
+``route-18``, built by ``make views`` in a clean checkout of commit 2f79ce7
+(the layout of commit f715599, which later commits did not change) and read
+back by ``make check-views`` with no miss (run record Hand-off views). The
+power and IR figures come from the whole sign-off of that checkout.
 
 Hand-off views
 --------------
@@ -60,11 +59,11 @@ edge.
 Ports                          Edge   Layer Pins  Span along the edge (um)
 ============================== ====== ===== ===== ==================================
 ``sts_*``                      west   M4    66    y 29.676 to 42.156
-``seg_*``                      west   M4    579   y 59.052 to 170.028
-``dma_*``                      east   M4    627   y 60.780 to 180.972
+``seg_*``                      west   M4    579   y 60.972 to 171.948
+``dma_*``                      east   M4    627   y 59.628 to 179.820
 ``scan_*``, ``test_mode``      south  M5    34    x 6.252 to 128.556
 ``apb_*``                      south  M5    81    x 2.028 to 173.676
-``presetn``, ``rst_n``         south  M5    2     x 174.636 and 175.020
+``presetn``, ``rst_n``         south  M5    2     x 174.444 and 174.828
 ``clk``, ``pclk``              south  M7    2     x 173.776 and 174.288
 ============================== ====== ===== ===== ==================================
 
@@ -89,8 +88,8 @@ supply lines and nothing else.
 Power
 -----
 
-The supply pins are the block's M9 lines: 196 lines of 0.144 um on a
-0.256 um pitch (``route-10``), alternating VDD and VSS, in columns between
+The supply pins are the block's M9 lines: 174 lines of 0.144 um on a
+0.256 um pitch, 90 of VDD and 84 of VSS, in columns between
 x = 8.26 um and x = 341.21 um. Each line runs from y = 1.04 um to y = 216.85 um and is a
 pin along its whole length, so your grid can join it anywhere. Each line is
 centred between two reserved M7 tracks, so its via stacks stay off them.
@@ -98,9 +97,9 @@ centred between two reserved M7 tracks, so its via stacks stay off them.
 ================================== ======================= =========================
 Figure                             Value                   Source
 ================================== ======================= =========================
-power, workload activity           342 mW per copy,        sign-off of ``route-10``
-                                   684 mW for both
-static IR drop inside the block    VDD 1.67%, VSS 1.89%    sign-off of ``route-10``
+power, workload activity           339.8 mW per copy,      sign-off of ``route-18``
+                                   679.6 mW for both
+static IR drop inside the block    VDD 1.84%, VSS 1.95%    sign-off of ``route-18``
 limit for the block's own drop     2% per rail             targets
 ================================== ======================= =========================
 
@@ -123,16 +122,20 @@ this latency without further settings.
 =============================================== ============ ============
 Clock latency inside the block (ps)             SS           FF
 =============================================== ============ ============
-``clk``, mean arrival at the registers          358.3        216.2
-``clk``, earliest to latest clock tree path     250.5, 407.2 150.1, 249.2
-``pclk``, mean arrival at the registers         97.4         62.6
-``pclk``, earliest to latest clock tree path    94.8, 109.6  60.7, 66.3
+``clk``, mean arrival at the registers          362.3        241.3
+``clk``, earliest to latest clock tree path     233.8, 371.4 158.6, 251.4
+``pclk``, mean arrival at the registers         94.4         58.1
+``pclk``, earliest to latest clock tree path    62.6, 66.5   43.1, 46.0
 =============================================== ============ ============
 
 The mean arrivals are those that the functional SDC reads, midway between
-the early and late derated paths. The clock tree paths are the models'
-nominal values for an ideal edge at the pin. The earliest ``clk`` path ends
-at the SRAM clock pins, which are clocked ahead of the registers on purpose.
+the early and late derated paths, with the SDC's driving cell at the clock
+port; OpenSTA gave them from the views' netlist, SPEF and ``rbm_func.sdc``,
+one corner a session. The clock tree paths are the models' nominal values
+for an ideal edge at the pin (the first entry of each table), without the
+driving cell, which is why the ``pclk`` mean lies above its latest path. The
+earliest ``clk`` path ends at the SRAM clock pins, which are clocked ahead
+of the registers on purpose.
 
 Port budgets count from the mean clock arrival at the block's registers.
 
@@ -147,8 +150,10 @@ Interface      Edge   Budget           Note
 ============== ====== ================ =====================================
 
 Inputs are taken to be driven by ``BUFx2_ASAP7_75t_L`` and outputs to carry
-10 fF. The table below gives the worst port of each interface from the
-models, with an ideal edge at the inputs and 10 fF on the outputs. A setup
+10 fF. The table below gives, for each interface, the worst of the ports
+that ``make check-views`` compares (18 ports, listed in the hand-off
+record), from the models, with an ideal edge at the inputs and 10 fF on the
+outputs. A setup
 or hold figure is the time that data must be stable before or after the
 edge at the ``clk`` or ``pclk`` pin, and is negative when data may arrive
 after it.
@@ -156,18 +161,18 @@ after it.
 ==================== ========================= ========================
 Ports                SS (ps)                   FF (ps)
 ==================== ========================= ========================
-``seg_*`` inputs     setup 51.2, hold 315.0    setup 60.7, hold 197.6
-``sts_ready``        setup -49.4, hold 262.1   setup -44.9, hold 168.7
-``dma_tready``       setup -101.4, hold 289.2  setup -55.5, hold 172.6
-``apb_*`` inputs     setup 448.5, hold 73.7    setup 237.1, hold 46.9
-``seg_tready``       clock-to-out 513.3 to     clock-to-out 297.8 to
-                     678.9                     412.1
-``sts_*`` outputs    clock-to-out 440.2 to     clock-to-out 268.4 to
-                     717.3                     435.3
-``dma_*`` outputs    clock-to-out 431.6 to     clock-to-out 254.0 to
-                     678.0                     410.9
-``apb_*`` outputs    clock-to-out 236.7 to     clock-to-out 149.3 to
-                     546.5                     374.1
+``seg_*`` inputs     setup -41.8, hold 308.3   setup -53.5, hold 208.6
+``sts_ready``        setup -44.4, hold 241.4   setup -63.7, hold 181.4
+``dma_tready``       setup -64.0, hold 282.1   setup -67.5, hold 196.6
+``apb_*`` inputs     setup 361.9, hold 12.0    setup 196.9, hold 13.4
+``seg_tready``       clock-to-out 499.7 to     clock-to-out 317.6 to
+                     694.3                     445.9
+``sts_*`` outputs    clock-to-out 480.2 to     clock-to-out 300.4 to
+                     682.3                     434.2
+``dma_*`` outputs    clock-to-out 456.1 to     clock-to-out 290.2 to
+                     660.8                     423.3
+``apb_*`` outputs    clock-to-out 209.4 to     clock-to-out 134.6 to
+                     287.4                     175.5
 ==================== ========================= ========================
 
 Note these points when you read the models:
@@ -176,16 +181,23 @@ Note these points when you read the models:
   cells and nets, 10% on the SRAMs). The clock-to-output and clock tree arcs
   are nominal. Apply your cell derate to the block's instance as to any
   cell, and no check derate. With that, the models matched the block's own
-  timing at the ports within 2 ps on every clock-to-output arc and most
-  inputs, and were up to 14 ps pessimistic on a few input arcs, where the
-  layout tool's timer and OpenSTA give some cells different delays. Clock
-  uncertainty is not in the models.
-- The SS model gives ``clk`` a minimum period of 814.0 ps, because the
-  block itself still misses setup by 124 ps at SS. Your timer will report
-  it until the block closes.
+  timing at the ports within 1 ps on every clock-to-output arc and within
+  6 ps on the input arcs but the hold of ``sts_ready`` (11.7 ps at SS,
+  8.7 ps at FF), always on the pessimistic side, where the layout tool's
+  timer and OpenSTA give some cells different delays. Clock uncertainty is
+  not in the models.
+- The SS model gives ``clk`` a minimum period of 686.0 ps, the 689.6 ps
+  period less the block's worst setup slack of 3.6 ps, and ``pclk`` one of
+  490.1 ps.
 - ``rst_n`` and ``presetn`` have a setup arc only. Each feeds only the first
   stage of its synchronizer, and the block bounds that path to one period of
   its clock.
+- Hold inside the block is met with +6.8 ps to spare at FF in the flow's
+  own timing of ``route-18`` (+6.7 ps in its sign-off). No flat timing
+  of the block inside a chip netlist was run here; a chip that times the
+  block flat, with its own SPEF and a different clock arrival at the
+  ``clk`` pin, should check hold inside the block again, since that margin
+  is small.
 
 ``rbm_func.sdc`` and ``rbm_shift.sdc`` are the block's own constraints, for
 timing the block alone from its netlist and SPEF. Their port delays refer to

@@ -131,3 +131,12 @@ database, since the double spacing had kept two trunk nets from passing a
 column on M6. It ran first in a working tree and then as the CI run of
 commit f715599.
 
+
+The layout of ``route-18`` was built again from an empty build folder by the
+CI run of commit 98350a4 (later commits changed no input of it), which gave
+the same final figures (setup +3.6 ps at SS, hold +6.8 ps at FF, 3,969 gcell
+edges over capacity, no router marker). ``make signoff`` on that build ran
+every own check and the whole sign-off with ``--record``: SIGNOFF PASS,
+28 checks passed, setup at SS +1.7 ps, hold at FF +6.7 ps, IR drop 1.84%
+and 1.95% (``signoff_route18.txt``, ``closure.rst``). The release run
+(``make release``) followed on the commit that holds that record.

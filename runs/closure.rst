@@ -3,36 +3,41 @@ Closure by class
 
 The first full pass (``route-5``, flow of commit ef924c7, RTL of d17d4bf)
 ended in SIGNOFF FAIL. This record follows each class from there through
-``route-10`` (the CI run of commit d2f7ef3, layout of 7009b79) to
-``route-14`` (the CI run of commit 9c775d7), on both of which the whole
-sign-off ran with ``--record``, all three on the RTL of 77ec487 or the same
-netlist. The columns are the sign-off's figures unless marked.
+``route-10`` (the CI run of commit d2f7ef3, layout of 7009b79) and
+``route-14`` (the CI run of commit 9c775d7) to ``route-18`` (the CI run of
+commit 98350a4, layout of f715599), on each of which the whole sign-off ran
+with ``--record``, all on the RTL of 77ec487 or the same netlist. The
+columns are the sign-off's figures unless marked.
 
-============================== ============================ ============================ ============================
-Class                          route-5                      route-10                     route-14
-============================== ============================ ============================ ============================
-Setup at SS, func              -120.7 ps, 1,672 endpoints   -50.7 ps, 739 endpoints      +15.4 ps
-Hold at FF                     -1.9 ps, 1 endpoint          met (SS, TT and FF)          met, worst +7.0 ps
-Flow's own setup at SS         -35.4 ps                     -50.5 ps                     +11.4 ps
-Slew over 320 ps at SS         68 pins                      none                         1 pin (326.2 ps)
-Ports without a buffer         31                           32                           256
-Static IR drop, VDD and VSS    2.38% and 2.96%              1.67% and 1.89%              1.84% and 1.90%
-Router markers (flow)          10,996                       12,146                       0
-Gcell edges over capacity      not counted                  10,777                       3,588
-DRC markers, sampled windows   606                          769                          0
-LVS                            694 shorts                   716 shorts, 2 opens          clean
-Clock trunk lower-layer shapes 238 (own check)              206 (own check)              18 (own check)
-Clock insertion at SS          --                           343.6 to 445.6 ps            376.1 to 461.0 ps
-Power at the workload          341 mW                       342 mW                       339.3 mW
-============================== ============================ ============================ ============================
+============================== ========================== ======================= ================== =====================
+Class                          route-5                    route-10                route-14           route-18
+============================== ========================== ======================= ================== =====================
+Setup at SS, func              -120.7 ps, 1,672 endpoints -50.7 ps, 739 endpoints +15.4 ps           +1.7 ps
+Hold at FF                     -1.9 ps, 1 endpoint        met (SS, TT and FF)     met, worst +7.0 ps met, worst +6.7 ps
+Flow's own setup at SS         -35.4 ps                   -50.5 ps                +11.4 ps           +3.6 ps
+Slew over 320 ps at SS         68 pins                    none                    1 pin (326.2 ps)   none (worst 283.1 ps)
+Ports without a buffer         31                         32                      256                none
+Static IR drop, VDD and VSS    2.38% and 2.96%            1.67% and 1.89%         1.84% and 1.90%    1.84% and 1.95%
+Router markers (flow)          10,996                     12,146                  0                  0
+Gcell edges over capacity      not counted                10,777                  3,588              3,969
+DRC markers, sampled windows   606                        769                     0                  0
+LVS                            694 shorts                 716 shorts, 2 opens     clean              clean
+Clock trunk lower-layer shapes 238 (own check)            206 (own check)         18 (own check)     0 (own check)
+Clock insertion at SS          --                         343.6 to 445.6 ps       376.1 to 461.0 ps  328.4 to 403.2 ps
+Power at the workload          341 mW                     342 mW                  339.3 mW           339.8 mW
+Verdict                        SIGNOFF FAIL               SIGNOFF FAIL            SIGNOFF FAIL       SIGNOFF PASS
+============================== ========================== ======================= ================== =====================
 
 On route-14 the sign-off failed routing, DRC, LVS, parasitics and slack only
 on their pending rows, which listed nothing that failed; all but the routing
-row were removed after the run (the project's route check still needs that
-row for the global router's overflow). Electrical, the clock report and the
-conformance report are what remain. The flow of HEAD closes the clock report
-and, in a partial sign-off, electrical, DRC and LVS (``route-17``,
-``signoff_route17.txt``); no whole sign-off has run on it.
+row were removed after the run. Electrical, the clock report and the
+conformance report remained. The flow of commit 8435686 closed the clock
+report and electrical (``route-17``), and commit f715599 the conformance
+report (``route-18``). On route-18 the whole sign-off gave SIGNOFF PASS with
+28 checks passed and every own check passing (``signoff_route18.txt``).
+The one item left is the flow's own: the global router's overflow, which
+the sign-off does not judge, and whose row the project's route check reads
+(``routing.rst``, the grid's columns).
 
 Timing correlation
 ------------------
@@ -40,7 +45,9 @@ Timing correlation
 The flow's final stage had timed the routed wires with pin loads only,
 85 ps better than the sign-off. It now reads its SPEF back at each corner
 and agrees with the sign-off within 0.2 ps on the worst endpoint
-(``correlation.rst``).
+(``correlation.rst``). On route-18 the two differ by 2.2 ps (flow +3.6 ps,
+sign-off +1.7 ps), from the two extractions, and the two worst endpoints
+swap places.
 
 Setup, hold and slew
 --------------------
@@ -91,8 +98,9 @@ round. Both were taken back. On route-14's floorplan, with setup positive,
 repair removed more of them and the sign-off counted 256 ports without a
 buffer. Marking them dont_touch there (``route-15``) left -17.5 ps after
 the repair stage, but with the SLVT tree and the chains ordered by leaf it
-leaves +2.9 ps (``route-17``), so the flow of commit 8435686 keeps them. The
-electrical check has not judged that flow yet.
+leaves +2.9 ps (``route-17``), so the flow of commit 8435686 keeps them. In
+the whole sign-off of route-18 the electrical check finds no port meeting
+logic without a buffer and no pin over the slew limit.
 
 Routing
 -------
@@ -122,7 +130,9 @@ port buffers (dont_touch) costs about 8 ps of setup on that flow (route-16
 Not done
 --------
 
-The clock trunk is still the tree builder's, with 18 (route-14) and 28
-(route-17) lower-layer shapes on nets above the leaf buffers. The V6
-spacing markers of the grid did not recur on route-14 and were never
-traced.
+The clock trunk is still the tree builder's, not a structure that the
+script places by query. Its nets above the leaf buffers had 18 (route-14)
+and 28 (route-17) lower-layer shapes; routing them at the plain width and
+spacing brought that to 0 on route-18 (``routing.rst``). The V6 spacing
+markers of the grid did not recur from route-14 on and were never traced.
+The global router's overflow stays open (3,969 gcell edges on route-18).

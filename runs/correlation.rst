@@ -59,3 +59,56 @@ and the new repair stage after routing hands its extraction to the timer
 Not checked: hold at FF was not compared endpoint by endpoint on
 ``route-5``; the SS comparison above was made with the flow's timer reading
 each SPEF, not with a second timer.
+
+Route-18
+--------
+
+The whole sign-off of ``route-18`` (``signoff_route18.txt``) gave setup at
+SS +1.68 ps, at ``u_drain.u_out_gate.u_icg/ENA`` from the input
+``dma_tready``; the flow's final stage gave +3.6 ps, at
+``u_front.u_intake.pending_if_moved[3]`` from the tracker's
+``s3_role_plain``. The same routed layout (the sign-off's own database, read
+back from the DEF) was timed at SS alone in OpenSTA with each SPEF and each
+set of constraints: the flow's ``6_final.sdc``, which holds the reference
+pins that the flow chose, and the project's SDC read with the sign-off's
+helper and variables, as the sign-off reads it.
+
+============================================ ========== ============================================
+Timer, constraints and parasitics            WNS (ps)   Worst endpoint
+============================================ ========== ============================================
+Flow's final stage (its own timer and SPEF)  +3.6       ``u_front.u_intake.pending_if_moved[3]``
+OpenSTA, flow's SDC, flow's SPEF             +3.85      ``u_front.u_intake.pending_if_moved[3]``
+OpenSTA, project SDC, flow's SPEF            +3.85      ``u_front.u_intake.pending_if_moved[3]``
+OpenSTA, flow's SDC, sign-off's SS SPEF      +1.21      ``u_drain.u_out_gate.u_icg/ENA``
+OpenSTA, project SDC, sign-off's SS SPEF     +1.68      ``u_drain.u_out_gate.u_icg/ENA``
+Sign-off slack check                         +1.68      ``u_drain.u_out_gate.u_icg/ENA``
+============================================ ========== ============================================
+
+The flow and the sign-off agree within 2.2 ps on the worst slack, inside the
+10 ps bound, and the OpenSTA session with the sign-off's SPEF and
+constraints reproduces the sign-off's figure. What moves the figure is the
+SPEF, not the timer or the constraints, as on route-5: the flow extracts on
+the router's database, the sign-off on the layout read back from the DEF.
+The reference pins matter less here (0.47 ps on the worst endpoint). The
+two worst endpoints swap places. Of the twelve worst endpoints in each
+list, five are shared:
+
+================================================= ========= ==========
+Endpoint (SS, func), OpenSTA                      Sign-off  Flow SPEF
+                                                  SPEF
+================================================= ========= ==========
+``u_drain.u_out_gate.u_icg/ENA``                  +1.68     +5.18
+``u_front.u_intake.pending_if_moved[3]``          +8.06     +3.85
+``u_allocator.avail[8]``                          +10.46    +6.16
+``u_front.u_tracker.isl_drop_seq[22]``            +11.56    +5.65
+``u_front.u_tracker.isl_drop_seq[28]``            +12.36    +6.33
+================================================= ========= ==========
+
+The flow's SPEF is the more pessimistic by 4 to 6 ps on the internal paths
+and 3.5 ps the more optimistic on the ``dma_tready`` input path, whose
+wires run from the pin to the drain's output gate. No endpoint of the two
+lists differs by more than 6.1 ps. The comparison was run once, at SS, on
+setup. Hold at FF was not compared endpoint by endpoint beyond the worst
+one, which is the same in both: the scan link from
+``u_front.u_tracker.record[319]`` to ``record[286]``, +6.8 ps in the flow
+and +6.74 ps in the sign-off.
