@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/rbm.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff release clean views check-views
+.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff release correlate clean views check-views
 
 help:
 	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
@@ -23,6 +23,7 @@ help:
 	@echo "make check-views reads every hand-off view back"
 	@echo "make signoff     every level to the end of the flow, then the whole sign-off"
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
+	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
 	@echo "make model       the protocol models (outside CI)"
 
 # function checks
@@ -161,6 +162,26 @@ signoff:
 	echo "own checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	test $$failed -eq 0 && test $$status -eq 0
+
+# the flow's final timing against the sign-off's, on the layout that
+# make signoff judged: each SPEF with each set of constraints, SS alone
+CORR_DIR := $(RBM_BUILD)/correlate
+CORR_SO := $(SIGNOFF_OUT)/full
+correlate:
+	@test -f $(CORR_SO)/layout/final.odb -a -f $(CORR_SO)/parasitics/SS.spef || { echo "correlate: FAIL no whole sign-off in $(CORR_SO)"; exit 1; }
+	@mkdir -p $(CORR_DIR); \
+	for case in "flow_sdc-flow_spef 0 $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/6_final.spef" \
+	            "project_sdc-flow_spef 1 $(SDC_FILE) $(FLOW_DIR)/6_final.spef" \
+	            "flow_sdc-signoff_spef 0 $(FLOW_DIR)/6_final.sdc $(CORR_SO)/parasitics/SS.spef" \
+	            "project_sdc-signoff_spef 1 $(SDC_FILE) $(CORR_SO)/parasitics/SS.spef"; do \
+	  set -- $$case; \
+	  CORR_DB=$(CORR_SO)/layout/final.odb CORR_AS_SIGNOFF=$$2 CORR_SDC=$$3 CORR_SPEF=$$4 CORR_SDC_PROCS=$(SIGNOFF_SDC_HELPER) \
+	    openroad -no_init -threads 1 -exit scripts/correlate_slack.tcl > $(CORR_DIR)/$$1.log 2>&1 & \
+	done; wait; status=0; \
+	for name in flow_sdc-flow_spef project_sdc-flow_spef flow_sdc-signoff_spef project_sdc-signoff_spef; do \
+	  line=$$(grep '^correlate: worst' $(CORR_DIR)/$$name.log) || { echo "correlate: FAIL $$name: no result, see $(CORR_DIR)/$$name.log"; status=1; continue; }; \
+	  echo "$$name: $${line#correlate: }"; \
+	done; exit $$status
 
 # the release run: every check at the release bars, figures compared with
 # the committed runs/signoff.csv (written by make signoff beforehand)

@@ -68,10 +68,11 @@ SS +1.68 ps, at ``u_drain.u_out_gate.u_icg/ENA`` from the input
 ``dma_tready``; the flow's final stage gave +3.6 ps, at
 ``u_front.u_intake.pending_if_moved[3]`` from the tracker's
 ``s3_role_plain``. The same routed layout (the sign-off's own database, read
-back from the DEF) was timed at SS alone in OpenSTA with each SPEF and each
+back from the DEF) was timed at SS alone in OpenSTA (``make correlate``,
+``scripts/correlate_slack.tcl``, after ``make signoff``) with each SPEF and each
 set of constraints: the flow's ``6_final.sdc``, which holds the reference
 pins that the flow chose, and the project's SDC read with the sign-off's
-helper and variables, as the sign-off reads it.
+SDC procedures and variables, as the sign-off reads it.
 
 ============================================ ========== ============================================
 Timer, constraints and parasitics            WNS (ps)   Worst endpoint
@@ -83,6 +84,12 @@ OpenSTA, flow's SDC, sign-off's SS SPEF      +1.21      ``u_drain.u_out_gate.u_i
 OpenSTA, project SDC, sign-off's SS SPEF     +1.68      ``u_drain.u_out_gate.u_icg/ENA``
 Sign-off slack check                         +1.68      ``u_drain.u_out_gate.u_icg/ENA``
 ============================================ ========== ============================================
+
+``make correlate`` ran on the build of that sign-off and printed the four
+OpenSTA figures of the table (2 min 51 s, four sessions of one thread).
+It stops with FAIL where no whole sign-off has run and where the
+constraints time no setup path; each was seen once (no sign-off folder, and
+an empty SDC).
 
 The flow and the sign-off agree within 2.2 ps on the worst slack, inside the
 10 ps bound, and the OpenSTA session with the sign-off's SPEF and
