@@ -10,8 +10,10 @@ interface specification (Parrotlet-RBM interface).
 Unless a figure names another run, it comes from the views of run
 ``route-18``, built by ``make views`` in a clean checkout of commit 2f79ce7
 (the layout of commit f715599, which later commits did not change) and read
-back by ``make check-views`` with no miss (run record Hand-off views). The
-power and IR figures come from the whole sign-off of that checkout.
+back by ``make check-views`` with no miss (run record Hand-off views; built
+again from commit f91f014 with the same figures). The power and IR figures
+come from the release run of release 1.0 (commit 12bfd5b, the same
+layout), which equal those of the recorded sign-off of commit 98350a4.
 
 Hand-off views
 --------------
@@ -97,9 +99,9 @@ centred between two reserved M7 tracks, so its via stacks stay off them.
 ================================== ======================= =========================
 Figure                             Value                   Source
 ================================== ======================= =========================
-power, workload activity           339.8 mW per copy,      sign-off of ``route-18``
+power, workload activity           339.8 mW per copy,      release run of ``route-18``
                                    679.6 mW for both
-static IR drop inside the block    VDD 1.84%, VSS 1.95%    sign-off of ``route-18``
+static IR drop inside the block    VDD 1.84%, VSS 1.95%    release run of ``route-18``
 limit for the block's own drop     2% per rail             targets
 ================================== ======================= =========================
 

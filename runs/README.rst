@@ -138,5 +138,10 @@ the same final figures (setup +3.6 ps at SS, hold +6.8 ps at FF, 3,969 gcell
 edges over capacity, no router marker). ``make signoff`` on that build ran
 every own check and the whole sign-off with ``--record``: SIGNOFF PASS,
 28 checks passed, setup at SS +1.7 ps, hold at FF +6.7 ps, IR drop 1.84%
-and 1.95% (``signoff_route18.txt``, ``closure.rst``). The release run
-(``make release``) followed on the commit that holds that record.
+and 1.95% (``signoff_route18.txt``, ``closure.rst``). The release run,
+``make release`` in a clean checkout of commit 12bfd5b (which holds that
+record), on the same build, gave SIGNOFF PASS with 29 checks passed, its
+record check among them, every figure equal to the recorded one
+(``signoff_release.txt``): that commit is release 1.0. The hand-off views
+were built again on the build of the CI dry run of commit f91f014 (same
+DEF) and read back with no miss (``handoff.rst``).

@@ -4,6 +4,16 @@ Hand-off views
 Route-18
 --------
 
+The views were built again by ``make views`` and read back by
+``make check-views`` in a clean checkout of commit f91f014, on the build of
+that commit's CI dry run, which rebuilt route-18's layout from an empty
+build folder with the same DEF. Every view names commit f91f014, and the
+check printed the same figures as below, line for line on the LEF, the
+Liberty arcs, the 72 port figures and the three slacks: CHECK_VIEWS PASS
+misses=0 (06:20 to 06:23 UTC).
+
+The first build of route-18's views:
+
 ``make views`` and ``make check-views`` ran in a clean checkout of commit
 2f79ce7 whose build folder held the layout of run ``route-18`` (the CI run
 of commit f715599; later commits changed no input of it). Every view names
