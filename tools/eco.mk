@@ -1,0 +1,67 @@
+# Parrotlet-RBM functional ECO: design copy, synthesis and equivalence
+#
+# Included from the top Makefile after flow.mk. The frozen design stays as it
+# is; its RTL and bench are copied into ECO_DESIGN, the patch in eco/ is
+# applied to the copy, and the copy is synthesized with the same script.
+
+ECO_NAME ?= eco1
+ECO_PATCH := eco/rbm_$(ECO_NAME).patch
+ECO_BUILD ?= build/$(ECO_NAME)
+ECO_DESIGN := $(ECO_BUILD)/design
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_FLOW_DIR := $(ECO_BUILD)/flow
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rbm.v
+ECO_COPIED := design.json $(RTL_FILES) $(MACRO_MODELS) tb/rbm_tb.sv tb/cell_models.sv tb/rbm_xcheck_tb.sv model/rbm_model_pkg.sv
+ECO_RTL_FILES := $(addprefix $(ECO_DESIGN)/,$(RTL_FILES))
+
+.PHONY: eco-design eco-synth eco-equiv eco-equiv-layout
+
+# design copy with the patch applied; its design.json names the copy's files
+$(ECO_DESIGN)/inputs.sha256: rbm-inputs-changed
+	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCH) scripts/eco_design.py tools/eco.mk,)
+
+$(ECO_DESIGN)/design.json: $(ECO_DESIGN)/inputs.sha256
+	$(PYTHON) scripts/eco_design.py --patch $(ECO_PATCH) --out $(ECO_DESIGN) $(ECO_COPIED)
+
+eco-design: $(ECO_DESIGN)/design.json
+
+# synthesis of the patched copy
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN)/design.json rbm-inputs-changed
+	$(call content_stamp,$(ECO_RTL_FILES) $(SDC_FILE) $(SIGNOFF_SDC_HELPER) tools/synth.tcl tools/eco.mk $(SLOW_LIBS) $(MACRO_LIBS),$(GATESYN_VERSION) $(TOOL_THREADS))
+
+ECO_SYNTH_SOURCES := $(addprefix $(ECO_SYNTH_DIR)/,$(RTL_FILES))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(words $(RTL_FILES)) patched RTL files into $@"
+	@rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/rtl
+	@mkdir -p $(ECO_SYNTH_DIR)/rtl
+	cp $(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl/
+	$(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(SDC_FILE) $(ECO_SYNTH_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log | tee $(ECO_SYNTH_DIR)/estimate.txt
+	@cat $(ECO_SYNTH_DIR)/summary.txt
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# equivalence of a netlist with the patched RTL
+# $(1) job folder, $(2) netlist, $(3) output ports that the netlist rewired
+define eco_eqcheck_job
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref --top rbm $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(3)) \
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(ECO_SYNTH_SOURCES) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py --top rbm --netlist $(2) --out $(1)/in/net.v $(addprefix --port ,$(3))
+	cp -r $(ECO_SYNTH_DIR)/stages $(1)/in/stages
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
+	  sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|; s|@GOLDEN_X@|$$golden_x|" \
+	  tools/eqcheck.yaml > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 3 $(1)/run.log; \
+	  test $$status -eq 0 || { echo "eqcheck: exit $$status, which is no pass"; exit 1; }
+endef
+
+ECO_EQ_DIR ?= $(realpath $(ECO_BUILD))/eqcheck
+ECO_LAYOUT_NETLIST ?= $(ECO_FLOW_DIR)/7_final.v
+
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/synth,$(ECO_SYNTH_NETLIST),)
+
+eco-equiv-layout: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_NETLIST)
+	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/layout,$(ECO_LAYOUT_NETLIST),scan_out)
