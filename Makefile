@@ -5,13 +5,17 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/views.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
+RBM_CHECK_WORK ?= $(RBM_BUILD)
 CONFIG := signoff/rbm.toml
+ECO_CONFIG := signoff/rbm_eco1.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck signoff release correlate clean views check-views
+.PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1
+.PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
 	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
@@ -21,10 +25,11 @@ help:
 	@echo "make gds         the final database merged with the cell layouts"
 	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC"
 	@echo "make check-views reads every hand-off view back"
-	@echo "make signoff     every level to the end of the flow, then the whole sign-off"
+	@echo "make signoff     release 1.0 and its ECO to the end of the flow, each with its own checks and the whole sign-off"
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make fourstate   every bench run from unknown registers, with reset and port checks"
 
 # function checks
 bench:
@@ -119,6 +124,19 @@ model:
 xcheck:
 	bash scripts/sim_xcheck.sh
 
+# every bench run from unknown registers and memory words, with the reset,
+# port and register checks; FOURSTATE_ARGS takes --design-dir, --runs or
+# --netlist
+FOURSTATE_OUT ?= build/fourstate
+FOURSTATE_ARGS ?=
+
+fourstate:
+	FOURSTATE_OUT=$(FOURSTATE_OUT) $(PYTHON) scripts/fourstate.py $(FOURSTATE_ARGS)
+
+# the four-state check seen to fail on bad inputs
+check-fourstate:
+	$(PYTHON) scripts/tests/fourstate_bad_inputs.py --work $(FOURSTATE_OUT)/bad_inputs --registers $(FOURSTATE_OUT)/registers.tsv
+
 # the project's own checks of the layout
 LAYOUT_LEFS := $(addprefix --lef ,$(GDS_LEFS))
 MERGE_ARGS := --tech $(KIT_DIR)/KLayout/asap7.lyt $(LAYOUT_LEFS) $(addprefix --gds ,$(GDS_CELLS))
@@ -144,24 +162,58 @@ clock-report: $(FLOW_DIR)/6_final.odb
 
 # each own check seen to fail on bad inputs
 check-scripts: $(FLOW_DIR)/6_final.odb
-	$(PYTHON) scripts/tests/bad_inputs.py --work $(RBM_BUILD)/bad_inputs --def $(FLOW_DIR)/6_final.def \
+	$(PYTHON) scripts/tests/bad_inputs.py --work $(RBM_CHECK_WORK)/bad_inputs --def $(FLOW_DIR)/6_final.def \
 	  --netlist $(FLOW_DIR)/6_final.v --spef-ss $(FLOW_DIR)/6_final.spef
-	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) scripts/tests/route_checks.py --work $(RBM_BUILD)/route_checks \
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) scripts/tests/route_checks.py --work $(RBM_CHECK_WORK)/route_checks \
 	  --def $(FLOW_DIR)/6_final.def --merge-args "$(MERGE_ARGS)"
 
-# the whole sign-off: every own check runs, then the command
+# the whole sign-off of both levels: release 1.0 and its first ECO, each
+# with every own check on its own layout, then the command with --record
 OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift xcheck check-scripts
+ECO_FLOW_DIR_ABS = $(abspath $(ECO_FLOW_DIR))
+ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_BUILD)/scan RBM_CHECK_WORK=$(ECO_BUILD) -o $(ECO_FLOW_DIR)/6_final.odb
+ECO_OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift check-scripts
 
-signoff:
+# $(1) level, $(2) make arguments, $(3) own checks, $(4) extra targets run as own checks
+define own_checks
 	@passed=0; failed=0; missed=""; \
-	for step in $(OWN_CHECKS); do \
-	  echo "signoff: make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	for step in $(3) $(4); do \
+	  echo "signoff $(1): make $$step"; \
+	  if $(MAKE) --no-print-directory $(2) $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
-	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
-	test $$failed -eq 0 && test $$status -eq 0
+	echo "own checks $(1): $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
+	test $$failed -eq 0
+endef
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-rbm || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	echo "signoff: release 1.0 and ECO 1 $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	exit $$status
+
+signoff-rbm: $(FLOW_DIR)/6_final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-rbm || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	exit $$status
+
+signoff-eco1: eco-layout
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/eco1 || status=1; \
+	exit $$status
+
+own-checks-rbm:
+	$(call own_checks,rbm,,$(OWN_CHECKS),)
+
+own-checks-eco1:
+	$(call own_checks,rbm_eco1,$(ECO_CHECK_ARGS),$(ECO_OWN_CHECKS),)
+	@$(MAKE) --no-print-directory xcheck-eco1 fourstate-eco1
+
+xcheck-eco1: $(ECO_DESIGN)/design.json
+	XCHECK_OUT=$(ECO_BUILD)/xcheck bash scripts/sim_xcheck.sh $(ECO_DESIGN)/rtl
 
 # the flow's final timing against the sign-off's, on the layout that
 # make signoff judged: each SPEF with each set of constraints, SS alone
