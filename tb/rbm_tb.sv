@@ -175,6 +175,7 @@ module rbm_tb;
   logic [31:0] apb_next_pwdata;
   logic        rst_n_next;
   logic        presetn_next;
+  logic        test_mode_next;
   int          apb_setups;
 
   // traffic generator
@@ -262,8 +263,10 @@ module rbm_tb;
 
   // The simulator does not wake logic on writes made inside class methods,
   // so the steps set these requests and the pins change only here.
-  always @(negedge clk)
-    rst_n <= rst_n_next;
+  always @(negedge clk) begin
+    rst_n     <= rst_n_next;
+    test_mode <= test_mode_next;
+  end
 
   always @(negedge pclk) begin
     presetn     <= presetn_next;
@@ -3137,6 +3140,40 @@ module rbm_tb;
       random_traffic(count, ctx_base, ctx_count, 2);
     endtask
 
+    // Core reset with test_mode high, where the resets act straight from
+    // the pins (interface, Resets) and STATUS bit 0 must still follow the
+    // core (interface, APB registers). The block is idle through it,
+    // because the bench's own reset tracking keeps the two-flop delay.
+    task case_test_mode_reset();
+      note("case: core reset in test mode");
+      wait_idle(4000, "test mode");
+      set_floor(50);
+
+      // switch while both resets are released, so no reset edge is made
+      test_mode_next = 1'b1;
+      wait_cycles(4);
+      read_expect(REG_STATUS, 32'h1, 32'h1, 1'b0, "test mode, before the reset: STATUS");
+      fork
+        pulse_core_reset(core_reset_min + 40 * 15);
+        begin
+          repeat (4) @(posedge pclk);
+          read_expect(REG_STATUS, 32'h0, 32'h1, 1'b0, "test mode, in core reset: STATUS");
+          read_expect(REG_FLOOR, 32'h0, '1, 1'b1, "test mode, in core reset: FLOOR");
+        end
+      join
+
+      // The specification gives no release time in test mode, so allow
+      // 100 core cycles and then read once, with no retry.
+      wait_cycles(100);
+      read_expect(REG_STATUS, 32'h1, 32'h1, 1'b0, "test mode, after the core reset: STATUS");
+      read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "test mode, after the core reset: FLOOR");
+      idle_probe(40, 256, "test mode: segment after the core reset");
+
+      test_mode_next = 1'b0;
+      wait_cycles(4);
+      wait_core_up("test mode off");
+    endtask
+
     task run_core_reset();
       logic [31:0] data;
       bit          slverr;
@@ -3230,6 +3267,7 @@ module rbm_tb;
         wait_core_up($sformatf("after short core reset %0d", r));
       end
       wait_idle(20000, "short core resets");
+      case_test_mode_reset();
       end_checks("core_reset");
     endtask
 
@@ -3448,6 +3486,7 @@ module rbm_tb;
     scan_en        = 1'b0;
     scan_in        = '0;
     test_mode      = 1'b0;
+    test_mode_next = 1'b0;
     core_sync      = 2'b00;
     apb_sync       = 2'b00;
     judge_core     = 1'b0;
