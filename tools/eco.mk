@@ -58,10 +58,44 @@ define eco_eqcheck_job
 endef
 
 ECO_EQ_DIR ?= $(realpath $(ECO_BUILD))/eqcheck
-ECO_LAYOUT_NETLIST ?= $(ECO_FLOW_DIR)/7_final.v
+ECO_LAYOUT_NETLIST ?= $(ECO_FLOW_DIR)/6_final.v
 
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/synth,$(ECO_SYNTH_NETLIST),)
 
 eco-equiv-layout: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_NETLIST)
 	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/layout,$(ECO_LAYOUT_NETLIST),scan_out)
+
+# layout ECO on the frozen design's routed database
+# The stage reads the frozen repair stage's database and writes the ECO's own;
+# the final views then come from flow/final.tcl in the ECO's folder.
+ECO_BASE_DB := $(FLOW_DIR)/6_eco.odb
+ECO_ENDPOINTS := eco/rbm_$(ECO_NAME).endpoints
+ECO_LAYOUT_ENV = RBM_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) RBM_FLOW_DIR=$(abspath $(ECO_FLOW_DIR))
+
+.PHONY: eco-layout
+
+$(ECO_FLOW_DIR)/6_eco.sha256: $(ECO_BASE_DB) $(ECO_SYNTH_NETLIST) rbm-inputs-changed
+	$(call content_stamp,$(ECO_BASE_DB) $(ECO_SYNTH_NETLIST) $(ECO_ENDPOINTS) flow/eco_patch.tcl scripts/eco_cones.py flow/settings.tcl flow/rules.tcl tools/layout_hooks.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER) $(SLOW_LIBS),$(LAYPNR_VERSION) $(TOOL_THREADS) $(ROUTE_THREADS) $(ECO_NAME))
+
+$(ECO_FLOW_DIR)/6_eco.odb: $(ECO_FLOW_DIR)/6_eco.sha256
+	@echo "layout: ECO $(ECO_NAME) on $(ECO_BASE_DB) by flow/eco_patch.tcl"
+	RBM_THREADS=$(TOOL_THREADS) RBM_ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_LAYOUT_ENV) RBM_ECO_BASE=$(abspath $(ECO_BASE_DB)) \
+	  RBM_ECO_ENDPOINTS=$(abspath $(ECO_ENDPOINTS)) RBM_ECO_PREFIX=$(ECO_NAME)_ PYTHON=$(PYTHON) \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco_patch.tcl > $(ECO_FLOW_DIR)/6_eco.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/6_eco.log; exit 1; }
+	@test -f $@ || { echo "layout: flow/eco_patch.tcl wrote no $@"; exit 1; }
+	@sed -n '1,/^# new register clocks/p' $(ECO_FLOW_DIR)/6_eco.rpt
+
+$(ECO_FLOW_DIR)/6_final.sha256: $(ECO_FLOW_DIR)/6_eco.odb rbm-inputs-changed
+	$(call content_stamp,$(ECO_FLOW_DIR)/6_eco.odb flow/final.tcl flow/settings.tcl tools/layout_hooks.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+
+$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/6_final.sha256
+	@echo "layout: ECO $(ECO_NAME) final views by flow/final.tcl"
+	RBM_THREADS=$(ROUTE_THREADS) $(ECO_LAYOUT_ENV) $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/final.tcl > $(ECO_FLOW_DIR)/6_final.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/6_final.log; exit 1; }
+	@test -f $@ || { echo "layout: flow/final.tcl wrote no $@"; exit 1; }
+	@cat $(ECO_FLOW_DIR)/6_final.rpt
+
+$(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/6_final.odb
+	@test -f $@ || { echo "layout: flow/final.tcl wrote no $@"; exit 1; }
+
+eco-layout: $(ECO_FLOW_DIR)/6_final.odb
