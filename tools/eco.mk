@@ -14,7 +14,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rbm.v
 ECO_COPIED := design.json $(RTL_FILES) $(MACRO_MODELS) tb/rbm_tb.sv tb/cell_models.sv tb/rbm_xcheck_tb.sv model/rbm_model_pkg.sv
 ECO_RTL_FILES := $(addprefix $(ECO_DESIGN)/,$(RTL_FILES))
 
-.PHONY: eco-design eco-synth eco-equiv eco-equiv-layout
+.PHONY: eco-design eco-synth eco-equiv eco-equiv-layout eco-equiv-layout-rtl
 
 # design copy with the patch applied; its design.json names the copy's files
 $(ECO_DESIGN)/inputs.sha256: rbm-inputs-changed
@@ -63,8 +63,28 @@ ECO_LAYOUT_NETLIST ?= $(ECO_FLOW_DIR)/6_final.v
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/synth,$(ECO_SYNTH_NETLIST),)
 
+# The routed netlist is proved against the patched synthesized netlist, which
+# eco-equiv proves against the patched RTL. A direct job against the RTL ended
+# undecided, since the two syntheses name the logic between the registers
+# differently and the search found no relation between them.
+define eco_eqcheck_netlists
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(PYTHON) scripts/drop_ports.py --top rbm --netlist $(2) --out $(1)/in/golden.v $(addprefix --port ,$(4))
+	$(PYTHON) scripts/drop_ports.py --top rbm --netlist $(3) --out $(1)/in/net.v $(addprefix --port ,$(4))
+	cp -r $(ECO_SYNTH_DIR)/stages $(1)/in/stages
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|; s|@GOLDEN_X@|dont_care|" \
+	  -e "s|'in/ref.v', 'in/ref.v.boxes'|'in/golden.v'|; s|'in/net.v', 'in/ref.v.boxes'|'in/net.v'|" \
+	  tools/eqcheck.yaml > $(1)/job.yaml
+	@grep -q "in/golden.v" $(1)/job.yaml || { echo "eqcheck: the job file names no golden netlist"; exit 1; }
+	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 3 $(1)/run.log; \
+	  test $$status -eq 0 || { echo "eqcheck: exit $$status, which is no pass"; exit 1; }
+endef
+
 eco-equiv-layout: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_NETLIST)
-	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/layout,$(ECO_LAYOUT_NETLIST),scan_out)
+	$(call eco_eqcheck_netlists,$(ECO_EQ_DIR)/layout,$(ECO_SYNTH_NETLIST),$(ECO_LAYOUT_NETLIST),scan_out)
+
+eco-equiv-layout-rtl: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_NETLIST)
+	$(call eco_eqcheck_job,$(ECO_EQ_DIR)/layout_rtl,$(ECO_LAYOUT_NETLIST),scan_out)
 
 # layout ECO on the frozen design's routed database
 # The stage reads the frozen repair stage's database and writes the ECO's own;
