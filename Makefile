@@ -14,11 +14,14 @@ CONFIG := signoff/rbm.toml
 ECO_CONFIG := signoff/rbm_eco1.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1
+.PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
+.PHONY: eco-bench eco-check-route eco-early
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
-	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS"
+	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS, and the ECO"
+	@echo "make eco-layout  the ECO on release 1.0's routed database, to its final database"
+	@echo "make fourstate   every bench run from unknown registers and memories (FOURSTATE_ARGS for another design)"
 	@echo "make bench       sign-off's lock, design and bench checks"
 	@echo "make place       synthesis, floorplan, scan and placement"
 	@echo "make final       the clock tree, routing and the final database"
@@ -29,7 +32,6 @@ help:
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make fourstate   every bench run from unknown registers, with reset and port checks"
 
 # function checks
 bench:
@@ -103,8 +105,19 @@ check-views:
 	  --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lib-dir $(ASAP7_LIB_DIR) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
 	  --work $(RBM_BUILD)/check_views --jobs $(TOOL_THREADS)
 
+# the ECO's function checks, route check and early constraint check
+eco-bench: $(ECO_DESIGN)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_bench
+
+eco-check-route: $(ECO_FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/check_route.py --report $(ECO_FLOW_DIR)/6_final.rpt --pending signoff/pending
+
+eco-early: $(ECO_FLOW_DIR)/6_final.odb
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/6_final.def --out $(SIGNOFF_OUT)/eco1_early
+
 # checks that CI runs at every landing, in order, stopping at the first miss
-CI_STEPS := bench coverage synth equiv place check-placement early final check-route equiv-layout gds
+CI_STEPS := bench coverage synth equiv place check-placement early final check-route equiv-layout gds \
+  eco-bench eco-synth eco-equiv eco-layout eco-check-route eco-equiv-layout eco-early
 
 ci:
 	@passed=0; failed=0; \
@@ -171,7 +184,8 @@ check-scripts: $(FLOW_DIR)/6_final.odb
 # with every own check on its own layout, then the command with --record
 OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift xcheck check-scripts
 ECO_FLOW_DIR_ABS = $(abspath $(ECO_FLOW_DIR))
-ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_BUILD)/scan RBM_CHECK_WORK=$(ECO_BUILD) -o $(ECO_FLOW_DIR)/6_final.odb
+ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_BUILD)/scan RBM_CHECK_WORK=$(ECO_BUILD) FOURSTATE_OUT=$(ECO_BUILD)/fourstate \
+  -o $(ECO_FLOW_DIR)/6_final.odb
 ECO_OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift check-scripts
 
 # $(1) level, $(2) make arguments, $(3) own checks, $(4) extra targets run as own checks
@@ -209,11 +223,20 @@ own-checks-rbm:
 	$(call own_checks,rbm,,$(OWN_CHECKS),)
 
 own-checks-eco1:
-	$(call own_checks,rbm_eco1,$(ECO_CHECK_ARGS),$(ECO_OWN_CHECKS),)
-	@$(MAKE) --no-print-directory xcheck-eco1 fourstate-eco1
+	$(call own_checks,rbm_eco1,$(ECO_CHECK_ARGS),$(ECO_OWN_CHECKS) xcheck-eco1 fourstate-eco1 check-fourstate,)
 
 xcheck-eco1: $(ECO_DESIGN)/design.json
 	XCHECK_OUT=$(ECO_BUILD)/xcheck bash scripts/sim_xcheck.sh $(ECO_DESIGN)/rtl
+
+# the four-state check of the ECO's RTL and of its routed netlist
+fourstate-eco1: $(ECO_DESIGN)/design.json
+	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(ECO_BUILD)/fourstate FOURSTATE_ARGS="--design-dir $(ECO_DESIGN)"
+	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(ECO_BUILD)/fourstate_netlist \
+	  FOURSTATE_ARGS="--design-dir $(ECO_DESIGN) --netlist $(ECO_FLOW_DIR)/6_final.v"
+
+# the same check of release 1.0's RTL, which fails (signoff/pending)
+fourstate-rbm:
+	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(RBM_BUILD)/fourstate
 
 # the flow's final timing against the sign-off's, on the layout that
 # make signoff judged: each SPEF with each set of constraints, SS alone
@@ -238,7 +261,10 @@ correlate:
 # the release run: every check at the release bars, figures compared with
 # the committed runs/signoff.csv (written by make signoff beforehand)
 release:
-	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT)/release
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT)/release || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(SIGNOFF_OUT)/eco1_release || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/rbm build/signoff

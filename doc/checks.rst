@@ -2,7 +2,7 @@ Layout checks
 =============
 
 The sign-off command does not measure every target of the specification.
-Five short scripts in ``scripts/`` measure the rest on the layout, and
+Short scripts in ``scripts/`` measure the rest on the layout and in simulation, and
 ``make signoff`` runs them after the flow. Each one prints its progress, ends
 with one line ``NAME PASS`` or ``NAME FAIL`` followed by its figures, and
 exits non-zero on a miss. A missing file, a line that it cannot read, a
@@ -231,3 +231,51 @@ eight misses, among them::
    check_placement: FAIL the table row is not at the north core edge
    check_placement: FAIL the table row does not start at the west core edge
    check_placement: FAIL u_front.u_tracker.u_context_table.u_sram reaches below the north payload row into the spine
+
+Four-state check
+----------------
+
+``scripts/fourstate.py`` (``make fourstate``) runs each of the bench's
+twelve runs in the four-state simulator with every register and memory word
+unknown at the start, as a chip's gate-level simulation sees them. It takes
+the design from ``--design-dir`` (the repository by default, or the ECO's
+patched copy in ``build/eco1/design``), and with ``--netlist`` runs the same
+runs on a gate-level netlist with the kit's cell models. It lists the
+registers from the RTL, finds those with a reset value by holding the reset
+synchronizers' outputs asserted and folding constants, and binds a
+generated monitor to the bench. A run fails when:
+
+- the bench reports an error or no verdict, or an assertion fires after the
+  first reset has acted (assertions before it are listed, not counted);
+- an output that the interface specification defines is unknown (Resets,
+  Defined values after reset), from the fourth ``clk`` or third ``pclk``
+  edge after the reset pin is released;
+- a control register, that is a register with a reset value, is unknown at
+  any edge of that window.
+
+Data registers, which have no reset value, are counted each time one goes
+from known to unknown, and listed in the record, but not judged. The fields
+of the drain's link reads in flight and its island beat count are judged
+as data registers too, since their own valid flag qualifies them. Payload
+registers are named by a pattern list at the top of the script, each with
+its reason. ``build/fourstate/record.txt`` lists the first hit of every
+register in time order, from which each case in the design review's
+Four-state cleanliness section was traced.
+
+``make check-fourstate`` sees the check fail on five bad inputs: an unknown
+run name, a missing macro model, an unparsed line in the register list, a
+renamed register, and a copy of the APB unit whose ``pslverr_q`` loads an
+unknown value. On release 1.0 the check fails ten of the twelve runs
+(``runs/eco1.rst``); on release 1.1 it passes all twelve on the RTL and on
+the routed netlist.
+
+ECO checks
+----------
+
+The ECO stage (``flow/eco_patch.tcl``) stops when a cell of release 1.0 has
+moved or gone missing, other than the gates that the ECO leaves driving
+nothing and tie cells left without a load. ``make own-checks-eco1`` runs the
+layout checks above on the ECO's final database with ``FLOW_DIR`` pointing
+at ``build/eco1/flow``, then the four-state reset check on the patched RTL,
+the four-state check on the patched RTL and on the ECO's routed netlist, and
+the four-state check's bad inputs.

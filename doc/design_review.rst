@@ -567,3 +567,163 @@ predicted, so the write registers moved to the channel mouths in
      - Clock report on ``route-13``: PASS at SS and FF in both modes, macro
        advance 95.1 to 108.9 ps at SS, spread 13.8 ps.
 
+
+Four-state cleanliness
+----------------------
+
+A chip's gate-level simulation starts with every flop and memory word
+unknown. The four-state check (``make fourstate``, see the project's checks)
+runs the twelve bench runs so on release 1.0 and fails ten of them
+(``fourstate-1.0`` in the run table). Each case below was traced to the
+memory word that was read before any write since the reset. The fixes are the
+first ECO, release 1.1, whose RTL passes all twelve runs. Registers without a
+reset value that take an unknown word while their valid flag is low are data
+registers (interface specification, Resets, Defined values after reset) and
+are counted but not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FS-1
+     - ``+test=islands``: a segment of context 124, never opened, reaches the
+       decide stage at cycle 2376. The tracker computes its kept length and
+       front trim from the context's table words, which were never written,
+       and the intake's link-write forecast reads the kept length of the
+       dropped segment, so ``busy_if_moved`` and ``pending_if_moved`` become
+       unknown at cycle 2377. At cycle 3552 the tracker's advance is unknown,
+       its check ``~(take1 & ~take0)`` and the allocator's, banks' and
+       status checks fire, and ``seg_tready`` and ``sts_valid`` are unknown
+       from cycle 3555. The same registers go unknown in seven more runs. In
+       silicon the table holds power-up data, and a random kept length of a
+       dropped segment can hold ``seg_tready`` low for a cycle.
+     - serious
+     - The table words of every context are written with zeros after each
+       core reset, with the units held in reset (plan, Resets). A first fix
+       that took no bit of an unopened context from the tables met setup
+       at -124.5 ps on ``s1_from_table`` and was replaced.
+     - ``make fourstate``, ``+test=islands``; the tracker's check that the
+       clear runs only in reset.
+   * - FS-2
+     - ``+test=workload`` (1,178,175 ps), ``core_reset``, ``apb_reset`` and
+       ``random_start``: the bank's check ``read_upper_zero`` fires. The
+       drain's chained link read asks for the link of the next page before
+       the intake has written it, here a page never written since power-up.
+       The written flag taken a cycle later discards the value, so no
+       register takes it. The check fires with a two-state random start too.
+     - moderate
+     - The link words of every bank are written with zeros after each core
+       reset, in the same clear.
+     - ``make fourstate``; the bank's check ``link_clear_alone``.
+   * - FS-3
+     - ``+test=random_start``: 15,053 failures of the allocator's, banks'
+       and drain's checks before the first reset, since they wait only for
+       the synchronized reset to be known. The state before the first reset
+       is undefined (interface specification, Resets, Defined values after
+       reset).
+     - minor
+     - These checks start at the first reset, as the front's do. No logic
+       changes.
+     - ``make fourstate``, ``+test=random_start``.
+   * - FS-4
+     - ``+test=random_start`` after its reset: ``seg_tready`` unknown at
+       cycle 6007 and ``dma_tvalid`` at 6025, from the same cause as FS-1.
+     - serious
+     - As FS-1.
+     - ``make fourstate``, ``+test=random_start``.
+   * - FS-5
+     - About 26 registers without a reset value still take an unknown value
+       while their valid flag is low in release 1.1: the link queue head
+       (``ram_link_addr``, ``ram_link_wdata``, ``done_index``) from queue
+       slots not yet written, the status skid word, the drain's page window
+       and free page, and the tracker's stage-3 fields and write-back
+       records. The fields of the drain's link reads in flight and its
+       island beat count are of the same kind.
+     - minor
+     - None. Giving each a reset value or a qualified load would touch
+       timing-critical paths across the drain and the banks. The check counts
+       them and the interface specification states the rule.
+     - ``make fourstate`` (counted, not judged).
+
+The first patch, which cleared the link memories and took no bit of an
+unopened context from the tables, was reviewed before its layout by a
+reviewer with no part in it, who worked the cases through the patched RTL in
+both simulators. The table clear that replaced the second part (FS-1) was
+reviewed again, in rows EC-5 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - ID
+     - Finding
+     - Severity
+     - Action and outcome
+   * - EC-1
+     - The first text of Defined values after reset claimed that every
+       register outside the payload path is known from its first load on,
+       which about 200 registers of the first patch did not meet.
+     - moderate
+     - The table clear removed most of them. The text now states the rule
+       for control registers, which have a reset value, and for data
+       registers beside a valid flag, and FS-5 lists what remains.
+   * - EC-2
+     - The check's trace of reset nets stopped at the new OR of the core
+       reset and the clear, so it judged fewer registers on the ECO.
+     - moderate
+     - The trace now follows the OR: 288 registers with a reset value on
+       release 1.1 against 285 on 1.0.
+   * - EC-3
+     - Three texts still said that the core logic leaves reset one cycle
+       after ``core_rst``.
+     - minor
+     - Corrected in the interface specification, the plan and the RTL
+       comment.
+   * - EC-4
+     - The README listed the four-state weaknesses that the ECO removes.
+     - minor
+     - The README lists them under release 1.0 only.
+   * - --
+     - Worked on the first patch without a finding: all 64 link words of
+       every bank are zero when the units leave reset, also after a reset in
+       the middle of a clear and in ``test_mode``; the clear never meets a
+       real access; an APB access to a core register during the clear ends
+       with ``apb_pslverr``; the gated table select is current whenever the
+       table is chosen.
+     -
+     -
+   * - EC-5
+     - A one-cycle ``core_rst`` left the units out of reset for one cycle
+       between the end of ``core_rst`` and the start of the clear, so the
+       clear met the units' own writes and a beat could be taken and lost.
+       Such a pulse is shorter than the interface's minimum reset.
+     - minor
+     - The units' hold now also takes the register copy of ``core_rst``
+       that starts the clear, which covers that cycle with no added
+       latency.
+   * - EC-6
+     - The text on defined values still claimed every register outside the
+       payload path, which the tracker's lookup registers and about 26 data
+       registers do not meet.
+     - moderate
+     - Rewritten as in EC-1.
+   * - EC-7
+     - No bench run applies a core reset during a context reclaim; only
+       injected resets reached that case, where no write met the clear.
+     - minor
+     - Open: a directed case for the bench.
+   * - --
+     - Worked on the table clear without a finding: all 640 table words and
+       320 link words are zero before any unit acts, after power-up, after a
+       reset in the middle of a clear, for resets near the clear's end, and
+       in ``test_mode``; the tracker's own writes end at the edge at which
+       the clear starts; a read of the last word while it is written is
+       taken by no register; ``seg_tready`` first rises 131 cycles after the
+       release; a clear cut short at word 125 fails the ``core_reset`` run.
+     -
+     -

@@ -268,9 +268,9 @@ Both resets are asserted and released through a two-flop synchronizer in
 their own domain. From the second rising edge of its clock after the reset pin
 changes, the synchronized reset gates the domain's handshake outputs. The APB
 logic is reset from that edge. The core logic is reset one ``clk`` edge later,
-on assertion and on release, and the core handshake outputs stay low in that
-cycle too. No transfer therefore completes while the logic behind a port is in
-reset.
+on assertion and, in release 1.0, on release, and the core handshake outputs
+stay low in that cycle too. No transfer therefore completes while the logic
+behind a port is in reset.
 
 ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk``
 cycles. ``presetn`` must stay low for at least 4 ``pclk`` cycles and
@@ -282,11 +282,56 @@ keeps running. An APB access to a core register that is waiting when the core
 reset arrives completes with ``apb_pslverr``, and a write in it is either
 performed before the reset or not at all.
 
+From release 1.1, once the synchronized core reset is released the block
+writes every word of its table and link memories before the core logic
+leaves reset. This takes 129 more ``clk`` cycles, so ``seg_tready`` can
+first rise 131 cycles after the synchronizer releases the core reset (2
+cycles in release 1.0), and STATUS bit 0 is set correspondingly later.
+``sts_valid`` and ``dma_tvalid`` stay low meanwhile, and an APB access to a
+core register completes with ``apb_pslverr`` as during the reset.
+
 An APB reset alone ends any access in progress and leaves the core running.
 A write whose crossing has started may or may not be performed. The core
 keeps its configuration.
 
 In ``test_mode`` the synchronizers are bypassed and the resets act directly.
+
+Defined values after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the first reset of a domain has acted, every output and register of
+that domain is undefined. Once it has acted, the outputs that this page
+defines are known whatever the memories held at power-up, and from release
+1.1 so is every control register, that is every register with a reset value
+(except the data fields of the drain's link reads in flight and its island
+beat count, which are read only under their own valid flag):
+
+================================= ===========================================
+Output or register                Known
+================================= ===========================================
+``seg_tready``, ``sts_valid``,    at every ``clk`` edge
+``dma_tvalid``
+``sts_data``                      while ``sts_valid`` is high
+``dma_tkeep``, ``dma_tlast``,     while ``dma_tvalid`` is high
+``dma_tuser``
+``dma_tdata``                     in the bytes that ``dma_tkeep`` marks,
+                                  while ``dma_tvalid`` is high
+``apb_pready``, ``apb_pslverr``   at every ``pclk`` edge
+``apb_prdata``                    while ``apb_pready`` is high in an access
+control registers                 at every edge of their clock
+================================= ===========================================
+
+Data registers, which have no reset value and hold payload, descriptors,
+addresses or memory words beside a valid flag, may hold an unknown value
+while that flag is low. Any use of one under a set flag reaches a control
+register or an output above. From release 1.1 every table and link word is
+written after each core reset, so no macro word but payload reaches a
+register unwritten. Unwritten entries of queues in flops still reach data
+registers (design review, FS-5). Release 1.0 does not meet the rule for
+control registers and outputs. There the unwritten table
+words of a context that was never opened reach the intake's link counts and
+from there every output, and an unwritten link word reaches the link read
+data (see the design review, Four-state cleanliness).
 
 Cut-through latency
 -------------------

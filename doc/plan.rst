@@ -95,6 +95,11 @@ the page.
 A 128-bit context-valid register in flops is cleared by reset and set by an
 ``open``. Table contents of a context with the bit clear are never used.
 
+From release 1.1 the table and link macros are cleared after every core
+reset (see Resets). A context that is not open then reads as zeros, and a
+link read returns a word written since the reset even when the drain reads a
+page's link before the intake has written it.
+
 Pipeline
 --------
 
@@ -296,7 +301,8 @@ registered again once for each unit (each bank, the allocator, the drain, the
 core half of the registers unit, and the ingress, intake, tracker and status
 in the front), and each unit resets synchronously on its own copy. No reset
 net then drives more than one unit or spans the die. The core logic enters
-and leaves reset one cycle after ``core_rst``, while the handshake outputs
+reset one cycle after ``core_rst`` and, in release 1.0, leaves it one cycle
+after ``core_rst`` too, while the handshake outputs
 are already low from ``core_rst`` itself. Every flop that drives a handshake
 output resets to zero, so the outputs stay low in that cycle too. The APB
 crossing's flops in each domain are reset by either reset, synchronized into
@@ -307,6 +313,19 @@ The minimum lengths in the interface specification follow from this: 64
 ``clk`` cycles clear the pipeline and drain stages, the two synchronizer
 stages and the unit reset registers, and 4 ``pclk`` cycles let the APB side
 see the core reset.
+
+From release 1.1 the units leave reset 129 cycles later. A register copy of
+``core_rst`` starts a 7-bit clear index at zero, and once ``core_rst`` is
+released the index steps through the 128 words of the five table macros,
+which the tracker writes with zeros, while every bank writes zeros to the
+link word that the index's low six bits name, so each link word twice. The
+unit reset registers take ``core_rst`` or the clear, so every unit is held in
+reset while the clear runs and its own table and link writes stay idle (the
+tracker's and the bank's assertions check this). The clear drives the macro
+write pins through a gate in front of each, since the units' own write
+controls are reset to idle by then. The handshake
+outputs stay gated by ``core_rst`` alone, because the units drive them low
+while they are in reset.
 
 Clocks and modes
 ----------------

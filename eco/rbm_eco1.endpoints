@@ -4,13 +4,11 @@
 # The equivalence check of the ECO netlist with the patched RTL finds any
 # endpoint left out.
 
-# an unopened context reads as zeros
-register u_front.u_tracker.s1_from_table[*]
-
-# the link clear after a core reset and the units held in reset meanwhile
+# the table and link clear after a core reset, and the units held in reset
+# meanwhile
 register clear_rst
-register link_clear
-register link_clear_index[*]
+register memory_clear
+register clear_index[*]
 register allocator_rst
 register bank_rst[*]
 register drain_rst
@@ -19,7 +17,17 @@ register u_front.ingress_rst
 register u_front.intake_rst
 register u_front.tracker_rst
 register u_front.status_rst
+register g_bank[*].u_bank.clear_q
+register g_bank[*].u_bank.clear_index_q[*]
+register u_front.u_tracker.clear_q
+register u_front.u_tracker.clear_index_q[*]
 pin g_bank[*].u_bank.u_link_ram.u_sram/ce_in
 pin g_bank[*].u_bank.u_link_ram.u_sram/we_in
 pin g_bank[*].u_bank.u_link_ram.u_sram/addr_in[*]
 pin g_bank[*].u_bank.u_link_ram.u_sram/wd_in[*]
+pin u_front.u_tracker.g_table[*].u_table.u_sram/wen_in
+pin u_front.u_tracker.g_table[*].u_table.u_sram/waddr_in[*]
+pin u_front.u_tracker.g_table[*].u_table.u_sram/wdata_in[*]
+pin u_front.u_tracker.u_context_table.u_sram/wen_in
+pin u_front.u_tracker.u_context_table.u_sram/waddr_in[*]
+pin u_front.u_tracker.u_context_table.u_sram/wdata_in[*]

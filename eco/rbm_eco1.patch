@@ -1,7 +1,17 @@
 diff -ruN a/rtl/rbm.sv b/rtl/rbm.sv
 --- a/rtl/rbm.sv
 +++ b/rtl/rbm.sv
-@@ -69,14 +69,35 @@
+@@ -62,21 +62,44 @@
+   );
+ 
+   // Register a copy of the core reset for each unit and bank, so that no
+-  // reset net spans the die or drives every flop. The units enter and leave
+-  // reset one cycle after core_rst, which still gates the handshake outputs
+-  // from the synchronizer's edge.
++  // reset net spans the die or drives every flop. The units enter reset one
++  // cycle after core_rst, which still gates the handshake outputs from the
++  // synchronizer's edge, and leave it one cycle after the memory clear.
+   logic                 allocator_rst;
    logic [NUM_BANKS-1:0] bank_rst;
    logic                 drain_rst;
    logic                 apb_core_rst;
@@ -20,43 +30,47 @@ diff -ruN a/rtl/rbm.sv b/rtl/rbm.sv
 +    clear_rst     <= core_rst;
    end
  
-+  // Clear the link memories after a core reset, one word a cycle in every
-+  // bank, and hold the units in reset until the clear ends. A link read
-+  // then never returns a word that was not written since the reset.
-+  logic                  link_clear;
-+  logic [INDEX_BITS-1:0] link_clear_index;
++  // Clear the table and link memories after a core reset, one word a cycle
++  // in each, and hold the units in reset until the clear ends. A table or
++  // link read then never returns a word that was not written since the
++  // reset. The link memories have half as many words and take each twice.
++  logic                memory_clear;
++  logic [CTX_BITS-1:0] clear_index;
 +
 +  always_ff @(posedge clk) begin
 +    if (clear_rst) begin
-+      link_clear       <= 1'b1;
-+      link_clear_index <= '0;
-+    end else if (link_clear) begin
-+      link_clear       <= link_clear_index != '1;
-+      link_clear_index <= link_clear_index + 1'b1;
++      memory_clear <= 1'b1;
++      clear_index  <= '0;
++    end else if (memory_clear) begin
++      memory_clear <= clear_index != '1;
++      clear_index  <= clear_index + 1'b1;
 +    end
 +  end
 +
-+  assign core_hold = core_rst | link_clear;
++  // clear_rst covers the cycle between a one-cycle core_rst and the clear
++  assign core_hold = core_rst | clear_rst | memory_clear;
 +
    // chains are stitched after placement
    assign scan_out = '0;
  
-@@ -175,7 +196,8 @@
+@@ -175,7 +198,10 @@
      .NUM_BANKS (NUM_BANKS)
    ) u_front (
      .clk             (clk),
 -    .rst             (core_rst),
 +    .rst             (core_hold),
 +    .port_rst        (core_rst),
++    .table_clear     (memory_clear),
++    .table_clear_index (clear_index),
      .seg_tvalid      (seg_tvalid),
      .seg_tready      (seg_tready),
      .seg_tdata       (seg_tdata),
-@@ -299,6 +321,8 @@
+@@ -299,6 +325,8 @@
        .clk          (clk),
        .rst          (bank_rst[b]),
        .scan_en      (scan_en),
-+      .link_clear   (link_clear),
-+      .link_clear_index (link_clear_index),
++      .link_clear   (memory_clear),
++      .link_clear_index (clear_index[INDEX_BITS-1:0]),
        .spine_valid  (spine_valid),
        .spine_page   (spine_page),
        .spine_beat   (spine_beat),
@@ -135,22 +149,31 @@ diff -ruN a/rtl/rbm_bank.sv b/rtl/rbm_bank.sv
  
    input  logic                 spine_valid,
    input  logic [PAGE_BITS-1:0] spine_page,
-@@ -234,12 +236,25 @@
+@@ -234,12 +236,34 @@
      ram_link_wdata <= LINK_BITS'(link_entry[link_head]);
    end
  
 +  // Write zeros to every link word while the clear runs after a core reset,
 +  // so that no read returns a word that was never written. The bank is held
-+  // in reset meanwhile, so its own accesses are idle.
++  // in reset meanwhile, so its own accesses are idle. The clear is registered
++  // here, beside the macro, and runs a cycle behind the top's count, as the
++  // bank's reset does.
++  logic                  clear_q;
++  logic [INDEX_BITS-1:0] clear_index_q;
 +  logic                  macro_link_ce;
 +  logic                  macro_link_we;
 +  logic [INDEX_BITS-1:0] macro_link_addr;
 +  logic [LINK_BITS-1:0]  macro_link_wdata;
 +
-+  assign macro_link_ce    = ram_link_ce | link_clear;
-+  assign macro_link_we    = ram_link_we | link_clear;
-+  assign macro_link_addr  = link_clear ? link_clear_index : ram_link_addr;
-+  assign macro_link_wdata = link_clear ? '0 : ram_link_wdata;
++  always_ff @(posedge clk) begin
++    clear_q       <= link_clear;
++    clear_index_q <= link_clear_index;
++  end
++
++  assign macro_link_ce    = ram_link_ce | clear_q;
++  assign macro_link_we    = ram_link_we | clear_q;
++  assign macro_link_addr  = clear_q ? clear_index_q : ram_link_addr;
++  assign macro_link_wdata = clear_q ? '0 : ram_link_wdata;
 +
    rbm_link_ram u_link_ram (
      .clk   (clk),
@@ -165,7 +188,7 @@ diff -ruN a/rtl/rbm_bank.sv b/rtl/rbm_bank.sv
      .rdata (link_rdata)
    );
  
-@@ -272,19 +287,34 @@
+@@ -272,19 +296,34 @@
    assign lw_done_page = {BANK_ID, done_index};
    assign lr_rdata     = LINK_BITS'(link_rdata[LINK_USED-1:0]);
  
@@ -198,7 +221,7 @@ diff -ruN a/rtl/rbm_bank.sv b/rtl/rbm_bank.sv
 -  read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
 +  // the clear runs only while the bank is in reset with its own port idle
 +  link_clear_alone: assert property (@(posedge clk)
-+    !checked || !link_clear || (rst && !ram_link_ce && !ram_link_we));
++    !checked || !clear_q || (rst && !ram_link_ce && !ram_link_we));
 +
 +  read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
      !(prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && write_valid));
@@ -262,15 +285,17 @@ diff -ruN a/rtl/rbm_drain.sv b/rtl/rbm_drain.sv
 diff -ruN a/rtl/rbm_front.sv b/rtl/rbm_front.sv
 --- a/rtl/rbm_front.sv
 +++ b/rtl/rbm_front.sv
-@@ -6,6 +6,7 @@
+@@ -6,6 +6,9 @@
  ) (
    input  logic                    clk,
    input  logic                    rst,
 +  input  logic                    port_rst,
++  input  logic                    table_clear,
++  input  logic [CTX_BITS-1:0]     table_clear_index,
  
    input  logic                    seg_tvalid,
    output logic                    seg_tready,
-@@ -162,7 +163,7 @@
+@@ -162,7 +165,7 @@
    ) u_ingress (
      .clk           (clk),
      .rst           (ingress_rst),
@@ -279,7 +304,16 @@ diff -ruN a/rtl/rbm_front.sv b/rtl/rbm_front.sv
      .seg_tvalid    (seg_tvalid),
      .seg_tready    (seg_tready),
      .seg_tdata     (seg_tdata),
-@@ -332,7 +333,7 @@
+@@ -244,6 +247,8 @@
+   ) u_tracker (
+     .clk             (clk),
+     .rst             (tracker_rst),
++    .table_clear     (table_clear),
++    .table_clear_index (table_clear_index),
+     .in_valid        (beat_valid),
+     .in_first        (beat_first),
+     .in_ctx          (beat_ctx),
+@@ -332,7 +337,7 @@
    rbm_status u_status (
      .clk             (clk),
      .rst             (status_rst),
@@ -291,18 +325,82 @@ diff -ruN a/rtl/rbm_front.sv b/rtl/rbm_front.sv
 diff -ruN a/rtl/rbm_tracker.sv b/rtl/rbm_tracker.sv
 --- a/rtl/rbm_tracker.sv
 +++ b/rtl/rbm_tracker.sv
-@@ -362,10 +362,13 @@
-         s1_decided[k] <= s2_header_copy[k] & (s2_ctx == match_ctx);
-       end
-       s1_decided[SETS] <= s2_header & (s2_ctx == match_ctx);
-+      // The table words of a context that is not open may never have been
-+      // written, so such a context takes no bit from the table and reads as
-+      // zeros.
-       for (int g = 0; g < GROUPS; g++) begin
-         s1_from_newer[g] <= newer_set[g / 8];
-         s1_from_older[g] <= ~newer_set[g / 8] & older_set[g / 8];
--        s1_from_table[g] <= ~newer_set[g / 8] & ~older_set[g / 8];
-+        s1_from_table[g] <= ~newer_set[g / 8] & ~older_set[g / 8] & context_open[read_ctx];
-       end
+@@ -7,6 +7,8 @@
+ ) (
+   input  logic                     clk,
+   input  logic                     rst,
++  input  logic                     table_clear,
++  input  logic [CTX_BITS-1:0]      table_clear_index,
+ 
+   input  logic                     in_valid,
+   input  logic                     in_first,
+@@ -225,15 +227,42 @@
+ 
+   assign table_read_ctx = reclaim_read ? reclaim_ctx : read_ctx;
+ 
++  // Write zeros to every table word while the clear runs after a core reset,
++  // so that no read returns a word that was never written. The tracker is
++  // held in reset meanwhile, so its own writes are idle. The clear is
++  // registered here, beside the tables, and runs a cycle behind the top's
++  // count, as the tracker's reset does.
++  logic                  clear_q;
++  logic [CTX_BITS-1:0]   clear_index_q;
++  logic                  island_write_en;
++  logic [CTX_BITS-1:0]   island_write_ctx;
++  logic [TABLE_BITS-1:0] island_write_word [ISLANDS];
++  logic                  context_write_en;
++  logic [CTX_BITS-1:0]   context_write_addr;
++  logic [TABLE_BITS-1:0] context_write_word;
++
++  always_ff @(posedge clk) begin
++    clear_q       <= table_clear;
++    clear_index_q <= table_clear_index;
++  end
++
++  assign island_write_en    = write_pending | clear_q;
++  assign island_write_ctx   = clear_q ? clear_index_q : record[0].ctx;
++  assign context_write_en   = context_write | clear_q;
++  assign context_write_addr = clear_q ? clear_index_q : context_write_ctx;
++  assign context_write_word = clear_q ? '0 : context_word;
++
+   for (genvar t = 0; t < ISLANDS; t++) begin : g_table
++    assign island_write_word[t] = clear_q ? '0 : write_word[t];
++
+     rbm_table_ram u_table (
+       .clk     (clk),
+       .rd_en   (1'b1),
+       .rd_addr (table_read_ctx),
+       .rd_data (read_word[t]),
+-      .wr_en   (write_pending),
+-      .wr_addr (record[0].ctx),
+-      .wr_data (write_word[t])
++      .wr_en   (island_write_en),
++      .wr_addr (island_write_ctx),
++      .wr_data (island_write_word[t])
+     );
+   end
+ 
+@@ -242,9 +271,9 @@
+     .rd_en   (1'b1),
+     .rd_addr (table_read_ctx),
+     .rd_data (read_word[ISLANDS]),
+-    .wr_en   (context_write),
+-    .wr_addr (context_write_ctx),
+-    .wr_data (context_word)
++    .wr_en   (context_write_en),
++    .wr_addr (context_write_addr),
++    .wr_data (context_write_word)
+   );
+ 
+   // the reclaim writes back the context word with the reclaimed valid bits cleared
+@@ -1412,6 +1441,10 @@
      end
    end
+ 
++  // the clear runs only while the tracker is in reset with its own writes idle
++  assert property (@(posedge clk)
++    !checked || !clear_q || (rst && !write_pending && !context_reclaim));
++
+   // roles are unique because islands never overlap or touch
+   assert property (@(posedge clk) disable iff (rst | ~checked)
+     ~s3_header | ((s3_start_hit & (s3_start_hit - 4'd1)) == '0));

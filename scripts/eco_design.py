@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""ECO design copy"""
+# ECO design copy
+
 import argparse
 import json
 import shutil
