@@ -3162,10 +3162,8 @@ module rbm_tb;
         end
       join
 
-      // The specification gives no release time in test mode, so allow
-      // 100 core cycles and then read once, with no retry.
-      wait_cycles(100);
-      read_expect(REG_STATUS, 32'h1, 32'h1, 1'b0, "test mode, after the core reset: STATUS");
+      // poll STATUS, since the release time depends on the release
+      wait_core_up("test mode, after the core reset");
       read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "test mode, after the core reset: FLOOR");
       idle_probe(40, 256, "test mode: segment after the core reset");
 
