@@ -2553,6 +2553,53 @@ module rbm_tb;
       end_checks("cutthrough");
     endtask
 
+    // Bridge islands trimmed at both ends and deliver the joined island (interface, Handling a segment).
+    // The four orders of placement bridge every ordered pair of slots once, since this design gives a new
+    // island its lowest free slot and a bridge the slot of its lower island. Every bridge's kept length
+    // less one has bit 3 set.
+    task case_bridge_slot_pairs();
+      int          slot_of_rank [4][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{2, 0, 3, 1}};
+      int          gaps [3] = '{9, 77, 256};
+      int          ctx;
+      int          gap;
+      logic [31:0] base;
+      logic [31:0] first [4];
+      ctx = 6;
+      note("case: islands bridged across every pair of slots (bridge_slot_pairs)");
+      open_context(ctx, urand(), 4'd6);
+      foreach (slot_of_rank[r]) begin
+        base = model.expected[ctx];
+
+        // place 100-byte islands by rank
+        first[0] = base + 32'd100;
+        for (int k = 1; k < 4; k++)
+          first[k] = first[k - 1] + 32'(100 + gaps[(k - 1 + r) % 3]);
+
+        // make them in slot order
+        for (int s = 0; s < 4; s++)
+          foreach (slot_of_rank[r][k])
+            if (slot_of_rank[r][k] == s)
+              send_expect(make_segment(ctx, first[k], 100, 1'b0, 4'd0, 8'(16 * r + s)), OUT_NEW_ISLAND,
+                          $sformatf("slot pairs: island in slot %0d", s));
+
+        // bridge from the top, each bridge trimmed at both ends
+        for (int k = 2; k >= 0; k--) begin
+          gap = gaps[(k + r) % 3];
+          send_expect(make_segment(ctx, first[k] + 32'd80, gap + 50, 1'b0, 4'd0, 8'(16 * r + 4 + k)), OUT_JOINED,
+                      $sformatf("slot pairs: %0d-byte bridge from slot %0d to slot %0d", gap,
+                                slot_of_rank[r][k], slot_of_rank[r][k + 1]));
+        end
+        if (model.islands[ctx].size() != 1)
+          fail("slot pairs: model does not hold one island");
+
+        // deliver the bridged island
+        send_expect(make_segment(ctx, base, 100, 1'b0, 4'd0, 8'(16 * r + 8)), OUT_DELIVERED, "slot pairs: in order");
+        if (model.expected[ctx] != first[3] + 32'd100)
+          fail("slot pairs: model expected sequence is not past the last island");
+        wait_idle(4000, "slot pairs");
+      end
+    endtask
+
     task run_islands();
       int          hole_sizes [8] = '{1, 9, 77, 256, 264, 1000, 4104, 9216};
       logic [31:0] base;
@@ -2597,6 +2644,7 @@ module rbm_tb;
         send_expect(make_segment(ctx, base, 100, 1'b0, 4'd0, 8'd8), OUT_DELIVERED, "exact hole: in order");
         wait_idle(4000, $sformatf("hole of %0d bytes", hole_sizes[h]));
       end
+      case_bridge_slot_pairs();
 
       // overlap of two islands, the islands' bytes kept
       note("case: overlap of two islands");
