@@ -15,6 +15,11 @@ set route_threads [flow_setting RBM_ROUTE_THREADS 8]
 set python [flow_setting PYTHON python3]
 set setup_margin 5
 set hold_margin 3
+
+# The sign-off's extraction read one new input at 322.2 ps against the
+# 320 ps limit where the flow's read it under, so repair keeps 10% of each
+# slew limit in hand.
+set slew_margin 10
 set isolation_slack 250
 set isolation_master BUFx2_ASAP7_75t_L
 set placement_rounds 30
@@ -592,7 +597,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $limit_violati
   set timer_frozen [get_cells -quiet $frozen_names]
   set_dont_touch $timer_frozen
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp
   }
