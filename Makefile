@@ -15,7 +15,7 @@ ECO_CONFIG := signoff/rbm_eco1.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
 .PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
-.PHONY: eco-bench eco-check-route eco-early
+.PHONY: eco-bench eco-check-route eco-early eco-gds
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
@@ -77,6 +77,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 	mv -f $(FLOW_DIR)/6_final.new.gds $@
 
 gds: $(FLOW_DIR)/6_final.gds
+
+# The ECO's GDS is made here from its own rule, since its checks run with the
+# final database taken as old (ECO_CHECK_ARGS), which would keep a stale GDS.
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_FLOW_DIR)/6_final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --top rbm --out $(ECO_FLOW_DIR)/6_final.new.gds
+	mv -f $(ECO_FLOW_DIR)/6_final.new.gds $@
+
+eco-gds: $(ECO_FLOW_DIR)/6_final.gds
 
 # hand-off views
 # The GDS is the one that make gds merges, so a later final database must
@@ -213,7 +222,7 @@ signoff-rbm: $(FLOW_DIR)/6_final.odb
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	exit $$status
 
-signoff-eco1: eco-layout
+signoff-eco1: eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/eco1 || status=1; \
