@@ -232,6 +232,15 @@ An APB access to a core register while the core is in reset completes with
 is out of reset. The exact cycles are in the interface specification,
 section Resets.
 
+From release 1.1 the block writes zeros to every word of its table and link
+memories after each core reset, so the core leaves reset 129 ``clk`` cycles
+later than in release 1.0: ``seg_tready`` can first rise 131 cycles after
+the synchronizer releases the core reset. Poll ``STATUS`` rather than
+counting cycles. In exchange, a chip's gate-level simulation that starts
+with every flop and memory word unknown sees no unknown at a defined output
+once the resets have acted (the four-state check, release 1.1's RTL and
+routed netlist).
+
 Test
 ----
 

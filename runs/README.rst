@@ -35,6 +35,15 @@ route-16 9c775d7+ 5     final     +10.7    0.0      +6.2    4,071      0       6
 route-17 8435686  5     final     +2.9     0.0      +7.5    4,470      0       63.86% placed
 probe-17 3ac1367  5     global    --       --       --      4,532 (4)  not run 63.86% placed
 route-18 f715599  5     final     +3.6     0.0      +6.8    3,969      0       63.86% placed
+eco1-a   snapshot 5     eco final -124.5   -6.7     +6.8    1 (5)      0       route-18, 268 cells added
+eco1-b   snapshot 5     eco       -181.8   --       +7.2    --         --      stopped: 4 ties removed
+eco1-c   snapshot 5     eco final -667.6   -64.4    +7.2    14 (5)     0       route-18
+eco1-d   snapshot 5     eco       -49.8    --       +7.2    --         --      stopped: a frozen cell moved
+eco1-e   snapshot 5     eco       -1.7     --       +7.2    --         --      stopped: a frozen cell moved
+eco1-f   snapshot 5     eco final -0.1     -0.0     +7.2    14 (5)     0       route-18, 798 cells added
+eco1-g   snapshot 5     eco       +3.2     --       +7.2    --         --      stopped: overlaps after put-back
+eco1-h   68c2f1d  5     eco final +2.0     0.0      +7.2    14 (5)     0       route-18, 798 added, 0 moved
+eco1-i   e870451  5     eco final +2.6     0.0      +7.2    1 (5)      0       route-18, 808 added, 0 moved
 ======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
@@ -50,6 +59,8 @@ at each corner, and hold is the worst at FF. (4) Entries in the congestion
 report of one global route of route-17's tree database at four threads with
 every rail via stack; 3,742 with two stacked lines of each net in each
 column of M9 lines and 4,039 with one (``routing.rst``, the grid's columns).
+(5) The ECO's own incremental global route only; release 1.0's 3,969 edges
+stand under it.
 
 The whole sign-off ran on ``route-5``, and on ``route-3`` until route-5
 superseded it during the constraint audit. On ``route-5`` it
@@ -145,3 +156,14 @@ record check among them, every figure equal to the recorded one
 (``signoff_release.txt``): that commit is release 1.0. The hand-off views
 were built again on the build of the CI dry run of commit f91f014 (same
 DEF) and read back with no miss (``handoff.rst``).
+
+The ``eco1`` runs are the first functional ECO, on route-18's repaired
+database, from the patch's first form to the committed stage
+(``eco1.rst``). ``eco1-a`` to ``eco1-g`` ran in a working tree on the way
+to commit 68c2f1d, and ``eco1-i`` adds the slew margin that the first whole
+sign-off of ``eco1-h`` asked for; those marked stopped ended at the stage's own check
+that no cell of release 1.0 moved, before the final views. Slack is the
+stage's own figure after repair where the stage stopped, and the final
+extraction's otherwise. ``fourstate-1.0`` is the four-state check of
+release 1.0's RTL, which fails ten of the twelve runs (``eco1.rst``).
+

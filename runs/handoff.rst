@@ -305,6 +305,31 @@ read-back in OpenSTA                          -124.3 ps    --
 whole sign-off of ``route-5``                 -120.7 ps    -1.9 ps
 ============================================= ============ =============
 
+Release 1.1 views
+-----------------
+
+``make views FLOW_DIR=build/eco1/flow VIEWS_DIR=build/eco1/views`` built
+every view from the ECO's final database (run ``eco1-h``, working tree of
+commit cea14f8, 10 minutes), and ``make check-views`` with the same
+settings read them back. The LEF, netlists, GDS and SPEF read back as
+release 1.0's did: 1,391 pins on their edges and layers, VDD 90 and VSS 84
+lines on M9, 1,358 of 1,358 reserved M7 tracks open, 113,968 instances
+without fill and taps. The 72 port figures agree within 11.7 ps, the model
+the more pessimistic. The check found one miss::
+
+  check_views: netlist, SPEF and rbm_func.sdc at SS: worst setup slack 2.5 ps, hold 22.0 ps
+  check_views: miss: worst setup slack at SS is 2.5 ps here and -1.9 ps in the session that wrote the model
+  CHECK_VIEWS FAIL misses=1
+
+The model-writing session's worst path is the core reset's synchronizer
+through the gate of ``dma_tvalid`` to the port, against the port delay that
+``rbm_model.sdc`` gives (reference ``g_bank[1].u_bank.prd_rdata[247]``, the
+register that the port delay counts from in that session). The ECO added
+loads on the synchronizer's output for the clear and the units' hold; the
+path was not compared with release 1.0's model session. The release 1.1 views are therefore not
+handed off; ``doc/integration.rst`` keeps release 1.0's views with release
+1.1's reset timing and sign-off figures.
+
 What is not checked
 -------------------
 
