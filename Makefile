@@ -15,7 +15,7 @@ ECO_CONFIG := signoff/rbm_eco1.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
 .PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
-.PHONY: eco-bench eco-check-route eco-early eco-gds
+.PHONY: eco-bench eco-check-route eco-early eco-gds check-eco-stage
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
@@ -117,6 +117,10 @@ check-views:
 # the ECO's function checks, route check and early constraint check
 eco-bench: $(ECO_DESIGN)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_bench
+
+# the ECO stage seen to stop on a frozen cell that was moved
+check-eco-stage:
+	bash scripts/tests/eco_stage_bad_input.sh $(abspath $(ECO_BUILD))/bad_stage
 
 eco-check-route: $(ECO_FLOW_DIR)/6_final.odb
 	$(PYTHON) scripts/check_route.py --report $(ECO_FLOW_DIR)/6_final.rpt --pending signoff/pending

@@ -272,9 +272,15 @@ the routed netlist.
 ECO checks
 ----------
 
-The ECO stage (``flow/eco_patch.tcl``) stops when a cell of release 1.0 has
-moved or gone missing, other than the gates that the ECO leaves driving
-nothing and tie cells left without a load. ``make own-checks-eco1`` runs the
+The ECO stage (``flow/eco_patch.tcl``) puts back, at its own size and
+orientation, any cell of release 1.0 that legalization or repair moved, and
+stops when a cell of release 1.0 is still moved or has gone missing, other
+than the gates that the ECO leaves driving nothing and tie cells left
+without a load. ``make check-eco-stage``
+(``scripts/tests/eco_stage_bad_input.sh``) runs the stage into a scratch
+folder with one frozen cell moved by a site before the check, and was seen
+to stop there (``eco: 1 frozen cells moved and 0 went missing``). The
+sign-off's frozen check judges the same ground. ``make own-checks-eco1`` runs the
 layout checks above on the ECO's final database with ``FLOW_DIR`` pointing
 at ``build/eco1/flow``, then the four-state reset check on the patched RTL,
 the four-state check on the patched RTL and on the ECO's routed netlist, and

@@ -685,6 +685,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
+# A test of the check below may ask for one frozen cell to be moved by a site.
+if {[flow_setting RBM_ECO_BAD_INPUT ""] eq "moved_cell"} {
+  set name [lindex [dict keys $start_places] 0]
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 54}] $y
+  puts "eco: bad input: moved $name by one site"
+}
+
 # check that no frozen cell moved
 set moved {}
 set resized {}

@@ -174,8 +174,6 @@ Not checked or open
 
 - The direct equivalence job of the routed netlist against the patched RTL
   is undecided; the proof goes through the synthesized netlist.
-- The ECO stage's own check that no frozen cell moved was not seen to fail
-  on a bad input; the sign-off's frozen check covers the same ground.
 - The global router's report in the ECO's folder counts only the ECO's own
   incremental route (14 gcell edges); release 1.0's 3,969 edges stand.
 - No bench run applies a core reset during a context reclaim.
