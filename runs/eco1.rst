@@ -169,8 +169,23 @@ corners and IR passed; electrical failed on one slew pin (``eco1_119251/A1``
 at 322.2 ps at SS, limit 320 ps), which ``eco1-i`` mends. Mutant 25 got the
 bench case that bridges every ordered pair of island slots.
 
+The whole sign-off of ``rbm_eco1`` with ``--record`` ran on ``eco1-i`` in a
+clean checkout of commit d4afc7c (13:48 to 15:42 UTC,
+``signoff_eco1.txt``): 28 checks passed, among them frozen (the listed
+removed cells and added registers), equivalence, rtl, DRC, LVS, routing,
+electrical (worst slew 282.3 ps), IR (VDD 1.84%, VSS 1.95%) and slack
+(setup +0.9 ps at SS on ``dma_tready`` to the drain's output clock gate,
++88.3 ps at TT, +134.4 ps at FF; hold +7.2 ps at FF), mutants 29 of 30 and
+18 of 20, coverage 100% of lines and 99.6% of branches. It failed one goal:
+the workload's egress is 98.63% against 99% (release 1.0: 99.10%), which now
+stands in ``signoff/pending``. Power at the workload is 339.6 mW (339.8 mW
+in release 1.0).
+
 Not checked or open
 -------------------
+
+- The workload's egress of release 1.1 misses its goal by 0.37 points; the
+  cause was not traced, so release 1.1 is not signed off.
 
 - The direct equivalence job of the routed netlist against the patched RTL
   is undecided; the proof goes through the synthesized netlist.
