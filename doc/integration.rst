@@ -15,6 +15,14 @@ again from commit f91f014 with the same figures). The power and IR figures
 come from the release run of release 1.0 (commit 12bfd5b, the same
 layout), which equal those of the recorded sign-off of commit 98350a4.
 
+Release 1.1 (the first ECO, run ``eco1-i``) keeps the outline, the pins, the
+pin order, the clock tree's cells and the M8 and M9 grid of release 1.0 (the
+sign-off's frozen check). Its whole sign-off gives 339.6 mW at the workload,
+static IR drop VDD 1.84% and VSS 1.95%, setup +0.9 ps at SS and hold +7.2 ps
+at FF inside the block. Its own views missed their read-back check on one
+figure (``runs/handoff.rst``), so the views below are release 1.0's; the
+reset timing of release 1.1 is under Resets.
+
 Hand-off views
 --------------
 
