@@ -184,8 +184,25 @@ in release 1.0).
 Not checked or open
 -------------------
 
-- The workload's egress of release 1.1 misses its goal by 0.37 points; the
-  cause was not traced, so release 1.1 is not signed off.
+- The workload's egress of release 1.1 misses its goal by 0.37 points, so
+  release 1.1 is not signed off. The workload run with seeds 1 to 6 in the
+  four-state simulator (poppy, ``+seed=N``) gives:
+
+  ====== ============= =============
+  Seed   Release 1.0   Release 1.1
+  ====== ============= =============
+  1      99.10%        98.63%
+  2      99.22%        99.19%
+  3      99.15%        99.16%
+  4      98.99%        99.13%
+  5      98.77%        99.22%
+  6      99.02%        98.84%
+  mean   99.04%        99.03%
+  ====== ============= =============
+
+  The figure follows the random traffic's alignment, which the clear's 129
+  cycles shift, and release 1.0 misses the goal at seeds 4 and 5 too. The
+  bench's figure rests on one seed.
 
 - The direct equivalence job of the routed netlist against the patched RTL
   is undecided; the proof goes through the synthesized netlist.
