@@ -16,6 +16,7 @@ PLACED_DEF := $(FLOW_DIR)/3_place.def
 
 .PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
 .PHONY: eco-bench eco-check-route eco-early eco-gds check-eco-stage
+.PHONY: egress check-egress
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
@@ -31,6 +32,7 @@ help:
 	@echo "make signoff     release 1.0 and its ECO to the end of the flow, each with its own checks and the whole sign-off"
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
+	@echo "make egress      workload egress of both releases over many bench seeds, with the drain's lost slots by cause"
 	@echo "make model       the protocol models (outside CI)"
 
 # function checks
@@ -158,6 +160,18 @@ FOURSTATE_ARGS ?=
 
 fourstate:
 	FOURSTATE_OUT=$(FOURSTATE_OUT) $(PYTHON) scripts/fourstate.py $(FOURSTATE_ARGS)
+
+# workload egress over many bench seeds, for both releases
+EGRESS_OUT ?= build/egress
+EGRESS_SEEDS ?= 96
+
+egress: $(ECO_DESIGN)/design.json
+	$(PYTHON) scripts/egress_study.py --design-dir . --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm
+	$(PYTHON) scripts/egress_study.py --design-dir $(ECO_DESIGN) --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm_eco1
+
+# the egress study seen to fail on bad inputs
+check-egress:
+	PYTHON=$(PYTHON) bash scripts/tests/egress_study_bad_inputs.sh $(abspath $(EGRESS_OUT))/bad_inputs
 
 # the four-state check seen to fail on bad inputs
 check-fourstate:
