@@ -285,3 +285,22 @@ layout checks above on the ECO's final database with ``FLOW_DIR`` pointing
 at ``build/eco1/flow``, then the four-state reset check on the patched RTL,
 the four-state check on the patched RTL and on the ECO's routed netlist, and
 the four-state check's bad inputs.
+
+Egress study
+------------
+
+``scripts/egress_study.py`` (``make egress``) is an analysis, not a pass or
+fail check of the goal. It runs the bench's workload with many seeds
+(``EGRESS_SEEDS``, 96 by default) on release 1.0's RTL and on the ECO's
+patched copy, each from zeros as the sign-off's bench simulator starts, so
+that seed 1 repeats the sign-off's figures. A copy of the bench gets
+``scripts/egress_probe.sv`` appended, which counts the drain's issue slots
+in the measurement window by cause (a beat, a payload read that met a
+write, no job, and the waits of the link reader, capture and replay
+buffer) and, for each blocked in-order read, how the written page was
+taken. ``--change FILE:OLD:NEW`` runs a copy of the RTL with one text
+change, for trying a design change before it is written. The study writes
+``egress.csv`` and prints the mean, spread and the seeds under the goal.
+It stops with a failure when a run does not pass or prints no figure or
+probe line. ``make check-egress`` shows it failing with no design, with a
+change that matches nothing and with a drain that never advances.

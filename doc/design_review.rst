@@ -727,3 +727,50 @@ reviewed again, in rows EC-5 onwards.
        release; a clear cut short at word 125 fails the ``core_reset`` run.
      -
      -
+
+Egress of the workload
+----------------------
+
+Release 1.1 missed the workload's egress goal at the bench's seed (98.63%
+against 99%). The egress study (``make egress``, runs ``egress-a`` to
+``egress-e``) runs the workload with 96 seeds on both releases and counts
+the drain's lost slots by cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - EG-1
+     - The goal holds at the bench's seed in release 1.0 (99.10%) but not
+       with margin: 23 of 96 seeds give less than 99% (mean 99.12%), and
+       release 1.1 26 of 96 (mean 99.06%). Each lost slot is a payload read
+       that met a write in its bank, or an empty job queue, and the ingress
+       never lets the drain make it up.
+     - major
+     - Open. The goal stays missed for release 1.1 in ``signoff/pending``.
+     - ``make egress``
+   * - EG-2
+     - More than half of the in-order reads that meet a write meet an
+       island's tail page (60.8 of 109.2 a run in release 1.0). The tracker
+       takes that page at decide, 5 to 63 cycles before the segment writes
+       it, so its bank is chosen with no knowledge of the drain's reads at
+       that time. The plan's statement that each page's bank is chosen in
+       the cycle before its first write holds only for pages taken while a
+       segment streams and for a segment's first page.
+     - major
+     - Open: take the tail page when it is first written and complete the
+       island entry then, or steer the tail page by a longer plan of the
+       drain's reads. Both change the tracker or the drain.
+     - ``make egress``, the probe's count by how the page was taken
+   * - EG-3
+     - The steering's fallback when every bank with a free page is busy or
+       near accounts for most of the rest. Shorter or no near terms and a
+       longer busy window moved the mean by less than the seeds' spread.
+     - moderate
+     - Open, with EG-2.
+     - runs ``egress-c`` to ``egress-e``

@@ -167,3 +167,18 @@ stage's own figure after repair where the stage stopped, and the final
 extraction's otherwise. ``fourstate-1.0`` is the four-state check of
 release 1.0's RTL, which fails ten of the twelve runs (``eco1.rst``).
 
+
+The ``egress`` runs are ``make egress``: the workload of each release with
+96 bench seeds and a probe of the drain's lost slots (``eco1.rst``, Egress
+over many seeds). They ran on the RTL of commit 356814c, which is release
+1.0's frozen RTL and its patched copy, in a working tree.
+
+======== =========================================== ======= ====== ========
+Run      Design                                      Mean    SD     Under 99
+======== =========================================== ======= ====== ========
+egress-a release 1.0                                 99.12%  0.16   23 of 96
+egress-b release 1.1                                 99.06%  0.16   26 of 96
+egress-c release 1.1, near is the last cycle's takes 99.09%  0.16   25 of 96
+egress-d release 1.1, no bank is near                99.09%  0.18   23 of 96
+egress-e release 1.1, busy window to 7 beats         99.07%  0.16   27 of 96
+======== =========================================== ======= ====== ========

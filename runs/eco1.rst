@@ -181,28 +181,86 @@ the workload's egress is 98.63% against 99% (release 1.0: 99.10%), which now
 stands in ``signoff/pending``. Power at the workload is 339.6 mW (339.8 mW
 in release 1.0).
 
+Egress over many seeds
+----------------------
+
+The workload's egress is the one goal that release 1.1 missed (98.63% at
+the bench's seed, release 1.0 99.10%). ``make egress``
+(``scripts/egress_study.py``) runs the workload of each release with 96
+bench seeds (``+seed=1`` to ``96``, the design starting from zeros as in the
+sign-off's bench simulator; seed 1 gives the sign-off's figures exactly) and
+appends a probe to a copy of the bench that counts, in the measurement
+window, every drain issue slot that sends no beat, by cause. For each
+blocked in-order read it also records how the written page that blocked it
+was taken. ``make check-egress`` sees the study fail on three bad inputs (no
+design, a change that matches nothing, a drain that never advances).
+
+Runs ``egress-a`` (release 1.0) and ``egress-b`` (release 1.1), on the
+RTL of commit 356814c and its patched copy:
+
+=================================== ============ ============
+Figure, 96 seeds                    egress-a     egress-b
+=================================== ============ ============
+Egress mean (sd)                    99.12 (0.16) 99.06 (0.16)
+Lowest, highest                     98.72, 99.45 98.54, 99.34
+Seeds under 99%                     23           26
+Seed 1 (the bench's)                99.10        98.63
+Lost slots a run, in the window     148.3        157.7
+... in-order read met a write       109.2        115.2
+... island read met a write         27.7         28.7
+... no job to send                  11.4         13.8
+In-order reads blocked by the page
+... an island's tail page           60.8         63.1
+... a segment's first page          21.0         22.7
+... a page taken while streaming    27.4         29.3
+=================================== ============ ============
+
+Every slot that the drain loses is a blocked read or an empty job queue,
+apart from 13 (release 1.0) and 20 (release 1.1) slots over the 96 seeds
+in which an island's page FIFO was empty. No slot waits for the link
+reader, the capture or the replay buffer. The
+ingress takes a beat every cycle, so a lost slot is never made up within the
+window, and the figure is one minus the blocked share. Both releases lose
+the same share within the spread of the seeds (the difference of the means
+is 0.06 points, about 2.4 standard errors; the two releases see different
+random traffic at the same seed, because the clear's 129 cycles move the
+bench's random stream). Release 1.0 also misses the goal at 23 of 96 seeds,
+so its pass at the bench's seed does not hold with margin either.
+
+More than half of the in-order reads that meet a write meet an island's
+tail page. The tracker takes that page at the decide stage, from the
+allocator's second offer, because the island entry needs it (the
+specification's Pages of a segment), and the segment writes it 5 to 63
+cycles later. The allocator's steering, which reads the drain's plan for
+the next few cycles, cannot know where the drain reads by then, so the page
+lands in the drain's bank about as often as chance gives (one bank of
+five). The rest are pages taken a cycle before their first write, where the
+steering finds every bank with a free page busy or near and falls back.
+
+Three changes to the steering, each run on a copy of release 1.1's RTL
+(``--change``), moved the mean by less than the seeds' spread:
+
+======== ======================================================= ======= ========
+Run      Change                                                  Mean    Under 99
+======== ======================================================= ======= ========
+egress-c the last cycle's takes alone count as near              99.09   25 of 96
+egress-d no bank counts as near                                  99.09   23 of 96
+egress-e the drain's busy window one beat longer (``AHEAD_TO``)  99.07   27 of 96
+======== ======================================================= ======= ========
+
+So the goal needs the island's tail page taken when it is first written,
+with the island entry completed then, or a steering that knows the drain's
+reads further ahead. Both change the tracker or the drain beyond what the
+frozen layout's thin margins take in this ECO, and neither is done. The
+bench's own figure is kept as it is: the goal stays missed in
+``signoff/pending`` with these figures.
+
 Not checked or open
 -------------------
 
-- The workload's egress of release 1.1 misses its goal by 0.37 points, so
-  release 1.1 is not signed off. The workload run with seeds 1 to 6 in the
-  four-state simulator (poppy, ``+seed=N``) gives:
-
-  ====== ============= =============
-  Seed   Release 1.0   Release 1.1
-  ====== ============= =============
-  1      99.10%        98.63%
-  2      99.22%        99.19%
-  3      99.15%        99.16%
-  4      98.99%        99.13%
-  5      98.77%        99.22%
-  6      99.02%        98.84%
-  mean   99.04%        99.03%
-  ====== ============= =============
-
-  The figure follows the random traffic's alignment, which the clear's 129
-  cycles shift, and release 1.0 misses the goal at seeds 4 and 5 too. The
-  bench's figure rests on one seed.
+- The workload's egress of release 1.1 misses its goal at the bench's seed,
+  so release 1.1 is not signed off. The next section measures the figure
+  over many seeds and finds its cause.
 
 - The direct equivalence job of the routed netlist against the patched RTL
   is undecided; the proof goes through the synthesized netlist.
