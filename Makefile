@@ -131,7 +131,7 @@ eco-early: $(ECO_FLOW_DIR)/6_final.odb
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/6_final.def --out $(SIGNOFF_OUT)/eco1_early
 
 # checks that CI runs at every landing, in order, stopping at the first miss
-CI_STEPS := bench coverage synth equiv place check-placement early final check-route equiv-layout gds \
+CI_STEPS := check-egress bench coverage synth equiv place check-placement early final check-route equiv-layout gds \
   eco-bench eco-synth eco-equiv eco-layout eco-check-route eco-equiv-layout eco-early
 
 ci:

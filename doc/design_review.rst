@@ -761,7 +761,9 @@ the drain's lost slots by cause.
        it, so its bank is chosen with no knowledge of the drain's reads at
        that time. The plan's statement that each page's bank is chosen in
        the cycle before its first write holds only for pages taken while a
-       segment streams and for a segment's first page.
+       segment streams and for a segment's first page. Those reads cost
+       about 0.36 points of the mean (60.8 slots of a window of about
+       16,900 cycles).
      - major
      - Open: take the tail page when it is first written and complete the
        island entry then, or steer the tail page by a longer plan of the
