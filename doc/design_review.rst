@@ -763,7 +763,9 @@ the drain's lost slots by cause.
        the cycle before its first write holds only for pages taken while a
        segment streams and for a segment's first page. Those reads cost
        about 0.36 points of the mean (60.8 slots of a window of about
-       16,900 cycles).
+       16,900 cycles). Counting every such slot as a beat, an upper bound
+       for any fix of the tail page, release 1.1 would reach 99.44% on
+       average, 99.14% at the bench's seed and under 99% at 2 of 96 seeds.
      - major
      - Open: take the tail page when it is first written and complete the
        island entry then, or steer the tail page by a longer plan of the

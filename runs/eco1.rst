@@ -248,7 +248,11 @@ egress-d no bank counts as near                                  99.09   23 of 9
 egress-e the drain's busy window one beat longer (``AHEAD_TO``)  99.07   27 of 96
 ======== ======================================================= ======= ========
 
-So the goal needs the island's tail page taken when it is first written,
+Counting every read blocked by a tail page as a beat, which bounds what
+any fix of the tail page can gain, gives release 1.1 a mean of 99.44%,
+99.14% at the bench's seed and 2 of 96 seeds under 99% (release 1.0:
+99.48%, 99.41%, none under). So the goal needs the island's tail page taken
+when it is first written,
 with the island entry completed then, or a steering that knows the drain's
 reads further ahead. Both change the tracker or the drain beyond what the
 frozen layout's thin margins take in this ECO, and neither is done. The
