@@ -3220,6 +3220,90 @@ module rbm_tb;
       wait_core_up("test mode off");
     endtask
 
+    // ctx 1 holds all but 20 pages in one island, and an in-order segment
+    // of ctx 0 that needs 36 waits for the reclaim of that island
+    task reclaim_setup(input string label);
+      set_floor(2);
+      open_context(0, urand(), 4'd3);
+      open_context(1, urand(), 4'd4);
+      island_pieces(1, PAGE_BYTES, (PAGES - 20) * PAGE_BYTES, label);
+      wait_discards_back();
+      check_free_range(20, 20, label);
+    endtask
+
+    // Core reset at a spread of points from the waiting segment's first
+    // beat: before the reclaim starts, in its table steps, and while the
+    // walker returns the island's pages. The block must come back with
+    // every page free, counters clear and no context open (interface,
+    // Resets), and take and deliver a segment at the idle latency.
+    task case_reset_in_reclaim();
+      int          offsets [10] = '{4, 6, 8, 10, 12, 14, 16, 20, 60, 200};
+      int          started;
+      int          mark;
+      int          reported;
+      int          before_report;
+      longint      first;
+      string       label;
+      note("case: core reset during a context reclaim");
+      dma_ready_pct = 100;
+      sts_ready_pct = 100;
+      close_islands("reset in reclaim");
+      wait_idle(20000, "reset in reclaim");
+      check_free_pages("reset in reclaim");
+      before_report = 0;
+      foreach (offsets[i]) begin
+        label = $sformatf("reset in reclaim, %0d cycles after the first beat", offsets[i]);
+        reclaim_setup(label);
+
+        // send the waiting segment and reset the core behind it
+        mark    = drop_words.size();
+        started = seg_started;
+        send(make_segment(0, model.expected[0], MAX_LEN, 1'b0, 4'd0, 8'(i)));
+        while (seg_started == started)
+          @(posedge clk);
+        wait_cycles(offsets[i]);
+        fork
+          pulse_core_reset(core_reset_min);
+          begin
+            wait (core_in_reset);
+            reported = drop_words.size() - mark;
+          end
+        join
+        wait_core_up(label);
+        note($sformatf("%s: %0d reclaim drop reports before the reset", label, reported));
+        if (reported == 0)
+          before_report++;
+
+        // check the block comes back clean
+        check_free_range(PAGES, PAGES, label);
+        read_expect(REG_BLOCKED_READS, 32'h0, '1, 1'b0, {label, ": BLOCKED_READS"});
+        if (i == 0 || i == $size(offsets) - 1)
+          check_counters(label);
+        send_expect(make_segment(1, 32'd0, 64, 1'b0, 4'd0, 8'd0), OUT_DROP_CLOSED, {label, ": ctx 1 closed"});
+        idle_probe(0, MAX_LEN, {label, ": segment after the reset"});
+      end
+      note($sformatf("reset in reclaim: %0d resets before the first drop report, %0d after it", before_report,
+                     $size(offsets) - before_report));
+      if (before_report == 0 || before_report == $size(offsets))
+        fail("reset in reclaim: the resets did not fall both before and after the reclaim's drop report");
+
+      // a whole reclaim after them
+      reclaim_setup("reclaim after the resets");
+      mark    = drop_words.size();
+      started = seg_started;
+      send(make_segment(0, model.expected[0], MAX_LEN, 1'b0, 4'd0, 8'd9));
+      while (seg_started == started)
+        @(posedge clk);
+      first = cycle;
+      while (drop_words.size() == mark && cycle < first + 1000)
+        @(posedge clk);
+      note($sformatf("reclaim after the resets: drop report %0d cycles after the first beat", cycle - first));
+      wait_idle(4000, "reclaim after the resets");
+      drops_in_order(mark, '{1}, '{DROP_ISLAND}, "reclaim after the resets");
+      check_free_pages("reclaim after the resets");
+      set_floor(FLOOR_RESET);
+    endtask
+
     task run_core_reset();
       logic [31:0] data;
       bit          slverr;
@@ -3313,6 +3397,7 @@ module rbm_tb;
         wait_core_up($sformatf("after short core reset %0d", r));
       end
       wait_idle(20000, "short core resets");
+      case_reset_in_reclaim();
       case_test_mode_reset();
       end_checks("core_reset");
     endtask
