@@ -716,7 +716,13 @@ reviewed again, in rows EC-5 onwards.
      - No bench run applies a core reset during a context reclaim; only
        injected resets reached that case, where no write met the clear.
      - minor
-     - Open: a directed case for the bench.
+     - ``+test=core_reset`` applies a minimum core reset at ten points of
+       a reclaim (4 to 200 cycles after the waiting segment's first beat,
+       six before the reclaim's drop report and four after it) and checks
+       the restart: every page free, counters clear, the island's context
+       closed, a new segment at the idle latency, then a whole reclaim. A
+       copy of the RTL without the reset of the tracker's reclaim flag
+       passes the old bench and hangs this case.
    * - --
      - Worked on the table clear without a finding: all 640 table words and
        320 link words are zero before any unit acts, after power-up, after a

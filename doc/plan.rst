@@ -759,7 +759,10 @@ in any later cycle reaches the macro after it.
 
 Page returns (drain to allocator). ``drain_free_valid`` returns one page a
 cycle after the drain has read the page's last beat. ``drain_busy`` marks the
-banks that the drain will read in the next four cycles.
+banks that the drain will read one to six beats after its current beat:
+the in-order pages of its window, the island pages in its page FIFO, the
+next job's first two pages, the head page of the job after it and the
+replay buffer's pages.
 
 Idle flags. ``drain_idle`` is set when the drain holds no job, and
 ``walker_idle`` when the discard queue and walker are empty.

@@ -270,4 +270,7 @@ Not checked or open
   is undecided; the proof goes through the synthesized netlist.
 - The global router's report in the ECO's folder counts only the ECO's own
   incremental route (14 gcell edges); release 1.0's 3,969 edges stand.
-- No bench run applies a core reset during a context reclaim.
+- A core reset during a context reclaim is now a case of
+  ``+test=core_reset`` (design review, EC-7); it covers a reclaim of
+  another context's one island, not reclaims across several contexts or of
+  the waiting segment's own islands.
