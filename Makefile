@@ -16,7 +16,7 @@ PLACED_DEF := $(FLOW_DIR)/3_place.def
 
 .PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
 .PHONY: eco-bench eco-check-route eco-early eco-gds check-eco-stage
-.PHONY: egress check-egress
+.PHONY: egress check-egress views-eco1 check-views-eco1
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
@@ -28,7 +28,7 @@ help:
 	@echo "make final       the clock tree, routing and the final database"
 	@echo "make gds         the final database merged with the cell layouts"
 	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC"
-	@echo "make check-views reads every hand-off view back"
+	@echo "make check-views reads every hand-off view back (views-eco1 and check-views-eco1 for the ECO)"
 	@echo "make signoff     release 1.0 and its ECO to the end of the flow, each with its own checks and the whole sign-off"
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
@@ -115,6 +115,17 @@ check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(basename $(VIEWS_SOURCE)).def \
 	  --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lib-dir $(ASAP7_LIB_DIR) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
 	  --work $(RBM_BUILD)/check_views --jobs $(TOOL_THREADS)
+
+# The ECO's views come from its own final database and GDS. Give these
+# settings, and not FLOW_DIR, which also moves the stages that the ECO
+# starts from.
+ECO_VIEWS := VIEWS_SOURCE=$(ECO_FLOW_DIR)/6_final.odb VIEWS_GDS=$(ECO_FLOW_DIR)/6_final.gds VIEWS_DIR=$(ECO_BUILD)/views
+
+views-eco1: eco-gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+check-views-eco1:
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
 
 # the ECO's function checks, route check and early constraint check
 eco-bench: $(ECO_DESIGN)/design.json

@@ -19,9 +19,10 @@ Release 1.1 (the first ECO, run ``eco1-i``) keeps the outline, the pins, the
 pin order, the clock tree's cells and the M8 and M9 grid of release 1.0 (the
 sign-off's frozen check). Its whole sign-off gives 339.6 mW at the workload,
 static IR drop VDD 1.84% and VSS 1.95%, setup +0.9 ps at SS and hold +7.2 ps
-at FF inside the block. Its own views missed their read-back check on one
-figure (``runs/handoff.rst``), so the views below are release 1.0's; the
-reset timing of release 1.1 is under Resets.
+at FF inside the block. Its own views (``make views-eco1``, read back by
+``make check-views-eco1`` with no miss, ``runs/handoff.rst``) keep the 72
+port figures within 11.7 ps of the block's own; the figures below are
+release 1.0's, and the reset timing of release 1.1 is under Resets.
 
 Hand-off views
 --------------

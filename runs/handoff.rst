@@ -308,27 +308,74 @@ whole sign-off of ``route-5``                 -120.7 ps    -1.9 ps
 Release 1.1 views
 -----------------
 
-``make views FLOW_DIR=build/eco1/flow VIEWS_DIR=build/eco1/views`` built
-every view from the ECO's final database (run ``eco1-h``, working tree of
-commit cea14f8, 10 minutes), and ``make check-views`` with the same
-settings read them back. The LEF, netlists, GDS and SPEF read back as
-release 1.0's did: 1,391 pins on their edges and layers, VDD 90 and VSS 84
-lines on M9, 1,358 of 1,358 reserved M7 tracks open, 113,968 instances
-without fill and taps. The 72 port figures agree within 11.7 ps, the model
-the more pessimistic. The check found one miss::
+``make views FLOW_DIR=build/eco1/flow VIEWS_DIR=build/eco1/views`` first
+built every view from the ECO's final database of run ``eco1-h`` (working
+tree of commit cea14f8), and ``make check-views`` with the same settings
+found one miss::
 
   check_views: netlist, SPEF and rbm_func.sdc at SS: worst setup slack 2.5 ps, hold 22.0 ps
   check_views: miss: worst setup slack at SS is 2.5 ps here and -1.9 ps in the session that wrote the model
   CHECK_VIEWS FAIL misses=1
 
-The model-writing session's worst path is the core reset's synchronizer
-through the gate of ``dma_tvalid`` to the port, against the port delay that
-``rbm_model.sdc`` gives (reference ``g_bank[1].u_bank.prd_rdata[247]``, the
-register that the port delay counts from in that session). The ECO added
-loads on the synchronizer's output for the clear and the units' hold; the
-path was not compared with release 1.0's model session. The release 1.1 views are therefore not
-handed off; ``doc/integration.rst`` keeps release 1.0's views with release
-1.1's reset timing and sign-off figures.
+Those views were not rebuilt for ``eco1-i``, whose database replaced
+eco1-h's, and setting ``FLOW_DIR`` also moves the stages that the ECO starts
+from: once the ECO stage's inputs changed, that command ran release 1.0's
+flow into the ECO's folder. ``make views-eco1`` and ``make
+check-views-eco1`` now give the ECO's database, GDS and views folder
+instead.
+
+The miss is a difference between the two timers, not in the layout. The
+model session's worst path ends at ``dma_tvalid``, whose output delay
+counts from a reference pin (``g_bank[1].u_bank.prd_rdata[118]``). The
+layout tool takes the reference pin's early clock arrival and adds the
+common clock path's credit; OpenSTA, which the sign-off and the read-back
+run, takes the late arrival. Timed at SS alone with the same database,
+SPEF and ``rbm_func.sdc``:
+
+====================================== ============== ==============
+Stage                                  Layout tool    OpenSTA
+====================================== ============== ==============
+Launch clock at the synchronizer       385.4 ps       385.4 ps
+Data arrival at ``dma_tvalid``         674.2 ps       674.6 ps
+Clock at the reference pin             337.5 ps early 388.1 ps late
+Common path credit                     10.4 ps        0
+Slack                                  -1.7 ps        +38.1 ps
+====================================== ============== ==============
+
+The cells, loads and parasitics along the path agree (one slew differs by
+2 ps), inputs counted from the same reference pin agree (+4.5 ps on
+``dma_tready`` in both), and away from the output ports the worst endpoint
+is ``pending_if_moved[3]`` in both (+2.6 and +3.0 ps). Release 1.0 has the
+same gap at ``dma_tvalid`` (+7.7 against +39.1 ps), but there the path was
+not the worst. In release 1.1 the reference pin shares less clock path with
+the synchronizer, so the credit fell from 19.3 to 10.4 ps and the path
+became the layout tool's worst. The sign-off itself reads ``dma_tvalid`` at
++33.7 ps.
+
+The model session now also prints its worst setup slack split between the
+output ports and the other ends (``flow/views_timing.tcl``, after the model
+is written, so the model is unchanged), and the read-back prints the same
+split from OpenSTA. ``check_views.py`` holds the other ends within 1 ps, and
+at the output ports lets the layout tool be more pessimistic but not more
+optimistic by over 1 ps. It was seen to fail on three edited session logs:
+the other ends 2 ps apart, an output figure too optimistic, and the split
+line missing.
+
+On ``eco1-i`` (the ECO stage rebuilt in the working tree of commit 4777de9
+gave a final DEF identical to eco1-i's, byte for byte), ``make views-eco1``
+and ``make check-views-eco1``:
+
+  check_views: worst setup slack at the other ends: 2.6 ps at u_front.u_intake.pending_if_moved[3]$_DFF_P_/D in the model session, 3.0 ps at u_front.u_intake.pending_if_moved[3]$_DFF_P_/D here
+  check_views: worst setup slack at the output ports: -1.7 ps at dma_tvalid in the model session, 38.1 ps at dma_tvalid here
+  CHECK_VIEWS PASS misses=0
+
+The LEF holds 1,391 pins on their edges and layers and 1,358 of 1,358
+reserved M7 tracks open, the netlist 113,978 instances without fill and
+taps, and the 72 port figures agree within 11.7 ps, the model the more
+pessimistic. On route-18 the same commit gives CHECK_VIEWS PASS with no
+miss (other ends 3.6 and 3.9 ps, output ports 7.7 and 39.1 ps). The release
+1.1 views are therefore read back clean; release 1.1 itself is not signed
+off (the workload's egress goal).
 
 What is not checked
 -------------------

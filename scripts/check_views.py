@@ -52,6 +52,10 @@ UNTIMED_INPUTS = ("clk", "pclk", "scan_en", "test_mode")
 PESSIMISM_PS = 20.0
 OPTIMISM_PS = 3.0
 # the layout tool's and OpenSTA's figure of one layout, printed to 0.1 ps
+# The layout tool counts an output delay from the early clock arrival at its
+# reference pin, less the common clock path, and OpenSTA from the late one, so
+# their worst slacks are held equal at the other ends only. At the output
+# ports the layout tool may be the more pessimistic by any amount.
 SLACK_MATCH_PS = 1.0
 
 LEF_LAYERS_COVERED = ("M1", "M2", "M3", "M4", "M5", "M6")
@@ -225,6 +229,23 @@ read_spef {spef}
 read_sdc {sdc}
 puts "RESULT slack max [format %.1f [worst_slack -max]]"
 puts "RESULT slack min [format %.1f [worst_slack -min]]"
+"""
+
+# The output ports are cut at the end, after every figure that times them. Each
+# path is read before the next search, which frees the paths of the last.
+SPLIT_SCRIPT = """
+foreach side {{outputs others}} {{
+  if {{$side eq "outputs"}} {{
+    set paths [find_timing_paths -path_delay max -to [all_outputs] -sort_by_slack -group_path_count 1]
+  }} else {{
+    set_false_path -to [all_outputs]
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1]
+  }}
+  if {{[llength $paths] > 0}} {{
+    set path [lindex $paths 0]
+    puts "RESULT split $side [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
+  }}
+}}
 """
 
 ANNOTATION_SCRIPT = """
@@ -624,21 +645,43 @@ def check_block(outcome, logs, misses):
             if loaded:
                 misses.append(f"rbm.spef leaves {loaded} loaded drivers without parasitics")
         if mode == "func":
-            log = os.path.join(logs, "timing_ss.log")
-            reported = None
-            if os.path.isfile(log):
-                with open(log) as handle:
-                    for line in handle:
-                        match = re.match(r"views: ss: worst setup slack (-?[\d.]+) ps", line)
-                        if match:
-                            reported = float(match.group(1))
-            if reported is None:
-                misses.append(f"{log} holds no worst slack of the model session")
-            elif abs(reported - slacks["max"]) > SLACK_MATCH_PS:
-                misses.append(f"worst setup slack at SS is {slacks['max']:.1f} ps here and {reported:.1f} ps "
-                              f"in the session that wrote the model")
-            else:
-                say(f"the session that wrote rbm_ss.lib found {reported:.1f} ps")
+            compare_model_session(results, slacks, os.path.join(logs, "timing_ss.log"), misses)
+
+
+def compare_model_session(results, slacks, log, misses):
+    """Hold the model session's worst setup slack at SS to OpenSTA's, side by side."""
+    here = {words[1]: (float(words[2]), " ".join(words[3:])) for words in results if words[0] == "split"}
+    reported = None
+    there = {}
+    if os.path.isfile(log):
+        with open(log) as handle:
+            for line in handle:
+                match = re.match(r"views: ss: worst setup slack (-?[\d.]+) ps,", line)
+                if match:
+                    reported = float(match.group(1))
+                match = re.match(r"views: ss: worst setup slack at the output ports (-?[\d.]+) ps \((.+)\), "
+                                 r"at the other ends (-?[\d.]+) ps \((.+)\)$", line.rstrip("\n"))
+                if match:
+                    there["outputs"] = (float(match.group(1)), match.group(2))
+                    there["others"] = (float(match.group(3)), match.group(4))
+    if reported is None or len(there) != 2:
+        misses.append(f"{log} holds no worst slack of the model session, or not split at the output ports")
+        return
+    if set(here) != {"outputs", "others"}:
+        misses.append("block_func_ss: the worst setup slack was not split at the output ports")
+        return
+    say(f"the session that wrote rbm_ss.lib found {reported:.1f} ps, OpenSTA {slacks['max']:.1f} ps")
+    for side in ("others", "outputs"):
+        say(f"worst setup slack at the {'other ends' if side == 'others' else 'output ports'}: "
+            f"{there[side][0]:.1f} ps at {there[side][1]} in the model session, "
+            f"{here[side][0]:.1f} ps at {here[side][1]} here")
+    if abs(there["others"][0] - here["others"][0]) > SLACK_MATCH_PS:
+        misses.append(f"worst setup slack at SS away from the output ports is {here['others'][0]:.1f} ps here and "
+                      f"{there['others'][0]:.1f} ps in the session that wrote the model")
+    if there["outputs"][0] - here["outputs"][0] > SLACK_MATCH_PS:
+        misses.append(f"worst setup slack at SS at the output ports is {here['outputs'][0]:.1f} ps here and "
+                      f"{there['outputs'][0]:.1f} ps in the session that wrote the model, which the layout "
+                      f"tool's timer should not read more optimistically")
 
 
 def main():
@@ -731,7 +774,7 @@ def main():
             script = BLOCK_SCRIPT.format(libs=tcl_list(libs), netlist=netlist, top=TOP,
                                          spef=os.path.join(views, "rbm_ss.spef"),
                                          sdc=os.path.join(views, f"rbm_{mode}.sdc"))
-            jobs.append((f"block_{mode}_ss", sta, script + ANNOTATION_SCRIPT.format()))
+            jobs.append((f"block_{mode}_ss", sta, script + ANNOTATION_SCRIPT.format() + SPLIT_SCRIPT.format()))
         for corner in COMPARED_CORNERS:
             libs = corner_libs(args.lib_dir, corner) + args.macro_lib
             script = BLOCK_SCRIPT.format(libs=tcl_list(libs), netlist=netlist, top=TOP,
