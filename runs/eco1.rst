@@ -181,6 +181,18 @@ the workload's egress is 98.63% against 99% (release 1.0: 99.10%), which now
 stands in ``signoff/pending``. Power at the workload is 339.6 mW (339.8 mW
 in release 1.0).
 
+The bench of commit 78fa968 adds core resets at ten points of a context
+reclaim to ``+test=core_reset``. The sign-off's function checks (``--only
+lock,design,bench,mutants,coverage,gatesim``, without ``--record``) passed
+on it at both levels in the working tree of commit c98fff9 (17:51 to 18:03
+UTC): bench 16 of 16, coverage, the gate-level bench 24 of 24, mutants 28
+of 30 and 18 of 20 at release 1.0 (survivors 7, 27, 94 and 108) and 29 of
+30 and 18 of 20 at release 1.1 (survivors 7, 94 and 108), egress 99.10%
+and 98.63% as before. Mutants 94 and 108 were traced at both levels with
+the bench's monitors on copies of the RTL: they only delay the drain's
+knowledge of its next pages, and no check grounded in the specification
+sees them (``signoff/pending``).
+
 Egress over many seeds
 ----------------------
 
