@@ -238,23 +238,33 @@ define own_checks
 	test $$failed -eq 0
 endef
 
+# Only SIGNOFF PASS signs a level off: an open or partial verdict exits 0
+# from the sign-off command, so the verdict line decides.
+define signoff_verdict
+if ! grep -q '^SIGNOFF PASS ' $(1); then echo "signoff: $$(grep -m1 '^SIGNOFF ' $(1) || echo 'no verdict line'), which is not SIGNOFF PASS"; status=1; fi
+endef
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-rbm || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	echo "signoff: release 1.0 and ECO 1 $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	echo "signoff: release 1.0 and ECO 1 $$(test $$status -eq 0 && echo signed off || echo not both signed off)"; \
 	exit $$status
 
 signoff-rbm: $(FLOW_DIR)/6_final.odb
-	@status=0; \
+	@set -o pipefail; status=0; \
 	$(MAKE) --no-print-directory own-checks-rbm || status=1; \
-	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full | tee $(SIGNOFF_OUT)/full.log || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)/full.log); \
 	exit $$status
 
 signoff-eco1: eco-gds
-	@status=0; \
+	@set -o pipefail; status=0; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/eco1 || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/eco1 | tee $(SIGNOFF_OUT)/eco1.log || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)/eco1.log); \
 	exit $$status
 
 own-checks-rbm:
@@ -299,9 +309,11 @@ correlate:
 # the release run: every check at the release bars, figures compared with
 # the committed runs/signoff.csv (written by make signoff beforehand)
 release:
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT)/release || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(SIGNOFF_OUT)/eco1_release || status=1; \
+	@set -o pipefail; status=0; mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT)/release | tee $(SIGNOFF_OUT)/release.log || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)/release.log); \
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(SIGNOFF_OUT)/eco1_release | tee $(SIGNOFF_OUT)/eco1_release.log || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)/eco1_release.log); \
 	exit $$status
 
 clean:
