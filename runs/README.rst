@@ -168,6 +168,14 @@ extraction's otherwise. ``fourstate-1.0`` is the four-state check of
 release 1.0's RTL, which fails ten of the twelve runs (``eco1.rst``).
 
 
+``make signoff`` ran as one command in a clean checkout of commit 95332a5
+with an empty build folder (16:37 to 20:34 UTC, ``signoff_make.txt``). It
+rebuilt route-18 and eco1-i with final DEFs identical byte for byte to the
+earlier ones, passed the own checks of both (10 and 12), and gave SIGNOFF
+PASS for ``rbm`` and SIGNOFF OPEN for ``rbm_eco1`` (the egress goal, 98.63%),
+every recorded figure unchanged. Its recipe read the open verdict as a
+pass, which commit d5d8077 mends.
+
 The ``egress`` runs are ``make egress``: the workload of each release with
 96 bench seeds and a probe of the drain's lost slots (``eco1.rst``, Egress
 over many seeds). They ran on the RTL of commit 356814c, which is release
