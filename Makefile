@@ -16,7 +16,7 @@ PLACED_DEF := $(FLOW_DIR)/3_place.def
 
 .PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
 .PHONY: eco-bench eco-check-route eco-early eco-gds check-eco-stage
-.PHONY: egress check-egress views-eco1 check-views-eco1
+.PHONY: egress egress-hold check-egress views-eco1 check-views-eco1
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
@@ -33,6 +33,7 @@ help:
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
 	@echo "make egress      workload egress of both releases over many bench seeds, with the drain's lost slots by cause"
+	@echo "make egress-hold the same study on the candidate patch for release 1.1's egress"
 	@echo "make model       the protocol models (outside CI)"
 
 # function checks
@@ -179,6 +180,14 @@ EGRESS_SEEDS ?= 96
 egress: $(ECO_DESIGN)/design.json
 	$(PYTHON) scripts/egress_study.py --design-dir . --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm
 	$(PYTHON) scripts/egress_study.py --design-dir $(ECO_DESIGN) --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm_eco1
+
+# the same study on the candidate patch for release 1.1's egress (write
+# holding in the banks), applied to a copy of release 1.0's RTL in place of
+# the ECO patch; the candidate is not in any release
+EGRESS_CANDIDATE ?= eco/rbm_eco1_hold.patch
+
+egress-hold:
+	$(PYTHON) scripts/egress_study.py --design-dir . --patch $(EGRESS_CANDIDATE) --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm_eco1_hold
 
 # the egress study seen to fail on bad inputs
 check-egress:

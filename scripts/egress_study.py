@@ -60,6 +60,30 @@ def changed_copy(sources, changes, out):
     return copies
 
 
+def patched_copy(sources, patch, out):
+    # Apply a unified diff of rtl/ files to a copy of the sources, refusing
+    # fuzz and partial hunks.
+    folder = os.path.join(out, "patched")
+    rtl = os.path.join(folder, "rtl")
+    os.makedirs(rtl, exist_ok=True)
+    copies = []
+    for path in sources:
+        target = os.path.join(rtl, os.path.basename(path))
+        shutil.copyfile(path, target)
+        copies.append(target)
+    if not os.path.isfile(patch) or os.path.getsize(patch) == 0:
+        raise CheckError(f"no patch at {patch}")
+    result = subprocess.run(["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", folder,
+                             "-i", os.path.abspath(patch)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"{patch} does not apply: {(result.stdout + result.stderr).strip().splitlines()[-1:]}")
+    for name in os.listdir(rtl):
+        if name.endswith((".rej", ".orig")):
+            raise CheckError(f"{patch} left {name}")
+    say(f"applied {patch}")
+    return copies
+
+
 def run_seed(seed, files, out):
     log = os.path.join(out, f"workload_seed{seed}.log")
     command = ["bash", BENCH_WRAPPER, files, log, "--two-state-zero", "--", "+test=workload", f"+seed={seed}"]
@@ -101,6 +125,7 @@ def main():
     parser.add_argument("--seeds", type=int, default=24)
     parser.add_argument("--change", action="append", default=[],
                         help="FILE:OLD:NEW, a text change to a copy of the RTL")
+    parser.add_argument("--patch", help="a unified diff of rtl/ files, applied to a copy of the RTL")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
@@ -111,6 +136,8 @@ def main():
         shutil.rmtree(out, ignore_errors=True)
         os.makedirs(out)
         design, sources, macros, cells, bench, runs = load_design(design_dir)
+        if args.patch:
+            sources = patched_copy(sources, args.patch, out)
         if args.change:
             sources = changed_copy(sources, args.change, out)
         files = os.path.join(out, "files.f")

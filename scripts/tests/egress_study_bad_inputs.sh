@@ -26,6 +26,8 @@ expect_fail() {
 
 expect_fail no_design --design-dir "$work/empty"
 expect_fail change_unmatched --design-dir "$root" --change "rbm_drain.sv:no such text:x"
+printf 'diff -ruN a/rtl/rbm_drain.sv b/rtl/rbm_drain.sv\n--- a/rtl/rbm_drain.sv\n+++ b/rtl/rbm_drain.sv\n@@ -1,1 +1,1 @@\n-no such line\n+x\n' > "$work/stale.patch"
+expect_fail patch_stale --design-dir "$root" --patch "$work/stale.patch"
 expect_fail drain_stuck --design-dir "$root" --change "rbm_drain.sv:assign advance = !skid_valid;:assign advance = 1'b0;"
 
 if [ $failed -ne 0 ]; then
