@@ -740,7 +740,9 @@ Egress of the workload
 Release 1.1 missed the workload's egress goal at the bench's seed (98.63%
 against 99%). The egress study (``make egress``, runs ``egress-a`` to
 ``egress-e``) runs the workload with 96 seeds on both releases and counts
-the drain's lost slots by cause.
+the drain's lost slots by cause. ``make egress-hold`` (runs ``egress-f`` to
+``egress-h``) runs it on the candidate patch of EG-4 and EG-5, which is in
+no release.
 
 .. list-table::
    :header-rows: 1
@@ -759,7 +761,10 @@ the drain's lost slots by cause.
        never lets the drain make it up.
      - major
      - Open. The goal stays missed for release 1.1 in ``signoff/pending``.
-     - ``make egress``
+       The candidate of EG-4 and EG-5 gives a mean of 99.50%, 1 of 96 seeds
+       under 99% and 99.42% at the bench's seed, but its ECO stage has not
+       closed (EG-6).
+     - ``make egress``, ``make egress-hold``
    * - EG-2
      - More than half of the in-order reads that meet a write meet an
        island's tail page (60.8 of 109.2 a run in release 1.0). The tracker
@@ -775,12 +780,96 @@ the drain's lost slots by cause.
      - major
      - Open: take the tail page when it is first written and complete the
        island entry then, or steer the tail page by a longer plan of the
-       drain's reads. Both change the tracker or the drain.
+       drain's reads. Both change the tracker or the drain. The candidate's
+       write holding (EG-4) halves these reads (63.1 to 33.7 a run,
+       ``egress-f``): what remains are tail pages that the spine writes over
+       several beats while the drain reads their bank.
      - ``make egress``, the probe's count by how the page was taken
    * - EG-3
-     - The steering's fallback when every bank with a free page is busy or
-       near accounts for most of the rest. Shorter or no near terms and a
-       longer busy window moved the mean by less than the seeds' spread.
+     - Shorter or no near terms and a longer busy window moved the mean by
+       less than the seeds' spread. This review first put the rest of the
+       blocked reads down to the steering's fallback when every bank with a
+       free page is busy or near; the probe's later count says otherwise: of
+       the reads blocked by a page taken from offer 0 less than five cycles
+       before, 7.6 a run (release 1.1) met a bank that the drain's hint had
+       marked when the offer was ranked, and 44.5 a bank that it had not.
+       The hint misses them because the drain learns its next in-order page
+       only once that page's first beat is written (the page log) or by a
+       link read about a page ahead, so the page two beats on is often
+       unknown when the offer is ranked.
      - moderate
-     - Open, with EG-2.
-     - runs ``egress-c`` to ``egress-e``
+     - Open for release 1.1. With the candidate's write holding most of
+       these reads no longer wait (44.5 to 5.8 a run, ``egress-f``), since
+       they met the last beat that the spine wrote into the bank.
+     - runs ``egress-b``, ``egress-c`` to ``egress-f``
+   * - EG-4
+     - A payload read that meets a write waits, while the write could wait
+       instead: in the plan each bank's write register writes its beat in
+       the next cycle whatever the drain reads. Most reads that waited met
+       the last beat that the spine wrote into that bank (a page's fourth
+       beat, the end of a segment), after which the bank is free for
+       cycles.
+     - major
+     - Candidate, not in a release: the bank's write register holds its
+       beat while the drain reads the bank and writes it in the first cycle
+       without a read, or at once when the spine loads the bank's next
+       beat. The drain keeps a copy of that rule (the spine beat of the last
+       cycle and the beat held over a read, at most one bank at a time) and
+       reads neither a bank that must write in that cycle (it holds a beat
+       and the spine may bring another: the segment's next beat in the same
+       page, its tail page, or the allocator's first offer, from the new
+       ``next_same_*`` and ``next_tail_*`` of the front) nor the held beat's
+       address. The banks assert ``read_never_refused`` and
+       ``read_not_held_beat``. In-order blocked reads fall from 115.2 to
+       44.1 a run and island reads from 28.7 to 15.7 (``egress-g``); the
+       mean goes from 99.06% to 99.49%.
+     - ``make egress-hold``; the sign-off's bench on the candidate
+       (``hold-a``: 16 of 16 runs, ``bench_egress_pct`` 99.42)
+   * - EG-5
+     - The steering hint leaves out the drain's current beat (the plan:
+       one to six beats ahead). A drain that waits on a write stays at its
+       current beat, so its own bank drops out of the hint for as long as
+       it waits, and the allocator goes on offering that bank to the spine
+       page after page while other banks have free pages. Seen as long
+       waits of island reads: up to 110 blocked island reads in one
+       workload run of release 1.1 (seed 12), and 154 and 178 with the
+       write holding alone (seeds 17 and 44, ``egress-g``), the two seeds
+       under 99% there.
+     - major
+     - Candidate, with EG-4: the hint marks the bank of the current beat as
+       well (``AHEAD_FROM`` 0). With both, at most 23 blocked island reads
+       in a run, a mean of 99.50% and 1 of 96 seeds under 99% (98.93% at
+       seed 78, ``egress-f``). Alone on release 1.1 it moves the mean by
+       nothing (99.06%, ``egress-h``).
+     - ``make egress-hold``
+   * - EG-6
+     - The candidate's ECO stage does not close. The read rule sits on the
+       drain's issue path (the read's clash feeds ``consume`` and every
+       register behind it), so the import takes 2,012 cells from the
+       patched netlist, removes 1,723 and adds 1,103 isolation buffers; the
+       stage's placement puts each new cell at the mean of its loads (or of
+       its loads and drivers), without timing. Setup at SS was -856 ps
+       after the edits and -334 ps after repair at ``u_drain.out_seq``
+       (``eco-hold-a``), and -957 and -312 ps with loads and drivers
+       (``eco-hold-b``); both were stopped in detailed routing. Synthesis
+       of the patched copy estimates -138 ps on the same endpoint, against
+       release 1.1's worst estimate of -213 ps elsewhere, so the logic's
+       depth alone does not explain the loss.
+     - major
+     - Open. Either the rule is recast so that the issue path sees
+       registered per-bank flags (the old clash was one compare of the
+       spine's bank), or the change goes into a new layout with timing-
+       driven placement instead of an ECO on the frozen database.
+     - runs ``eco-hold-a``, ``eco-hold-b``
+   * - EG-7
+     - Sign-off mutant 4 on the candidate (``hold-a``) survives: bit 2 of
+       ``seg_index`` inverted in ``seg_index != 8'd0`` of
+       ``next_tail_valid``, which drops the tail-page term for a segment of
+       two pages. No bench run has the drain read a bank that holds a write
+       in the cycle in which the spine starts a tail page there, which is
+       what the assertion ``read_never_refused`` would then catch.
+     - moderate
+     - Open: a bench case that drives that collision (an out-of-order
+       segment of two pages whose tail page shares the bank that the drain
+       reads at the segment's fifth beat), before the candidate is taken.
+     - --

@@ -189,4 +189,30 @@ egress-b release 1.1                                 99.06%  0.16   26 of 96
 egress-c release 1.1, near is the last cycle's takes 99.09%  0.16   25 of 96
 egress-d release 1.1, no bank is near                99.09%  0.18   23 of 96
 egress-e release 1.1, busy window to 7 beats         99.07%  0.16   27 of 96
+egress-f candidate: write holding and the hint's     99.50%  0.16   1 of 96
+         current beat (``make egress-hold``)
+egress-g candidate without the hint's current beat   99.49%  0.19   2 of 96
+egress-h release 1.1 with the hint's current beat    99.06%  0.15   33 of 96
 ======== =========================================== ======= ====== ========
+
+``egress-f`` to ``egress-h`` ran on the working tree of this record's
+commit: ``egress-f`` is ``make egress-hold``, which applies the candidate
+patch ``eco/rbm_eco1_hold.patch`` (release 1.1's patch with the write
+holding of the design review's EG-4 and EG-5) to a copy of release 1.0's
+RTL; ``egress-g`` and ``egress-h`` add one ``--change`` each (``AHEAD_FROM``
+back to 1 on the candidate, and to 0 on release 1.1). The candidate is in no
+release. Its function checks and two tries of the ECO stage ran on commit
+f167ff9 of the branch ``tail-study``, whose ECO patch is the candidate:
+
+========== ============================================================ ==========================================
+Run        What ran                                                     Result
+========== ============================================================ ==========================================
+hold-a     sign-off ``--only lock,design,bench,mutants,coverage``       bench 16 of 16, coverage 3 of 3, mutants
+           (``make eco-bench``)                                         2 of 2 items (survivors 4, 7, 94, 108),
+                                                                        bench_egress_pct 99.42
+eco-hold-a ECO stage, cells placed by their loads                       setup SS -856.2 ps after the edits,
+                                                                        -333.8 ps after repair; stopped in
+                                                                        detailed routing
+eco-hold-b ECO stage, cells placed by loads and drivers                 -957.1 ps after the edits, -312.3 ps
+           (``RBM_ECO_PLACE_BY=both``)                                  after repair; stopped in detailed routing
+========== ============================================================ ==========================================

@@ -246,8 +246,15 @@ specification's Pages of a segment), and the segment writes it 5 to 63
 cycles later. The allocator's steering, which reads the drain's plan for
 the next few cycles, cannot know where the drain reads by then, so the page
 lands in the drain's bank about as often as chance gives (one bank of
-five). The rest are pages taken a cycle before their first write, where the
-steering finds every bank with a free page busy or near and falls back.
+five). The rest are pages taken a cycle before their first write. An
+earlier form of this record put them down to the steering's fallback; the
+probe's later count (``egress-b`` again, on the probe of this record's
+commit, every other figure unchanged) says that only 7.6 a run met a bank
+that the drain's hint marked when the offer was ranked, and 44.5 a bank
+that it did not mark: the drain learns its next in-order page only once the
+page's first beat is written, or by a link read about a page ahead, so the
+hint often lacks the page that the drain reads five cycles on (design
+review, EG-3).
 
 Three changes to the steering, each run on a copy of release 1.1's RTL
 (``--change``), moved the mean by less than the seeds' spread:
@@ -271,12 +278,67 @@ frozen layout's thin margins take in this ECO, and neither is done. The
 bench's own figure is kept as it is: the goal stays missed in
 ``signoff/pending`` with these figures.
 
+A candidate: write holding in the banks
+---------------------------------------
+
+The study's count of lost slots led to a change that is not in release
+1.1: most reads that waited met the last beat that the spine wrote into a
+bank, so a bank's write register now holds its beat while the drain reads
+the bank and writes it in the first cycle without a read (design review,
+EG-4), and the drain's steering hint marks the bank of its current beat,
+which a waiting drain had left out so that the allocator kept offering that
+bank to the spine (EG-5). The candidate is ``eco/rbm_eco1_hold.patch``:
+release 1.1's patch with both changes, applied to a copy of release 1.0's
+RTL by ``make egress-hold``. Runs ``egress-f`` to ``egress-h`` (96 seeds,
+the working tree of this record's commit):
+
+======== ================================== ====== ====== ========= ========= ======== =======
+Run      Design                             Mean   Seed 1 Under 99  In-order  Island   No job
+                                                                    blocked   blocked
+======== ================================== ====== ====== ========= ========= ======== =======
+egress-b release 1.1                        99.06  98.63  26 of 96  115.2     28.7     13.8
+egress-f candidate (``make egress-hold``)   99.50  99.42  1 of 96   47.2      11.6     24.8
+egress-g candidate, hint as in 1.1          99.49  99.40  2 of 96   44.1      15.7     25.0
+egress-h release 1.1, hint at the           99.06  98.84  33 of 96  115.4     28.1     14.1
+         current beat
+======== ================================== ====== ====== ========= ========= ======== =======
+
+Blocked reads are a run's mean in the measurement window. Of the in-order
+reads that still wait on the candidate, 33.7 a run meet a tail page that
+the spine writes over several beats while the drain reads its bank, and
+5.8 a page taken in the last five cycles that the hint did not mark (44.5
+on release 1.1). The drain now catches up with its job queue more often, so
+more of its slots find no job. The one seed under 99% (seed 78, 98.93%) has
+68 blocked in-order reads.
+
+The sign-off's own function checks of the candidate (``hold-a``: ``make
+eco-bench`` on commit f167ff9 of the branch ``tail-study``, whose ECO patch
+is the candidate) passed: lock, design, bench 16 of 16 with
+``bench_egress_pct`` 99.42, coverage 3 of 3, mutants 2 of 2 items with
+survivors 4 and 7 (all draw) and 94 and 108 (control draw). Survivor 4 is
+new: it drops the tail-page term of ``next_tail_valid`` for segments of two
+pages, and no bench run drives the collision that the assertion
+``read_never_refused`` would then catch (design review, EG-7). The
+four-state check, the gate-level runs and the equivalence check were not
+run on the candidate.
+
+Its ECO stage did not close (EG-6). The read rule sits on the drain's issue
+path, so the import takes 2,012 cells (1,723 removed, 1,103 isolation
+buffers), and the stage places new cells by the mean of their loads without
+timing: setup at SS was -856 ps after the edits and -334 ps after repair at
+``u_drain.out_seq`` (``eco-hold-a``), and -957 and -312 ps with cells placed
+by loads and drivers (``eco-hold-b``, ``RBM_ECO_PLACE_BY=both`` on that
+branch). Both runs were stopped in detailed routing. The next step is to
+recast the rule so that the issue path reads registered per-bank flags, as
+the old one-compare clash did, or to take the change in a new layout.
+
 Not checked or open
 -------------------
 
 - The workload's egress of release 1.1 misses its goal at the bench's seed,
   so release 1.1 is not signed off. The next section measures the figure
-  over many seeds and finds its cause.
+  over many seeds and finds its cause; the candidate after it meets the
+  goal on the RTL but has no closed layout.
 
 - The direct equivalence job of the routed netlist against the patched RTL
   is undecided; the proof goes through the synthesized netlist.
