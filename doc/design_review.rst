@@ -741,7 +741,7 @@ Release 1.1 missed the workload's egress goal at the bench's seed (98.63%
 against 99%). The egress study (``make egress``, runs ``egress-a`` to
 ``egress-e``) runs the workload with 96 seeds on both releases and counts
 the drain's lost slots by cause. ``make egress-hold`` (runs ``egress-f`` to
-``egress-h``) runs it on the candidate patch of EG-4 and EG-5, which is in
+``egress-i``) runs it on the candidate patch of EG-4 and EG-5, which is in
 no release.
 
 .. list-table::
@@ -761,9 +761,9 @@ no release.
        never lets the drain make it up.
      - major
      - Open. The goal stays missed for release 1.1 in ``signoff/pending``.
-       The candidate of EG-4 and EG-5 gives a mean of 99.50%, 1 of 96 seeds
-       under 99% and 99.42% at the bench's seed, but its ECO stage has not
-       closed (EG-6).
+       The candidate of EG-4 and EG-5 gives a mean of 99.50%, no seed of 96
+       under 99% (lowest 99.09%) and 99.31% at the bench's seed in its last
+       form (``egress-i``), but its ECO stage has not closed (EG-6).
      - ``make egress``, ``make egress-hold``
    * - EG-2
      - More than half of the in-order reads that meet a write meet an
@@ -822,9 +822,16 @@ no release.
        address. The banks assert ``read_never_refused`` and
        ``read_not_held_beat``. In-order blocked reads fall from 115.2 to
        44.1 a run and island reads from 28.7 to 15.7 (``egress-g``); the
-       mean goes from 99.06% to 99.49%.
+       mean goes from 99.06% to 99.49%. The candidate's last form keeps the
+       rule but forms it from registers: the drain reads a bank that holds a
+       write or is loaded now only if the spine cannot load it in the next
+       cycle, which it learns from the intake's registered banks of the
+       segment's next beat (``moved_banks``, ``held_banks`` and the step
+       flag ``banks_moved``), the spine's bank (``spine_banks``) and offer
+       0's bank; a read then always takes the macros.
      - ``make egress-hold``; the sign-off's bench on the candidate
-       (``hold-a``: 16 of 16 runs, ``bench_egress_pct`` 99.42)
+       (``hold-a``: 16 of 16 runs, ``bench_egress_pct`` 99.42; last form
+       ``hold-b``: 16 of 16, 99.31)
    * - EG-5
      - The steering hint leaves out the drain's current beat (the plan:
        one to six beats ahead). A drain that waits on a write stays at its
@@ -840,7 +847,10 @@ no release.
        well (``AHEAD_FROM`` 0). With both, at most 23 blocked island reads
        in a run, a mean of 99.50% and 1 of 96 seeds under 99% (98.93% at
        seed 78, ``egress-f``). Alone on release 1.1 it moves the mean by
-       nothing (99.06%, ``egress-h``).
+       nothing (99.06%, ``egress-h``). The last form marks the bank of the
+       page at hand in a register of its own (``drain_here``), which the
+       allocator ORs with ``drain_busy``: at most 23 blocked island reads,
+       none of 96 seeds under 99% (``egress-i``).
      - ``make egress-hold``
    * - EG-6
      - The candidate's ECO stage does not close. The read rule sits on the
@@ -855,12 +865,32 @@ no release.
        of the patched copy estimates -138 ps on the same endpoint, against
        release 1.1's worst estimate of -213 ps elsewhere, so the logic's
        depth alone does not explain the loss.
+       The rule was then recast from registers (EG-4's last form), and the
+       stage was given cut points (a cut moves every load of the database
+       nets that compute a kept net of release 1.0's function, such as the
+       old clash, to the new net, so that the logic behind it stays), a
+       timing-driven global placement of the new cells with every frozen
+       cell locked, clock leaves chosen after that placement, and two repair
+       rounds aiming at 12 ps. That reached setup +1.4 ps at SS and hold
+       +21.1 and +7.1 ps (``eco-hold-c``), but a comparison of every
+       register's next-state function between the patched netlist and the
+       ECO's netlist found 28 that differ (the read token ``d_tok[0]``, the
+       page FIFO's pointer and the blocked-read event), whose release 1.0
+       logic read the clash by another route than the cut nets; the
+       equivalence job ended inconclusive on ``d_tok[0]``. Taking those
+       registers' cones anew cost setup (-21.1 ps) and left six cells
+       beside new ones that break the placement padding (``eco-hold-f``);
+       a cut at the issue signal instead (-4.2 ps, padding miss,
+       ``eco-hold-d``) moved loads that release 1.0 shared with other
+       logic, so that 114 registers differed (``eco-hold-e``).
      - major
-     - Open. Either the rule is recast so that the issue path sees
-       registered per-bank flags (the old clash was one compare of the
-       spine's bank), or the change goes into a new layout with timing-
-       driven placement instead of an ECO on the frozen database.
-     - runs ``eco-hold-a``, ``eco-hold-b``
+     - Open. The cuts need a next-state comparison in the stage itself,
+       with every differing register taken anew, and the new cells a
+       legalization that keeps the padding of the frozen cells beside them;
+       setup is then within about 20 ps. The tools of these runs are on
+       the branch ``tail-study`` (commits 3697070 to d54df24), not in
+       release 1.1.
+     - runs ``eco-hold-a`` to ``eco-hold-f``
    * - EG-7
      - Sign-off mutant 4 on the candidate (``hold-a``) survives: bit 2 of
        ``seg_index`` inverted in ``seg_index != 8'd0`` of
@@ -872,4 +902,7 @@ no release.
      - Open: a bench case that drives that collision (an out-of-order
        segment of two pages whose tail page shares the bank that the drain
        reads at the segment's fifth beat), before the candidate is taken.
+       The last form's mutant sample (``hold-b``) has no survivor in the new
+       logic (survivors 7, 94 and 109, the last the page log's mutant of
+       before), which does not show that the case is covered.
      - --

@@ -193,16 +193,22 @@ egress-f candidate: write holding and the hint's     99.50%  0.16   1 of 96
          current beat (``make egress-hold``)
 egress-g candidate without the hint's current beat   99.49%  0.19   2 of 96
 egress-h release 1.1 with the hint's current beat    99.06%  0.15   33 of 96
+egress-i candidate, last form (``make egress-hold``) 99.50%  0.15   0 of 96
 ======== =========================================== ======= ====== ========
 
-``egress-f`` to ``egress-h`` ran on the working tree of this record's
-commit: ``egress-f`` is ``make egress-hold``, which applies the candidate
-patch ``eco/rbm_eco1_hold.patch`` (release 1.1's patch with the write
-holding of the design review's EG-4 and EG-5) to a copy of release 1.0's
-RTL; ``egress-g`` and ``egress-h`` add one ``--change`` each (``AHEAD_FROM``
-back to 1 on the candidate, and to 0 on release 1.1). The candidate is in no
-release. Its function checks and two tries of the ECO stage ran on commit
-f167ff9 of the branch ``tail-study``, whose ECO patch is the candidate:
+``egress-f`` to ``egress-h`` ran on the working tree of commit 98bb605:
+``egress-f`` is ``make egress-hold``, which applied the candidate patch
+``eco/rbm_eco1_hold.patch`` in its first form (release 1.1's patch with the
+write holding of the design review's EG-4 and EG-5) to a copy of release
+1.0's RTL; ``egress-g`` and ``egress-h`` add one ``--change`` each
+(``AHEAD_FROM`` back to 1 on the candidate, and to 0 on release 1.1).
+``egress-i`` is ``make egress-hold`` on the candidate's last form, the
+patch of this record's commit. The candidate is in no release. Its function
+checks and the tries of the ECO stage ran on the branch ``tail-study``,
+whose ECO patch is the candidate (``hold-a``, ``eco-hold-a`` and
+``eco-hold-b`` on commit f167ff9 with the first form; ``hold-b`` and
+``eco-hold-c`` to ``eco-hold-f`` on the last form and the stage's new
+tools, commits 3697070 to 704362e):
 
 ========== ============================================================ ==========================================
 Run        What ran                                                     Result
@@ -215,4 +221,16 @@ eco-hold-a ECO stage, cells placed by their loads                       setup SS
                                                                         detailed routing
 eco-hold-b ECO stage, cells placed by loads and drivers                 -957.1 ps after the edits, -312.3 ps
            (``RBM_ECO_PLACE_BY=both``)                                  after repair; stopped in detailed routing
+hold-b     the same on the last form (``make eco-bench``)               bench 16 of 16, coverage 3 of 3, mutants
+                                                                        2 of 2 items (survivors 7, 94, 109),
+                                                                        bench_egress_pct 99.31
+eco-hold-c last form; cuts at the clash, island read, replay and hint;  setup +1.4 ps SS, hold +21.1 / +7.1 ps;
+           timing-driven placement of new cells, leaves by place, two   28 registers' next state differs from the
+           repair rounds at 12 ps                                       patched netlist; equivalence inconclusive
+eco-hold-d and a cut at the issue, ev_blocked_read and pf_rd taken anew setup -4.2 ps; stopped at the placement
+                                                                        check (padding, 5 cells)
+eco-hold-e and offer 0's terms kept apart                               setup -41.7 ps; 114 registers' next state
+                                                                        differs
+eco-hold-f no cut at the issue; d_tok[0], pf_rd and ev_blocked_read     setup -21.1 ps; stopped at the placement
+           taken anew                                                   check (padding, 6 cells)
 ========== ============================================================ ==========================================

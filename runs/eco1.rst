@@ -328,9 +328,47 @@ buffers), and the stage places new cells by the mean of their loads without
 timing: setup at SS was -856 ps after the edits and -334 ps after repair at
 ``u_drain.out_seq`` (``eco-hold-a``), and -957 and -312 ps with cells placed
 by loads and drivers (``eco-hold-b``, ``RBM_ECO_PLACE_BY=both`` on that
-branch). Both runs were stopped in detailed routing. The next step is to
-recast the rule so that the issue path reads registered per-bank flags, as
-the old one-compare clash did, or to take the change in a new layout.
+branch). Both runs were stopped in detailed routing.
+
+The candidate's last form
+-------------------------
+
+The rule was then recast for the issue path (design review, EG-4 to EG-6):
+the drain forms each read's clash from registers and bank decodes, with the
+spine's valid flag and the intake's step flag entering last; the intake
+registers the banks of the segment's next beat for both outcomes of a step
+(``moved_banks``, ``held_banks``, ``banks_moved``) and the spine's bank
+(``spine_banks``); the allocator exports offer 0's bank and ORs the drain's
+bank at hand (``drain_here``) into its hint. The bank presents every read
+to its macros, and the drain never reads a bank that the spine may load
+while it holds a beat. The function is unchanged from the first form within
+the study's figures: ``egress-i`` (96 seeds, this record's patch) gives a
+mean of 99.50% (sd 0.15), no seed under 99% (lowest 99.09% at seed 78) and
+99.31% at the bench's seed, with 49.3 blocked in-order reads, 11.3 blocked
+island reads and 23.8 slots without a job a run. The sign-off's function
+checks of it (``hold-b``, ``make eco-bench`` on the branch) passed: bench
+16 of 16 (``bench_egress_pct`` 99.31), coverage 3 of 3, mutants 2 of 2 items
+with survivors 7, 94 and 109.
+
+The ECO stage was given, on the branch ``tail-study``, cut points in the
+cone import (the database nets that compute a kept net of release 1.0's
+function, such as the old clash, give their loads to the new net, and the
+logic behind them stays), a timing-driven global placement of the new cells
+with every frozen cell locked, clock leaves chosen after that placement
+(leaves chosen before it had left new registers 80 ps late), and two repair
+rounds aiming at 12 ps. ``eco-hold-c`` reached setup +1.4 ps at SS (hold
++21.1 and +7.1 ps, no router marker), and was still wrong: comparing the
+next-state function of every register between the patched netlist and the
+ECO's netlist by random simulation (``scripts/eco_next_state.py`` on the
+branch) found 28 registers that differ, the read token ``d_tok[0]``, the page
+FIFO's pointer and the blocked-read event, whose release 1.0 logic read the
+clash by a route other than the cut nets, and the equivalence job ended
+inconclusive on ``d_tok[0]``. Taking those registers' cones anew cost setup
+(-21.1 ps, ``eco-hold-f``) and left six cells that break the placement
+padding beside new cells; a cut at the issue signal instead missed setup by
+4.2 ps and the padding too (``eco-hold-d``), and moved loads that release
+1.0 shared with other logic (114 registers differed, ``eco-hold-e``). None of these stage changes is in release 1.1, whose ECO
+stage rebuilds eco1-i as before.
 
 Not checked or open
 -------------------
@@ -338,7 +376,9 @@ Not checked or open
 - The workload's egress of release 1.1 misses its goal at the bench's seed,
   so release 1.1 is not signed off. The next section measures the figure
   over many seeds and finds its cause; the candidate after it meets the
-  goal on the RTL but has no closed layout.
+  goal on the RTL over all 96 seeds but has no closed layout: its last ECO
+  tries either missed setup by 4 to 42 ps or, at +1.4 ps, were not
+  equivalent to the patched RTL.
 
 - The direct equivalence job of the routed netlist against the patched RTL
   is undecided; the proof goes through the synthesized netlist.
