@@ -62,20 +62,43 @@ module rbm
   );
 
   // Register a copy of the core reset for each unit and bank, so that no
-  // reset net spans the die or drives every flop. The units enter and leave
-  // reset one cycle after core_rst, which still gates the handshake outputs
-  // from the synchronizer's edge.
+  // reset net spans the die or drives every flop. The units enter reset one
+  // cycle after core_rst, which still gates the handshake outputs from the
+  // synchronizer's edge, and leave it one cycle after the memory clear.
   logic                 allocator_rst;
   logic [NUM_BANKS-1:0] bank_rst;
   logic                 drain_rst;
   logic                 apb_core_rst;
+  logic                 clear_rst;
+  logic                 core_hold;
 
   always_ff @(posedge clk) begin
-    allocator_rst <= core_rst;
-    bank_rst      <= {NUM_BANKS{core_rst}};
-    drain_rst     <= core_rst;
-    apb_core_rst  <= core_rst;
+    allocator_rst <= core_hold;
+    bank_rst      <= {NUM_BANKS{core_hold}};
+    drain_rst     <= core_hold;
+    apb_core_rst  <= core_hold;
+    clear_rst     <= core_rst;
   end
+
+  // Clear the table and link memories after a core reset, one word a cycle
+  // in each, and hold the units in reset until the clear ends. A table or
+  // link read then never returns a word that was not written since the
+  // reset. The link memories have half as many words and take each twice.
+  logic                memory_clear;
+  logic [CTX_BITS-1:0] clear_index;
+
+  always_ff @(posedge clk) begin
+    if (clear_rst) begin
+      memory_clear <= 1'b1;
+      clear_index  <= '0;
+    end else if (memory_clear) begin
+      memory_clear <= clear_index != '1;
+      clear_index  <= clear_index + 1'b1;
+    end
+  end
+
+  // clear_rst covers the cycle between a one-cycle core_rst and the clear
+  assign core_hold = core_rst | clear_rst | memory_clear;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -95,6 +118,7 @@ module rbm
   // page offers and reservation
   logic                  offer0_valid;
   logic [PAGE_BITS-1:0]  offer0_page;
+  logic [NUM_BANKS-1:0]  offer0_bank;
   logic                  offer1_valid;
   logic [PAGE_BITS-1:0]  offer1_page;
   logic [COUNT_BITS-1:0] avail;
@@ -117,6 +141,10 @@ module rbm
   logic                  spine_job_valid;
   logic [JOB_BITS-1:0]   spine_job_id;
   logic [JBEAT_BITS-1:0] spine_job_beat;
+  logic [NUM_BANKS-1:0]  moved_banks;
+  logic [NUM_BANKS-1:0]  held_banks;
+  logic                  banks_moved;
+  logic [NUM_BANKS-1:0]  spine_banks;
 
   // link writes
   logic                  lw0_valid;
@@ -152,6 +180,7 @@ module rbm
   logic                  drain_free_valid;
   logic [PAGE_BITS-1:0]  drain_free_page;
   logic [NUM_BANKS-1:0]  drain_busy;
+  logic [NUM_BANKS-1:0]  drain_here;
 
   // payload reads
   logic                  prd_valid;
@@ -175,7 +204,10 @@ module rbm
     .NUM_BANKS (NUM_BANKS)
   ) u_front (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (core_hold),
+    .port_rst        (core_rst),
+    .table_clear     (memory_clear),
+    .table_clear_index (clear_index),
     .seg_tvalid      (seg_tvalid),
     .seg_tready      (seg_tready),
     .seg_tdata       (seg_tdata),
@@ -188,6 +220,7 @@ module rbm
     .cfg_floor       (cfg_floor),
     .offer0_valid    (offer0_valid),
     .offer0_page     (offer0_page),
+    .offer0_bank     (offer0_bank),
     .offer1_valid    (offer1_valid),
     .offer1_page     (offer1_page),
     .avail           (avail),
@@ -206,6 +239,10 @@ module rbm
     .spine_job_valid (spine_job_valid),
     .spine_job_id    (spine_job_id),
     .spine_job_beat  (spine_job_beat),
+    .moved_banks     (moved_banks),
+    .held_banks      (held_banks),
+    .banks_moved     (banks_moved),
+    .spine_banks     (spine_banks),
     .lw0_valid       (lw0_valid),
     .lw0_page        (lw0_page),
     .lw0_data        (lw0_data),
@@ -244,6 +281,7 @@ module rbm
     .rst              (allocator_rst),
     .offer0_valid     (offer0_valid),
     .offer0_page      (offer0_page),
+    .offer0_bank      (offer0_bank),
     .offer1_valid     (offer1_valid),
     .offer1_page      (offer1_page),
     .avail            (avail),
@@ -259,6 +297,7 @@ module rbm
     .drain_free_valid (drain_free_valid),
     .drain_free_page  (drain_free_page),
     .drain_busy       (drain_busy),
+    .drain_here       (drain_here),
     .lw_done          (lw_done),
     .lw_done_page     (lw_done_page),
     .link_written     (link_written),
@@ -299,6 +338,8 @@ module rbm
       .clk          (clk),
       .rst          (bank_rst[b]),
       .scan_en      (scan_en),
+      .link_clear   (memory_clear),
+      .link_clear_index (clear_index[INDEX_BITS-1:0]),
       .spine_valid  (spine_valid),
       .spine_page   (spine_page),
       .spine_beat   (spine_beat),
@@ -361,6 +402,12 @@ module rbm
     .spine_job_valid  (spine_job_valid),
     .spine_job_id     (spine_job_id),
     .spine_job_beat   (spine_job_beat),
+    .moved_banks      (moved_banks),
+    .held_banks       (held_banks),
+    .banks_moved      (banks_moved),
+    .spine_bank       (spine_banks),
+    .offer0_valid     (offer0_valid),
+    .offer0_bank      (offer0_bank),
     .prd_valid        (prd_valid),
     .prd_page         (prd_page),
     .prd_beat         (prd_beat),
@@ -375,6 +422,7 @@ module rbm
     .drain_free_valid (drain_free_valid),
     .drain_free_page  (drain_free_page),
     .drain_busy       (drain_busy),
+    .drain_here       (drain_here),
     .dma_tvalid       (dma_tvalid),
     .dma_tready       (dma_tready),
     .dma_tdata        (dma_tdata),

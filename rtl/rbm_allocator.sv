@@ -9,6 +9,7 @@ module rbm_allocator
 
   output logic                                offer0_valid,
   output logic [PAGE_BITS-1:0]                offer0_page,
+  output logic [NUM_BANKS-1:0]                offer0_bank,
   output logic                                offer1_valid,
   output logic [PAGE_BITS-1:0]                offer1_page,
   output logic [COUNT_BITS-1:0]               avail,
@@ -26,6 +27,7 @@ module rbm_allocator
   input  logic                                drain_free_valid,
   input  logic [PAGE_BITS-1:0]                drain_free_page,
   input  logic [NUM_BANKS-1:0]                drain_busy,
+  input  logic [NUM_BANKS-1:0]                drain_here,
 
   input  logic [NUM_BANKS-1:0]                lw_done,
   input  logic [NUM_BANKS*PAGE_BITS-1:0]      lw_done_page,
@@ -145,7 +147,6 @@ module rbm_allocator
 
   // Offers are registered with their bank, index group and index slot
   // decoded, so the map updates below start from flops.
-  logic [NUM_BANKS-1:0] offer0_bank;
   logic [NUM_BANKS-1:0] offer1_bank;
   logic [7:0]           offer0_group;
   logic [7:0]           offer1_group;
@@ -344,6 +345,11 @@ module rbm_allocator
   // Banks rank on {has a page, not busy, not near, rest}, every two of them
   // compared once into a total order, and the best two are offered.
   logic [NUM_BANKS-1:0] wins [NUM_BANKS];
+  // the drain's hint, with the bank that it reads at hand
+  logic [NUM_BANKS-1:0] hinted;
+
+  assign hinted = drain_busy | drain_here;
+
   logic [NUM_BANKS-1:0] best;
   logic [NUM_BANKS-1:0] second;
 
@@ -353,8 +359,8 @@ module rbm_allocator
       for (int other = b + 1; other < NUM_BANKS; other++) begin
         if (next_ok[b] != next_ok[other]) begin
           wins[b][other] = next_ok[b];
-        end else if (drain_busy[b] != drain_busy[other]) begin
-          wins[b][other] = drain_busy[other];
+        end else if (hinted[b] != hinted[other]) begin
+          wins[b][other] = hinted[other];
         end else if (near[b] != near[other]) begin
           wins[b][other] = near[other];
         end else begin
@@ -703,37 +709,48 @@ module rbm_allocator
     drain_page_linked = link_written[drain_free_page];
   end
 
-  take1_with_take0: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, since the state before it is undefined.
+  /* verilator lint_off PROCASSINIT */
+  logic checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  take1_with_take0: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !take1 || take0);
 
-  take_offered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  take_offered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     (!take0 || offer0_valid) && (!take1 || offer1_valid));
 
-  offers_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  offers_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !offer1_valid || offer0_bank != offer1_bank);
 
-  take_is_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  take_is_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     (!take0 || take0_was_free) && (!take1 || take1_was_free));
 
-  drain_free_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  drain_free_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !drain_free_valid || !drain_was_free);
 
-  drain_free_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  drain_free_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !drain_free_valid || drain_page_linked);
 
-  walk_free_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  walk_free_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !walk_release || !walk_was_free);
 
-  frees_differ: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  frees_differ: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !(drain_free_valid && walk_release && drain_free_page == walk_release_page));
 
-  avail_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  avail_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     avail <= free_total);
 
-  takes_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  takes_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     {1'b0, free_total - avail} + (COUNT_BITS+1)'(rsv_add) >= (COUNT_BITS+1)'({1'b0, take0} + {1'b0, take1}));
 
-  discard_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  discard_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     dq_count + (DQ_BITS+1)'(dq_pushes) <= (DQ_BITS+1)'(DQ_DEPTH));
 
 endmodule

@@ -7,6 +7,8 @@ module rbm_bank
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 link_clear,
+  input  logic [INDEX_BITS-1:0] link_clear_index,
 
   input  logic                 spine_valid,
   input  logic [PAGE_BITS-1:0] spine_page,
@@ -62,12 +64,15 @@ module rbm_bank
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= write_load;
+      write_valid <= write_load || (write_valid && read_here);
     end
   end
 
+  // the address stays while a beat is held
   always_ff @(posedge clk) begin
-    write_addr <= {spine_page[INDEX_BITS-1:0], spine_beat};
+    if (write_load || !write_valid) begin
+      write_addr <= {spine_page[INDEX_BITS-1:0], spine_beat};
+    end
   end
 
   rbm_clock_gate u_write_gate (
@@ -85,7 +90,17 @@ module rbm_bank
   logic       read_go;
   logic [7:0] read_addr;
 
-  assign read_go   = prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && !write_valid;
+  // The write register holds its beat while the drain reads the bank, and
+  // writes it in the first cycle without a read. The drain reads no bank
+  // whose write register the spine loads while it holds a beat, nor the
+  // held beat's address (the assertions below), so a read always takes the
+  // macros and the address follows the read alone.
+  logic       read_here;
+  logic       do_write;
+
+  assign read_here = prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+  assign do_write  = write_valid && !read_here;
+  assign read_go   = read_here;
   assign read_addr = {prd_page[INDEX_BITS-1:0], prd_beat};
 
   // payload macros
@@ -93,14 +108,14 @@ module rbm_bank
   logic [7:0]           ram_addr;
   logic [BEAT_BITS-1:0] ram_rdata;
 
-  assign ram_ce   = write_valid || read_go;
-  assign ram_addr = write_valid ? write_addr : read_addr;
+  assign ram_ce   = write_valid || read_here;
+  assign ram_addr = read_here ? read_addr : write_addr;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rbm_payload_ram u_ram (
       .clk   (clk),
       .ce    (ram_ce),
-      .we    (write_valid),
+      .we    (do_write),
       .addr  (ram_addr),
       .wdata (write_data[lane*LANE_BITS +: LANE_BITS]),
       .rdata (ram_rdata[lane*LANE_BITS +: LANE_BITS])
@@ -234,12 +249,34 @@ module rbm_bank
     ram_link_wdata <= LINK_BITS'(link_entry[link_head]);
   end
 
+  // Write zeros to every link word while the clear runs after a core reset,
+  // so that no read returns a word that was never written. The bank is held
+  // in reset meanwhile, so its own accesses are idle. The clear is registered
+  // here, beside the macro, and runs a cycle behind the top's count, as the
+  // bank's reset does.
+  logic                  clear_q;
+  logic [INDEX_BITS-1:0] clear_index_q;
+  logic                  macro_link_ce;
+  logic                  macro_link_we;
+  logic [INDEX_BITS-1:0] macro_link_addr;
+  logic [LINK_BITS-1:0]  macro_link_wdata;
+
+  always_ff @(posedge clk) begin
+    clear_q       <= link_clear;
+    clear_index_q <= link_clear_index;
+  end
+
+  assign macro_link_ce    = ram_link_ce | clear_q;
+  assign macro_link_we    = ram_link_we | clear_q;
+  assign macro_link_addr  = clear_q ? clear_index_q : ram_link_addr;
+  assign macro_link_wdata = clear_q ? '0 : ram_link_wdata;
+
   rbm_link_ram u_link_ram (
     .clk   (clk),
-    .ce    (ram_link_ce),
-    .we    (ram_link_we),
-    .addr  (ram_link_addr),
-    .wdata (ram_link_wdata),
+    .ce    (macro_link_ce),
+    .we    (macro_link_we),
+    .addr  (macro_link_addr),
+    .wdata (macro_link_wdata),
     .rdata (link_rdata)
   );
 
@@ -272,19 +309,37 @@ module rbm_bank
   assign lw_done_page = {BANK_ID, done_index};
   assign lr_rdata     = LINK_BITS'(link_rdata[LINK_USED-1:0]);
 
+  // Checks start at the first reset, since the state before it is undefined.
+  /* verilator lint_off PROCASSINIT */
+  logic checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // checks
   // Checks wait while the reset is unknown, as it is before the synchronizer
   // settles in a four-state start.
-  link_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  link_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     link_count + {2'b0, link_push0} + {2'b0, link_push1} - {2'b0, link_write} <= 3'(LINK_DEPTH));
 
-  link_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  link_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     (!lw0_valid || lw0_data[LINK_BITS-1:LINK_USED] == '0) && (!lw1_valid || lw1_data[LINK_BITS-1:LINK_USED] == '0));
 
-  read_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_upper_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !(lra_rvalid || lrb_rvalid) || link_rdata[LINK_BITS-1:LINK_USED] == '0);
 
-  read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID && write_valid));
+  // the clear runs only while the bank is in reset with its own port idle
+  link_clear_alone: assert property (@(posedge clk)
+    !checked || !clear_q || (rst && !ram_link_ce && !ram_link_we));
+
+  read_never_refused: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
+    !(read_here && write_valid && write_load));
+
+  read_not_held_beat: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
+    !(read_here && write_valid && read_addr == write_addr));
 
 endmodule

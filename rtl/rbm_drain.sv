@@ -34,6 +34,12 @@ module rbm_drain
   input  logic                                spine_job_valid,
   input  logic [JOB_BITS-1:0]                 spine_job_id,
   input  logic [JBEAT_BITS-1:0]               spine_job_beat,
+  input  logic [NUM_BANKS-1:0]                moved_banks,
+  input  logic [NUM_BANKS-1:0]                held_banks,
+  input  logic                                banks_moved,
+  input  logic [NUM_BANKS-1:0]                spine_bank,
+  input  logic                                offer0_valid,
+  input  logic [NUM_BANKS-1:0]                offer0_bank,
 
   output logic                                prd_valid,
   output logic [PAGE_BITS-1:0]                prd_page,
@@ -51,6 +57,7 @@ module rbm_drain
   output logic                                drain_free_valid,
   output logic [PAGE_BITS-1:0]                drain_free_page,
   output logic [NUM_BANKS-1:0]                drain_busy,
+  output logic [NUM_BANKS-1:0]                drain_here,
 
   output logic                                dma_tvalid,
   input  logic                                dma_tready,
@@ -730,17 +737,121 @@ module rbm_drain
 
   assign fq_ok = fq_count + {2'b0, pl_flight} < 4'(FQ_DEPTH);
 
-  // A read waits one cycle when the bank is written in the cycle it would
-  // reach the macros, which the spine shows one cycle ahead.
+  // A read waits one cycle when the bank must write in the cycle it would
+  // reach the macros.
   logic [BANK_BITS-1:0] write_bank;
   logic                 io_clash;
   logic                 is_clash;
   logic                 rp_clash;
 
   assign write_bank = spine_page[PAGE_BITS-1:INDEX_BITS];
-  assign io_clash   = spine_valid && write_bank == page_win[0][PAGE_BITS-1:INDEX_BITS];
-  assign is_clash   = spine_valid && write_bank == pf_head_page[PAGE_BITS-1:INDEX_BITS];
-  assign rp_clash   = spine_valid && write_bank == rp_tok[0].page[PAGE_BITS-1:INDEX_BITS];
+
+  // Write holding. A bank's write register keeps its beat while the drain
+  // reads that bank, and writes it in the first cycle without a read or when
+  // the spine brings the bank's next beat. The drain keeps a copy: the beat
+  // loaded from the spine a cycle ago (ls) and the beat held over a read
+  // (hd), each with its bank decoded into a register.
+  logic                 ls_valid;
+  logic [PAGE_BITS-1:0] ls_page;
+  logic [1:0]           ls_beat;
+  logic [NUM_BANKS-1:0] ls_banks;
+  logic                 hd_valid;
+  logic [PAGE_BITS-1:0] hd_page;
+  logic [1:0]           hd_beat;
+  logic [NUM_BANKS-1:0] hd_banks;
+  logic [BANK_BITS-1:0] rd_bank;
+  logic                 rd_ls;
+  logic                 hold_now;
+  logic [NUM_BANKS-1:0] spine_banks;
+  logic [NUM_BANKS-1:0] pending_banks;
+  logic [NUM_BANKS-1:0] load_moved;
+  logic [NUM_BANKS-1:0] load_held;
+
+  assign rd_bank     = prd_page[PAGE_BITS-1:INDEX_BITS];
+  assign spine_banks = spine_bank & {NUM_BANKS{spine_valid}};
+  assign rd_ls       = ls_banks[rd_bank];
+  assign hold_now    = prd_valid && (ls_banks[rd_bank] || hd_banks[rd_bank]) && !spine_banks[rd_bank];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ls_valid <= 1'b0;
+      ls_banks <= '0;
+      hd_valid <= 1'b0;
+      hd_banks <= '0;
+    end else begin
+      ls_valid <= spine_valid;
+      ls_banks <= spine_banks;
+      hd_valid <= hold_now;
+      hd_banks <= hold_now ? bank_onehot(rd_bank) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ls_page <= spine_page;
+    ls_beat <= spine_beat;
+    hd_page <= rd_ls ? ls_page : hd_page;
+    hd_beat <= rd_ls ? ls_beat : hd_beat;
+  end
+
+  // A bank may hold a write in the next cycle if the spine loads it now or it
+  // holds one now, which is a superset of the bank's rule and leaves the
+  // drain's own read of this cycle off the issue path. The spine may load a
+  // bank in the next cycle with the segment's next beat or a page of the
+  // allocator's first offer (its bank, valid or not). Such a bank must write
+  // then. Every term is a register or a bank decode, and the read's own bank
+  // only selects.
+  assign pending_banks = ls_banks | hd_banks;
+  assign load_moved    = moved_banks | offer0_bank;
+  assign load_held     = held_banks | offer0_bank;
+
+  // A read clashes in a bank that must write, or at a beat that the bank
+  // holds, which lies in a bank with a held write. spine_valid comes last,
+  // from afar, so each clash is formed as spine_valid and a term of its own,
+  // or the rest; both terms are kept as nets, so that the spine's flag meets
+  // one gate before the clash. The segment's next beat is in moved_banks if
+  // the intake stepped in the last cycle and in held_banks if not, and
+  // banks_moved picks late too.
+  logic [NUM_BANKS-1:0] spine_moved;
+  logic [NUM_BANKS-1:0] spine_held;
+  logic [NUM_BANKS-1:0] other_moved;
+  logic [NUM_BANKS-1:0] other_held;
+
+  assign spine_moved = spine_bank & load_moved;
+  assign spine_held  = spine_bank & load_held;
+  assign other_moved = pending_banks & load_moved;
+  assign other_held  = pending_banks & load_held;
+
+  function automatic logic spine_clash(input logic [PAGE_BITS-1:0] page);
+    logic [BANK_BITS-1:0] bank;
+    bank = page[PAGE_BITS-1:INDEX_BITS];
+    return banks_moved ? spine_moved[bank] : spine_held[bank];
+  endfunction
+
+  function automatic logic other_clash(input logic [PAGE_BITS-1:0] page, input logic [1:0] beat);
+    logic [BANK_BITS-1:0] bank;
+    bank = page[PAGE_BITS-1:INDEX_BITS];
+    return (banks_moved ? other_moved[bank] : other_held[bank])
+           || (ls_valid && ls_page == page && ls_beat == beat)
+           || (hd_valid && hd_page == page && hd_beat == beat);
+  endfunction
+
+  (* keep *) logic io_spine_hit;
+  (* keep *) logic io_other_hit;
+  (* keep *) logic is_spine_hit;
+  (* keep *) logic is_other_hit;
+  (* keep *) logic rp_spine_hit;
+  (* keep *) logic rp_other_hit;
+
+  assign io_spine_hit = spine_clash(page_win[0]);
+  assign io_other_hit = other_clash(page_win[0], beat_index[1:0]);
+  assign is_spine_hit = spine_clash(pf_head_page);
+  assign is_other_hit = other_clash(pf_head_page, island_beat);
+  assign rp_spine_hit = spine_clash(rp_tok[0].page);
+  assign rp_other_hit = other_clash(rp_tok[0].page, rp_tok[0].beat);
+
+  assign io_clash   = (spine_valid && io_spine_hit) || io_other_hit;
+  assign is_clash   = (spine_valid && is_spine_hit) || is_other_hit;
+  assign rp_clash   = (spine_valid && rp_spine_hit) || rp_other_hit;
 
   logic base_ok;
   logic io_cap;
@@ -1323,7 +1434,10 @@ module rbm_drain
   // from now. A page offered now is taken one cycle later and written in
   // the four cycles after that, and the hint itself is one cycle old. The
   // allocator ranks on it in the cycle that it arrives, because a hint one
-  // cycle older steers far less well.
+  // cycle older steers far less well. drain_here adds the bank of the page
+  // at hand: a drain that waits on a write still wants that bank, and
+  // without it the steering kept offering that bank to the spine for as
+  // long as the drain waited.
   localparam int AHEAD_FROM = 1;
   localparam int AHEAD_TO   = 6;
 
@@ -1414,11 +1528,14 @@ module rbm_drain
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_busy      <= '0;
+      drain_here      <= '0;
       drain_idle      <= 1'b1;
       ev_beat_out     <= 1'b0;
       ev_blocked_read <= 1'b0;
     end else begin
       drain_busy      <= busy_next;
+      drain_here      <= ((in_order && page_ok[0]) ? bank_onehot(page_win[0][PAGE_BITS-1:INDEX_BITS]) : '0)
+                       | ((island && pf_count != 3'd0) ? bank_onehot(pf_head_page[PAGE_BITS-1:INDEX_BITS]) : '0);
       drain_idle      <= job_next_count == '0 && !flush_pending && !rp_any && d_empty && !issue
                          && !sel_valid && !out_valid && !skid_valid
                          && fq_count == 4'd0;
@@ -1434,32 +1551,43 @@ module rbm_drain
   // Checks wait while the reset is unknown, as it is before the synchronizer
   // settles in a four-state start.
 
-  job_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, since the state before it is undefined.
+  /* verilator lint_off PROCASSINIT */
+  logic checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  job_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     job_count + PTR_BITS'(job_push0) + PTR_BITS'(job_push1) <= PTR_BITS'(JOBS));
 
-  read_returned: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_returned: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     d3_bank == '0 || (prd_rvalid & d3_bank) == d3_bank);
 
   logic link_expected;
 
   assign link_expected = link_flight[1].valid;
 
-  link_returned: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  link_returned: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     link_expected == |dlr_rvalid);
 
-  page_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  page_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     pf_count + {2'b0, pf_push} <= 3'(PF_DEPTH));
 
-  free_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  free_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     fq_count + {3'b0, fq_push} <= 4'(FQ_DEPTH));
 
-  walker_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  walker_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     PTR_BITS'(wk_ptr - job_rd) <= job_count);
 
-  user_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  user_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     3'(user_wr - user_rd) <= 3'(USERS) && (!user_pop || user_wr != user_rd));
 
-  spine_beat_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  spine_beat_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !spine_in_order || spine_beat == spine_job_beat[1:0]);
 
 endmodule

@@ -6,6 +6,9 @@ module rbm_front
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
+  input  logic                    table_clear,
+  input  logic [CTX_BITS-1:0]     table_clear_index,
 
   input  logic                    seg_tvalid,
   output logic                    seg_tready,
@@ -22,6 +25,7 @@ module rbm_front
 
   input  logic                    offer0_valid,
   input  logic [PAGE_BITS-1:0]    offer0_page,
+  input  logic [NUM_BANKS-1:0]    offer0_bank,
   input  logic                    offer1_valid,
   input  logic [PAGE_BITS-1:0]    offer1_page,
   input  logic [COUNT_BITS-1:0]   avail,
@@ -42,6 +46,10 @@ module rbm_front
   output logic                    spine_job_valid,
   output logic [JOB_BITS-1:0]     spine_job_id,
   output logic [JBEAT_BITS-1:0]   spine_job_beat,
+  output logic [NUM_BANKS-1:0]    moved_banks,
+  output logic [NUM_BANKS-1:0]    held_banks,
+  output logic                    banks_moved,
+  output logic [NUM_BANKS-1:0]    spine_banks,
 
   output logic                    lw0_valid,
   output logic [PAGE_BITS-1:0]    lw0_page,
@@ -162,7 +170,7 @@ module rbm_front
   ) u_ingress (
     .clk           (clk),
     .rst           (ingress_rst),
-    .port_rst      (rst),
+    .port_rst      (port_rst),
     .seg_tvalid    (seg_tvalid),
     .seg_tready    (seg_tready),
     .seg_tdata     (seg_tdata),
@@ -222,6 +230,7 @@ module rbm_front
     .link_pending    (link_pending),
     .offer0_valid    (offer0_valid),
     .offer0_page     (offer0_page),
+    .offer0_bank     (offer0_bank),
     .stream_take     (stream_take),
     .spine_valid     (spine_valid),
     .spine_page      (spine_page),
@@ -230,6 +239,10 @@ module rbm_front
     .spine_job_valid (spine_job_valid),
     .spine_job_id    (spine_job_id),
     .spine_job_beat  (spine_job_beat),
+    .moved_banks     (moved_banks),
+    .held_banks      (held_banks),
+    .banks_moved     (banks_moved),
+    .spine_banks     (spine_banks),
     .lw0_valid       (lw0_valid),
     .lw0_page        (lw0_page),
     .lw0_data        (lw0_data),
@@ -244,6 +257,8 @@ module rbm_front
   ) u_tracker (
     .clk             (clk),
     .rst             (tracker_rst),
+    .table_clear     (table_clear),
+    .table_clear_index (table_clear_index),
     .in_valid        (beat_valid),
     .in_first        (beat_first),
     .in_ctx          (beat_ctx),
@@ -332,7 +347,7 @@ module rbm_front
   rbm_status u_status (
     .clk             (clk),
     .rst             (status_rst),
-    .port_rst        (rst),
+    .port_rst        (port_rst),
     .sts_valid       (sts_valid),
     .sts_ready       (sts_ready),
     .sts_data        (sts_data),

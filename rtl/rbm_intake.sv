@@ -34,6 +34,7 @@ module rbm_intake
 
   input  logic                   offer0_valid,
   input  logic [PAGE_BITS-1:0]   offer0_page,
+  input  logic [NUM_BANKS-1:0]   offer0_bank,
   output logic                   stream_take,
 
   output logic                   spine_valid,
@@ -43,6 +44,10 @@ module rbm_intake
   output logic                   spine_job_valid,
   output logic [JOB_BITS-1:0]    spine_job_id,
   output logic [JBEAT_BITS-1:0]  spine_job_beat,
+  output logic [NUM_BANKS-1:0]   moved_banks,
+  output logic [NUM_BANKS-1:0]   held_banks,
+  output logic                   banks_moved,
+  output logic [NUM_BANKS-1:0]   spine_banks,
 
   output logic                   lw0_valid,
   output logic [PAGE_BITS-1:0]   lw0_page,
@@ -323,6 +328,63 @@ module rbm_intake
       seg_job_id       <= hdr_job_id;
     end
   end
+
+  // The bank that the segment's next beat writes, unless it starts a page
+  // from offer 0: the current page's, or the segment's tail page's. It is
+  // registered with the segment registers, from the same step.
+  logic [7:0] step_index;
+  logic [7:0] step_left;
+  logic       step_same;
+  logic       step_tail;
+
+  // the bank of this beat's page, as out_page has it outside a header, and the
+  // segment registers after the beat; outside a header a step emits exactly
+  // when seg_emit is set, which keeps the decide stage off these registers
+  logic                 step_starts;
+  logic [NUM_BANKS-1:0] step_bank;
+
+  assign step_starts = (seg_index[1:0] == 2'd0) & (seg_index != 8'd0);
+  assign step_bank   = ~step_starts ? NUM_BANKS'(1) << seg_page[PAGE_BITS-1:INDEX_BITS]
+                     : (((seg_index[7:2] == seg_last_index) & ~seg_in_order)
+                        ? NUM_BANKS'(1) << seg_last_page[PAGE_BITS-1:INDEX_BITS] : offer0_bank);
+  assign step_index = seg_index + {7'd0, seg_emit};
+  assign step_left  = seg_left - {7'd0, seg_emit};
+  assign step_same  = (step_left != 8'd0) & (step_index[1:0] != 2'd0);
+  assign step_tail  = (step_left != 8'd0) & (step_index[1:0] == 2'd0) & (step_index != 8'd0) &
+                      (step_index[7:2] == seg_last_index) & ~seg_in_order;
+
+  // the spine page's bank, decoded into its own register for the drain's read
+  // rule, which qualifies it with spine_valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spine_banks <= '0;
+    end else begin
+      spine_banks <= NUM_BANKS'(1) << out_page[PAGE_BITS-1:INDEX_BITS];
+    end
+  end
+
+  // The banks for the beat moving are registered every cycle (after a header
+  // the next beat stays in the first page, from offer 0, even for a segment
+  // of one beat), beside the last value and a flag that the beat moved, so
+  // that the step itself, which comes late, reaches a single register. The
+  // drain picks between the two with the flag at the end of its read rule.
+  logic [NUM_BANKS-1:0] next_banks;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_banks <= '0;
+      held_banks  <= '0;
+      banks_moved <= 1'b0;
+    end else begin
+      moved_banks <= header_copy[1] ? offer0_bank
+                     : ((step_same ? step_bank : '0)
+                      | (step_tail ? NUM_BANKS'(1) << seg_last_page[PAGE_BITS-1:INDEX_BITS] : '0));
+      held_banks  <= next_banks;
+      banks_moved <= step & (s3_valid | flush);
+    end
+  end
+
+  assign next_banks = banks_moved ? moved_banks : held_banks;
 
   // Link writes waiting in each bank, assuming the bank writes one a cycle. The decide stage reads the
   // flags from flops, so both outcomes of this cycle are registered: the beat in the decide stage moves

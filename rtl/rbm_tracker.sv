@@ -7,6 +7,8 @@ module rbm_tracker
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     table_clear,
+  input  logic [CTX_BITS-1:0]      table_clear_index,
 
   input  logic                     in_valid,
   input  logic                     in_first,
@@ -225,15 +227,42 @@ module rbm_tracker
 
   assign table_read_ctx = reclaim_read ? reclaim_ctx : read_ctx;
 
+  // Write zeros to every table word while the clear runs after a core reset,
+  // so that no read returns a word that was never written. The tracker is
+  // held in reset meanwhile, so its own writes are idle. The clear is
+  // registered here, beside the tables, and runs a cycle behind the top's
+  // count, as the tracker's reset does.
+  logic                  clear_q;
+  logic [CTX_BITS-1:0]   clear_index_q;
+  logic                  island_write_en;
+  logic [CTX_BITS-1:0]   island_write_ctx;
+  logic [TABLE_BITS-1:0] island_write_word [ISLANDS];
+  logic                  context_write_en;
+  logic [CTX_BITS-1:0]   context_write_addr;
+  logic [TABLE_BITS-1:0] context_write_word;
+
+  always_ff @(posedge clk) begin
+    clear_q       <= table_clear;
+    clear_index_q <= table_clear_index;
+  end
+
+  assign island_write_en    = write_pending | clear_q;
+  assign island_write_ctx   = clear_q ? clear_index_q : record[0].ctx;
+  assign context_write_en   = context_write | clear_q;
+  assign context_write_addr = clear_q ? clear_index_q : context_write_ctx;
+  assign context_write_word = clear_q ? '0 : context_word;
+
   for (genvar t = 0; t < ISLANDS; t++) begin : g_table
+    assign island_write_word[t] = clear_q ? '0 : write_word[t];
+
     rbm_table_ram u_table (
       .clk     (clk),
       .rd_en   (1'b1),
       .rd_addr (table_read_ctx),
       .rd_data (read_word[t]),
-      .wr_en   (write_pending),
-      .wr_addr (record[0].ctx),
-      .wr_data (write_word[t])
+      .wr_en   (island_write_en),
+      .wr_addr (island_write_ctx),
+      .wr_data (island_write_word[t])
     );
   end
 
@@ -242,9 +271,9 @@ module rbm_tracker
     .rd_en   (1'b1),
     .rd_addr (table_read_ctx),
     .rd_data (read_word[ISLANDS]),
-    .wr_en   (context_write),
-    .wr_addr (context_write_ctx),
-    .wr_data (context_word)
+    .wr_en   (context_write_en),
+    .wr_addr (context_write_addr),
+    .wr_data (context_write_word)
   );
 
   // the reclaim writes back the context word with the reclaimed valid bits cleared
@@ -1411,6 +1440,10 @@ module rbm_tracker
       checked <= 1'b1;
     end
   end
+
+  // the clear runs only while the tracker is in reset with its own writes idle
+  assert property (@(posedge clk)
+    !checked || !clear_q || (rst && !write_pending && !context_reclaim));
 
   // roles are unique because islands never overlap or touch
   assert property (@(posedge clk) disable iff (rst | ~checked)
