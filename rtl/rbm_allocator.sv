@@ -215,13 +215,15 @@ module rbm_allocator
   // Update the maps and bank counts, and register the lowest two free pages
   // of each bank, so that the next offers start from flops. Pages freed in
   // this cycle reach the lows a cycle later, and pages taken in this cycle
-  // two cycles later. Offers lie in different banks, so a bank loses at most
-  // one page a cycle.
+  // two cycles later. A bank loses at most two pages a cycle, both offers
+  // lying in it only when no other bank offers a page.
   //
   // Each low is also compared now with the pages that can rule it out in
   // the next cycle: this cycle's offers, which may be taken, the page that
   // its bank will offer next, and the page taken in the last cycle, which
-  // the map still holds. The compares are registered with the
+  // the map still holds. A compare with a page on offer counts only if that
+  // page is offered: an absent low's index field and the page of a bank
+  // that offers nothing are not pages. The compares are registered with the
   // lows, so the ranking starts from flops.
   logic [INDEX_BITS:0]       low_a      [NUM_BANKS];
   logic [INDEX_BITS:0]       low_b      [NUM_BANKS];
@@ -232,10 +234,18 @@ module rbm_allocator
   logic [NUM_BANKS-1:0]      b_offered0;
   logic [NUM_BANKS-1:0]      b_offered1;
   logic [NUM_BANKS-1:0]      b_next;
+  logic [NUM_BANKS-1:0]      a_alt;
+  logic [NUM_BANKS-1:0]      b_alt;
   logic [NUM_BANKS-1:0]      a_gone;
   logic [NUM_BANKS-1:0]      b_gone;
   logic                      next_ok    [NUM_BANKS];
   logic [INDEX_BITS-1:0]     next_at    [NUM_BANKS];
+  logic [NUM_BANKS-1:0]      next_oks;
+  logic [NUM_BANKS-1:0]      alt_ok;
+  logic [INDEX_BITS-1:0]     alt_at     [NUM_BANKS];
+  logic                      one_bank;
+  logic [NUM_BANKS-1:0]      alt_sel;
+  logic [NUM_BANKS-1:0]      alt_offered;
 
   // Rule out a low taken in the last cycle by its one-hot position, so that
   // the low is not encoded and decoded again on the way.
@@ -257,7 +267,8 @@ module rbm_allocator
         low_b[b]     <= {1'b1, INDEX_BITS'(1)};
       end else begin
         free_map[b]  <= (free_map[b] & ~taken_bits[b]) | freed_bits[b];
-        bank_free[b] <= bank_free[b] - BFREE_BITS'(took_bank[b]) + BFREE_BITS'(freed_count[b]);
+        bank_free[b] <= bank_free[b] - BFREE_BITS'(took0_bank[b]) - BFREE_BITS'(took1_bank[b]) +
+                        BFREE_BITS'(freed_count[b]);
         {low_b[b], low_a[b]} <= lows[b];
       end
     end
@@ -270,6 +281,8 @@ module rbm_allocator
         a_offered0[b] <= 1'b0;
         a_offered1[b] <= 1'b0;
         a_next[b]     <= 1'b0;
+        a_alt[b]      <= 1'b0;
+        b_alt[b]      <= 1'b0;
         b_offered0[b] <= 1'b0;
         b_offered1[b] <= 1'b0;
         b_next[b]     <= 1'b0;
@@ -278,10 +291,12 @@ module rbm_allocator
       end else begin
         a_offered0[b] <= offer0_bank[b] && lows[b][INDEX_BITS-1:0] == offer0_page[INDEX_BITS-1:0];
         a_offered1[b] <= offer1_bank[b] && lows[b][INDEX_BITS-1:0] == offer1_page[INDEX_BITS-1:0];
-        a_next[b]     <= lows[b][INDEX_BITS-1:0] == next_at[b];
+        a_next[b]     <= next_ok[b] && lows[b][INDEX_BITS] && lows[b][INDEX_BITS-1:0] == next_at[b];
+        a_alt[b]      <= alt_sel[b] && lows[b][INDEX_BITS] && lows[b][INDEX_BITS-1:0] == alt_at[b];
         b_offered0[b] <= offer0_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer0_page[INDEX_BITS-1:0];
         b_offered1[b] <= offer1_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer1_page[INDEX_BITS-1:0];
-        b_next[b]     <= lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
+        b_next[b]     <= next_ok[b] && lows[b][2*INDEX_BITS+1] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
+        b_alt[b]      <= alt_sel[b] && lows[b][2*INDEX_BITS+1] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == alt_at[b];
         a_gone[b]     <= |(lows_hot[b][PAGES_PER_BANK-1:0] & taken_bits[b]);
         b_gone[b]     <= |(lows_hot[b][2*PAGES_PER_BANK-1:PAGES_PER_BANK] & taken_bits[b]);
       end
@@ -292,21 +307,31 @@ module rbm_allocator
   // neither taken in the last two cycles nor is on offer now. Since neither offer
   // is offered again in the next cycle, a take never leaves a taken page on
   // offer, and the next offers do not wait for take0 and take1. A bank whose
-  // two lows are both ruled out offers nothing for a cycle.
+  // two lows are both ruled out offers nothing for a cycle. A bank that can
+  // offer both of its lows also has the higher one as its second page
+  // (alt_ok), which offer 1 takes when no other bank has a page to offer.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic on_offer;
       logic a_out;
       logic b_out;
-      on_offer   = offer0_bank[b] || offer1_bank[b];
-      a_out      = (a_offered0[b] && took0_bank[b]) || (a_offered1[b] && took1_bank[b]) || (a_next[b] && on_offer) ||
-                   a_gone[b];
-      b_out      = (b_offered0[b] && took0_bank[b]) || (b_offered1[b] && took1_bank[b]) || (b_next[b] && on_offer) ||
-                   b_gone[b];
-      next_ok[b] = a_out ? low_b[b][INDEX_BITS] && !b_out : low_a[b][INDEX_BITS];
-      next_at[b] = a_out ? low_b[b][INDEX_BITS-1:0] : low_a[b][INDEX_BITS-1:0];
+      on_offer    = offer0_bank[b] || offer1_bank[b];
+      a_out       = (a_offered0[b] && took0_bank[b]) || (a_offered1[b] && took1_bank[b]) || (a_next[b] && on_offer) ||
+                    a_alt[b] || a_gone[b];
+      b_out       = (b_offered0[b] && took0_bank[b]) || (b_offered1[b] && took1_bank[b]) || (b_next[b] && on_offer) ||
+                    b_alt[b] || b_gone[b];
+      next_ok[b]  = a_out ? low_b[b][INDEX_BITS] && !b_out : low_a[b][INDEX_BITS];
+      next_at[b]  = a_out ? low_b[b][INDEX_BITS-1:0] : low_a[b][INDEX_BITS-1:0];
+      next_oks[b] = next_ok[b];
+      alt_ok[b]   = !a_out && low_a[b][INDEX_BITS] && low_b[b][INDEX_BITS] && !b_out;
+      alt_at[b]   = low_b[b][INDEX_BITS-1:0];
     end
   end
+
+  // At most one bank has a page to offer, so offer 1 is that bank's second
+  // page if it has one. This needs no ranking: the one bank is the best.
+  assign one_bank = (next_oks & (next_oks - NUM_BANKS'(1))) == '0;
+  assign alt_sel  = one_bank ? (next_oks & alt_ok) : '0;
 
   // Steering state: the banks of the takes in the last two cycles, which a
   // drain close behind the spine reads next, and for every two banks the
@@ -411,7 +436,12 @@ module rbm_allocator
         next_group0 = next_group0 | group;
         next_slot0  = next_slot0 | slot;
       end
-      if (second[b]) begin
+      if (alt_sel[b]) begin
+        next_valid1 = 1'b1;
+        next_page1  = next_page1 | {BANK_BITS'(b), alt_at[b]};
+        next_group1 = next_group1 | (8'(1) << alt_at[b][INDEX_BITS-1:3]);
+        next_slot1  = next_slot1 | (8'(1) << alt_at[b][2:0]);
+      end else if (second[b] && !one_bank) begin
         next_valid1 = next_valid1 | next_ok[b];
         next_page1  = next_page1 | {BANK_BITS'(b), next_at[b]};
         next_group1 = next_group1 | group;
@@ -419,6 +449,8 @@ module rbm_allocator
       end
     end
   end
+
+  assign alt_offered = one_bank ? next_oks : second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -434,7 +466,7 @@ module rbm_allocator
     offer0_page  <= next_page0;
     offer1_page  <= next_page1;
     offer0_bank  <= best;
-    offer1_bank  <= second;
+    offer1_bank  <= alt_offered;
     offer0_group <= next_group0;
     offer1_group <= next_group1;
     offer0_slot  <= next_slot0;
@@ -700,7 +732,7 @@ module rbm_allocator
   always_comb begin
     free_total = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      free_total = free_total + COUNT_BITS'(bank_free[b]) - COUNT_BITS'(took_bank[b]);
+      free_total = free_total + COUNT_BITS'(bank_free[b]) - COUNT_BITS'(took0_bank[b]) - COUNT_BITS'(took1_bank[b]);
     end
     take0_was_free    = free_map[offer0_page[PAGE_BITS-1:INDEX_BITS]][offer0_page[INDEX_BITS-1:0]];
     take1_was_free    = free_map[offer1_page[PAGE_BITS-1:INDEX_BITS]][offer1_page[INDEX_BITS-1:0]];
@@ -726,8 +758,10 @@ module rbm_allocator
   take_offered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     (!take0 || offer0_valid) && (!take1 || offer1_valid));
 
+  // two offers are two pages, in one bank only when no other bank offers one
   offers_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
-    !offer1_valid || offer0_bank != offer1_bank);
+    !offer1_valid || (offer0_valid && offer0_page != offer1_page));
+
 
   take_is_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     (!take0 || take0_was_free) && (!take1 || take1_was_free));

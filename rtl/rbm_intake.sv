@@ -465,6 +465,23 @@ module rbm_intake
   assert property (@(posedge clk) disable iff (rst | ~checked) ~flush | ((seg_skip == 8'd0) & (seg_left == 8'd1)));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(lw0_valid & lw1_valid & (lw0_page == lw1_page)));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(stream_take & ~offer0_valid));
+
+  // A segment's next page is reserved, so a wait for offer 0 lasts a cycle at a time: never more
+  // than TAKE_WAIT_MAX cycles in a row.
+  localparam int TAKE_WAIT_MAX = 3;
+  logic [2:0] take_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_wait <= '0;
+    end else if (take_hold) begin
+      take_wait <= (take_wait == 3'd7) ? take_wait : take_wait + 3'd1;
+    end else begin
+      take_wait <= '0;
+    end
+  end
+
+  offer_comes: assert property (@(posedge clk) disable iff (rst | ~checked) take_wait <= 3'(TAKE_WAIT_MAX));
   assert property (@(posedge clk) disable iff (rst | ~checked) flush_copy == {ALL_COPIES{flush}});
 
 endmodule

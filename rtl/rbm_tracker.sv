@@ -868,7 +868,6 @@ module rbm_tracker
   logic [5:0]            pages;
   logic [7:0]            tail_bytes;
   logic [LEN_BITS-1:0]   kept;
-  logic                  offers_short;
   logic                  short_of_pages;
   logic                  pressure;
   logic                  segment_loses;
@@ -883,9 +882,8 @@ module rbm_tracker
   assign pages           = pages_less + 6'd1;
   assign tail_bytes      = kept_less[7:0];
   assign kept            = LEN_BITS'(prefix_add(SEQ_BITS'(kept_less), SEQ_BITS'(1), 1'b0));
-  // the offers cannot hold the first and last pages in two banks
-  assign offers_short    = multi_page & ~offer1_valid;
-  assign short_of_pages  = ~floor_room | offers_short;
+  // the page rule alone decides; the offers only make decide wait
+  assign short_of_pages  = ~floor_room;
   assign pressure        = out_of_order & short_of_pages;
   assign segment_loses   = new_island & no_slot & ~s3_hi_above;
   assign island_store    = out_of_order & ~short_of_pages & ~segment_loses;
@@ -972,8 +970,11 @@ module rbm_tracker
 
   // An in-order segment waits here until enough pages are free, and while a reclaim for it is under
   // way, since the reclaim uses the table ports. An out-of-order segment above the floor waits for
-  // offer 0, which the allocator leaves out in the cycle after it offered the same page.
-  assign pages_ready    = in_order ? (in_room & offer0_valid & ~reclaim_busy) : (~out_of_order | ~floor_room | offer0_valid);
+  // offer 0, and for offer 1 if it has more than one page. The allocator leaves a page out in the cycle
+  // after it offered it, and offers two pages of one bank when no other bank has one, so the wait lasts
+  // a cycle at a time.
+  assign pages_ready    = in_order ? (in_room & offer0_valid & ~reclaim_busy)
+                                   : (~out_of_order | ~floor_room | (offer0_valid & (~multi_page | offer1_valid)));
   assign jobs_ready     = ~in_order | job_free;
   assign discards_ready = ~s3_may_discard | discard_room;
   assign link_ready     = ~out_of_order | ((s3_start_hit & tail_busy) == '0);
@@ -1459,6 +1460,24 @@ module rbm_tracker
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(write_pending & context_reclaim));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & reclaim_busy));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & store & ~offer0_valid));
+  assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & island_store & multi_page & ~offer1_valid));
+  // A segment that the page rule lets in waits for its offers a cycle at a time: never more than
+  // OFFER_WAIT_MAX cycles in a row.
+  localparam int OFFER_WAIT_MAX = 3;
+  logic [2:0] offer_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_wait <= '0;
+    end else if (s3_header & (in_order ? in_room & ~reclaim_busy & ~offer0_valid
+                                       : out_of_order & floor_room & ~(offer0_valid & (~multi_page | offer1_valid)))) begin
+      offer_wait <= (offer_wait == 3'd7) ? offer_wait : offer_wait + 3'd1;
+    end else begin
+      offer_wait <= '0;
+    end
+  end
+
+  offers_come: assert property (@(posedge clk) disable iff (rst | ~checked) offer_wait <= 3'(OFFER_WAIT_MAX));
   // discards only with room, and never of an island that is already gone
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(commit & (discard != '0) & ~discard_room));
   assert property (@(posedge clk) disable iff (rst | ~checked) ~(reclaim_write & ~discard_room));
