@@ -5,35 +5,31 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/views.mk
-include tools/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 RBM_CHECK_WORK ?= $(RBM_BUILD)
 CONFIG := signoff/rbm.toml
-ECO_CONFIG := signoff/rbm_eco1.toml
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 
-.PHONY: signoff-rbm signoff-eco1 own-checks-rbm own-checks-eco1 xcheck-eco1 fourstate-eco1 fourstate-rbm
-.PHONY: eco-bench eco-check-route eco-early eco-gds check-eco-stage
-.PHONY: egress egress-hold check-egress views-eco1 check-views-eco1
+.PHONY: signoff-rbm own-checks-rbm fourstate-rbm check-scan
+.PHONY: egress check-egress
 .PHONY: help ci bench mutants coverage place check-placement early picture route final gds check-route conformance outline pin-edges vt-mix clock-report check-scripts model xcheck fourstate check-fourstate signoff release correlate clean views check-views
 
 help:
-	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS, and the ECO"
-	@echo "make eco-layout  the ECO on release 1.0's routed database, to its final database"
+	@echo "make ci          what CI runs: bench, coverage, synthesis, equivalence, layout to GDS and the layout's scan and four-state checks"
 	@echo "make fourstate   every bench run from unknown registers and memories (FOURSTATE_ARGS for another design)"
 	@echo "make bench       sign-off's lock, design and bench checks"
 	@echo "make place       synthesis, floorplan, scan and placement"
 	@echo "make final       the clock tree, routing and the final database"
 	@echo "make gds         the final database merged with the cell layouts"
+	@echo "make check-scan  every flop of the final database a scan flop on its chain"
 	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC"
-	@echo "make check-views reads every hand-off view back (views-eco1 and check-views-eco1 for the ECO)"
-	@echo "make signoff     release 1.0 and its ECO to the end of the flow, each with its own checks and the whole sign-off"
+	@echo "make check-views reads every hand-off view back"
+	@echo "make signoff     the layout to the end of the flow, its own checks and the whole sign-off"
 	@echo "make release     the whole sign-off at the release bars, against runs/signoff.csv"
 	@echo "make correlate   the flow's final timing against the sign-off's, after make signoff"
-	@echo "make egress      workload egress of both releases over many bench seeds, with the drain's lost slots by cause"
-	@echo "make egress-hold the same study on the candidate patch for release 1.1's egress"
+	@echo "make egress      workload egress over many bench seeds, with the drain's lost slots by cause"
 	@echo "make model       the protocol models (outside CI)"
 
 # function checks
@@ -81,15 +77,6 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 
 gds: $(FLOW_DIR)/6_final.gds
 
-# The ECO's GDS is made here from its own rule, since its checks run with the
-# final database taken as old (ECO_CHECK_ARGS), which would keep a stale GDS.
-$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb scripts/merge_gds.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_FLOW_DIR)/6_final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --top rbm --out $(ECO_FLOW_DIR)/6_final.new.gds
-	mv -f $(ECO_FLOW_DIR)/6_final.new.gds $@
-
-eco-gds: $(ECO_FLOW_DIR)/6_final.gds
-
 # hand-off views
 # The GDS is the one that make gds merges, so a later final database must
 # come with its own GDS in VIEWS_GDS.
@@ -117,34 +104,13 @@ check-views:
 	  --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lib-dir $(ASAP7_LIB_DIR) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
 	  --work $(RBM_BUILD)/check_views --jobs $(TOOL_THREADS)
 
-# The ECO's views come from its own final database and GDS. Give these
-# settings, and not FLOW_DIR, which also moves the stages that the ECO
-# starts from.
-ECO_VIEWS := VIEWS_SOURCE=$(ECO_FLOW_DIR)/6_final.odb VIEWS_GDS=$(ECO_FLOW_DIR)/6_final.gds VIEWS_DIR=$(ECO_BUILD)/views
-
-views-eco1: eco-gds
-	$(MAKE) --no-print-directory views $(ECO_VIEWS)
-
-check-views-eco1:
-	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
-
-# the ECO's function checks, route check and early constraint check
-eco-bench: $(ECO_DESIGN)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_bench
-
-# the ECO stage seen to stop on a frozen cell that was moved
-check-eco-stage:
-	bash scripts/tests/eco_stage_bad_input.sh $(abspath $(ECO_BUILD))/bad_stage
-
-eco-check-route: $(ECO_FLOW_DIR)/6_final.odb
-	$(PYTHON) scripts/check_route.py --report $(ECO_FLOW_DIR)/6_final.rpt --pending signoff/pending
-
-eco-early: $(ECO_FLOW_DIR)/6_final.odb
-	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/6_final.def --out $(SIGNOFF_OUT)/eco1_early
+# every flop of the final database a scan flop on its chain
+check-scan: $(FLOW_DIR)/6_final.odb
+	RBM_FLOW_DIR=$(abspath $(FLOW_DIR)) RBM_SCAN_DEF=$(abspath $(FLOW_DIR))/6_final.def openroad -exit -no_init scripts/check_scan.tcl
 
 # checks that CI runs at every landing, in order, stopping at the first miss
-CI_STEPS := check-egress bench coverage synth equiv place check-placement early final check-route equiv-layout gds \
-  eco-bench eco-synth eco-equiv eco-layout eco-check-route eco-equiv-layout eco-early
+CI_STEPS := check-egress bench coverage synth equiv place check-placement early final check-route check-scan \
+  equiv-layout gds fourstate-rbm check-fourstate
 
 ci:
 	@passed=0; failed=0; \
@@ -167,27 +133,18 @@ xcheck:
 # every bench run from unknown registers and memory words, with the reset,
 # port and register checks; FOURSTATE_ARGS takes --design-dir, --runs or
 # --netlist
-FOURSTATE_OUT ?= build/fourstate
+FOURSTATE_OUT ?= $(RBM_BUILD)/fourstate
 FOURSTATE_ARGS ?=
 
 fourstate:
 	FOURSTATE_OUT=$(FOURSTATE_OUT) $(PYTHON) scripts/fourstate.py $(FOURSTATE_ARGS)
 
-# workload egress over many bench seeds, for both releases
+# workload egress over many bench seeds
 EGRESS_OUT ?= build/egress
 EGRESS_SEEDS ?= 96
 
-egress: $(ECO_DESIGN)/design.json
+egress:
 	$(PYTHON) scripts/egress_study.py --design-dir . --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm
-	$(PYTHON) scripts/egress_study.py --design-dir $(ECO_DESIGN) --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm_eco1
-
-# the same study on the candidate patch for release 1.1's egress (write
-# holding in the banks), applied to a copy of release 1.0's RTL in place of
-# the ECO patch; the candidate is not in any release
-EGRESS_CANDIDATE ?= eco/rbm_eco1_hold.patch
-
-egress-hold:
-	$(PYTHON) scripts/egress_study.py --design-dir . --patch $(EGRESS_CANDIDATE) --seeds $(EGRESS_SEEDS) --jobs 8 --out $(EGRESS_OUT)/rbm_eco1_hold
 
 # the egress study seen to fail on bad inputs
 check-egress:
@@ -227,13 +184,9 @@ check-scripts: $(FLOW_DIR)/6_final.odb
 	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) scripts/tests/route_checks.py --work $(RBM_CHECK_WORK)/route_checks \
 	  --def $(FLOW_DIR)/6_final.def --merge-args "$(MERGE_ARGS)"
 
-# the whole sign-off of both levels: release 1.0 and its first ECO, each
-# with every own check on its own layout, then the command with --record
-OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift xcheck check-scripts
-ECO_FLOW_DIR_ABS = $(abspath $(ECO_FLOW_DIR))
-ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_BUILD)/scan RBM_CHECK_WORK=$(ECO_BUILD) FOURSTATE_OUT=$(ECO_BUILD)/fourstate \
-  -o $(ECO_FLOW_DIR)/6_final.odb
-ECO_OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route scan-shift check-scripts
+# the whole sign-off: every own check on the layout, then the command with --record
+OWN_CHECKS := gds conformance clock-report outline pin-edges vt-mix check-route check-scan scan-shift xcheck \
+  fourstate-rbm check-fourstate check-scripts
 
 # $(1) level, $(2) make arguments, $(3) own checks, $(4) extra targets run as own checks
 define own_checks
@@ -253,12 +206,7 @@ define signoff_verdict
 if ! grep -q '^SIGNOFF PASS ' $(1); then echo "signoff: $$(grep -m1 '^SIGNOFF ' $(1) || echo 'no verdict line'), which is not SIGNOFF PASS"; status=1; fi
 endef
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-rbm || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	echo "signoff: release 1.0 and ECO 1 $$(test $$status -eq 0 && echo signed off || echo not both signed off)"; \
-	exit $$status
+signoff: signoff-rbm
 
 signoff-rbm: $(FLOW_DIR)/6_final.odb
 	@set -o pipefail; status=0; \
@@ -268,32 +216,13 @@ signoff-rbm: $(FLOW_DIR)/6_final.odb
 	$(call signoff_verdict,$(SIGNOFF_OUT)/full.log); \
 	exit $$status
 
-signoff-eco1: eco-gds
-	@set -o pipefail; status=0; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	mkdir -p $(SIGNOFF_OUT); \
-	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/eco1 | tee $(SIGNOFF_OUT)/eco1.log || status=1; \
-	$(call signoff_verdict,$(SIGNOFF_OUT)/eco1.log); \
-	exit $$status
-
 own-checks-rbm:
 	$(call own_checks,rbm,,$(OWN_CHECKS),)
 
-own-checks-eco1:
-	$(call own_checks,rbm_eco1,$(ECO_CHECK_ARGS),$(ECO_OWN_CHECKS) xcheck-eco1 fourstate-eco1 check-fourstate,)
-
-xcheck-eco1: $(ECO_DESIGN)/design.json
-	XCHECK_OUT=$(ECO_BUILD)/xcheck bash scripts/sim_xcheck.sh $(ECO_DESIGN)/rtl
-
-# the four-state check of the ECO's RTL and of its routed netlist
-fourstate-eco1: $(ECO_DESIGN)/design.json
-	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(ECO_BUILD)/fourstate FOURSTATE_ARGS="--design-dir $(ECO_DESIGN)"
-	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(ECO_BUILD)/fourstate_netlist \
-	  FOURSTATE_ARGS="--design-dir $(ECO_DESIGN) --netlist $(ECO_FLOW_DIR)/6_final.v"
-
-# the same check of release 1.0's RTL, which fails (signoff/pending)
-fourstate-rbm:
-	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(RBM_BUILD)/fourstate
+# the four-state check of the RTL and of the routed netlist
+fourstate-rbm: $(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory fourstate FOURSTATE_OUT=$(RBM_BUILD)/fourstate_netlist FOURSTATE_ARGS="--netlist $(FLOW_DIR)/6_final.v"
 
 # the flow's final timing against the sign-off's, on the layout that
 # make signoff judged: each SPEF with each set of constraints, SS alone
@@ -321,8 +250,6 @@ release:
 	@set -o pipefail; status=0; mkdir -p $(SIGNOFF_OUT); \
 	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT)/release | tee $(SIGNOFF_OUT)/release.log || status=1; \
 	$(call signoff_verdict,$(SIGNOFF_OUT)/release.log); \
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(SIGNOFF_OUT)/eco1_release | tee $(SIGNOFF_OUT)/eco1_release.log || status=1; \
-	$(call signoff_verdict,$(SIGNOFF_OUT)/eco1_release.log); \
 	exit $$status
 
 clean:

@@ -327,12 +327,45 @@ def clock_report_case(args, work):
     return problems
 
 
+# scan
+
+def scan_case(args, work):
+    with open(args.def_file) as handle:
+        text = handle.read()
+    found = re.search(r"^( *- (\S+) )SDFHx1_ASAP7_75t_L\b", text, re.M)
+    if not found:
+        raise SetupError("the DEF has no SDFHx1_ASAP7_75t_L")
+    name = found.group(2)
+    bad = os.path.join(work, "scan_bad.def")
+    edited = text[:found.start()] + found.group(1) + "DFFHQNx1_ASAP7_75t_L" + text[found.end():]
+    for pin in ("SI", "SE"):
+        edited, count = re.subn(r"\( " + re.escape(name) + r" " + pin + r" \)", "", edited)
+        if count != 1:
+            raise SetupError(f"{name} {pin} is on {count} nets")
+    with open(bad, "w") as handle:
+        handle.write(edited)
+    say(f"making {name} a DFFHQNx1 without its scan pins")
+    env = dict(os.environ, RBM_SCAN_DEF=bad)
+    code, output = run(["openroad", "-exit", "-no_init", os.path.join(SCRIPTS, "check_scan.tcl")],
+                       os.path.join(work, "scan_bad.log"), env=env)
+    problems = []
+    if code == 0:
+        problems.append("the check exited 0")
+    if f"check_scan: FAIL {name} is a DFFHQNx1_ASAP7_75t_L, not a scan flop" not in output:
+        problems.append(f"no miss for {name}")
+    if not re.search(r"^check_scan: FAIL, \d+ misses", output, re.M):
+        problems.append("no FAIL verdict")
+    return problems
+
+
+
 CASES = {
     "conformance": conformance_case,
     "outline": outline_case,
     "pin_edges": pin_edges_case,
     "vt_mix": vt_mix_case,
     "clock_report": clock_report_case,
+    "scan": scan_case,
 }
 
 
