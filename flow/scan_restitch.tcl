@@ -9,7 +9,7 @@ set chains 16
 
 # Tell whether a cell only passes a scan link along
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Find the scan input that a net reaches through repeaters, with the repeaters

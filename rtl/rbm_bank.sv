@@ -60,6 +60,23 @@ module rbm_bank
 
   assign write_load = spine_valid && spine_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
 
+  // payload read request
+  logic       read_go;
+  logic [7:0] read_addr;
+
+  // The write register holds its beat while the drain reads the bank, and
+  // writes it in the first cycle without a read. The drain reads no bank
+  // whose write register the spine loads while it holds a beat, nor the
+  // held beat's address (the assertions below), so a read always takes the
+  // macros and the address follows the read alone.
+  logic       read_here;
+  logic       do_write;
+
+  assign read_here = prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
+  assign do_write  = write_valid && !read_here;
+  assign read_go   = read_here;
+  assign read_addr = {prd_page[INDEX_BITS-1:0], prd_beat};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
@@ -85,23 +102,6 @@ module rbm_bank
   always_ff @(posedge write_clk) begin
     write_data <= spine_data;
   end
-
-  // payload read request, dropped when the write register is busy
-  logic       read_go;
-  logic [7:0] read_addr;
-
-  // The write register holds its beat while the drain reads the bank, and
-  // writes it in the first cycle without a read. The drain reads no bank
-  // whose write register the spine loads while it holds a beat, nor the
-  // held beat's address (the assertions below), so a read always takes the
-  // macros and the address follows the read alone.
-  logic       read_here;
-  logic       do_write;
-
-  assign read_here = prd_valid && prd_page[PAGE_BITS-1:INDEX_BITS] == BANK_ID;
-  assign do_write  = write_valid && !read_here;
-  assign read_go   = read_here;
-  assign read_addr = {prd_page[INDEX_BITS-1:0], prd_beat};
 
   // payload macros
   logic                 ram_ce;
