@@ -306,11 +306,19 @@ module rbm_intake
     end
   end
 
+  // The pages have a reset because the spine's bank decode reads them
+  // between segments.
   always_ff @(posedge clk) begin
-    if (step & (s3_valid | flush)) begin
+    if (rst) begin
+      seg_page      <= '0;
+      seg_last_page <= '0;
+    end else if (step & (s3_valid | flush)) begin
       seg_page      <= out_page;
       seg_last_page <= final_page;
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int c = 0; c < SLICES; c++) begin
       if (advance_all[c] & s3_valid) begin
         residue[c*32 +: 32] <= s3_data[c*32 +: 32];
