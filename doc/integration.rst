@@ -79,7 +79,9 @@ Ports                          Edge   Layer Pins  Span along the edge (um)
 ============================== ====== ===== ===== ==================================
 
 The inputs ``apb_pwdata[31:10]`` and ``seg_tuser[63:58]`` reach no cell, so
-the models give them no arc. Tie them or leave them driven.
+the models give them no arc. ``seg_tuser[63:58]`` are reserved and must be
+zero on the first beat of a segment (interface specification, Segment
+sideband). ``apb_pwdata[31:10]`` may carry any value.
 
 Routing over the block
 ----------------------
@@ -123,7 +125,9 @@ Clocks and port timing
 ----------------------
 
 ``clk`` (1.45 GHz) and ``pclk`` (100 MHz) enter at the south edge, near the
-centre, on M7. They are asynchronous to each other. The port budgets count
+centre, on M7. They are asynchronous to each other, and the block works at
+any ratio of the two. ``pclk`` may stop between APB accesses (interface
+specification, Ports). The port budgets count
 from the mean clock arrival at the block's registers, so the chip's tree
 must reach each ``clk`` pin that much earlier than the registers on the
 other side of the ports. The timing models place every check and

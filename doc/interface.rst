@@ -48,6 +48,13 @@ Every input goes straight into a flop and every output comes from a flop,
 except that ``seg_tready``, ``sts_valid``, ``dma_tvalid`` and ``apb_pready``
 are forced low by the reset of their own domain (see Resets).
 
+``clk`` and ``pclk`` may run at any ratio. Only the resets and the APB
+request and acknowledge cross between them, each through a two-flop
+synchronizer, and the command and the read data are held while they cross.
+Outside a reset, ``pclk`` may stop once an APB access has completed and until
+the next one starts, because nothing on the APB side must run between
+accesses.
+
 Segment sideband
 ----------------
 
@@ -104,7 +111,8 @@ trimmed, delivered, held in an island, dropped or counted as a duplicate
 exactly as its sideband says, with the usual ``dma_tuser`` and reports.
 
 A segment with ``len`` of 0 or above 9216 is also malformed. It ends at
-``seg_tlast``, adds 1 to ``ERRORS`` and is dropped with reason 0.
+``seg_tlast``, adds 1 to ``ERRORS`` and is handled as an early mismatch (see
+the table above), whatever its number of beats.
 
 Handling a segment
 ------------------
@@ -121,8 +129,10 @@ The block handles each segment in the order of arrival, as follows.
    The segment is then handled as in-order.
 2. A segment for a context that was never opened since reset is dropped with
    reason 0.
-3. Bytes before ``exp`` are trimmed. A segment with no byte left is a
-   duplicate: it is counted in ``DUPLICATES`` and nothing else happens.
+3. Bytes before ``exp`` are trimmed. A byte lies before ``exp`` when its
+   offset from ``exp``, modulo 2^32, is 2^31 or more. A segment whose end
+   (``seq`` + ``len``) lies at or before ``exp`` is a duplicate: it is
+   counted in ``DUPLICATES`` and nothing else happens.
 4. A segment whose first byte lies 2^20 bytes or more beyond ``exp`` is
    dropped with reason 0.
 5. Bytes already held in an island are trimmed from both ends of the segment.
@@ -151,7 +161,9 @@ free. It is never dropped. An out-of-order segment is taken only while the
 free pages that would remain are at least ``FLOOR``. Otherwise it is dropped
 with reason 1, and the highest island of its context, when that island lies
 beyond the segment and is not one that the segment would join, is discarded
-and reported with reason 2.
+and reported with reason 2. A segment dropped under pressure is reported
+with ``seq`` and ``len`` from the sideband, and the islands that it covers
+stay.
 
 Software must set ``FLOOR`` to at least the pages of the largest segment that
 the connection engine sends, before such segments start.
@@ -166,8 +178,8 @@ handled again, and the rule repeats, one context at a time, until the segment
 fits. Segments that arrived after the waiting segment are handled against the
 state that the discards leave. The discards of a context wait until the drop
 queue has five free entries besides those held for the segments in the
-pipeline. The drop reports of one round come in any order among themselves,
-and the first beat of a new segment is not accepted while the block discards.
+pipeline. The first beat of a new segment is not accepted while the block
+discards.
 
 The waiting segment's own context takes part only with the islands that the
 segment neither reaches nor covers. The islands that it covers and the
@@ -216,6 +228,9 @@ Bits    Field  Description
 63:47   len    kind 2: bytes dropped; kind 1: zero
 ======= ====== ===============================================================
 
+A drop with reason 3 carries the tag from before the open. A report for a
+context that was not opened since the last core reset carries tag 0.
+
 Drop reasons are 0 (context not open, beyond the window, or a malformed
 segment), 1 (segment under pressure, or with no island slot), 2 (island
 discarded under pressure, for a slot, or for a waiting in-order segment) and 3
@@ -227,13 +242,17 @@ never coalesced or lost. ``seg_tready`` is held low while the drop queue has
 fewer than five free entries for each segment in the pipeline, and while
 16 contexts have expected-sequence reports waiting. The order
 between a drop report and an expected-sequence report is free, and so is the
-order between contexts.
+order between contexts. Drop reports of one context leave in the order of
+their events. The reports of one segment, or of one reclaim round, come in
+any order. ``sts_valid`` and ``sts_data`` hold until ``sts_ready`` takes the
+word.
 
 APB registers
 -------------
 
 Addresses are byte offsets. Accesses to undefined addresses complete with
-``apb_pslverr`` and read zero. Counters wrap at 2^32 and are cleared by a
+``apb_pslverr`` and read zero. Bits that the table does not name read zero,
+and writes to them are ignored. Counters wrap at 2^32 and are cleared by a
 core reset.
 
 ======= ================ ==== =========== ==================================
@@ -253,11 +272,19 @@ Offset  Name             Acc  Reset       Description
 0x038   ERRORS           RO   0           malformed segments
 ======= ================ ==== =========== ==================================
 
-``ID`` and ``STATUS`` live in the APB domain. All other registers live in the
-core domain, and an access to them crosses to ``clk`` and back, taking about
-6 ``pclk`` cycles. While the core is in reset, such an access completes with
-``apb_pslverr`` and reads zero, and a write is not performed. A write to a
-read-only register is ignored without an error.
+``ID`` and ``STATUS`` live in the APB domain and answer without a wait
+state. All other registers live in the core domain, and an access to them
+crosses to ``clk`` and back. While the core is in reset, such an access
+completes without a wait state with ``apb_pslverr`` and reads zero, and a
+write is not performed. Otherwise it takes at least 5 ``pclk`` cycles from
+the start of its setup phase to completion. It completes within 6 ``pclk``
+periods plus 5 ``clk`` periods of that start, or within 5 ``pclk`` periods
+plus 4 ``clk`` periods when every synchronizer resolves at its first edge.
+An access that follows another core access closely can first wait up to
+2 ``pclk`` periods plus 4 ``clk`` periods for that access's handshake to
+end. At the rated clocks an access takes 5 ``pclk`` cycles, or 6 when its
+setup phase starts at the edge at which the previous core access completed.
+A write to a read-only register is ignored without an error.
 
 CTRL bit 0 low holds ``seg_tready`` low after the segment in progress ends.
 
@@ -277,10 +304,14 @@ cycles. ``presetn`` must stay low for at least 4 ``pclk`` cycles and
 8 ``clk`` cycles. Both clocks must run during a reset.
 
 A core reset alone clears every context, island, page and queue, and the
-counters. Data held in the block is lost without a report. The APB side
-keeps running. An APB access to a core register that is waiting when the core
-reset arrives completes with ``apb_pslverr``, and a write in it is either
-performed before the reset or not at all.
+counters, and returns ``CTRL`` and ``FLOOR`` to their reset values. Data
+held in the block is lost without a report. The APB side keeps running, and
+the core reset arrives there at the second rising edge of ``pclk`` after the
+core logic enters reset, when STATUS bit 0 clears. An APB access to a core
+register that is still waiting then completes with ``apb_pslverr``, and a
+write in it is either performed before the reset or not at all. An access
+that the core answered before then completes without ``apb_pslverr``, and
+its write is cleared by the reset.
 
 From release 1.1, once the synchronized core reset is released the block
 writes every word of its table and link memories before the core logic
@@ -295,6 +326,8 @@ A write whose crossing has started may or may not be performed. The core
 keeps its configuration.
 
 In ``test_mode`` the synchronizers are bypassed and the resets act directly.
+The tables are still cleared, so ``seg_tready`` first rises 131 ``clk``
+cycles after ``rst_n`` rises.
 
 Defined values after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,6 +369,11 @@ data (see the design review, Four-state cleanliness).
 Cut-through latency
 -------------------
 
-An in-order segment at an idle block, with ``dma_tready`` high, has its first
-beat on ``dma_*`` 8 cycles after its first beat was accepted. The limit is
-12 cycles.
+At an idle block with ``dma_tready`` high, an in-order segment has its first
+beat on ``dma_*`` 8 cycles after the beat that holds its first kept byte was
+accepted, when that byte is byte 0 of its beat. Otherwise the first beat out
+is formed with the segment's next beat and leaves 8 cycles after that beat
+was accepted, or 9 cycles after its own beat when that is the segment's
+last. A segment that starts at ``exp`` therefore leaves after 8 cycles. One
+trimmed by 1 to 64 bytes leaves 9 cycles after its first beat when its
+second beat follows at once. The limit is 12 cycles.

@@ -124,15 +124,20 @@ Cycle Stage     Work
                 cycle 8
 ===== ========= ===============================================================
 
-The latency is therefore 8 cycles, four under the limit of 12.
+The latency of a segment that starts at ``exp`` is therefore 8 cycles, four
+under the limit of 12. A front-trimmed segment can take longer (interface
+specification, Cut-through latency).
 
 A segment is read at cycle 1 and its result written at cycle 5. A later
 segment of the same context reads the table at cycle 1 of its own, before or
 at that write, so its compare stage takes the context from a bypass. The
 bypass holds the write-back register and the two write-backs before it, each
 with its context number, and the newest match wins over the table output. A
-segment of the same context in the very next cycle is held one cycle by
-``seg_tready``, so that the bypass always has the earlier result in time.
+segment of the same context right behind a one-beat segment waits one cycle
+in the ingress skid buffer, so that the bypass always has the earlier result
+in time. The port still takes it at once, and ``seg_tready`` falls only when
+the skid register behind it is full, so such segments then enter one every
+two cycles.
 
 When the decide stage cannot proceed (pages, job room, discard room or drop
 queue room), it holds, and the stages before it hold with it. No table write
@@ -175,10 +180,13 @@ next valid bit is clear while bytes remain.
 Allocator
 ---------
 
-Each bank has a 64-bit free map and a precomputed lowest free index. Two
-offers, in two different banks, are registered each cycle, so a grant is a
-selection. Banks are chosen by these rules, in order: a bank with a free
-page; not in the drain's busy set; the most free pages. The counters are
+Each bank has a 64-bit free map and its two lowest free indices,
+precomputed. Two offers are registered each cycle, so a grant is a
+selection. Offer 0 is a page of the best bank, and offer 1 a page of the
+second. When no other bank has a page to offer, offer 1 is the second free
+page of the one bank that has pages. Banks are ranked by these rules, in
+order: a bank with a free page; not in the drain's busy set; the most free
+pages. The counters are
 ``free`` (pages in the free maps) and ``reserved`` (pages reserved but not yet
 taken).
 
@@ -189,6 +197,13 @@ in-order segment        proceeds when ``free - reserved >= n``, else holds
 out-of-order segment    proceeds when ``free - reserved - n >= FLOOR``, else
                         drops under pressure
 ======================= =======================================================
+
+The decision follows these rules alone. A segment that proceeds then waits at
+decide, a cycle at a time, until the offers that it takes are valid: offer 0,
+and offer 1 too for an out-of-order segment of two or more pages. A page on
+offer is left out of the next cycle's offers, so a bank whose two lowest free
+pages are both ruled out offers nothing for a cycle. The tracker asserts that
+no such wait lasts more than three cycles in a row.
 
 Pages return to the free maps from the drain, one a cycle after it has read a
 page's last beat, and from the discard walker, one a cycle. Discard jobs
@@ -705,8 +720,9 @@ domain, and every unit resets synchronously on its own registered copy of
 ``core_rst``. "Registered" means driven straight from a flop.
 
 Page offers (allocator to front). ``offer0_page`` and ``offer1_page`` are
-registered, valid when ``offer0_valid`` and ``offer1_valid`` are set, and lie
-in different banks. ``avail`` is the registered ``free - reserved``. In a
+registered, valid when ``offer0_valid`` and ``offer1_valid`` are set, and are
+two different pages. They lie in one bank only when no other bank has a page
+to offer. ``avail`` is the registered ``free - reserved``. In a
 cycle the front may raise ``take0`` (and ``take1`` only with ``take0``) to
 take the offers, and ``rsv_add`` to reserve pages. Each take uses up one
 reserved page, so a decide that reserves n pages and takes two in the same
