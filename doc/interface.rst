@@ -295,8 +295,7 @@ Both resets are asserted and released through a two-flop synchronizer in
 their own domain. From the second rising edge of its clock after the reset pin
 changes, the synchronized reset gates the domain's handshake outputs. The APB
 logic is reset from that edge. The core logic is reset one ``clk`` edge later,
-on assertion and, in release 1.0, on release, and the core handshake outputs
-stay low in that cycle too. No transfer therefore completes while the logic
+and the core handshake outputs stay low in that cycle too. No transfer therefore completes while the logic
 behind a port is in reset.
 
 ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk``
@@ -313,11 +312,11 @@ write in it is either performed before the reset or not at all. An access
 that the core answered before then completes without ``apb_pslverr``, and
 its write is cleared by the reset.
 
-From release 1.1, once the synchronized core reset is released the block
-writes every word of its table and link memories before the core logic
-leaves reset. This takes 129 more ``clk`` cycles, so ``seg_tready`` can
-first rise 131 cycles after the synchronizer releases the core reset (2
-cycles in release 1.0), and STATUS bit 0 is set correspondingly later.
+Once the synchronized core reset is released, the block writes every word of
+its table and link memories before the core logic leaves reset. This takes
+129 more ``clk`` cycles, so ``seg_tready`` can first rise 131 cycles after
+the synchronizer releases the core reset, and STATUS bit 0 is set
+correspondingly later.
 ``sts_valid`` and ``dma_tvalid`` stay low meanwhile, and an APB access to a
 core register completes with ``apb_pslverr`` as during the reset.
 
@@ -357,14 +356,10 @@ control registers                 at every edge of their clock
 Data registers, which have no reset value and hold payload, descriptors,
 addresses or memory words beside a valid flag, may hold an unknown value
 while that flag is low. Any use of one under a set flag reaches a control
-register or an output above. From release 1.1 every table and link word is
-written after each core reset, so no macro word but payload reaches a
-register unwritten. Unwritten entries of queues in flops still reach data
-registers (design review, FS-5). Release 1.0 does not meet the rule for
-control registers and outputs. There the unwritten table
-words of a context that was never opened reach the intake's link counts and
-from there every output, and an unwritten link word reaches the link read
-data (see the design review, Four-state cleanliness).
+register or an output above. Every table and link word is written after each
+core reset, so no macro word but payload reaches a register unwritten.
+Unwritten entries of queues in flops still reach data registers (design
+review, FS-5).
 
 Cut-through latency
 -------------------
@@ -376,4 +371,5 @@ is formed with the segment's next beat and leaves 8 cycles after that beat
 was accepted, or 9 cycles after its own beat when that is the segment's
 last. A segment that starts at ``exp`` therefore leaves after 8 cycles. One
 trimmed by 1 to 64 bytes leaves 9 cycles after its first beat when its
-second beat follows at once. The limit is 12 cycles.
+second beat follows at once. The limit is 12 cycles from the beat that holds
+the first kept byte.

@@ -95,7 +95,7 @@ the page.
 A 128-bit context-valid register in flops is cleared by reset and set by an
 ``open``. Table contents of a context with the bit clear are never used.
 
-From release 1.1 the table and link macros are cleared after every core
+The table and link macros are cleared after every core
 reset (see Resets). A context that is not open then reads as zeros, and a
 link read returns a word written since the reset even when the drain reads a
 page's link before the intake has written it.
@@ -275,9 +275,14 @@ decide stage holds while fewer than four entries are free.
 The link walker sits at the spine centre beside the link macros and follows a
 job's pages through a page FIFO, at most two cycles a hop. Payload beats are
 read from a bank three cycles before they are needed: address register, macro
-read, bank read register, then the bank select. A read meets a write in the
-same bank only when the allocator's steering failed, and then waits one cycle.
-Such waits are counted in ``BLOCKED_READS``.
+read, bank read register, then the bank select. A bank's write register holds
+its beat while the drain reads that bank and writes it in the first cycle
+without a read. The drain therefore reads no bank that holds a beat or is
+loaded now when the spine may load it again in the next cycle, nor the held
+beat itself. It learns this from registers: the intake's banks of the
+segment's next beat (``moved_banks`` and ``held_banks``, picked by
+``banks_moved``), the spine's bank (``spine_banks``) and the bank of offer 0.
+Such a read waits one cycle and is counted in ``BLOCKED_READS``.
 
 Beats of an in-order segment are tagged on the spine with their job and beat
 index. While the drain is at that job and beat, it takes the beat from the
@@ -316,9 +321,8 @@ registered again once for each unit (each bank, the allocator, the drain, the
 core half of the registers unit, and the ingress, intake, tracker and status
 in the front), and each unit resets synchronously on its own copy. No reset
 net then drives more than one unit or spans the die. The core logic enters
-reset one cycle after ``core_rst`` and, in release 1.0, leaves it one cycle
-after ``core_rst`` too, while the handshake outputs
-are already low from ``core_rst`` itself. Every flop that drives a handshake
+reset one cycle after ``core_rst``, while the handshake outputs are already
+low from ``core_rst`` itself. Every flop that drives a handshake
 output resets to zero, so the outputs stay low in that cycle too. The APB
 crossing's flops in each domain are reset by either reset, synchronized into
 that domain. In ``test_mode`` the synchronizers pass the reset pins straight
@@ -329,7 +333,7 @@ The minimum lengths in the interface specification follow from this: 64
 stages and the unit reset registers, and 4 ``pclk`` cycles let the APB side
 see the core reset.
 
-From release 1.1 the units leave reset 129 cycles later. A register copy of
+The units leave reset 129 cycles after ``core_rst`` is released. A register copy of
 ``core_rst`` starts a 7-bit clear index at zero, and once ``core_rst`` is
 released the index steps through the 128 words of the five table macros,
 which the tracker writes with zeros, while every bank writes zeros to the
@@ -754,9 +758,10 @@ modulo 32. An in-order job's beats then appear on the spine with that id.
 
 Payload reads (drain to banks). ``prd_valid``, ``prd_page`` and ``prd_beat``
 are registered in the drain. The addressed bank presents them to its macros
-in the same cycle, unless its write register is valid, and returns the beat
-two cycles later in its read register with ``prd_rvalid``. The drain avoids
-the collision itself, since it sees the spine a cycle before the bank write.
+in the same cycle and returns the beat two cycles later in its read register
+with ``prd_rvalid``. A beat in the bank's write register waits for the first
+cycle without a read. The drain never reads a bank that must write in that
+cycle, nor the beat that it holds, and the banks assert both.
 The banks share one 512-bit read chain to the drain. A bank ORs its read
 register onto the chain only while ``prd_rvalid`` is set, and the chain visits
 the banks in their order along the spine (north and south bank of each column
@@ -778,7 +783,8 @@ cycle after the drain has read the page's last beat. ``drain_busy`` marks the
 banks that the drain will read one to six beats after its current beat:
 the in-order pages of its window, the island pages in its page FIFO, the
 next job's first two pages, the head page of the job after it and the
-replay buffer's pages.
+replay buffer's pages. ``drain_here`` marks the bank of the beat at hand, and
+the allocator ranks on both.
 
 Idle flags. ``drain_idle`` is set when the drain holds no job, and
 ``walker_idle`` when the discard queue and walker are empty.
