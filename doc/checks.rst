@@ -238,8 +238,8 @@ Four-state check
 ``scripts/fourstate.py`` (``make fourstate``) runs each of the bench's
 twelve runs in the four-state simulator with every register and memory word
 unknown at the start, as a chip's gate-level simulation sees them. It takes
-the design from ``--design-dir`` (the repository by default, or the ECO's
-patched copy in ``build/eco1/design``), and with ``--netlist`` runs the same
+the design from ``--design-dir`` (the repository by default), and with
+``--netlist`` runs the same
 runs on a gate-level netlist with the kit's cell models. It lists the
 registers from the RTL, finds those with a reset value by holding the reset
 synchronizers' outputs asserted and folding constants, and binds a
@@ -258,48 +258,57 @@ from known to unknown, and listed in the record, but not judged. The fields
 of the drain's link reads in flight and its island beat count are judged
 as data registers too, since their own valid flag qualifies them. Payload
 registers are named by a pattern list at the top of the script, each with
-its reason. ``build/fourstate/record.txt`` lists the first hit of every
+its reason. ``build/rbm/fourstate/record.txt`` lists the first hit of every
 register in time order, from which each case in the design review's
 Four-state cleanliness section was traced.
 
 ``make check-fourstate`` sees the check fail on five bad inputs: an unknown
 run name, a missing macro model, an unparsed line in the register list, a
 renamed register, and a copy of the APB unit whose ``pslverr_q`` loads an
-unknown value. On release 1.0 the check fails ten of the twelve runs
-(``runs/eco1.rst``); on release 1.1 it passes all twelve on the RTL and on
-the routed netlist.
+unknown value. ``make fourstate-rbm`` runs the check on the RTL and on the
+routed netlist, in CI and among the own checks of ``make signoff``. On
+release 1.0's RTL it fails ten of the twelve runs (``runs/eco1.rst``).
 
-ECO checks
+Scan check
 ----------
 
-The ECO stage (``flow/eco_patch.tcl``) puts back, at its own size and
-orientation, any cell of release 1.0 that legalization or repair moved, and
-stops when a cell of release 1.0 is still moved or has gone missing, other
-than the gates that the ECO leaves driving nothing and tie cells left
-without a load. ``make check-eco-stage``
-(``scripts/tests/eco_stage_bad_input.sh``) runs the stage into a scratch
-folder with one frozen cell moved by a site before the check, and was seen
-to stop there (``eco: 1 frozen cells moved and 0 went missing``). The
-sign-off's frozen check judges the same ground. ``make own-checks-eco1`` runs the
-layout checks above on the ECO's final database with ``FLOW_DIR`` pointing
-at ``build/eco1/flow``, then the four-state reset check on the patched RTL,
-the four-state check on the patched RTL and on the ECO's routed netlist, and
-the four-state check's bad inputs.
+``scripts/check_scan.tcl`` (``make check-scan``) reads the final DEF and
+fails when a clocked cell other than a clock gate is not a scan flop, unless
+it belongs to a reset synchronizer, when a chain does not run from its
+``scan_in`` port to its ``scan_out`` port through scan inputs and repeaters,
+when a scan flop is on no chain or on two, when a chain mixes clock domains,
+when a domain's chains differ by more than the balance that
+``flow/settings.tcl`` allows, and when a scan enable does not come from
+``scan_en``. The placement check applies the same rules
+(``scripts/scan_chains.tcl``) to the placed design. It runs in CI and among
+the own checks. ``make check-scripts`` sees it fail on a copy of the final
+DEF in which one scan flop is replaced by a plain flop without its scan
+pins.
+
+The first ECO
+-------------
+
+Release 1.1 was a functional ECO on release 1.0's routed database. Its
+patch (``eco/``), stage (``flow/eco_patch.tcl``, ``scripts/eco_*.py``),
+make include (``tools/eco.mk``), sign-off configuration
+(``signoff/rbm_eco1.toml``) and checks stay in the tree outside the build and
+CI. They run at commit 40334c6, where ``rtl/`` holds release 1.0's RTL and
+the top Makefile includes them.
 
 Egress study
 ------------
 
 ``scripts/egress_study.py`` (``make egress``) is an analysis, not a pass or
 fail check of the goal. It runs the bench's workload with many seeds
-(``EGRESS_SEEDS``, 96 by default) on release 1.0's RTL and on the ECO's
-patched copy, each from zeros as the sign-off's bench simulator starts, so
+(``EGRESS_SEEDS``, 96 by default) on the RTL, from zeros as the sign-off's bench simulator starts, so
 that seed 1 repeats the sign-off's figures. A copy of the bench gets
 ``scripts/egress_probe.sv`` appended, which counts the drain's issue slots
 in the measurement window by cause (a beat, a payload read that met a
 write, no job, and the waits of the link reader, capture and replay
 buffer) and, for each blocked in-order read, how the written page was
 taken. ``--change FILE:OLD:NEW`` runs a copy of the RTL with one text
-change, for trying a design change before it is written. The study writes
+change, and ``--patch FILE`` a copy with a unified diff applied, for trying a
+design change before it is written. The study writes
 ``egress.csv`` and prints the mean, spread and the seeds under the goal.
 It stops with a failure when a run does not pass or prints no figure or
 probe line. ``make check-egress`` shows it failing with no design, with a
