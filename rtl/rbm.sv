@@ -124,6 +124,7 @@ module rbm
   logic [COUNT_BITS-1:0] avail;
   logic                  take0;
   logic                  take1;
+  logic                  pair_wait;
   logic [NPAGE_BITS-1:0] rsv_add;
 
   // discard jobs
@@ -226,6 +227,7 @@ module rbm
     .avail           (avail),
     .take0           (take0),
     .take1           (take1),
+    .pair_wait       (pair_wait),
     .rsv_add         (rsv_add),
     .discard_push    (discard_push),
     .discard_head    (discard_head),
@@ -288,6 +290,7 @@ module rbm
     .free_pages       (free_pages),
     .take0            (take0),
     .take1            (take1),
+    .pair_wait        (pair_wait),
     .rsv_add          (rsv_add),
     .discard_push     (discard_push),
     .discard_head     (discard_head),

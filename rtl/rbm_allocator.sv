@@ -16,6 +16,7 @@ module rbm_allocator
   output logic [9:0]                          free_pages,
   input  logic                                take0,
   input  logic                                take1,
+  input  logic                                pair_wait,
   input  logic [NPAGE_BITS-1:0]               rsv_add,
 
   input  logic [3:0]                          discard_push,
@@ -245,6 +246,8 @@ module rbm_allocator
   logic [INDEX_BITS-1:0]     alt_at     [NUM_BANKS];
   logic                      one_bank;
   logic [NUM_BANKS-1:0]      alt_sel;
+  logic [NUM_BANKS-1:0]      held;
+  logic                      single_held;
   logic [NUM_BANKS-1:0]      alt_offered;
 
   // Rule out a low taken in the last cycle by its one-hot position, so that
@@ -291,11 +294,12 @@ module rbm_allocator
       end else begin
         a_offered0[b] <= offer0_bank[b] && lows[b][INDEX_BITS-1:0] == offer0_page[INDEX_BITS-1:0];
         a_offered1[b] <= offer1_bank[b] && lows[b][INDEX_BITS-1:0] == offer1_page[INDEX_BITS-1:0];
-        a_next[b]     <= next_ok[b] && lows[b][INDEX_BITS] && lows[b][INDEX_BITS-1:0] == next_at[b];
+        a_next[b]     <= next_ok[b] && !single_held && lows[b][INDEX_BITS] && lows[b][INDEX_BITS-1:0] == next_at[b];
         a_alt[b]      <= alt_sel[b] && lows[b][INDEX_BITS] && lows[b][INDEX_BITS-1:0] == alt_at[b];
         b_offered0[b] <= offer0_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer0_page[INDEX_BITS-1:0];
         b_offered1[b] <= offer1_bank[b] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == offer1_page[INDEX_BITS-1:0];
-        b_next[b]     <= next_ok[b] && lows[b][2*INDEX_BITS+1] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
+        b_next[b]     <= next_ok[b] && !single_held && lows[b][2*INDEX_BITS+1] &&
+                         lows[b][2*INDEX_BITS:INDEX_BITS+1] == next_at[b];
         b_alt[b]      <= alt_sel[b] && lows[b][2*INDEX_BITS+1] && lows[b][2*INDEX_BITS:INDEX_BITS+1] == alt_at[b];
         a_gone[b]     <= |(lows_hot[b][PAGES_PER_BANK-1:0] & taken_bits[b]);
         b_gone[b]     <= |(lows_hot[b][2*PAGES_PER_BANK-1:PAGES_PER_BANK] & taken_bits[b]);
@@ -320,6 +324,7 @@ module rbm_allocator
                     a_alt[b] || a_gone[b];
       b_out       = (b_offered0[b] && took0_bank[b]) || (b_offered1[b] && took1_bank[b]) || (b_next[b] && on_offer) ||
                     b_alt[b] || b_gone[b];
+      held[b]     = (a_next[b] && on_offer) || a_alt[b] || (b_next[b] && on_offer) || b_alt[b];
       next_ok[b]  = a_out ? low_b[b][INDEX_BITS] && !b_out : low_a[b][INDEX_BITS];
       next_at[b]  = a_out ? low_b[b][INDEX_BITS-1:0] : low_a[b][INDEX_BITS-1:0];
       next_oks[b] = next_ok[b];
@@ -332,6 +337,11 @@ module rbm_allocator
   // page if it has one. This needs no ranking: the one bank is the best.
   assign one_bank = (next_oks & (next_oks - NUM_BANKS'(1))) == '0;
   assign alt_sel  = one_bank ? (next_oks & alt_ok) : '0;
+
+  // A lone bank with a low on offer now can offer only its other low, and
+  // would go on offering its two lows in turn. While decide waits for two
+  // pages, it offers nothing for that cycle instead, and both in the next.
+  assign single_held = pair_wait && one_bank && |(next_oks & held);
 
   // Steering state: the banks of the takes in the last two cycles, which a
   // drain close behind the spine reads next, and for every two banks the
@@ -457,7 +467,7 @@ module rbm_allocator
       offer0_valid <= 1'b0;
       offer1_valid <= 1'b0;
     end else begin
-      offer0_valid <= next_valid0;
+      offer0_valid <= next_valid0 && !single_held;
       offer1_valid <= next_valid1;
     end
   end

@@ -31,6 +31,7 @@ module rbm_front
   input  logic [COUNT_BITS-1:0]   avail,
   output logic                    take0,
   output logic                    take1,
+  output logic                    pair_wait,
   output logic [NPAGE_BITS-1:0]   rsv_add,
 
   output logic [3:0]              discard_push,
@@ -297,6 +298,7 @@ module rbm_front
     .stream_take     (stream_take),
     .take0           (take0),
     .take1           (take1),
+    .pair_wait       (pair_wait),
     .rsv_add         (rsv_add),
     .discard_push    (discard_push),
     .discard_head    (discard_head),

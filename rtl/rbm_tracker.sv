@@ -51,6 +51,7 @@ module rbm_tracker
   input  logic                     stream_take,
   output logic                     take0,
   output logic                     take1,
+  output logic                     pair_wait,
   output logic [NPAGE_BITS-1:0]    rsv_add,
 
   output logic [3:0]               discard_push,
@@ -982,6 +983,16 @@ module rbm_tracker
   assign decide_hold    = s3_header & ~(pages_ready & jobs_ready & discards_ready & link_ready & reports_ready);
   assign commit         = advance & s3_header;
   assign commit_copy    = advance_copy & {COPIES{s3_header}};
+
+  // Tell the allocator that decide waits for offer 1, so that a bank that offers its two lowest pages
+  // in turn offers them together.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_wait <= 1'b0;
+    end else begin
+      pair_wait <= s3_header & out_of_order & floor_room & multi_page & ~offer1_valid;
+    end
+  end
 
   // allocator requests
   assign take0   = (commit & store) | stream_take;
