@@ -27,6 +27,11 @@ module rbm_tb;
   localparam int ERROR_PRINTS = 40;
   localparam int WORKLOAD_CONTEXTS = 48;
 
+  // pool fill of the last-page cases: contexts that hold islands, and the
+  // distance between their islands
+  localparam int FILL_CONTEXTS = 80;
+  localparam int FILL_STRIDE   = 4096;
+
   // One beat in and one out a cycle. Blocked reads and the reordered
   // segments take a little under 1% of the window.
   localparam int THROUGHPUT_MIN_PCT = 98;
@@ -3580,6 +3585,425 @@ module rbm_tb;
       end_checks("random_start");
     endtask
 
+    // ---------------------------------------------------------------------
+    // Last pages of the pool and the floor rule
+    // ---------------------------------------------------------------------
+
+    // The pool is filled with one-page islands, sent one at a time to an
+    // idle block, which takes them from the five banks in turn while every
+    // bank has two pages or more. Context c of the fill then holds four
+    // islands, all in bank c % 5. Which page of the bank an island gets
+    // depends on the allocator's offer cycle, which the bench cannot see,
+    // so a case that needs page 0 of a bank sweeps every island of it.
+    logic [31:0] fill_base [CONTEXTS];
+    int          fill_top [CONTEXTS];
+    logic [31:0] spare_end [CONTEXTS];
+    int          spare_next;
+
+    // open contexts with one-byte segments
+    task open_contexts(input int first, input int count, input string label);
+      segment_t seg;
+      for (int c = first; c < first + count; c++) begin
+        seg = make_segment(c, urand(), 1, 1'b1, urand() % 16, urand() % 256);
+        send(seg);
+        fill_base[c] = seg.seq + 1;
+        fill_top[c]  = -1;
+        spare_end[c] = '0;
+      end
+      wait_sent();
+      wait_idle(20000, label);
+      check_free_range(PAGES, PAGES, label);
+    endtask
+
+    function logic [31:0] fill_first(int ctx, int slot);
+      return fill_base[ctx] + 32'(1024 + slot * FILL_STRIDE);
+    endfunction
+
+    // Fill every page with FLOOR at 0, so that the free pages are exactly
+    // the ones that a case frees afterwards. Each context's highest island
+    // is taken first.
+    task fill_pool(input string label);
+      set_floor(0);
+      note($sformatf("%s: filling the pool with %0d one-page islands", label, PAGES));
+      for (int k = 0; k < PAGES; k++) begin
+        int ctx;
+        ctx = k % FILL_CONTEXTS;
+        send_expect(make_segment(ctx, fill_first(ctx, 3 - k / FILL_CONTEXTS), urange(1, PAGE_BYTES), 1'b0, 4'd0,
+                                 8'(k)), OUT_NEW_ISLAND, label);
+        fill_top[ctx] = 3;
+        // let the bank counts settle, so the next island goes by them alone
+        wait_cycles(12);
+        if (k % 80 == 79)
+          note($sformatf("%s: %0d islands", label, k + 1));
+      end
+      wait_idle(4000, label);
+      spare_next = 0;
+      check_free_range(0, 0, label);
+    endtask
+
+    // Free the highest island left in a context of the fill with a pressure
+    // drop just below it, which discards that island. FLOOR must be above
+    // the free pages less the drop's pages.
+    task free_island(input int ctx, input string label);
+      logic [31:0] first;
+      segment_t    drop;
+      int          slot;
+      slot = fill_top[ctx];
+      if (slot < 0) begin
+        fail($sformatf("%s: bench: ctx %0d has no island left to free", label, ctx));
+        return;
+      end
+      first = fill_first(ctx, slot);
+      if (slot > 0)
+        drop = make_segment(ctx, first - 32'(FILL_STRIDE - 1024), 2048, 1'b0, 4'd0, 8'd200);
+      else
+        drop = make_segment(ctx, fill_base[ctx] + 32'd16, 1000, 1'b0, 4'd0, 8'd200);
+      send_expect(drop, OUT_DROP_PRESSURE, label);
+      fill_top[ctx] = slot - 1;
+      wait_discards_back();
+      wait_idle(4000, label);
+    endtask
+
+    // Take the free pages again with islands that join the spare contexts'
+    // islands (ctx 90 to 99), with FLOOR at 0 for the while.
+    task refill(input int pages, input int floor, input string label);
+      int       ctx;
+      segment_t seg;
+      write_expect(REG_FLOOR, 0, 1'b0, label);
+      for (int i = 0; i < pages; i++) begin
+        ctx = 90 + spare_next % 10;
+        spare_next++;
+        if (spare_end[ctx] == '0) begin
+          seg = make_segment(ctx, model.expected[ctx] + 32'd200000, 200, 1'b0, 4'd0, 8'd210);
+          send_expect(seg, OUT_NEW_ISLAND, label);
+        end else begin
+          seg = make_segment(ctx, spare_end[ctx], 200, 1'b0, 4'd0, 8'd210);
+          send_expect(seg, OUT_JOINED, label);
+        end
+        spare_end[ctx] = seg.seq + 32'(seg.len);
+      end
+      write_expect(REG_FLOOR, floor, 1'b0, label);
+      wait_idle(4000, label);
+    endtask
+
+    // check FREE_PAGES, ISLANDS and DROPS against the model
+    task check_pool(input int free, input string label);
+      check_free_range(free, free, label);
+      read_expect(REG_ISLANDS, model.islands_opened, '1, 1'b0, {label, ": ISLANDS"});
+      read_expect(REG_DROPS, model.drop_count, '1, 1'b0, {label, ": DROPS"});
+    endtask
+
+    // Reopen every context that holds islands, which discards them with
+    // reason 3, then check that every page is back. A few pages are freed
+    // first, so that no open waits long enough for a reclaim.
+    task clear_pool(input string label);
+      int freed;
+      freed = 0;
+      for (int c = 0; c < FILL_CONTEXTS && freed < 4; c++)
+        if (fill_top[c] >= 0 && model.island_pages() > PAGES - 4) begin
+          free_island(c, label);
+          freed++;
+        end
+      for (int c = 0; c < CONTEXTS; c++)
+        if (model.opened[c] && model.islands[c].size() > 0)
+          send(make_segment(c, urand(), 1, 1'b1, urand() % 16, urand() % 256));
+      wait_sent();
+      set_floor(FLOOR_RESET);
+      end_checks(label);
+    endtask
+
+    // Two in-order segments of two pages each, back to back, with two pages
+    // free: one in bank 1 to 4 and one in bank 0, alone in its bank. Every
+    // page of bank 0 takes the second place in turn.
+    task run_last_page();
+      segment_t first;
+      segment_t second;
+      int       id;
+      int       tries;
+      int       other;
+      watchdog_cycles = 150000;
+      start_block();
+      note("case: two in-order segments on the last two pages, every page of bank 0 in turn as one of them");
+      open_contexts(0, 100, "last page: open");
+      fill_pool("last page");
+      set_floor(2);
+
+      tries = 0;
+      for (int slot = 3; slot >= 0; slot--)
+        for (int c = 0; c < FILL_CONTEXTS; c += NUM_BANKS) begin
+          // take the other page from the next context of banks 1 to 4 with an island left
+          other = 1 + tries % 4;
+          while (other < FILL_CONTEXTS && fill_top[other] < 0)
+            other += NUM_BANKS;
+          free_island(other, "last page");
+          free_island(c, "last page");
+          if (tries == 0)
+            check_pool(2, "last page: two pages free");
+
+          id            = model.next_delivery;
+          first         = make_segment(80, model.expected[80], 512, 1'b0, 4'd0, 8'(tries));
+          first.measure = 1'b1;
+          second        = make_segment(81, model.expected[81], 512, 1'b0, 4'd0, 8'(tries));
+          note($sformatf("last page: try %0d, islands of ctx %0d (bank %0d) and ctx %0d (bank 0) freed", tries, other,
+                         other % NUM_BANKS, c));
+          send(first);
+          send(second);
+          wait_idle(3000, "last page: both segments delivered");
+          for (int d = id; d < id + 2; d++)
+            if (!gap_beats.exists(d))
+              fail($sformatf("last page: try %0d: delivery %0d never started", tries, d));
+            else if (gap_beats[d] != 8)
+              fail($sformatf("last page: try %0d: delivery %0d stopped after %0d of 8 beats", tries, d, gap_beats[d]));
+          if (error_count > 0)
+            return;
+          if (tries == 0)
+            check_pool(2, "last page: after the deliveries");
+          refill(2, 2, "last page");
+          tries++;
+        end
+      note($sformatf("last page: %0d tries, every island of bank 0", tries));
+      check_pool(0, "last page: end of the sweep");
+      clear_pool("last page");
+    endtask
+
+    // An in-order segment of one page with one page free, every page of
+    // bank 0 in turn. It must be delivered at once, with no island
+    // discarded.
+    task run_last_page_floor();
+      segment_t seg;
+      int       drops;
+      int       tries;
+      watchdog_cycles = 150000;
+      start_block();
+      note("case: an in-order segment on the last free page, every page of bank 0 in turn");
+      open_contexts(0, 100, "last page floor: open");
+      fill_pool("last page floor");
+      set_floor(1);
+
+      tries = 0;
+      for (int slot = 3; slot >= 0; slot--)
+        for (int c = 0; c < FILL_CONTEXTS; c += NUM_BANKS) begin
+          free_island(c, "last page floor");
+          if (tries == 0)
+            check_pool(1, "last page floor: one page free");
+          drops       = model.drop_count;
+          seg         = make_segment(80 + tries % 10, model.expected[80 + tries % 10], 256, 1'b0, 4'd0, 8'(tries));
+          seg.measure = 1'b1;
+          note($sformatf("last page floor: try %0d, island of ctx %0d freed", tries, c));
+          send_expect(seg, OUT_DELIVERED, "last page floor");
+          wait_idle(3000, "last page floor: delivered");
+          if (model.drop_count != drops)
+            fail("last page floor: bench: the model expects a drop");
+          if (error_count > 0)
+            return;
+          refill(1, 1, "last page floor");
+          tries++;
+        end
+      note($sformatf("last page floor: %0d tries, every island of bank 0", tries));
+      check_pool(0, "last page floor: end of the sweep");
+      clear_pool("last page floor");
+    endtask
+
+    // Out-of-order segment of two pages that joins nothing. The page rule
+    // leaves it room, so it must open an island, and within 500 cycles
+    // however the block steers its offers.
+    task floor_room_segment(input int ctx, input int delay, input int free, input string label);
+      segment_t seg;
+      longint   start;
+      seg       = make_segment(ctx, model.expected[ctx] + 32'd5000, 381, 1'b0, 4'd0, 8'(delay));
+      seg.delay = delay;
+      note($sformatf("%s: out-of-order segment of 2 pages, %0d cycles after the last one", label, delay));
+      wait_sent();
+      send(seg);
+      start = cycle;
+      while ((seg_queue.size() > 0 || seg_active) && cycle - start < 500)
+        @(posedge clk);
+      if (seg_queue.size() > 0 || seg_active) begin
+        fail($sformatf("%s: the segment still waits at the ingress after %0d cycles, %0d beats taken, seg_tready %0d",
+                       label, cycle - start, seg_beat, seg_tready));
+        return;
+      end
+      note($sformatf("%s: taken in %0d cycles", label, cycle - start));
+      if (seg_outcome != OUT_NEW_ISLAND)
+        fail($sformatf("%s: model outcome %s, the case expects %s", label, seg_outcome.name(), "OUT_NEW_ISLAND"));
+      wait_idle(3000, label);
+      check_pool(free - 2, label);
+    endtask
+
+    task run_floor_room();
+      segment_t seg;
+      int       id;
+      int       single [2] = '{7, 2};
+      watchdog_cycles = 150000;
+      start_block();
+      note("case: out-of-order segments of two pages with room above FLOOR");
+      open_contexts(0, 100, "floor room: open");
+      fill_pool("floor room");
+
+      // One free page in bank 2 and three in bank 4. Two pages of bank 2
+      // are tried, since one of them may be page 0.
+      set_floor(2);
+      foreach (single[s]) begin
+        free_island(single[s], "floor room");
+        for (int c = 4; c < 19; c += NUM_BANKS)
+          free_island(c + 15 * s, "floor room");
+        check_pool(4, $sformatf("floor room: island of ctx %0d (bank 2) and three of bank 4 freed", single[s]));
+
+        // try each phase of the allocator's offer cycle, freeing the island after each try
+        for (int delay = 0; delay < 4; delay++) begin
+          floor_room_segment(80, delay, 4, "floor room: two banks");
+          if (error_count > 0)
+            return;
+          send_expect(make_segment(80, model.expected[80] + 32'd1000, 2048, 1'b0, 4'd0, 8'd201), OUT_DROP_PRESSURE,
+                      "floor room: two banks, island freed");
+          wait_discards_back();
+          wait_idle(4000, "floor room: two banks, island freed");
+        end
+        refill(4, 2, "floor room");
+      end
+      check_pool(0, "floor room: refilled");
+
+      // free four pages of bank 3 alone
+      for (int c = 3; c < 23; c += NUM_BANKS)
+        free_island(c, "floor room");
+      check_pool(4, "floor room: four islands of bank 3 freed");
+
+      // the in-order segment right behind the island must not wait long
+      id  = model.next_delivery;
+      seg = make_segment(82, model.expected[82], 64, 1'b0, 4'd0, 8'd203);
+      note("floor room: one bank: out-of-order segment of 2 pages, an in-order one behind it");
+      send_expect(make_segment(81, model.expected[81] + 32'd5000, 300, 1'b0, 4'd0, 8'd204), OUT_NEW_ISLAND,
+                  "floor room: one bank");
+      send(seg);
+      wait_sent();
+      wait_idle(3000, "floor room: one bank");
+      if (!out_delay.exists(id))
+        fail("floor room: one bank: the in-order segment behind the island was not delivered");
+      else begin
+        note($sformatf("floor room: one bank: the in-order segment behind the island left %0d cycles after its first beat",
+                       out_delay[id]));
+        if (out_delay[id] > 30)
+          fail($sformatf("floor room: one bank: the in-order segment behind the island left after %0d cycles, limit 30",
+                         out_delay[id]));
+      end
+      check_pool(2, "floor room: one bank");
+      if (error_count > 0)
+        return;
+
+      // Every free page in bank 3 again, but left there by a take from the
+      // other bank: one page free in bank 1 and six in bank 3, then two
+      // islands of two pages.
+      refill(2, 2, "floor room");
+      free_island(1, "floor room");
+      for (int c = 23; c < 53; c += NUM_BANKS)
+        free_island(c, "floor room");
+      check_pool(7, "floor room: one island of bank 1 and six of bank 3 freed");
+      for (int delay = 0; delay < 4; delay++) begin
+        floor_room_segment(83, delay, 7, "floor room: bank 1 and bank 3");
+        if (error_count > 0)
+          return;
+        floor_room_segment(84, 0, 5, "floor room: then the next one");
+        if (error_count > 0)
+          return;
+        for (int c = 83; c < 85; c++)
+          send_expect(make_segment(c, model.expected[c] + 32'd1000, 2048, 1'b0, 4'd0, 8'd201), OUT_DROP_PRESSURE,
+                      "floor room: islands freed");
+        wait_discards_back();
+        wait_idle(4000, "floor room: islands freed");
+        check_pool(7, "floor room: islands freed");
+      end
+      clear_pool("floor room");
+    endtask
+
+    // whether a segment of the context waits at the driver or ahead of it
+    function bit queued_for(int ctx);
+      if (seg_active && seg_beat == 0 && seg_current.ctx == ctx)
+        return 1'b1;
+      foreach (seg_queue[i])
+        if (seg_queue[i].ctx == ctx)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Host DMA at 2 to 6% under pairs of an in-order segment and an
+    // out-of-order one at the reset FLOOR. Each out-of-order segment of a
+    // context extends its one island, so only the page rule can drop it.
+    // The model decides it from the most pages that can be in use (islands,
+    // in-order data not yet out and recent discards), so a drop that it
+    // does not expect is one that the page rule forbids however early the
+    // drain frees its pages. A segment between that bound and the pages
+    // held by islands alone waits at the driver until host DMA decides it.
+    // The pool passes the state where only two banks have pages once a
+    // round, so the rounds start again from an empty pool.
+    task run_floor_backpressure();
+      int          rounds;
+      int          pairs;
+      int          ctx;
+      int          len;
+      logic [31:0] next_in [32];
+      logic [31:0] data;
+      bit          slverr;
+      segment_t    seg;
+      watchdog_cycles = 400000;
+      rounds = 16;
+      pairs  = 24;
+      void'($value$plusargs("rounds=%d", rounds));
+      void'($value$plusargs("pairs=%d", pairs));
+      start_block();
+      note($sformatf("case: %0d rounds of %0d pairs of an in-order and an out-of-order segment, host DMA at 2 to 6%%",
+                     rounds, pairs));
+      read_expect(REG_FLOOR, FLOOR_RESET, '1, 1'b0, "floor backpressure: FLOOR");
+      open_contexts(0, 64, "floor backpressure: open");
+      for (int c = 0; c < 32; c++)
+        next_in[c] = fill_base[c];
+
+      for (int r = 0; r < rounds; r++) begin
+        for (int p = 0; p < pairs; p++) begin
+          while (seg_queue.size() > 0 && error_count == 0)
+            @(posedge clk);
+          if (error_count > 0)
+            return;
+          dma_ready_pct = urange(2, 6);
+
+          // send the in-order segment 30 cycles after the last pair
+          ctx       = urange(0, 31);
+          len       = urange(1000, 4096);
+          seg       = make_segment(ctx, next_in[ctx], len, 1'b0, 4'd0, 8'(p));
+          seg.delay = 30;
+          next_in[ctx] += len;
+          send(seg);
+
+          // extend the context's island, or open it past a hole
+          do
+            ctx = urange(32, 63);
+          while (queued_for(ctx));
+          len = urange(1, 2048);
+          if (model.islands[ctx].size() > 0)
+            seg = make_segment(ctx, model.islands[ctx][0].first + 32'(model.islands[ctx][0].len), len, 1'b0, 4'd0,
+                               8'(p));
+          else
+            seg = make_segment(ctx, model.expected[ctx] + 32'(urange(1, 300)), len, 1'b0, 4'd0, 8'(p));
+          send(seg);
+
+          if (p % 8 == 7) begin
+            apb_read(REG_FREE_PAGES, data, slverr);
+            note($sformatf("floor backpressure: round %0d, %0d pairs sent, FREE_PAGES %0d, %0d pages in islands, %0d drops",
+                           r, p + 1, data, model.island_pages(), model.drop_count));
+          end
+        end
+        wait_sent();
+
+        // deliver the islands and let host DMA empty the pool
+        dma_ready_pct = 100;
+        close_islands("floor backpressure");
+        wait_idle(20000, "floor backpressure: round end");
+        if (error_count > 0)
+          return;
+      end
+      note($sformatf("floor backpressure: %0d islands opened, %0d drops", model.islands_opened, model.drop_count));
+      end_checks("floor backpressure");
+    endtask
+
   endclass
 
   bench_steps steps;
@@ -3698,6 +4122,10 @@ module rbm_tb;
       "apb_reset":      steps.run_apb_reset();
       "reset_crossing": steps.run_reset_crossing();
       "random_start":   steps.run_random_start();
+      "last_page":      steps.run_last_page();
+      "last_page_floor": steps.run_last_page_floor();
+      "floor_room":     steps.run_floor_room();
+      "floor_backpressure": steps.run_floor_backpressure();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     steps.wait_cycles(20);
