@@ -234,3 +234,67 @@ eco-hold-e and offer 0's terms kept apart                               setup -4
 eco-hold-f no cut at the issue; d_tok[0], pf_rd and ev_blocked_read     setup -21.1 ps; stopped at the placement
            taken anew                                                   check (padding, 6 cells)
 ========== ============================================================ ==========================================
+
+The ``lastpage`` runs are the bench runs for the allocator's last pages and
+the floor rule (``+test=last_page``, ``+test=last_page_floor``,
+``+test=floor_room`` and ``+test=floor_backpressure``, commit b0ec65b). Each
+ran on the RTL of commit 1e61737, before the allocator's fix, and of commit
+df007b3, after it, in Verilator and in the simulator
+(``tools/fourstate_bench.sh``, from zeros and with every register unknown),
+which failed and passed at the same cycles.
+
+The bench cannot see the free maps, so it builds each layout through the
+ports. It fills the pool with one-page islands at FLOOR 0, one at a time,
+which the allocator takes from the five banks in turn, and then frees
+chosen islands with pressure drops, which take no page. That order gives
+the bank of each island but not its page, so ``last_page`` and
+``last_page_floor`` sweep all 64 pages of bank 0 as a last free page. A
+side run with ``scripts/pool_probe.sv`` appended to a copy of the bench
+showed every layout on both RTLs (page 0 of bank 0 freed in the first try
+of each sweep, pages 2 and 0 of bank 2 in the two bank-2 steps of
+``floor_room``).
+
+================== ============================================== ====================================== ========= =========
+Run                Before the fix (1e61737)                       After the fix (df007b3)                Verilator Simulator
+================== ============================================== ====================================== ========= =========
+last_page          page 1 of bank 1 and page 0 of bank 0 free:    pass, 64 tries, latency 8 cycles       0.9 s     1.0 s
+                   the first segment stops after 4 of its 8
+                   beats, nothing moves for 3,000 cycles
+                   (cycle 9,444)
+last_page_floor    page 0 of bank 0 the only free page: three     pass, 64 tries, latency 8 or 9 cycles  0.7 s     0.9 s
+                   reason-2 drops of ctx 0 (cycle 6,349), latency
+                   38 cycles
+floor_room         page 2 of bank 2 and three pages of bank 4     fails in its last step (below)         0.3 s     0.6 s
+                   free, FLOOR 2: a two-page segment dropped with
+                   reason 1 (cycle 6,670)
+floor_backpressure a segment of 5 pages dropped with reason 1 at  pass                                   2.8 s     1.2 s
+                   decide with 49 pages available and FLOOR 36
+                   (round 13, cycle 121,031)
+================== ============================================== ====================================== ========= =========
+
+``floor_room`` fails on df007b3 too. After one page of bank 1 and six of
+bank 3 are freed, a two-page island that takes bank 1's page leaves bank 3
+alone while it offers one page a cycle. Each of its two lowest pages is
+then ruled out in turn as the page offered in the last cycle, so offer 1
+never rises and the next two-page island waits at decide with 5 pages free
+and FLOOR 2::
+
+  [14966] floor room: then the next one: out-of-order segment of 2 pages, 0 cycles after the last one
+  [15021] probe: decide held 50 cycles, in order 0, avail 5, offers 10, pages 198 0
+  ERROR cycle 15466: floor room: then the next one: the segment still waits at the ingress after 500 cycles, 5 beats taken, seg_tready 0
+
+In Verilator the tracker's ``offers_come`` assertion stops the run at the
+fourth cycle of the wait. ``floor_backpressure`` meets the same wait in 2 of
+16 seeds (4 and 11), until the drain frees a page in a second bank 48
+cycles later. The run stands in the pending list. Over 16 seeds
+``floor_backpressure`` fails on 1e61737 in every seed. Its rounds start
+again from an empty pool, so one run meets the state where only two banks
+hold pages many times.
+
+Not checked: the four-state check's register judgement did not run, since
+its register extraction stops at ``rtl/rbm_bank.sv`` (``read_here`` used
+before its declaration), so only the bench's own checks ran in four states.
+``floor_backpressure`` sends no segment whose drop would depend on when the
+drain frees pages, so it cannot see a wrong decision in that band. The
+bench now lists 16 runs, over the sign-off's limit of 12, and the
+gate-level and mutant runs were not repeated.
