@@ -354,11 +354,13 @@ check is seen to fail.
        holding the other banks and the drain empty, the block stops.
      - serious
      - When only one bank has free pages, offer 1 is the next free page of
-       that bank, so each bank keeps its two lowest free indices.
+       that bank, so each bank keeps its two lowest free indices. The RTL
+       had only the two lows until release 1.2 (AL-3).
      - Model runs ``pipeline_streaming`` and
        ``pipeline_offers_in_two_banks``; directed case
-       ``model_offers_one_bank``; a tracker assertion that a decide allowed
-       by the page rule never waits for an offer.
+       ``model_offers_one_bank``; the tracker's assertion ``offers_come``
+       that a decide allowed by the page rule waits at most three cycles
+       in a row for its offers; ``+test=pressure``.
    * - M-5
      - The table macros hold their read data only until the next read. A
        lookup that reads again while the pipeline holds replaces the table
@@ -576,7 +578,8 @@ unknown. The four-state check (``make fourstate``, see the project's checks)
 runs the twelve bench runs so on release 1.0 and fails ten of them
 (``fourstate-1.0`` in the run table). Each case below was traced to the
 memory word that was read before any write since the reset. The fixes are the
-first ECO, release 1.1, whose RTL passes all twelve runs. Registers without a
+first ECO, release 1.1, whose RTL passes all twelve runs, and they stand in
+release 1.2's RTL. Registers without a
 reset value that take an unknown word while their valid flag is low are data
 registers (interface specification, Resets, Defined values after reset) and
 are counted but not judged.
@@ -739,10 +742,12 @@ Egress of the workload
 
 Release 1.1 missed the workload's egress goal at the bench's seed (98.63%
 against 99%). The egress study (``make egress``, runs ``egress-a`` to
-``egress-e``) runs the workload with 96 seeds on both releases and counts
-the drain's lost slots by cause. ``make egress-hold`` (runs ``egress-f`` to
-``egress-i``) runs it on the candidate patch of EG-4 and EG-5, which is in
-no release.
+``egress-e``) runs the workload with 96 seeds and counts the drain's lost
+slots by cause. Runs ``egress-f`` to ``egress-i`` ran it on the candidate
+patch of EG-4 and EG-5. Release 1.2 takes the candidate's last form into
+the RTL and a new layout, where the study gives the same figures as
+``egress-i`` (run ``rel12-egress``: mean 99.50%, no seed of 96 under 99%,
+99.31% at the bench's seed).
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +815,7 @@ no release.
        beat, the end of a segment), after which the bank is free for
        cycles.
      - major
-     - Candidate, not in a release: the bank's write register holds its
+     - Fixed in release 1.2: the bank's write register holds its
        beat while the drain reads the bank and writes it in the first cycle
        without a read, or at once when the spine loads the bank's next
        beat. The drain keeps a copy of that rule (the spine beat of the last
@@ -843,7 +848,7 @@ no release.
        write holding alone (seeds 17 and 44, ``egress-g``), the two seeds
        under 99% there.
      - major
-     - Candidate, with EG-4: the hint marks the bank of the current beat as
+     - Fixed in release 1.2, with EG-4: the hint marks the bank of the current beat as
        well (``AHEAD_FROM`` 0). With both, at most 23 blocked island reads
        in a run, a mean of 99.50% and 1 of 96 seeds under 99% (98.93% at
        seed 78, ``egress-f``). Alone on release 1.1 it moves the mean by
@@ -884,12 +889,12 @@ no release.
        ``eco-hold-d``) moved loads that release 1.0 shared with other
        logic, so that 114 registers differed (``eco-hold-e``).
      - major
-     - Open. The cuts need a next-state comparison in the stage itself,
-       with every differing register taken anew, and the new cells a
-       legalization that keeps the padding of the frozen cells beside them;
-       setup is then within about 20 ps. The tools of these runs are on
-       the branch ``tail-study`` (commits 3697070 to d54df24), not in
-       release 1.1.
+     - Not closed as an ECO. The cuts need a next-state comparison in the
+       stage itself, with every differing register taken anew, and the new
+       cells a legalization that keeps the padding of the frozen cells
+       beside them; setup is then within about 20 ps. The tools of these
+       runs were on a work branch that did not land. Release 1.2 takes the
+       change through a new layout instead.
      - runs ``eco-hold-a`` to ``eco-hold-f``
    * - EG-7
      - Sign-off mutant 4 on the candidate (``hold-a``) survives: bit 2 of
@@ -902,7 +907,75 @@ no release.
      - Open: a bench case that drives that collision (an out-of-order
        segment of two pages whose tail page shares the bank that the drain
        reads at the segment's fifth beat), before the candidate is taken.
-       The last form's mutant sample (``hold-b``) has no survivor in the new
-       logic (survivors 7, 94 and 109, the last the page log's mutant of
-       before), which does not show that the case is covered.
+       The last form's mutant samples (``hold-b``, and release 1.2's) have
+       no survivor in the new logic, which does not show that the case is
+       covered.
      - --
+
+Allocator offers and the page rule
+----------------------------------
+
+Release 1.1 breaks two rules of the interface specification (Pages and
+pressure) at the pool's last pages and under host back-pressure. Each case
+has a directed bench case in ``+test=pressure`` that fails on the RTL before
+the fix and passes after it (runs ``lastpage-a`` to ``lastpage-c``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AL-1
+     - A bank whose only free page has index 0 never offers it. The
+       allocator compares each low's index with the page that the bank
+       offers next without the low's found bit or the offer's valid bit,
+       and an absent second low has index 0, so the page is ruled out as
+       "on offer" in every cycle in which the bank ranks first or second.
+       An in-order segment then waits at its second page for good (a hang),
+       or, with one page free, islands are reclaimed for nothing after 8
+       cycles.
+     - critical
+     - A low is ruled out as on offer only when the bank offers a page
+       (``next_ok``) and the low is present.
+     - ``+test=last_page`` and ``+test=last_page_floor``, each sweeping the
+       64 pages of bank 0 as a last free page
+   * - AL-2
+     - An out-of-order segment of two or more pages is dropped with reason
+       1 whenever offer 1 is missing, whatever the free pages: the decide
+       stage counted a missing offer as pressure. Offer 1 is missing while
+       every free page lies in one bank, and for single cycles when two
+       banks have pages.
+     - serious
+     - The page rule alone decides. A segment that proceeds waits at
+       decide for offer 0, and for offer 1 if it has two or more pages.
+     - ``+test=floor_room`` and ``+test=floor_backpressure``; the tracker's
+       assertion ``offers_come``
+   * - AL-3
+     - With AL-2 fixed, a segment waits at decide for as long as offer 1
+       stays missing, so M-4's lasting wait returns. The RTL had no second
+       offer from one bank, and a lone bank that already offers a page
+       each cycle rules its two lowest pages out in turn, so it never has
+       both to offer.
+     - serious
+     - Offer 1 is the second low of the one bank that has a page to offer
+       (``alt_sel``). While decide waits for two pages (``pair_wait``, a
+       register of the tracker), a lone bank with a low on offer offers
+       nothing for a cycle and both lows in the next.
+     - ``+test=floor_room`` (all free pages in one bank, and one bank left
+       alone after a take); ``offers_come``; the intake's ``offer_comes``
+   * - SC-1
+     - Release 1.1's ECO adds 52 registers (the clear's index, its copies
+       beside the macros and its reset hold) as plain flops, off the scan
+       chains, and the placement check's flop test reads only the placed
+       design of release 1.0.
+     - moderate
+     - Release 1.2 is a new layout, in which the clear's registers are
+       scan flops on the chains. ``make check-scan`` applies the placement
+       check's chain rules to the final database, in CI and among the own
+       checks.
+     - ``make check-scan``, seen to fail on a copy of the final DEF with one
+       plain flop
