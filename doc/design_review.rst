@@ -746,7 +746,7 @@ against 99%). The egress study (``make egress``, runs ``egress-a`` to
 slots by cause. Runs ``egress-f`` to ``egress-i`` ran it on the candidate
 patch of EG-4 and EG-5. Release 1.2 takes the candidate's last form into
 the RTL and a new layout, where the study gives the same figures as
-``egress-i`` (run ``rel12-egress``: mean 99.50%, no seed of 96 under 99%,
+``egress-i`` (run ``egress-j``: mean 99.50%, no seed of 96 under 99%,
 99.31% at the bench's seed).
 
 .. list-table::

@@ -44,6 +44,11 @@ eco1-f   snapshot 5     eco final -0.1     -0.0     +7.2    14 (5)     0       r
 eco1-g   snapshot 5     eco       +3.2     --       +7.2    --         --      stopped: overlaps after put-back
 eco1-h   68c2f1d  5     eco final +2.0     0.0      +7.2    14 (5)     0       route-18, 798 added, 0 moved
 eco1-i   e870451  5     eco final +2.6     0.0      +7.2    1 (5)      0       route-18, 808 added, 0 moved
+rel12-1  df007b3  5     tree      --       --       --      --         --      64.09%, stopped: scan restitch
+rel12-2  12c7b05  5     final     -0.4     -0.0     +7.6    4,190      0       64.09% placed
+rel12-3  43cea28  5     final     +3.6     0.0      +6.8    4,185      0       63.99% placed
+rel12-4  63ad62e  5     final     +2.4     0.0      +6.5    4,904      0       64.18% placed, 94,382 cells
+rel12-5  63ad62e+ 5     repair    +2.4     --       +6.5    --         --      rel12-4, three repair rounds
 ======== ======== ===== ========= ======== ======== ======= ========== ======= ================================
 
 (1) Horizontal gcell edges over capacity in the placer's routability
@@ -176,6 +181,18 @@ PASS for ``rbm`` and SIGNOFF OPEN for ``rbm_eco1`` (the egress goal, 98.63%),
 every recorded figure unchanged. Its recipe read the open verdict as a
 pass, which commit d5d8077 mends.
 
+The ``rel12`` runs are release 1.2's new layout of the RTL with release
+1.1's clear, the write holding of the egress candidate and the allocator's
+fixes (``release12.rst``), on the flow of release 1.0 with the scan
+restitch through CKINV repeaters. ``rel12-1`` stopped in the clock tree
+stage, where the restitch did not follow a chain through a CKINV;
+``rel12-2`` had the bank fix and a four-state miss in the intake still
+open; ``rel12-3`` is the RTL of commit 43cea28; ``rel12-4`` adds the
+allocator's fix for a lone bank (AL-3) and is release 1.2's layout. Its
+synthesis gave 94,382 cells against 93,314 for ``rel12-3`` from a small
+change. ``rel12-5`` took ``rel12-4``'s routed database through a third
+repair round, which gained nothing (+2.4 ps), so the flow keeps two.
+
 The ``egress`` runs are ``make egress``: the workload of each release with
 96 bench seeds and a probe of the drain's lost slots (``eco1.rst``, Egress
 over many seeds). They ran on the RTL of commit 356814c, which is release
@@ -194,6 +211,7 @@ egress-f candidate: write holding and the hint's     99.50%  0.16   1 of 96
 egress-g candidate without the hint's current beat   99.49%  0.19   2 of 96
 egress-h release 1.1 with the hint's current beat    99.06%  0.15   33 of 96
 egress-i candidate, last form (``make egress-hold``) 99.50%  0.15   0 of 96
+egress-j release 1.2 (``make egress``, 63ad62e)      99.50%  0.15   0 of 96
 ======== =========================================== ======= ====== ========
 
 ``egress-f`` to ``egress-h`` ran on the working tree of commit 98bb605:
@@ -203,9 +221,9 @@ write holding of the design review's EG-4 and EG-5) to a copy of release
 1.0's RTL; ``egress-g`` and ``egress-h`` add one ``--change`` each
 (``AHEAD_FROM`` back to 1 on the candidate, and to 0 on release 1.1).
 ``egress-i`` is ``make egress-hold`` on the candidate's last form, the
-patch of this record's commit. The candidate is in no release. Its function
-checks and the tries of the ECO stage ran on the branch ``tail-study``,
-whose ECO patch is the candidate (``hold-a``, ``eco-hold-a`` and
+patch of commit 7eaa15a, which release 1.2 takes into its RTL. Its function
+checks and the tries of the ECO stage ran on a work branch that did not
+land, whose ECO patch is the candidate (``hold-a``, ``eco-hold-a`` and
 ``eco-hold-b`` on commit f167ff9 with the first form; ``hold-b`` and
 ``eco-hold-c`` to ``eco-hold-f`` on the last form and the stage's new
 tools, commits 3697070 to 704362e):
@@ -235,11 +253,14 @@ eco-hold-f no cut at the issue; d_tok[0], pf_rd and ev_blocked_read     setup -2
            taken anew                                                   check (padding, 6 cells)
 ========== ============================================================ ==========================================
 
-The ``lastpage`` runs are the bench runs for the allocator's last pages and
+The ``lastpage`` runs are the bench cases for the allocator's last pages and
 the floor rule (``+test=last_page``, ``+test=last_page_floor``,
-``+test=floor_room`` and ``+test=floor_backpressure``, commit b0ec65b). Each
-ran on the RTL of commit 1e61737, before the allocator's fix, and of commit
-df007b3, after it, in Verilator and in the simulator
+``+test=floor_room`` and ``+test=floor_backpressure``, design review AL-1 to
+AL-3). The sign-off's bench takes at most twelve runs, so they run after the
+pressure cases in ``+test=pressure``, and each also runs alone by its own
+name. ``lastpage-a`` ran them on the RTL of commit 1e61737, before the fix,
+``lastpage-b`` on commit df007b3, the first fix, and ``lastpage-c`` on
+commit 63ad62e, in Verilator and in the simulator
 (``tools/fourstate_bench.sh``, from zeros and with every register unknown),
 which failed and passed at the same cycles.
 
@@ -250,12 +271,12 @@ chosen islands with pressure drops, which take no page. That order gives
 the bank of each island but not its page, so ``last_page`` and
 ``last_page_floor`` sweep all 64 pages of bank 0 as a last free page. A
 side run with ``scripts/pool_probe.sv`` appended to a copy of the bench
-showed every layout on both RTLs (page 0 of bank 0 freed in the first try
-of each sweep, pages 2 and 0 of bank 2 in the two bank-2 steps of
-``floor_room``).
+showed every layout on the RTL before and after the fix (page 0 of bank 0
+freed in the first try of each sweep, pages 2 and 0 of bank 2 in the two
+bank-2 steps of ``floor_room``).
 
 ================== ============================================== ====================================== ========= =========
-Run                Before the fix (1e61737)                       After the fix (df007b3)                Verilator Simulator
+Run                lastpage-a (1e61737, before the fix)           lastpage-c (63ad62e)                   Verilator Simulator
 ================== ============================================== ====================================== ========= =========
 last_page          page 1 of bank 1 and page 0 of bank 0 free:    pass, 64 tries, latency 8 cycles       0.9 s     1.0 s
                    the first segment stops after 4 of its 8
@@ -264,37 +285,31 @@ last_page          page 1 of bank 1 and page 0 of bank 0 free:    pass, 64 tries
 last_page_floor    page 0 of bank 0 the only free page: three     pass, 64 tries, latency 8 or 9 cycles  0.7 s     0.9 s
                    reason-2 drops of ctx 0 (cycle 6,349), latency
                    38 cycles
-floor_room         page 2 of bank 2 and three pages of bank 4     fails in its last step (below)         0.3 s     0.6 s
+floor_room         page 2 of bank 2 and three pages of bank 4     pass                                   0.3 s     0.6 s
                    free, FLOOR 2: a two-page segment dropped with
                    reason 1 (cycle 6,670)
-floor_backpressure a segment of 5 pages dropped with reason 1 at  pass                                   2.8 s     1.2 s
+floor_backpressure a segment of 5 pages dropped with reason 1 at  pass in each of 16 seeds               2.8 s     1.2 s
                    decide with 49 pages available and FLOOR 36
-                   (round 13, cycle 121,031)
+                   (round 13, cycle 121,031), in each of 16 seeds
 ================== ============================================== ====================================== ========= =========
 
-``floor_room`` fails on df007b3 too. After one page of bank 1 and six of
-bank 3 are freed, a two-page island that takes bank 1's page leaves bank 3
-alone while it offers one page a cycle. Each of its two lowest pages is
-then ruled out in turn as the page offered in the last cycle, so offer 1
-never rises and the next two-page island waits at decide with 5 pages free
-and FLOOR 2::
+``lastpage-b``: on the first fix ``floor_room`` still failed in its last
+step. After one page of bank 1 and six of bank 3 are freed, a two-page
+island that takes bank 1's page leaves bank 3 alone while it offers one page
+a cycle. Each of its two lowest pages is then ruled out in turn as the page
+offered in the last cycle, so offer 1 never rises and the next two-page
+island waits at decide with 5 pages free and FLOOR 2::
 
   [14966] floor room: then the next one: out-of-order segment of 2 pages, 0 cycles after the last one
   [15021] probe: decide held 50 cycles, in order 0, avail 5, offers 10, pages 198 0
   ERROR cycle 15466: floor room: then the next one: the segment still waits at the ingress after 500 cycles, 5 beats taken, seg_tready 0
 
-In Verilator the tracker's ``offers_come`` assertion stops the run at the
-fourth cycle of the wait. ``floor_backpressure`` meets the same wait in 2 of
-16 seeds (4 and 11), until the drain frees a page in a second bank 48
-cycles later. The run stands in the pending list. Over 16 seeds
-``floor_backpressure`` fails on 1e61737 in every seed. Its rounds start
-again from an empty pool, so one run meets the state where only two banks
-hold pages many times.
+In Verilator the tracker's ``offers_come`` assertion stopped the run at the
+fourth cycle of the wait, and ``floor_backpressure`` met the same wait in 2
+of 16 seeds (4 and 11). Commit 63ad62e (design review AL-3) mends it.
 
-Not checked: the four-state check's register judgement did not run, since
-its register extraction stops at ``rtl/rbm_bank.sv`` (``read_here`` used
-before its declaration), so only the bench's own checks ran in four states.
-``floor_backpressure`` sends no segment whose drop would depend on when the
-drain frees pages, so it cannot see a wrong decision in that band. The
-bench now lists 16 runs, over the sign-off's limit of 12, and the
-gate-level and mutant runs were not repeated.
+Not checked: ``floor_backpressure`` sends no segment whose drop would
+depend on when the drain frees pages, so it cannot see a wrong decision in
+that band. The layouts are inferred from the allocator's order of banks; a
+change of the steering could leave a case passing without reaching its
+layout, which only the side probe would show.
