@@ -8,21 +8,22 @@ provide around it. The registers and the streams are specified in the
 interface specification (Parrotlet-RBM interface).
 
 Unless a figure names another run, it comes from the views of run
-``route-18``, built by ``make views`` in a clean checkout of commit 2f79ce7
-(the layout of commit f715599, which later commits did not change) and read
-back by ``make check-views`` with no miss (run record Hand-off views; built
-again from commit f91f014 with the same figures). The power and IR figures
-come from the release run of release 1.0 (commit 12bfd5b, the same
-layout), which equal those of the recorded sign-off of commit 98350a4.
+``rel12-4``, the layout of release 1.2 on the RTL of commit 63ad62e (run
+record Release 1.2). The views were built by ``make views`` and read back
+by ``make check-views``. The power and IR figures and the sign-off's hold
+come from the whole sign-off of ``rel12-4``.
 
-Release 1.1 (the first ECO, run ``eco1-i``) keeps the outline, the pins, the
-pin order, the clock tree's cells and the M8 and M9 grid of release 1.0 (the
-sign-off's frozen check). Its whole sign-off gives 339.6 mW at the workload,
-static IR drop VDD 1.84% and VSS 1.95%, setup +0.9 ps at SS and hold +7.2 ps
-at FF inside the block. Its own views (``make views-eco1``, read back by
-``make check-views-eco1`` with no miss, ``runs/handoff.rst``) keep the 72
-port figures within 11.7 ps of the block's own; the figures below are
-release 1.0's, and the reset timing of release 1.1 is under Resets.
+The read-back of these views ended with ``CHECK_VIEWS FAIL`` and two misses.
+The views come from two commits, because commits were made while they were
+built: the timing models name commit cf1cfc5 (the TT and FF models with
+uncommitted changes) and the other text views commit 12b030e. This is a slip
+in the process, and a rebuild of the views at one commit clears it. At SS,
+the session that wrote the models gives a worst setup slack of +2.4 ps away
+from the output ports, while OpenSTA gives -0.3 ps at
+``u_front.u_status.sts_data[44]``. That path starts at ``sts_ready``, whose
+input delay in ``rbm_func.sdc`` counts from the clock pin of
+``u_drain.residue_data[508]``, and ``report_checks`` reproduces it from the
+views' netlist, ``rbm_ss.spef`` and ``rbm_func.sdc``.
 
 Hand-off views
 --------------
@@ -70,11 +71,11 @@ edge.
 Ports                          Edge   Layer Pins  Span along the edge (um)
 ============================== ====== ===== ===== ==================================
 ``sts_*``                      west   M4    66    y 29.676 to 42.156
-``seg_*``                      west   M4    579   y 60.972 to 171.948
-``dma_*``                      east   M4    627   y 59.628 to 179.820
+``seg_*``                      west   M4    579   y 59.244 to 170.220
+``dma_*``                      east   M4    627   y 60.780 to 180.972
 ``scan_*``, ``test_mode``      south  M5    34    x 6.252 to 128.556
 ``apb_*``                      south  M5    81    x 2.028 to 173.676
-``presetn``, ``rst_n``         south  M5    2     x 174.444 and 174.828
+``presetn``, ``rst_n``         south  M5    2     x 174.636 and 175.020
 ``clk``, ``pclk``              south  M7    2     x 173.776 and 174.288
 ============================== ====== ===== ===== ==================================
 
@@ -107,14 +108,13 @@ x = 8.26 um and x = 341.21 um. Each line runs from y = 1.04 um to y = 216.85 um 
 pin along its whole length, so your grid can join it anywhere. Each line is
 centred between two reserved M7 tracks, so its via stacks stay off them.
 
-================================== ======================= =========================
+================================== ======================= =============================
 Figure                             Value                   Source
-================================== ======================= =========================
-power, workload activity           339.8 mW per copy,      release run of ``route-18``
-                                   679.6 mW for both
-static IR drop inside the block    VDD 1.84%, VSS 1.95%    release run of ``route-18``
+================================== ======================= =============================
+power, workload activity           @@POWER@@               whole sign-off of ``rel12-4``
+static IR drop inside the block    @@IR@@                  whole sign-off of ``rel12-4``
 limit for the block's own drop     2% per rail             targets
-================================== ======================= =========================
+================================== ======================= =============================
 
 The drop was computed with every M9 line fed along its whole length, and with
 4 mW for each 256x128 payload macro, 2.5 mW for each table macro and 1 mW
@@ -137,10 +137,10 @@ this latency without further settings.
 =============================================== ============ ============
 Clock latency inside the block (ps)             SS           FF
 =============================================== ============ ============
-``clk``, mean arrival at the registers          362.3        241.3
-``clk``, earliest to latest clock tree path     233.8, 371.4 158.6, 251.4
-``pclk``, mean arrival at the registers         94.4         58.1
-``pclk``, earliest to latest clock tree path    62.6, 66.5   43.1, 46.0
+``clk``, mean arrival at the registers          358.2        237.2
+``clk``, earliest to latest clock tree path     221.8, 377.5 149.1, 252.3
+``pclk``, mean arrival at the registers         117.5        72.3
+``pclk``, earliest to latest clock tree path    84.9, 88.7   57.5, 59.5
 =============================================== ============ ============
 
 The mean arrivals are those that the functional SDC reads, midway between
@@ -176,18 +176,18 @@ after it.
 ==================== ========================= ========================
 Ports                SS (ps)                   FF (ps)
 ==================== ========================= ========================
-``seg_*`` inputs     setup -41.8, hold 308.3   setup -53.5, hold 208.6
-``sts_ready``        setup -44.4, hold 241.4   setup -63.7, hold 181.4
-``dma_tready``       setup -64.0, hold 282.1   setup -67.5, hold 196.6
-``apb_*`` inputs     setup 361.9, hold 12.0    setup 196.9, hold 13.4
-``seg_tready``       clock-to-out 499.7 to     clock-to-out 317.6 to
-                     694.3                     445.9
-``sts_*`` outputs    clock-to-out 480.2 to     clock-to-out 300.4 to
-                     682.3                     434.2
-``dma_*`` outputs    clock-to-out 456.1 to     clock-to-out 290.2 to
-                     660.8                     423.3
-``apb_*`` outputs    clock-to-out 209.4 to     clock-to-out 134.6 to
-                     287.4                     175.5
+``seg_*`` inputs     setup 14.4, hold 259.5    setup -26.0, hold 188.3
+``sts_ready``        setup 22.7, hold 202.4    setup -33.9, hold 165.8
+``dma_tready``       setup -72.4, hold 278.5   setup -69.3, hold 194.5
+``apb_*`` inputs     setup 296.6, hold 30.6    setup 157.6, hold 23.0
+``seg_tready``       clock-to-out 524.9 to     clock-to-out 322.8 to
+                     672.6                     423.4
+``sts_*`` outputs    clock-to-out 428.6 to     clock-to-out 272.6 to
+                     607.3                     387.6
+``dma_*`` outputs    clock-to-out 457.8 to     clock-to-out 286.5 to
+                     636.9                     403.5
+``apb_*`` outputs    clock-to-out 209.3 to     clock-to-out 126.0 to
+                     322.5                     199.1
 ==================== ========================= ========================
 
 Note these points when you read the models:
@@ -197,18 +197,19 @@ Note these points when you read the models:
   are nominal. Apply your cell derate to the block's instance as to any
   cell, and no check derate. With that, the models matched the block's own
   timing at the ports within 1 ps on every clock-to-output arc and within
-  6 ps on the input arcs but the hold of ``sts_ready`` (11.7 ps at SS,
-  8.7 ps at FF), always on the pessimistic side, where the layout tool's
-  timer and OpenSTA give some cells different delays. Clock uncertainty is
-  not in the models.
-- The SS model gives ``clk`` a minimum period of 686.0 ps, the 689.6 ps
-  period less the block's worst setup slack of 3.6 ps, and ``pclk`` one of
-  490.1 ps.
+  7 ps on the input arcs but the hold of ``seg_tuser[0]`` (14.4 ps at SS,
+  8.4 ps at FF) and of ``sts_ready`` (8.3 ps at FF). Wherever they differ
+  by more than 0.1 ps the model is on the pessimistic side, where the layout
+  tool's timer and OpenSTA give some cells different delays. Clock
+  uncertainty is not in the models.
+- The SS model gives ``clk`` a minimum period of 687.2 ps, the 689.6 ps
+  period less the worst setup slack of 2.4 ps in the session that wrote it,
+  and ``pclk`` one of 441.6 ps.
 - ``rst_n`` and ``presetn`` have a setup arc only. Each feeds only the first
   stage of its synchronizer, and the block bounds that path to one period of
   its clock.
-- Hold inside the block is met with +6.8 ps to spare at FF in the flow's
-  own timing of ``route-18`` (+6.7 ps in its sign-off). No flat timing
+- Hold inside the block is met with +6.5 ps to spare at FF in the flow's
+  own timing of ``rel12-4`` (@@HOLD@@ in its sign-off). No flat timing
   of the block inside a chip netlist was run here; a chip that times the
   block flat, with its own SPEF and a different clock arrival at the
   ``clk`` pin, should check hold inside the block again, since that margin
@@ -245,14 +246,13 @@ An APB access to a core register while the core is in reset completes with
 is out of reset. The exact cycles are in the interface specification,
 section Resets.
 
-From release 1.1 the block writes zeros to every word of its table and link
-memories after each core reset, so the core leaves reset 129 ``clk`` cycles
-later than in release 1.0: ``seg_tready`` can first rise 131 cycles after
-the synchronizer releases the core reset. Poll ``STATUS`` rather than
-counting cycles. In exchange, a chip's gate-level simulation that starts
-with every flop and memory word unknown sees no unknown at a defined output
-once the resets have acted (the four-state check, release 1.1's RTL and
-routed netlist).
+After each core reset the block writes zeros to every word of its table and
+link memories before the core leaves reset. This takes 129 ``clk`` cycles,
+and ``seg_tready`` can first rise 131 cycles after the synchronizer releases
+the core reset. Poll ``STATUS`` rather than counting cycles. In exchange, a
+chip's gate-level simulation that starts with every flop and memory word
+unknown sees no unknown at a defined output once the resets have acted (the
+four-state check passes on release 1.2's RTL and routed netlist).
 
 Test
 ----
