@@ -111,8 +111,9 @@ centred between two reserved M7 tracks, so its via stacks stay off them.
 ================================== ======================= =============================
 Figure                             Value                   Source
 ================================== ======================= =============================
-power, workload activity           @@POWER@@               whole sign-off of ``rel12-4``
-static IR drop inside the block    @@IR@@                  whole sign-off of ``rel12-4``
+power, workload activity           342.2 mW per copy,      whole sign-off of ``rel12-4``
+                                   684.4 mW for both
+static IR drop inside the block    VDD 1.84%, VSS 1.90%    whole sign-off of ``rel12-4``
 limit for the block's own drop     2% per rail             targets
 ================================== ======================= =============================
 
@@ -209,7 +210,7 @@ Note these points when you read the models:
   stage of its synchronizer, and the block bounds that path to one period of
   its clock.
 - Hold inside the block is met with +6.5 ps to spare at FF in the flow's
-  own timing of ``rel12-4`` (@@HOLD@@ in its sign-off). No flat timing
+  own timing of ``rel12-4`` (+6.5 ps in its sign-off). No flat timing
   of the block inside a chip netlist was run here; a chip that times the
   block flat, with its own SPEF and a different clock arrival at the
   ``clk`` pin, should check hold inside the block again, since that margin

@@ -73,8 +73,8 @@ sign-off coverage               100% lines, 99.38%         ``--only mutants,cove
                                 branches
 sign-off mutants                29 of 30, 18 of 20         same run; survivors 7, 93
                                                            and 108
-four-state check, RTL           12 of 12 runs pass         ``make fourstate``,
-                                                           commit 43cea28
+four-state check, RTL and       12 of 12 runs pass each    ``make fourstate-rbm`` in
+routed netlist                                             ``make signoff``
 workload egress, 96 seeds       mean 99.50%, none under    ``egress-j``
                                 99%, lowest 99.09%
 =============================== ========================== ==========================
@@ -83,6 +83,20 @@ The four-state check first failed all twelve runs on ``spine_banks`` at
 cycle 215 (``R1 u_front.u_intake.spine_banks``), the intake's bank decode
 of a page register without a reset, which the write-holding candidate
 added. With the reset on the page registers every run passes.
+
+Sign-off
+--------
+
+``make signoff`` ran on commit 24b6550 with the build folder of ``rel12-4``
+(10:52 to 13:14 UTC): the thirteen own checks passed (among them the scan
+check, 24,858 scan flops all on the chains, and the four-state check of the
+RTL and of the routed netlist, 12 of 12 runs each), and the sign-off gave
+SIGNOFF PASS with 28 checks passed (``signoff_rel12.txt``). Its worst setup
+at SS is +2.4 ps on ``sts_ready`` to ``u_front.u_status.sts_data[44]``, its
+worst hold +6.5 ps at FF, slew at most 313.3 ps against 320 ps, static IR
+drop 1.84% (VDD) and 1.90% (VSS), and 342.2 mW at the workload. CI from an
+empty folder in a clean clone of commit 40b8330 (15 passed, 0 failed, 44
+minutes) rebuilt the same final DEF, byte for byte.
 
 Not run here
 ------------
