@@ -13,17 +13,14 @@ record Release 1.2). The views were built by ``make views`` and read back
 by ``make check-views``. The power and IR figures and the sign-off's hold
 come from the whole sign-off of ``rel12-4``.
 
-The read-back of these views ended with ``CHECK_VIEWS FAIL`` and two misses.
-The views come from two commits, because commits were made while they were
-built: the timing models name commit cf1cfc5 (the TT and FF models with
-uncommitted changes) and the other text views commit 12b030e. This is a slip
-in the process, and a rebuild of the views at one commit clears it. At SS,
-the session that wrote the models gives a worst setup slack of +2.4 ps away
-from the output ports, while OpenSTA gives -0.3 ps at
-``u_front.u_status.sts_data[44]``. That path starts at ``sts_ready``, whose
-input delay in ``rbm_func.sdc`` counts from the clock pin of
-``u_drain.residue_data[508]``, and ``report_checks`` reproduces it from the
-views' netlist, ``rbm_ss.spef`` and ``rbm_func.sdc``.
+The views were built at commit ee6b0b0, and their read-back ended with
+``CHECK_VIEWS FAIL`` and one miss. At SS, the session that wrote the models
+gives a worst setup slack of +2.4 ps away from the output ports, while
+OpenSTA gives -0.3 ps at ``u_front.u_status.sts_data[44]``. That path starts
+at ``sts_ready``, whose input delay in ``rbm_func.sdc`` counts from the clock
+pin of ``u_drain.residue_data[508]``, and ``report_checks`` reproduces it
+from the views' netlist, ``rbm_ss.spef`` and ``rbm_func.sdc``. The sign-off,
+with the block's own constraints, gives +2.4 ps on the same path.
 
 Hand-off views
 --------------

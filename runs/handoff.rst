@@ -1,6 +1,36 @@
 Hand-off views
 ==============
 
+Rel12-4
+-------
+
+``make views`` and ``make check-views`` ran on release 1.2's layout
+(``rel12-4``) in the build folder of its sign-off, at commit ee6b0b0, from
+which every view names itself. The check ended with one miss
+(13:14 to 13:18 UTC)::
+
+   check_views: rbm.lef:  627 pins on M4 at the east edge
+   check_views: rbm.lef:  117 pins on M5 at the south edge
+   check_views: rbm.lef:    2 pins on M7 at the south edge
+   check_views: rbm.lef:  645 pins on M4 at the west edge
+   check_views: rbm.lef: VDD has 90 shapes on M9
+   check_views: rbm.lef: VSS has 84 shapes on M9
+   check_views: rbm.lef: M7 open on 1358 of 1358 reserved tracks, 130.336 um of the width open; obstructions on M1 (1), M2 (1), M3 (1), M4 (1), M5 (1), M6 (1), M7 (1358), M8 (130)
+   check_views: rbm_ss.lib: 1484 Reg Clk to Q, 615 hold, 2 max clock tree path, 2 min clock tree path, 2 period, 617 setup, 2 width
+   check_views: 72 port figures compared, largest difference 14.4 ps; the model may be 20 ps more pessimistic and 3 ps more optimistic than the block
+   check_views: worst setup slack at the other ends: 2.4 ps at u_front.u_tracker.s3_end_pick[5][1]$_DFFE_PP_/D in the model session, -0.3 ps at u_front.u_status.sts_data[44]$_DFFE_PP_/D here
+   check_views: miss: worst setup slack at SS away from the output ports is -0.3 ps here and 2.4 ps in the session that wrote the model
+   CHECK_VIEWS FAIL misses=1
+
+The path that OpenSTA finds starts at ``sts_ready``, whose input delay in
+the views' ``rbm_func.sdc`` counts from the clock pin of
+``u_drain.residue_data[508]`` (383.2 ps of late arrival at SS). The
+sign-off, with ``constraints/rbm.sdc``, gives +2.4 ps on the same path, and
+the session that wrote the models finds its worst path elsewhere. The gap
+of 2.7 ps between the two readings of the views' input delay was not
+traced. A first build of these views, made while commits were landing,
+mixed two commits and had the same timing miss.
+
 Route-18
 --------
 
