@@ -312,7 +312,7 @@ more of its slots find no job. The one seed under 99% (seed 78, 98.93%) has
 68 blocked in-order reads.
 
 The sign-off's own function checks of the candidate (``hold-a``: ``make
-eco-bench`` on commit f167ff9 of the branch ``tail-study``, whose ECO patch
+eco-bench`` on commit f167ff9 of a work branch that did not land, whose ECO patch
 is the candidate) passed: lock, design, bench 16 of 16 with
 ``bench_egress_pct`` 99.42, coverage 3 of 3, mutants 2 of 2 items with
 survivors 4 and 7 (all draw) and 94 and 108 (control draw). Survivor 4 is
@@ -350,7 +350,7 @@ checks of it (``hold-b``, ``make eco-bench`` on the branch) passed: bench
 16 of 16 (``bench_egress_pct`` 99.31), coverage 3 of 3, mutants 2 of 2 items
 with survivors 7, 94 and 109.
 
-The ECO stage was given, on the branch ``tail-study``, cut points in the
+The ECO stage was given, on that branch, cut points in the
 cone import (the database nets that compute a kept net of release 1.0's
 function, such as the old clash, give their loads to the new net, and the
 logic behind them stays), a timing-driven global placement of the new cells
